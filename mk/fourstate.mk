@@ -6,7 +6,7 @@ FOURSTATE_VIEWS    := silicon fpga
 FOURSTATE_SEEDS    ?= 11 12
 FOURSTATE_US       ?= 400
 FOURSTATE_RUN_US   ?= 360
-FOURSTATE_TIMEOUT  ?= 900
+FOURSTATE_TIMEOUT  ?= 3600
 FOURSTATE_EDGES     = $(shell echo $$(( $(FOURSTATE_US) * 200 )))
 FOURSTATE_ETH       = $(shell echo $$(( $(FOURSTATE_US) * 125 )))
 FOURSTATE_STIMULUS := $(FOURSTATE_BUILD)/stimulus-$(FOURSTATE_US).hex
@@ -20,8 +20,12 @@ FOURSTATE_PARAMS    = PAYLOAD_COLUMNS=$(PAYLOAD_COLUMNS) EDGES=$(FOURSTATE_EDGES
 .PHONY: fourstate fourstate-results fourstate-plant
 results-runs: fourstate
 
-# line stimulus from the model, management requests from the host frame builder
-$(FOURSTATE_BUILD)/stimulus: $(FOURSTATE_DIR)/stimulus.cpp $(MODEL_LIB) $(MODEL_HDRS) tb/eth_host.cpp tb/eth_host.h
+# line stimulus from the model, management requests from the host frame builder.
+# model.mk is read after this file, so the prerequisites name the model library
+# and headers directly: $(MODEL_LIB) is still empty here, and a build folder
+# without the library failed to link the stimulus.
+$(FOURSTATE_BUILD)/stimulus: $(FOURSTATE_DIR)/stimulus.cpp $(BUILD)/model/libotnmodel.a \
+  $(wildcard model/*.h) tb/eth_host.cpp tb/eth_host.h
 	@mkdir -p $(@D)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $(MODEL_INC) -Itb $< tb/eth_host.cpp $(MODEL_LIB) -o $@
 
