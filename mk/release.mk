@@ -18,14 +18,17 @@ ooc-all:
 # parallel make the recursive runs take every job slot, and the seeds, the
 # longest run, waited for them. Synthesis comes first, so that the two makes
 # never build it at once. The bitstream and the region count read the routed
-# design of the committed seed, so they come last.
+# design of the committed seed, so they come last. The other runs take a lower
+# CPU priority, because a seed run has a wall-clock limit and the simulations
+# have none: under a load of 14 to 34 on 15 cores a seed's router batches had
+# slowed threefold.
 .PHONY: results-runs
 results-runs: ci plants-all model-longrun model tb-full tb-raw-full sdram-full trace-full drawn-all ooc-all
 
 results: synth
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory -j1 pnr-seeds > $(BUILD)/pnr-seeds.log 2>&1 & seeds=$$!; \
-	$(MAKE) --no-print-directory -k results-runs; runs=$$?; \
+	nice -n 10 $(MAKE) --no-print-directory -k results-runs; runs=$$?; \
 	wait $$seeds; seeds_status=$$?; cat $(BUILD)/pnr-seeds.log; \
 	echo "results: seeds exit $$seeds_status, other runs exit $$runs"; \
 	[ $$seeds_status -eq 0 ] && $(MAKE) --no-print-directory bitstream regions && [ $$runs -eq 0 ]
