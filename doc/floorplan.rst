@@ -251,6 +251,24 @@ row 46 holds only 4 of its 34 sites there, so the elastic FIFOs sit in rows
 22, 70 and 82, away from the multipliers of rows 34 and 58 that their DPLLs
 use.
 
+Routing density
+---------------
+
+``make congestion`` counts the pips of every net of the committed seed's
+routed design per block of 8 by 8 tiles and charges the pips of the
+densest 10 of the 191 blocks to the units that drive and receive each net
+(``flow/congestion.py``). On seed 2 of the release run of c22f49e the
+blocks held a median of 4,653 pips and at most 8,081, and the six densest
+lie at columns 32 to 63 and rows 48 to 63, left of the device centre. Of the
+pips there, 48% are nets inside the trace unit: the multiplexer that
+selects one of 64 record slots into a record, the count of lost records
+over 64 inputs and the detection of channel state changes. 8% are the
+core reset net, which has 14,256 loads, on its way to the trace unit, and
+under 5% are the event wires from the channels. The router slows in those
+blocks, and seed 3 did not finish routing there within the 90-minute
+limit of a seed run. The figures of the runs that decided this are in the
+place and route record of the four seeds.
+
 Long paths
 ----------
 

@@ -219,3 +219,12 @@ regions:
 	  echo "regions: the unplaced netlist was not caught" >&2; exit 1; fi; \
 	grep -q "without a BEL" $(REGIONS_DIR)/fault3.log || { echo "regions: fault 3 failed for another reason, see $(REGIONS_DIR)/fault3.log" >&2; exit 1; }; \
 	echo "regions: fault 3 caught: $$(sed -n 's/^regions: //p' $(REGIONS_DIR)/fault3.log | head -1)"
+
+# routing density of a routed design by unit and net, outside ci
+CONGESTION_ROUTED ?= $(FPGA_BUILD)/seed$(FPGA_SEED)/routed.json
+
+.PHONY: congestion
+congestion:
+	@test -f $(CONGESTION_ROUTED) || { echo "congestion: no routed design $(CONGESTION_ROUTED), run pnr-seeds first" >&2; exit 1; }
+	$(PYTHON) flow/congestion.py --json $(CONGESTION_ROUTED) > $(FPGA_BUILD)/congestion.md
+	@sed -n '3,4p' $(FPGA_BUILD)/congestion.md
