@@ -22,6 +22,86 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json fpga_top.json --lpf fpga/
   --placer static --seed N --report report.json --textcfg otn.config
 ```
 
+## Congestion of seed 3, trials on the netlist of c22f49e
+
+Three runs on the synthesized netlist of c22f49e (the RTL of the release
+commit) looked for a way to route seed 3, each in a build folder of its
+own and with the flags of `make pnr-seeds` apart from the one named.
+
+**`--router router2`, four seeds.** Router2 routed every seed, in 345 to
+375 s of routing and 18 to 25 min in all, but no seed met every clock,
+where the default router meets them on seeds 1, 2 and 4 of the same
+placement. The default router stays.
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|---:|
+| `core_clk` | 50 | 55.2 | 57.3 | 57.9 | 59.1 |
+| `line_clk[0]` | 200 | 209.0 | 234.0 | 228.3 | 234.9 |
+| `line_clk[1]` | 200 | 245.4 | **197.8** | 255.7 | 243.8 |
+| `line_clk[2]` | 200 | 214.9 | 253.7 | 219.1 | **189.7** |
+| `line_clk[3]` | 200 | 242.9 | 210.1 | **158.4** | **191.6** |
+| `tx_clk` | 100 | 110.4 | 112.5 | **97.8** | **78.7** |
+| `sdram_clk_int` | 100 | **99.8** | **98.8** | 102.6 | **92.8** |
+| `eth_rxc` | 125 | 145.0 | 146.4 | 164.2 | 152.1 |
+| `eth_tx_clk` | 125 | **121.2** | 135.7 | 132.2 | **111.5** |
+| run time, min | | 19.3 | 24.7 | 23.8 | 18.4 |
+
+**A placement region for the trace control.** A pre-place script put every
+cell of the trace control and its event FIFO (7,117 cells before packing)
+into columns 40 to 92, rows 24 to 44, away from the dense blocks and under
+the trace store. On seeds 1 and 3 the static placer's spreading did not
+converge (overlap of LUTs still 29% after 466 iterations) and both runs
+stayed in strict legalisation for more than 20 minutes, so they were
+stopped. The box holds about twice the logic tiles the cells need; a
+larger box was not tried.
+
+**The default router without the time limit.** Seed 3 of the default flow ran again with a
+time limit of 150 minutes beside the release run of bac96df, whose seed 3
+has the same placement and followed the same arc counts. The unrouted
+arcs fell to 9,140 after 1,200 s of routing and then rose again: 13,571
+at 1,512 s, 13,886 at 2,097 s and 14,330 at 3,489 s, with batches of 1000
+arcs taking 50 to 217 s while the router ripped up and rerouted the same
+nets. It was stopped after 76 minutes in all, since the count was no longer
+falling; whether a much longer run would converge is not known.
+
+The routed design of seed 3 from the router2 run, whose placement is that
+of the default flow, and seed 2 of the release run of c22f49e were read
+with `flow/congestion.py` (`make congestion`), which counts the pips of
+every net per block of 8 by 8 tiles and attributes the pips in the densest
+10 of the 191 blocks (5%) to the unit that drives each net. The unit of a
+cell is taken from its name, and Yosys names a LUT after one of its input
+nets, so some logic of the trace control that compares channel states
+counts under the channels.
+
+| Share of the pips in the dense blocks | Seed 2, release run | Seed 3, router2 |
+|---|---:|---:|
+| trace unit to trace unit | 48.4% | 48.8% |
+| channel to channel | 9.4% | 11.9% |
+| line receive to line receive | 10.9% | 9.4% |
+| reset synchronizers to the trace unit | 8.3% | 6.9% |
+| channel to the trace unit | 4.7% | 4.2% |
+| management to the trace unit | 3.4% | 3.1% |
+
+| Net in the dense blocks, seed 2 of the release run | Pips | Largest fanout |
+|---|---:|---:|
+| `trace.control.detail` (record multiplexer) | 8,872 | 75 |
+| LUTs named after `g_chan[].state_last` (state change detection) | 7,493 | 275 |
+| `trace.control.time_low` (record multiplexer) | 5,813 | 22 |
+| `resets.core_reset.held` (core reset) | 5,504 | 14,256 |
+| `trace.control.loss` (64-input loss count) | 4,211 | 33 |
+| `trace.control.frame_low` (record multiplexer) | 2,801 | 22 |
+| `management.bridge.reg_write` | 2,592 | 76 |
+
+The dense blocks are the trace control's own logic: the AND-OR
+multiplexer that selects one of 64 record slots into 82 bits, the count of
+lost records over 64 inputs, and the state change detection of the
+sixteen channels, together with the core reset net of 14,256 loads
+passing through. The event wires from the channels are under 5% of the
+pips there. A trace control that selects the record in two registered
+stages of 16 slots and counts losses per group would take most of that
+wiring out of one place; it changes the cycle in which a record is taken
+and is not made in this release.
+
 ## Runs of this closure, commits 646263b and 49b7754
 
 Two causes set the line clocks, and both were reset nets. Commit 646263b
@@ -74,9 +154,9 @@ about 5,500 elsewhere, lie at columns 32 to 55 and rows 40 to 56, left of
 the device centre between the line ports and the channels. Of the about
 3,800 LUTs and flip-flops placed there, 2,694 belong to the trace unit, whose
 event capture gathers the decisions, fills and DPLL words of all sixteen
-channels, and 331 to the register block; the rest are channel logic. The
-trace unit sits where the wires of every channel meet, and its event
-inputs are the congestion. A trial of `--router router2` on seed 2 of
+channels, and 331 to the register block; the rest are channel logic. This
+record first took the event inputs of the trace unit for the cause; the
+count of pips per net below shows that they are not. A trial of `--router router2` on seed 2 of
 977bec6 had cut the overused wires from 32,886 to 2,396 in seven
 iterations after about 20 minutes when it was stopped by mistake together
 with another run, so no result of it is recorded.
