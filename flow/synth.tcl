@@ -19,10 +19,12 @@ read_slang -DFPGA_VIEW --allow-use-before-declare --best-effort-hierarchy \
 
 # A keep attribute on a register's wire does not reach its flip-flop, and
 # opt_merge would fold identical registers kept apart for placement into one.
+# read_slang gives a register with an asynchronous reset as $aldff, which
+# becomes $adff only later, so every flip-flop type is matched.
 hierarchy -top $top
 yosys proc
 select -set kept_wires w:* a:keep %i
-setattr -set keep 1 @kept_wires %ci1 t:\$dff t:\$adff t:\$dffe t:\$adffe %u %u %u %i
+setattr -set keep 1 @kept_wires %ci1 t:\$*dff* %i
 
 synth_ecp5 -top $top {*}$::env(SYNTH_OPTIONS) -json $json
 tee -q -o $stat stat -json

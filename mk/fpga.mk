@@ -70,7 +70,7 @@ synth:
 	  SYNTH_PARAMS="PAYLOAD_COLUMNS=$(FPGA_COLUMNS)" \
 	  SYNTH_JSON=$(SYNTH_JSON) SYNTH_STAT=$(SYNTH_DIR)/stat.json TMPDIR=/tmp \
 	    yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl && \
-	  $(PYTHON) flow/synth_check.py --stat $(SYNTH_DIR)/stat.json \
+	  $(PYTHON) flow/synth_check.py --stat $(SYNTH_DIR)/stat.json --netlist $(SYNTH_JSON) \
 	    --mult18 $(SYNTH_MULT18) --ebr $(SYNTH_EBR) && \
 	  $(STAMP) write $(SYNTH_DIR)/stamp "$(SYNTH_KEY)" $(SYNTH_INPUTS); \
 	fi
