@@ -166,11 +166,14 @@ With the line clocks clear, the next limits were two `tx_clk` paths on
 seeds 3 and 4 of 49b7754. Synthesis had merged the four per-port
 `block_start` registers into one flip-flop, which drove all sixteen lane
 transmitters from (102,84), 6.4 ns of routing, because a `keep` attribute
-on a wire does not reach its flip-flop. `flow/synth.tcl` now sets `keep` on
-the driver of every kept wire. The other path ran from the read pointer of
-a lane bridge through the subtractor of its fill to the block RAM read
-enable; `cdc_fifo` now gives `rd_avail` from an equality of the pointers.
-Both are in 977bec6.
+on a wire does not reach its flip-flop. `flow/synth.tcl` was changed in
+977bec6 to set `keep` on the driver of every kept wire, but it matched only
+`$dff`, `$adff`, `$dffe` and `$adffe`, and `read_slang` gives a register
+with an asynchronous reset as `$aldff`, so the four registers stayed one
+flip-flop until 5fb0d92 (section "Kept registers" below). The other path ran
+from the read pointer of a lane bridge through the subtractor of its fill
+to the block RAM read enable; `cdc_fifo` now gives `rd_avail` from an
+equality of the pointers. Both changes are in 977bec6.
 
 On seed 1 of 49b7754 the crossing check failed three `core_clk` to line
 clock pairs, 5.05 to 5.90 ns against 5 ns. Each worst path ended on the
