@@ -1,6 +1,50 @@
 # Release-style place and route, four seeds
 
-## Release run, commit c22f49e
+## Release 1.0, commit c45af69
+
+The release run placed and routed the netlist of c45af69, in which
+synthesis keeps the four per-port `block_start` flip-flops apart (section
+"Kept registers" below). Seeds 1, 2 and 4 met every clock with no hold
+violation and every crossing bound; seed 3 stopped at the 90-minute limit
+with 185,749 arcs unrouted. `runs/pnr-final.png` is seed 1 of this run.
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 4 |
+|---|---:|---:|---:|---:|
+| `core_clk` | 50 | 63.7 | 64.5 | 66.0 |
+| `line_clk[0]` | 200 | 273.9 | 254.3 | 262.8 |
+| `line_clk[1]` | 200 | 264.1 | 271.2 | 275.6 |
+| `line_clk[2]` | 200 | 303.5 | 296.0 | 259.8 |
+| `line_clk[3]` | 200 | 242.9 | 247.4 | 227.3 |
+| `tx_clk` | 100 | 146.5 | 144.3 | 138.5 |
+| `sdram_clk_int` | 100 | 116.5 | 124.8 | 116.9 |
+| `eth_rxc` | 125 | 147.5 | 167.2 | 145.5 |
+| `eth_tx_clk` | 125 | 148.7 | 155.1 | 132.4 |
+
+## Kept registers, commit 5fb0d92
+
+The worst `tx_clk` path of seed 1 of bac96df (9.00 ns of 10) ran from one
+`block_start` flip-flop at (101,76) over 5.54 ns of routing to the lane
+transmitters of port 0 at (27,23), because the netlist still held one
+flip-flop for the four ports. `read_slang` gives a register with an
+asynchronous reset as `$aldff`, which the keep selection of 977bec6 did not
+match. With every flip-flop type matched, the netlist holds four
+`block_start` flip-flops, and `flow/synth_check.py` now fails when a kept
+wire shares its net with another kept wire, is a constant or is not driven
+by a flip-flop; on the netlist of bac96df it fails on the three merged
+wires. The four seeds of the new netlist, run beside the release run of
+bac96df, gave the figures of the table above: `tx_clk` rose from 111.1,
+144.0 and 124.3 MHz to 146.5, 144.3 and 138.5 MHz on seeds 1, 2 and 4, and
+the worst `tx_clk` path of seed 1 is now the transmit reset net (6.83 ns).
+The release run routed the same netlist again with the same results.
+
+## Release run of bac96df
+
+The first release run (bac96df, RTL of c22f49e) routed seeds 1, 2 and 4 to
+the same figures as the run of c22f49e below, and seed 3 stopped at the
+limit again, its arc counts equal to those of the earlier run. It failed on
+the drawn-fault table (`runs/release-run.md`), not on place and route.
+
+## Release run attempt, commit c22f49e
 
 With the reset, `block_start` and bridge read-enable fixes, seeds 1, 2 and
 4 met every clock with no hold violation (line clocks 246.5 to 299.1 MHz,
