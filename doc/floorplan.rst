@@ -179,77 +179,77 @@ cell on its nets. The target fails when a cell has no placement or sits on a
 tile without such a site, when more than 2% of a resource belongs to no
 unit, or when a region holds more than its sites. Two broken site lists and
 the unplaced netlist are run through it as well, and each must fail. The tables come from seed
-1 of the four-seed run of 646263b, which misses ``line_clk[3]``.
+1 of the release run of 6721d3f, which meets every clock.
 
 .. table:: LUT4 and carry halves
 
-   ============================ ===== ====== ===== ====== ====== ===== ====== ====== ===== ======
-   Region                         top              middle              bottom
-   Unit class                    left centre right   left centre right   left centre right  Total
-   ============================ ===== ====== ===== ====== ====== ===== ====== ====== ===== ======
-   lane deskew, frame aligner   1,727               2,326     12        2,869    101        7,035
-   overhead, tributary demux       60    108          577    372          350    827        2,294
-   justification, demapper               768                 840     8     64  1,289        2,969
-   elastic FIFO, DPLL               2  1,350 1,811      9  2,685 5,729         2,486 2,686 16,758
-   lane pacer, striping, bridge   196    701 1,172             5           10  1,277   779  4,140
-   trace                        1,047     31        2,193  1,420   327     72     83    13  5,186
-   SDRAM controller               388      5            3                                     396
-   management, register bridge    293  2,870   229             4    12                   2  3,410
-   counters, alarms, registers             1          750  1,002   338    402     12    75  2,580
-   top level, resets, monitors    207    271    63    220    276           73     83        1,193
-   used                         3,920  6,105 3,275  6,078  6,616 6,414  3,840  6,158 3,555 45,961
-   sites                        9,184  9,408 8,960  9,512  9,744 9,280  9,184  9,408 8,960 83,640
-   ============================ ===== ====== ===== ====== ====== ===== ====== ====== ===== ======
+   ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+   Region                          top               middle               bottom
+   Unit class                     left centre  right   left centre  right   left centre  right  Total
+   ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+   lane deskew, frame aligner    2,698                1,542      7     11  3,507     79      3  7,847
+   overhead, tributary demux               91           788    242     12    146    895      3  2,177
+   justification, demapper          34    467            87    699                1,101      5  2,393
+   elastic FIFO, DPLL               52  1,547  1,803     57  3,284  5,650      4  2,519  2,486 17,402
+   lane pacer, striping, bridge     99    656  1,393      6    745    315         1,055  1,187  5,456
+   trace                           962     20         2,549  1,115    330    337    157     21  5,491
+   SDRAM controller                359     38                                                     397
+   management, register bridge     105  2,970    167     81     40     15                    3  3,381
+   counters, alarms, registers                           69    269      9     18      7      4    376
+   top level, resets, monitors      19    355    163    414    205            66     78      5  1,305
+   used                          4,328  6,144  3,526  5,593  6,606  6,342  4,078  5,891  3,717 46,225
+   sites                         9,184  9,408  8,960  9,512  9,744  9,280  9,184  9,408  8,960 83,640
+   ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
 .. table:: Flip-flops
 
-   ============================ ===== ====== ===== ====== ====== ===== ====== ====== ===== ======
-   Region                         top              middle              bottom
-   Unit class                    left centre right   left centre right   left centre right  Total
-   ============================ ===== ====== ===== ====== ====== ===== ====== ====== ===== ======
-   lane deskew, frame aligner   1,810               2,349     16        3,066     61        7,302
-   overhead, tributary demux       15     63          507    341          277    610        1,813
-   justification, demapper               725    81           532    56     27  1,079   158  2,658
-   elastic FIFO, DPLL               8    801   698     11  1,032 1,982         1,014 1,086  6,632
-   lane pacer, striping, bridge   154    856 1,312            20    18     10  1,359   937  4,666
-   trace                        1,042    107        1,819  1,462   407     64    267    48  5,216
-   SDRAM controller               284     13           35                                     332
-   management, register bridge    409  3,066   236      1     42                            3,754
-   counters, alarms, registers             2          231    445     9    121      1          809
-   top level, resets, monitors    111     34    25    186    224     1     26     44          651
-   used                         3,833  5,667 2,352  5,139  4,114 2,473  3,591  4,435 2,229 33,833
-   sites                        9,184  9,408 8,960  9,512  9,744 9,280  9,184  9,408 8,960 83,640
-   ============================ ===== ====== ===== ====== ====== ===== ====== ====== ===== ======
+   ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+   Region                          top               middle               bottom
+   Unit class                     left centre  right   left centre  right   left centre  right  Total
+   ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+   lane deskew, frame aligner    2,851                1,267      5         3,358     26         7,507
+   overhead, tributary demux         9     23           678    194           136    743         1,783
+   justification, demapper           2    620     40     49    504     44           964    163  2,386
+   elastic FIFO, DPLL               33    830    701     12  1,254  1,909      6  1,125    986  6,856
+   lane pacer, striping, bridge     78    772  1,532           167     22         1,097  1,273  4,941
+   trace                           810     57         2,097  1,339    404    178    218    124  5,227
+   SDRAM controller                243     52      3     31                                       329
+   management, register bridge     139  3,417     96     84    101                    4         3,841
+   counters, alarms, registers                           30    307      7      6      2           352
+   top level, resets, monitors      19     33     55    300    212      2     24     10      6    661
+   used                          4,184  5,804  2,427  4,548  4,083  2,388  3,708  4,189  2,552 33,883
+   sites                         9,184  9,408  8,960  9,512  9,744  9,280  9,184  9,408  8,960 83,640
+   ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
 .. table:: Block RAMs
 
-   ============================ ==== ====== ===== ====== ====== ===== ====== ====== ===== =====
-   Region                        top              middle              bottom
-   Unit class                   left centre right   left centre right   left centre right Total
-   ============================ ==== ====== ===== ====== ====== ===== ====== ====== ===== =====
-   lane deskew, frame aligner      4                   4                   8                 16
-   overhead, tributary demux                           1      1            1      1           4
-   justification, demapper                                                                    0
-   elastic FIFO, DPLL              2     15    12                   3            15    17    64
-   lane pacer, striping, bridge    2      2     4                                 5     3    16
-   trace                           1                   4                                      5
-   SDRAM controller                                                                           0
-   management, register bridge     4      1                                                   5
-   counters, alarms, registers                         1                                      1
-   top level, resets, monitors                                                                0
-   used                           13     18    16     10      1     3      9     21    20   111
-   sites                          18     18    16     18     18    16     36     36    32   208
-   ============================ ==== ====== ===== ====== ====== ===== ====== ====== ===== =====
+   ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+   Region                          top               middle               bottom
+   Unit class                     left centre  right   left centre  right   left centre  right  Total
+   ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+   lane deskew, frame aligner        7                    1                    8                   16
+   overhead, tributary demux                              2                           2             4
+   justification, demapper                                                                          0
+   elastic FIFO, DPLL                4     13     11                    4      1     14     17     64
+   lane pacer, striping, bridge      1      2      5                                  4      4     16
+   trace                                                  5                                         5
+   SDRAM controller                                                                                 0
+   management, register bridge       2      3                                                       5
+   counters, alarms, registers                                   1                                  1
+   top level, resets, monitors                                                                      0
+   used                             14     18     16      8      1      4      9     20     21    111
+   sites                            18     18     16     18     18     16     36     36     32    208
+   ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
 The 32 multipliers of the DPLLs use rows 34 and 58 only, 12 in the middle
 centre and 20 in the middle right region, of the 36 and 32 sites there.
 
-The logic is densest in the centre column and the middle row, at 64% to
-69% of the LUT sites, while the top and bottom of the right third are 37%
-to 40% full. The block RAMs of row 22 are full in the centre and right, and
-row 46 holds only 4 of its 34 sites there, so the elastic FIFOs sit in rows
-22, 70 and 82, away from the multipliers of rows 34 and 58 that their DPLLs
-use.
+The logic is densest in the centre column and the middle row, at 59% to
+68% of the LUT sites, while the top right, bottom left and bottom right
+regions are 39% to 44% full. The block RAMs of row 22 are full in the
+centre and right, and the middle row holds only 5 of its 34 sites in the
+centre and right, so 60 of the 64 elastic FIFOs sit in rows 22, 70 and 82,
+away from the multipliers of rows 34 and 58 that their DPLLs use.
 
 Routing density
 ---------------
@@ -273,7 +273,8 @@ Long paths
 ----------
 
 The worst path of each clock on that seed shows where the floorplan
-stretches.
+stretches. Three of them end on the clear of a reset synchronizer's loads,
+whose nets span the device.
 
 .. list-table::
    :header-rows: 1
@@ -283,30 +284,27 @@ stretches.
      - Delay (budget)
      - Path
    * - ``core_clk``
-     - 15.62 ns (20)
-     - from the state of the lead channel of port 1 at (87, 43) through
-       the buffer and DPLL logic of a follower, over columns 72 to 120,
-       because the lead and follower buffers of a port are placed apart
+     - 15.70 ns (20)
+     - the fill of a channel buffer of port 1 at (113, 59) through the read
+       logic at (81, 57) and (75, 45) back to the DPLL loop filter at
+       (118, 58), 5.45 ns of logic and 10.26 ns of routing
    * - ``line_clk[3]``
-     - 5.88 ns (5)
-     - from the line-receive reset synchronizer of port 3 at (32, 37) to a
-       LUT at (36, 78) and back to the receive logic at (19, 50). Seed 4
-       misses on the same net
+     - 4.12 ns (5)
+     - the line-receive reset synchronizer of port 3 at (43, 44) to the
+       clear of a lane receiver at (20, 91), 3.43 ns of routing
    * - ``tx_clk``
-     - 7.89 ns (10)
-     - the block start register at (107, 19) drives the take logic of all
-       sixteen lanes, here at (48, 86). Synthesis merges the four per-port
-       registers into one
+     - 6.83 ns (10)
+     - the transmit reset synchronizer at (114, 16) to the clear of a lane
+       transmitter of port 3 at (44, 85), 6.14 ns of routing
    * - ``sdram_clk_int``
-     - 7.98 ns (10)
-     - 11 levels of command logic inside the SDRAM controller, within
-       columns 35 to 43 and rows 4 to 6
+     - 8.59 ns (10)
+     - ten levels of the trace store's command logic, from its owed flag
+       at (30, 28) through the event FIFO read valid at (23, 32) to a clock
+       enable at (21, 39), 2.02 ns of logic and 6.57 ns of routing
    * - ``eth_tx_clk``
-     - 7.35 ns (8)
-     - the fetch logic of the trace data FIFO runs from (83, 4) out to
-       (44, 17) and back to (80, 8). The five management block RAMs sit in
-       row 22 at columns 26 to 69, because the elastic FIFOs take the
-       centre and right of that row
+     - 6.72 ns (8)
+     - the MAC address register of the management engine to its length
+       counter, a carry chain, 4.89 ns of routing
    * - ``eth_rxc``
-     - 6.93 ns (8)
-     - receive MAC state, within columns 58 to 65 and rows 2 to 11
+     - 6.78 ns (8)
+     - receive MAC control state, 2.38 ns of logic and 4.40 ns of routing
