@@ -2172,8 +2172,10 @@ sit in the recipe of any of them.
      - a check could not run, or one of the row's checks also fails on the
        unchanged tree
 
-A row leaves the table only when it does not build or its line is gone. A
-row that is not caught is a gap in the checks and is closed by a better
+A row leaves the table only when it does not build or its line is gone.
+A row whose line was changed by a later commit is re-based on the line as
+it now reads when the same fault still applies there, with a note that
+says so. A row that is not caught is a gap in the checks and is closed by a better
 check. A fault that is shown to be equivalent stays in the table with
 ``equivalent`` and the reason in its note, and another row is drawn.
 
@@ -2186,6 +2188,13 @@ check. A fault that is shown to be equivalent stays in the table with
      - the first two RTL rows and the first LPF row of the table, each
        stopped at its first failing check. It fails unless all three are
        caught. Part of ``make ci``
+   * - ``make drawn-table-check``
+     - every row of the table against the tree: its file exists and holds
+       the drawn line, and an RTL file has checks. Two broken copies of the
+       table (drawn text changed, file missing) must each fail. Part of
+       ``make ci``, so a row whose line a commit changed is found before
+       ``drawn-all``, where it would fail the baseline of every row with
+       the same checks
    * - ``make drawn-all``
      - every row with every check, outside CI. Each distinct set of checks
        first runs on an unchanged copy. Results go to

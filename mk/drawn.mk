@@ -4,8 +4,8 @@ DRAWN_JOBS  ?= 2
 DRAWN_RUN    = $(PYTHON) scripts/run_drawn.py --table $(DRAWN_TABLE) --iodb $(IODB) --netlist $(SYNTH_JSON) \
                --jobs $(DRAWN_JOBS) --clock-flow $(CLOCKS_FLOW)
 
-.PHONY: clocks-check drawn-ci drawn-all drawn-draw
-ci: clocks-check drawn-ci
+.PHONY: clocks-check drawn-ci drawn-all drawn-draw drawn-table-check
+ci: clocks-check drawn-table-check drawn-ci
 
 # clock constraints against the clock table and synthesis options against each
 # other, then broken copies that must each fail
@@ -37,6 +37,27 @@ clocks-check:
 	$(call clocks_fault,mk/rx.mk,s/line_clk=267/line_clk=150/,below the 200 MHz,unit_lowered)
 	$(call clocks_fault,mk/fpga.mk,s/SYNTH_OPTIONS="-nowidelut"/SYNTH_OPTIONS=""/,different options,ooc_options)
 	$(call clocks_fault,fpga/otn.lpf,$$ a MULTICYCLE FROM CLKNET "core_clk" TO CLKNET "core_clk" 2 X;,is a timing exception,multicycle_added)
+
+# every row of the table must still apply to the tree, or drawn-all reports it
+# as an error and fails the baseline of its check group. Two broken copies of
+# the table, a row whose drawn text is not in its file and a row on a missing
+# file, must each fail.
+# $(1) awk action on the row, $(2) text the finding must hold, $(3) name
+define drawn_table_fault
+	@dir=$(DRAWN_BUILD)/table/$(3); rm -rf $$dir; mkdir -p $$dir; \
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$2 == "d001" { $(1) } { print }' $(DRAWN_TABLE) > $$dir/table.tsv; \
+	if cmp -s $(DRAWN_TABLE) $$dir/table.tsv; then echo "drawn-table-check: fault $(3) changed nothing" >&2; exit 1; fi; \
+	if $(PYTHON) scripts/run_drawn.py --table $$dir/table.tsv --iodb - --check-table > $$dir/check.log 2>&1; then \
+	  echo "drawn-table-check: fault $(3) was not caught" >&2; exit 1; fi; \
+	if ! grep -q '$(2)' $$dir/check.log; then \
+	  echo "drawn-table-check: fault $(3) failed without the finding '$(2)'" >&2; cat $$dir/check.log >&2; exit 1; fi; \
+	echo "drawn-table-check: fault $(3) caught: $$(grep -m1 '$(2)' $$dir/check.log)"
+endef
+
+drawn-table-check:
+	$(PYTHON) scripts/run_drawn.py --table $(DRAWN_TABLE) --iodb - --check-table
+	$(call drawn_table_fault,$$6 = $$6 " x",d001: no line of,text_changed)
+	$(call drawn_table_fault,$$3 = "rtl/missing.sv",rtl/missing.sv is missing,file_missing)
 
 # drawn faults, the CI rows and the whole table. The checks that judge a copy
 # must pass on the unchanged tree first, so the CI targets of those checks

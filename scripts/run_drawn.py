@@ -92,6 +92,36 @@ def first_line(text, pattern):
     return match.group(0).strip()[:160] if match else ""
 
 
+def locate(lines, row):
+    """Line number of the drawn text: its own line, else the nearest line that reads the same."""
+    number = int(row["line"])
+    if 0 < number <= len(lines) and lines[number - 1] == row["original"]:
+        return number
+    found = [index + 1 for index, line in enumerate(lines) if line == row["original"]]
+    return min(found, key=lambda candidate: abs(candidate - number)) if found else None
+
+
+def check_table(rows, root):
+    """Every row must still apply to the tree: its file exists and holds the drawn line."""
+    problems = []
+    for row in rows:
+        path = os.path.join(root, row["file"])
+        if not os.path.exists(path):
+            problems.append(f"{row['id']}: {row['file']} is missing")
+            continue
+        if fault_class(row["file"]) == "rtl" and row["file"] not in RTL_CHECKS and "/prims/" not in row["file"]:
+            problems.append(f"{row['id']}: {row['file']} has no checks")
+        lines = open(path, encoding="utf-8").read().split("\n")
+        if locate(lines, row) is None:
+            problems.append(f"{row['id']}: no line of {row['file']} matches the drawn text")
+    for problem in problems:
+        print(f"run_drawn: FAIL {problem}")
+    if problems:
+        return 1
+    print(f"run_drawn: table check: {len(rows)} rows, the drawn line of each found in its file")
+    return 0
+
+
 class Row:
     def __init__(self, row, args):
         self.row, self.args = row, args
@@ -118,12 +148,10 @@ class Row:
         if not os.path.exists(path):
             return f"{self.row['file']} is missing"
         lines = open(path, encoding="utf-8").read().split("\n")
-        number = int(self.row["line"])
-        if not (0 < number <= len(lines) and lines[number - 1] == self.row["original"]):
-            found = [index + 1 for index, line in enumerate(lines) if line == self.row["original"]]
-            if not found:
-                return "no line of the file matches the drawn text"
-            number = min(found, key=lambda candidate: abs(candidate - number))
+        number = locate(lines, self.row)
+        if number is None:
+            return "no line of the file matches the drawn text"
+        if number != int(self.row["line"]):
             self.where = f"line moved to {number}"
         lines[number - 1] = self.row["edited"]
         with open(path, "w", encoding="utf-8") as handle:
@@ -289,6 +317,8 @@ def main():
     parser.add_argument("--results", help="write the results as a table to this file")
     parser.add_argument("--list-targets", action="store_true",
                         help="print the make targets whose checks the selected rows use, and run nothing")
+    parser.add_argument("--check-table", action="store_true",
+                        help="check that every row still applies to the tree, and run nothing")
     parser.add_argument("--baseline", action="store_true",
                         help="run the checks of every row on an unchanged copy first, and judge no row whose checks fail there")
     args = parser.parse_args()
@@ -310,6 +340,9 @@ def main():
             print(f"run_drawn: FAIL no rows {sorted(missing)}")
             return 1
         rows = [row for row in rows if row["id"] in args.ids]
+
+    if args.check_table:
+        return check_table(rows, args.root)
 
     if args.list_targets:
         targets = set()

@@ -46,7 +46,8 @@ DPLL, demapper, registers, SDRAM model, SDRAM controller, trace unit,
 management unit), the ECP5 cell models and the pin-level simulation of
 `fpga_top`, the top-level testbench on short frames (`PAYLOAD_COLUMNS=240`,
 68 cases in both views), 16 rows of the top-level planted-fault table and
-the planted faults of the quicker unit benches, the first drawn faults,
+the planted faults of the quicker unit benches, checks that every drawn
+fault still applies to the tree and runs the first of them,
 synthesizes the whole design at full size, packs it for the device and
 checks every pin against the device database. Each check is also run on
 broken inputs that it must reject.

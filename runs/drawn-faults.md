@@ -1,5 +1,38 @@
 # Drawn faults
 
+## Every row in one run, and the table check
+
+`make drawn-all` ran as one target for the first time in the release run
+of bac96df. It ran the 31 rows in 5,886 s: 23 caught, 3 not caught (d011,
+d025 and d027, each marked equivalent in the table) and 5 errors. Row d018
+drew its line from `mk/fpga.mk` before commit 919548e removed
+`SYNTH_KEEP=` from it, so the row no longer applied ("line gone"). Its
+unchanged copy, the baseline of every flow row with the same checks,
+failed the same way, and the runner therefore marked d018, d019, d021,
+d022 and d030 as errors. Commit c45af69 re-based d018 on the line as it
+now reads, with the same `-nodsp` option added, and `run_drawn.py --ids
+d018` on that commit passed its baseline in 469 s and caught the row
+alone by the clock check in 427 s. The release run of the release commit
+ran the whole table again (`runs/release-run.md`).
+
+A row whose line a commit changes was found only when `drawn-all` ran.
+`make drawn-table-check`, part of `make ci` since then, checks that the
+file of every row exists and holds the drawn line and that an RTL file has
+checks, and two broken copies of the table must fail. On the table as it
+stood before c45af69 it fails on d018:
+
+```
+run_drawn: FAIL d018: no line of mk/fpga.mk matches the drawn text
+```
+
+```
+run_drawn: table check: 31 rows, the drawn line of each found in its file
+drawn-table-check: fault text_changed caught: run_drawn: FAIL d001: no line of rtl/port_align.sv matches the drawn text
+drawn-table-check: fault file_missing caught: run_drawn: FAIL d001: rtl/missing.sv is missing
+```
+
+## First draw
+
 `scripts/draw_faults.py` drew the first 19 rows of `tests/cases/drawn_faults.tsv` from commit c13af71 with seed 1644196799: 12 from the RTL, 4 from the LPF and 3 from the flow files. The table was fixed before any row ran. `scripts/run_drawn.py --baseline` then ran every row on its own copy of that commit, two rows at a time, after one unchanged copy per set of checks. Every baseline passed, so a check that fails on a copy fails because of its fault.
 
 ```
