@@ -1,5 +1,5 @@
 # every result in runs/ from committed files, outside ci
-.PHONY: ooc-all results
+.PHONY: ooc-all results results-packages
 OOC_UNITS := chan_buffer:67 chan_demap:67 core_regs:67 jc_engine:67 port_oh:67 lane_rx:267 lane_tx:133
 
 ooc-all:
@@ -25,10 +25,18 @@ ooc-all:
 .PHONY: results-runs
 results-runs: ci plants-all model-longrun model tb-full tb-raw-full sdram-full trace-full drawn-all ooc-all
 
-results: synth
+# Debian packages of the runs that CI does not install: rumur, perl and bc
+# for the Murphi models. A release run on a new machine stopped at
+# 'missing tool: rumur' before this step.
+RESULTS_PACKAGES := make g++ python3 python3-docutils git rumur perl bc
+
+results: results-packages synth
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory -j1 pnr-seeds > $(BUILD)/pnr-seeds.log 2>&1 & seeds=$$!; \
 	nice -n 10 $(MAKE) --no-print-directory -k results-runs; runs=$$?; \
 	wait $$seeds; seeds_status=$$?; cat $(BUILD)/pnr-seeds.log; \
 	echo "results: seeds exit $$seeds_status, other runs exit $$runs"; \
 	[ $$seeds_status -eq 0 ] && $(MAKE) --no-print-directory bitstream regions && [ $$runs -eq 0 ]
+
+results-packages:
+	scripts/install_packages.sh $(RESULTS_PACKAGES)

@@ -32,7 +32,9 @@ wrappers in `rtl/prims/` with a silicon view and an FPGA view (`FPGA_VIEW`).
 
 The machine needs Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 with
 ecppack, Icarus Verilog, a C++17 compiler, GNU make and Python 3 with
-docutils. `.ci/run` installs the Debian packages and checks the tools.
+docutils, and the Murphi runs need rumur. `.ci/run` and `make results`
+install the Debian packages they use (`scripts/install_packages.sh`) and
+the targets check the tools of the machine image.
 
 The test command is
 
