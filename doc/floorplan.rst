@@ -179,7 +179,7 @@ cell on its nets. The target fails when a cell has no placement or sits on a
 tile without such a site, when more than 2% of a resource belongs to no
 unit, or when a region holds more than its sites. Two broken site lists and
 the unplaced netlist are run through it as well, and each must fail. The tables come from seed
-1 of the release run of 6721d3f, which meets every clock.
+1 of the release run of d6d46c8, which meets every clock.
 
 .. table:: LUT4 and carry halves
 
@@ -257,14 +257,16 @@ Routing density
 ``make congestion`` counts the pips of every net of the committed seed's
 routed design per block of 8 by 8 tiles and charges the pips of the
 densest 10 of the 191 blocks to the units that drive and receive each net
-(``flow/congestion.py``). On seed 2 of the release run of c22f49e the
-blocks held a median of 4,653 pips and at most 8,081, and the six densest
-lie at columns 32 to 63 and rows 48 to 63, left of the device centre. Of the
-pips there, 48% are nets inside the trace unit: the multiplexer that
-selects one of 64 record slots into a record, the count of lost records
-over 64 inputs and the detection of channel state changes. 8% are the
-core reset net, which has 14,256 loads, on its way to the trace unit, and
-under 5% are the event wires from the channels. The router slows in those
+(``flow/congestion.py``). On seed 2 of the release run of d6d46c8 the
+blocks held a median of 4,680 pips and at most 7,221, and five of the six
+densest lie at columns 40 to 63 and rows 48 to 63, left of the device
+centre. Of the pips there, 46% are nets inside the trace unit: the
+multiplexer that selects one of 64 record slots into a record, the count
+of lost records over 64 inputs and the detection of channel state
+changes. 8% are the core reset net, which has 14,256 loads, on its way to
+the trace unit, and 3% are the event wires from the channels. On seed 2
+of c22f49e, before the kept ``block_start`` flip-flops, the figures were
+4,653 and 8,081 pips, with 48% inside the trace unit. The router slows in those
 blocks, and seed 3 did not finish routing there within the 90-minute
 limit of a seed run. The figures of the runs that decided this are in the
 place and route record of the four seeds.

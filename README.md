@@ -81,72 +81,82 @@ Full-size runs are separate targets, run outside CI:
 
 ## Status
 
-Each figure names the commit it comes from, directly or through its run
-record. The RTL last changed in commit 05e40f7 (zero fill of a raw capture
-gap), and the flow in c22f49e and b0c0468 (CI selection of planted faults,
-the crossing source table). Figures from earlier commits say so.
+Release 1.0 is commit d6d46c8. `make results` ran on a clean clone of it
+with an empty build folder and an empty HOME and exited 0 after 1 h 55 min
+(`runs/release-run.md`). Every figure below comes from that run unless it
+names another commit. The commits after d6d46c8 change only the run
+records, the documents and this README. The RTL last changed in 05e40f7
+(zero fill of a raw capture gap), and the flow in 5fb0d92 (the flip-flop
+of every kept wire) and d6d46c8 (the Debian packages of the release runs).
 
-Release 1.0 is not made yet. `make results` ran on a clean clone of
-c22f49e and did not finish inside the session. Seeds 1, 2 and 4, CI,
-coverage, full frames in both views, the out-of-context runs, utilization,
-the model long run, Murphi, the unit and pin-level planted faults and the
-bitstream finished; seed 3 stopped at the routing limit, and the whole
-planted-fault table, the drawn faults in one run and the full-length raw
-capture were still running (`runs/release-run.md`).
+Release 1.0 meets every sign-off item of the requirements that a run can
+show. Open are seed 3 of the four place and route seeds, which does not
+finish routing within the limit of a seed run (the requirements ask for
+the committed seed and one other, and seeds 1, 2 and 4 meet every clock),
+and a test of the bitstream on a board, for which there is no board.
 
 ### Met
 
 | Item | Figure | Record |
 |---|---|---|
-| CI (`.ci/run` from a clean clone, empty HOME) | passes in 24.5 min on c22f49e, on a machine shared with the release run (12.9 min on c3a7f2c alone) | `runs/release-run.md` |
-| top-level testbench, short frames | 68 cases in both views, 136 of 136 runs pass, every register access over RGMII, in the CI run and the release run of c22f49e | `runs/tb-ci.md` |
+| release 1.0, `make results` from a clean checkout | exit 0 after 1 h 55 min on 15 cores, every run below in one make, rumur installed by the run itself | `runs/release-run.md` |
+| CI (`make ci`) | passes inside the release run of d6d46c8 | `runs/release-run.md` |
+| top-level testbench, short frames | 68 cases in both views, 136 of 136 runs pass, every register access over RGMII | `runs/tb-ci.md`, `runs/release-run.md` |
 | sixteen 2.5G and four 10G clients bit-exact at every ±20 ppm corner with dense and random justification | `dense_trib_amp`, `tenG_amp_plus20`, `tenG_amp_minus20`, `random_trib_amp` (+2 then 0, 0 then +2 and −1 then +2 seen) | `runs/tb-ci.md` |
 | line errors | ODU1, ODU2 and MFAS loss and recovery, missing and wrong lane markers, swapped lanes, lanes beyond the deskew range, sparse header errors, each with its alarms and counters and every other port bit-exact | `runs/tb-frame-dpll.md`, `runs/tb-lane-errors.md` |
 | DPLL limits | integrator saturation at both limits and the clamp of the frequency word, every word compared with the model | `runs/tb-frame-dpll.md` |
 | management errors and registers | damaged preamble and SFD, RX_ER, oversize frame, full receive buffer, bad opcodes and counts, short requests, MAC and IP change, unmapped addresses in every group, MDIO against a clause 22 PHY model, `PHY_CTRL`, parity errors, every trace register | `runs/tb-ci.md`, `runs/tb-registers.md` |
 | trace and SDRAM error paths | start during a capture, raw capture across a clock stop and a line-receive reset with zero fill and `TRACE_GAP_ADDR`, row misses on both paths, SDRAM and `eth_rx_clk` resets behind a request | `runs/tb-ci.md` |
 | request held over a core reset at the top level | `core_reset_held_request`, taken in the first `core_clk` cycle after the reset and answered once, with `core_clk` held inside the reset (see known issues) | `runs/tb-ci.md` |
-| top-level testbench, full frames | 6 cases in both views, 12 of 12 pass, clock stop, line-receive reset, mode change and JC and FAS errors included, release run of c22f49e (and 646263b) | `runs/tb-full.md`, `runs/release-run.md` |
-| planted faults in the top-level testbench | 64 rows; CI runs 16, 16 of 16 caught on c22f49e; every row was caught on the branch that added it (31, 32, 33, 36 and 32 rows on those branches) | `runs/tb-plant.md` |
-| line and toggle coverage | 2,877 of 2,906 RTL lines (99.0%, target 90%), 88.2% of toggles, 148 of 148 runs, every missed line classified, release run of c22f49e | `runs/coverage.md`, `runs/release-run.md` |
-| place and route, four seeds, no allow-fail | on c22f49e seeds 1, 2 and 4 meet every clock with no hold violation: `core_clk` 66.2 to 68.8 MHz (50), line clocks 246.5 to 299.1 (200), `tx_clk` 111.1 to 144.0 (100), `sdram_clk` 105.9 to 118.7 (100), `eth_rxc` 150.1 to 162.6 (125), `eth_tx_clk` 129.5 to 154.1 (125); seed 3 stopped at the 90-minute limit of a seed run with 13,468 arcs unrouted; `make bitstream` packs seed 1 (1.3 MB) |  `runs/release-run.md`, `runs/pnr-seeds.md` |
-| crossing bounds in the routed design | seeds 1, 2 and 4 of c22f49e report exactly the 29 clock pairs of the clock plan, every worst path inside its bound or ending on a reset synchronizer clear, and all 86 Gray pointers and held fields inside their bounds (nearest the deskew write pointer, 1.31 to 1.58 of 5 ns; widest the trace command, 5.01 to 5.41 of 10 ns), with 0.3 ns of primary clock skew per side assumed, checked with the crossing table of b0c0468; the spacings inside one clock are proved or asserted | `runs/release-run.md`, `runs/cdc-skew.md` |
-| ECP5 cell models and pin-level simulation of `fpga_top` | 72 cell checks, bit order and latency of the DDR cells as in the Lattice models; a tributary and a 10G case bit-exact from the line pins to the client pins, every SDRAM pin one register behind the core; 8 of 8 cell and 5 of 5 pin faults caught in the release run | `runs/pin-sim.md`, `runs/ddr-cells.md` |
-| unit testbenches | management 103 of 103, SDRAM model and controller, trace unit 24 checks in both views and 37 smoke checks, `jc_engine` and `chan_buffer` 62 of 62, line receive, registers 42 checks, model 22 self-tests, all passing in the CI run of c22f49e | `runs/*-test*.md` |
-| reference model long run, 4 s at full frames, 14 cases | acquisition 5.32 ms, fill within 7 words of center (limit 512), earlier commit | `runs/model-longrun.md` |
-| management protocol, Murphi | passes at 2,469 states, every variant with a rule removed fails, earlier commit | `runs/murphi.md` |
-| raw capture, full length | all 16,777,216 words bit-exact, 1.6000 Gb/s written, 3.106 Gb/s usable, working tree on top of d8a0de5 | `runs/tb-raw-full.md` |
-| gate-level smoke test of `otn_core` | `dense_trib_amp` and `tenG_amp_plus20` pass on the synthesized netlist with 102 checkers bound, on the crossing branch of 646263b | `runs/netlist-smoke.md`, `runs/cdc-skew.md` |
-| four-state simulation (Icarus) against two-state (Verilator) | both views pass on c22f49e (no unknown output after power-on, dumps identical, 58 requests answered) in a run of its own after the release run's attempt timed out under load |  `runs/release-run.md`, `runs/fourstate.md` |
+| top-level testbench, full frames | 6 cases in both views, 12 of 12 pass, clock stop, line-receive reset, mode change and JC and FAS errors included | `runs/tb-full.md`, `runs/release-run.md` |
+| raw capture, full length | all 16,777,216 words bit-exact, 1.6000 Gb/s written, 3.106 Gb/s usable | `runs/tb-raw-full.md`, `runs/release-run.md` |
+| planted faults in the top-level testbench | all 64 rows caught in one run; CI runs 16 of them | `runs/tb-plant.md`, `runs/release-run.md` |
+| drawn planted faults | all 31 rows in one run, 26 caught and the 5 marked equivalent not caught; CI checks that every row still applies and runs three | `runs/drawn-faults.md`, `runs/release-run.md` |
+| line and toggle coverage | 2,877 of 2,906 RTL lines (99.0%, target 90%), 88.2% of toggles, 148 of 148 runs, every missed line classified | `runs/coverage.md`, `runs/release-run.md` |
+| place and route, four seeds, no allow-fail | seeds 1, 2 and 4 meet every clock with no hold violation: `core_clk` 63.7 to 66.0 MHz (50), line clocks 227.3 to 303.5 (200), `tx_clk` 138.5 to 146.5 (100), `sdram_clk_int` 116.5 to 124.8 (100), `eth_rxc` 145.5 to 167.2 (125), `eth_tx_clk` 132.4 to 155.1 (125), in 24 to 34 min each; seed 3 stopped at the 90-minute limit (see open items) | `runs/pnr-seeds.md`, `runs/release-run.md` |
+| crossing bounds in the routed design | seeds 1, 2 and 4 report exactly the 29 clock pairs of the clock plan, every worst path inside its bound or ending on a reset synchronizer clear, and all 86 Gray pointers and held fields inside their bounds (nearest the deskew write pointer, 1.37 to 1.45 of 5 ns; widest the trace command, 4.43 to 4.76 of 10 ns), with 0.3 ns of primary clock skew per side assumed; the spacings inside one clock are proved or asserted | `runs/release-run.md`, `runs/cdc-skew.md` |
+| bitstream | `make bitstream` packs seed 1 (1,297,998 bytes) | `runs/release-run.md` |
+| ECP5 cell models and pin-level simulation of `fpga_top` | 72 cell checks, bit order and latency of the DDR cells as in the Lattice models; a tributary and a 10G case bit-exact from the line pins to the client pins, every SDRAM pin one register behind the core; 8 of 8 cell and 5 of 5 pin faults caught | `runs/pin-sim.md`, `runs/ddr-cells.md` |
+| unit testbenches | management 103 of 103, SDRAM model and controller, trace unit 24 checks in both views and 37 smoke checks, `jc_engine` and `chan_buffer`, line receive, registers 42 checks, model 22 self-tests, with their planted faults | `runs/*-test*.md`, `runs/release-run.md` |
+| reference model long run, 4 s at full frames, 14 cases | 14 cases, 0 failed, 554 s of compute; acquisition 5.32 ms, fill within 7 words of center (limit 512) | `runs/model-longrun.md` |
+| management protocol, Murphi | passes at 2,469 states and with three sessions at 104,633, every variant with a rule removed fails | `runs/murphi.md` |
+| gate-level smoke test of `otn_core` | `dense_trib_amp` and `tenG_amp_plus20` pass on the synthesized netlist with 102 checkers bound | `runs/netlist-smoke.md` |
+| four-state simulation (Icarus) against two-state (Verilator) | both views pass (no unknown output after power-on, dumps identical) in 1,705 s | `runs/fourstate.md`, `runs/release-run.md` |
 | I/O budgets | line capture, client lanes, bank 3 lanes against the bank 2 clock, the 10G quarter bit, SDRAM and RGMII, with the documented X2 figures of the high-speed I/O technical note | `doc/pins.rst` |
-| floorplan, clock and reset plan, pin and bank plan, requests that meet | `doc/floorplan.rst`, `doc/clocking.rst`, `doc/pins.rst`, `doc/interface.rst` | |
-| out-of-context timing, a third above each clock | every unit passes on c22f49e; thinnest `trace_top` on `sdram_clk`, 133.1 MHz against 133, and `sdram_ctrl` 148.4 against 133; `mgmt_top` `eth_tx_clk` 183.2 against 167 | `runs/release-run.md`, `runs/ooc-*.md` |
-| utilization | 43,901 LUT4 and carry halves by unit class (estimate 51,800), 33,746 flip-flops, 111 DP16KD (124), 32 MULT18X18D (80), c22f49e | `runs/release-run.md`, `runs/utilization.md` |
+| floorplan, clock and reset plan, pin and bank plan, requests that meet | `doc/floorplan.rst` (utilization by region and long paths of seed 1 of the release run), `doc/clocking.rst`, `doc/pins.rst`, `doc/interface.rst` | |
+| out-of-context timing, a third above each clock | every unit passes; thinnest `trace_top` on `sdram_clk`, 133.1 MHz against 133, `mgmt_top` `eth_tx_clk` 183.2 against 167 and `sdram_ctrl` 148.4 against 133 | `runs/release-run.md`, `runs/ooc-*.md` |
+| utilization | 43,901 LUT4 and carry halves by unit class (estimate 51,800), 33,749 flip-flops, 111 DP16KD (124), 32 MULT18X18D (80) | `runs/release-run.md`, `runs/utilization.md` |
 | pins | 110 ports checked against the device database, clock inputs on PCLK or PLL balls | `make pins-check` |
 
 ### Open
 
 | Item | State | Record |
 |---|---|---|
-| release 1.0 | `make results` on c22f49e did not finish in the session: seed 3 stopped at the routing limit, the crossing table needed the fix of b0c0468, the four-state run timed out under load, and the whole planted-fault table, the drawn faults in one run and the full-length raw capture were still running | `runs/release-run.md` |
-| drawn planted faults in one run | 31 rows, 26 caught and 5 equivalent in batches on three earlier commits; never run as one target | `runs/drawn-faults.md` |
+| all four seeds | seed 3 stops at the 90-minute limit of a seed run with 185,706 of 201,643 arcs in the router's queue; three attempts to route it (router2, a placement region for the trace control, no time limit) did not give a routed design that meets every clock (see known issues) | `runs/pnr-seeds.md` |
 | bitstream loaded on a board | not done, no board | |
 
 ## Known issues
 
-- Seed 3 of c22f49e did not finish routing within the 90-minute limit of
-  a seed run: 13,468 arcs were left and each batch of 1000 arcs took 50 to
-  66 s. Seeds 1, 2 and 4 met every clock, so the committed seed and two
-  others pass. The router slows on the region left of the device centre
-  where the trace unit gathers the event wires of all sixteen channels,
-  with about 50% more pips per tile than elsewhere (`runs/pnr-seeds.md`);
-  seed 2 of 49b7754 routed there in 82.6 min. Registering or narrowing the
-  event inputs of the trace unit, a placement region for it and
-  `--router router2` were not tried to the end (a router2 trial was stopped
-  by mistake). The region constraint of `FPGA_REGIONS=1` cleared a line
-  clock miss on one seed and is off by default
-  (`runs/region-constraint.md`). Seed runs take 37 to 90 minutes on a
-  loaded machine.
+- Seed 3 does not finish routing within the 90-minute limit of a seed
+  run: on the release netlist 185,706 of its 201,643 arcs were still in
+  the router's queue at the limit. The
+  committed seed 1 and seeds 2 and 4 meet every clock, which is what the
+  requirements ask. The router slows in the blocks left of the device
+  centre where the trace control selects one of 64 record slots into a
+  record, counts lost records over 64 inputs and detects the state changes
+  of sixteen channels, with the core reset net of 14,256 loads passing
+  through (`doc/floorplan.rst`, section "Routing density"). Three attempts
+  did not route it to a design that meets every clock: `--router router2`
+  routed all four seeds in 18 to 25 min but missed clocks on each; a
+  placement region for the trace control left the static placer
+  unconverged after 20 minutes; and the default router without the limit
+  was at 14,330 unrouted arcs after 76 minutes and rising. The region
+  constraint of `FPGA_REGIONS=1` cleared a line clock miss on one earlier
+  seed and is off by default (`runs/region-constraint.md`). A trace
+  control that selects its record in two registered stages of 16 slots and
+  counts losses per group would take most of that wiring out of one
+  place; it changes the cycle in which a record is taken and is not made
+  in release 1.0 (`runs/pnr-seeds.md`).
 - The pin budgets take the X2 DDR figures from the technical note ECP5 and
   ECP5-5G High-Speed I/O Interface. The X1 DDR figures of the data sheet
   (520 ps setup and hold, 0.3 ns output skew) are known only from a
@@ -200,7 +210,7 @@ capture were still running (`runs/release-run.md`).
 - The trace status words read by opcode 4 are one snapshot only because the
   read of `TRACE_STATUS` latches the others; a host that reads them in
   another order gets values of different moments.
-- Line coverage leaves 29 of 2,906 lines unhit on c22f49e, all classified
+- Line coverage leaves 29 of 2,906 lines unhit in release 1.0, all classified
   in `tests/coverage/uncovered.tsv`: 13 unreachable from the pins, 9 error
   paths not provoked (a FAS found at another offset during verification, a
   raw FIFO that never fills, a reset reply that finds the transmit queue
@@ -222,27 +232,23 @@ capture were still running (`runs/release-run.md`).
   timing of its seed; the first raw word after a line-receive reset may be
   up to 16 line samples late, a tolerance the specification does not give;
   addresses 0x838 to 0x8FC are taken to read as zero like reserved bits.
-- `make drawn-all` has not run as one target on one commit. Its 31 rows
-  ran in batches on c13af71, d8a0de5 and 0198fe1 (26 caught, 5 shown
-  equivalent); the release run of c22f49e had started row d015 when the
-  session ended. The full-length raw capture last ran on a working tree on
-  top of d8a0de5, and the whole 64-row planted-fault table has run only
-  per branch and to row 53 in the release run.
 - The gate-level smoke test has no timing, covers only the FPGA view of
   `otn_core`, and uses the project's own models of DP16KD and MULT18X18D,
   which the Yosys ECP5 library has only as blackboxes.
 - The management unit (3,467 LUTs against an estimate of 2,500) and the
   trace unit (5,471 against 3,000) are above their estimates, and the whole
   design (43,901 LUT4 and carry halves, 32 multipliers) below its estimates
-  of 51,800 and 80 (c22f49e). The estimates were not used as targets.
+  of 51,800 and 80 (release 1.0). The estimates were not used as targets.
 - The SDRAM timing figures tRAS (42 ns) and tRFC (taken equal to tRC) were
   not found in the datasheet text that was available, and CAS latency 2
   needs an exact clock; CAS latency 3 is the default.
 - After the zero fill of a raw capture gap (05e40f7) `trace_top` reaches
   133.1 MHz on `sdram_clk` out of context against the target of 133, the
-  thinnest unit margin. On the whole device `sdram_clk_int` keeps the least
-  margin, 105.9 to 118.7 MHz against 100 on c22f49e, on the trace command
-  address path.
+  thinnest unit margin. On the whole device of release 1.0 the thinnest
+  margins are `eth_tx_clk` on seed 4, 132.4 MHz against 125 (5.9%), from
+  the receive buffer flag through the engine control logic to a clock
+  enable (1.84 ns of logic, 5.72 ns of routing), and `sdram_clk_int`, 116.5
+  to 124.8 MHz against 100, on the command logic of the trace store.
 - Verilator 5.046 lost counter updates in timed SystemVerilog benches that
   use `fork`, `join_any`, `disable fork` or `continue` in timed loops, and
   `x[$urandom_range(n)] ^= 1` draws its index twice. The unit benches avoid

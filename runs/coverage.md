@@ -1,5 +1,17 @@
 # Line and toggle coverage of the top-level testbench
 
+## Release 1.0
+
+`make coverage` in the release run of d6d46c8 (`runs/release-run.md`) ran
+148 of 148 runs in 1,802 s and gave the figures of the section below,
+which were also those of c22f49e: 2,877 of 2,906 lines (99.0%) and 88.2%
+of toggles, with all 29 missed lines classified in
+`tests/coverage/uncovered.tsv`.
+
+```
+| total | 2877/2906 (99.0%) | 2877/2906 (99.0%) | 57143/64806 (88.2%) | 57189/64806 (88.2%) |
+```
+
 ## Error-path and register cases, commit f8616a4
 
 `make -j8 coverage` ran on a clean clone of f8616a4, with the 62 CI cases

@@ -12,8 +12,15 @@ failed the same way, and the runner therefore marked d018, d019, d021,
 d022 and d030 as errors. Commit c45af69 re-based d018 on the line as it
 now reads, with the same `-nodsp` option added, and `run_drawn.py --ids
 d018` on that commit passed its baseline in 469 s and caught the row
-alone by the clock check in 427 s. The release run of the release commit
-ran the whole table again (`runs/release-run.md`).
+alone by the clock check in 427 s. The release run of d6d46c8 then ran
+the whole table as one target, with every baseline passing:
+
+```
+run_drawn: 31 rows in 5438 s, 26 caught, 5 not caught
+```
+
+The five rows not caught are the five marked equivalent (d011, d019, d022,
+d025 and d027), so the target passed (`runs/release-run.md`).
 
 A row whose line a commit changes was found only when `drawn-all` ran.
 `make drawn-table-check`, part of `make ci` since then, checks that the
@@ -156,6 +163,10 @@ d032 caught         rtl/eth_tx.sv:110 tie_signal (286 s): mgmt-test: arp: no rep
 
 The table holds 31 rows: d001 to d016 and d018 to d032. Five are marked equivalent (d011, d019, d022, d025 and d027), and the other 26 are caught.
 
-## Not run
+## Earlier batches
 
-`make drawn-all` was not run as one target. Its rows ran through `scripts/run_drawn.py --baseline` on private copies of the two commits, which is the command that the target runs. The first 19 rows ran on c13af71 and the second draw on d8a0de5, so no single commit has seen every row. A check that fails on the unchanged tree marks its rows as errors, but no run has shown that case.
+Before the release runs, the rows ran in batches through
+`scripts/run_drawn.py --baseline` on private copies of c13af71, d8a0de5
+and 0198fe1, the command that `make drawn-all` runs. The run of bac96df
+was the first to show a check failing on the unchanged tree, and its rows
+were marked as errors, as the runner intends.

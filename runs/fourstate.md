@@ -1,5 +1,13 @@
 # Four-state simulation
 
+## Release 1.0
+
+`make fourstate` passed in both views in the release run of d6d46c8 (`runs/release-run.md`),
+with its time-out of 3,600 s: the silicon view in 1,248 s and the FPGA
+view in 1,524 s, 1,705 s in all beside the other runs. No control output
+was unknown after power-on, and the dumps of Icarus and Verilator were
+identical.
+
 `make -j2 fourstate` runs `otn_core` with `PAYLOAD_COLUMNS=240` in Icarus Verilog 13 (four-state) and in Verilator 5.046 (two-state) on one stimulus, in the silicon view and in `FPGA_VIEW`. Both simulators compile the same testbench, `tests/fourstate/fourstate_tb.sv`. Since the management port was built, `otn_core` has no register port and no reset request inputs, so every register access of the run is a UDP request on the RGMII receive bytes and every answer is read back from the RGMII transmit bytes.
 
 The run recorded here used the working tree on top of commit 6b4b7f3, in which the management unit and the changes to `chan_buffer`, `core_regs`, `otn_core`, `otn_pkg` and `rst_ctrl` were not yet committed. Icarus rejects four constructs in that tree: an enum assigned from `?:` without a cast (`mgmt_engine.sv` line 519, `eth_tx.sv` lines 290 and 308), and two variables used before their declaration (`local_word` in `mgmt_engine.sv`, `skid_count` in `trace_store.sv`). Both simulators were therefore given copies of the RTL in which those lines carry the cast (`engine_state_t'(...)`, `tx_state_t'(...)`) and the two declarations are moved up, and nothing else differs. `make fourstate` builds `rtl/` as it stands, so it fails at the Icarus build until these changes are in the RTL.

@@ -1,5 +1,11 @@
 # Reference model, long run at the clock corners
 
+## Release 1.0
+
+`make model-longrun` in the release run of d6d46c8 (`runs/release-run.md`)
+ran the 14 cases with 0 failed in 554 s of compute, with the figures of
+the table below.
+
 `make model-longrun` runs the bit-exact model of one line port with full frames (3808 payload columns) for 4.00 s of one-eighth-rate time per case. Each case maps the client patterns into the line stream at the given offsets, demaps it, checks every client byte against its pattern, and feeds the recovered words into a modelled elastic FIFO of 2048 words read by the DPLL and NCO of the specification at the default gains. A word is written in the core cycle after its last byte arrives on the line clock. Justification is dense (every opportunity carries one) except in `trib-amp-normal`.
 
 ```

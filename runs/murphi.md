@@ -1,5 +1,12 @@
 # Management protocol, Murphi model
 
+## Release 1.0
+
+`make model` in the release run of d6d46c8 (`runs/release-run.md`) passed
+`protocol` at 2,469 states and `protocol_3x3x3` at 104,633 states, and
+caught each of the eight planted variants. The run installed rumur
+itself.
+
 The model in `model/murphi/management.m` holds one host, one device and a link in each direction. The host has one request outstanding, repeats it at any time until a matching reply arrives, and may restart once, which loses all its state and starts a new session with a new identifier and sequence number 0. Each request is a register write or a domain reset write, chosen when it is first sent. The device executes a request unless its session identifier and sequence number equal those of the kept reply, in which case it sends the kept reply again. A reset request puts its reply in the transmit buffer, and the reset pulse follows as a separate step, before which the device takes no request. The kept reply survives the pulse. Each link holds two messages, delivers them in order, and may lose or duplicate any message it holds. A reply that finds its link full is dropped. Host fields, link slots and the kept reply are undefined while idle.
 
 Ghost state records how often each request was executed and acknowledged, and which request produced each reply.

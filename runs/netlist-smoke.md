@@ -1,5 +1,11 @@
 # Gate-level smoke test
 
+## Release 1.0
+
+`make netlist-smoke` in the release run of d6d46c8 (`runs/release-run.md`)
+passed `dense_trib_amp` and `tenG_amp_plus20` on the synthesized netlist
+with 102 checkers bound.
+
 `make netlist-smoke` synthesizes `otn_core` alone in `FPGA_VIEW` with Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut`), writes the flat netlist with `write_verilog -noattr`, builds it under the top-level harness with Verilator 5.046 and runs `dense_trib_amp` and `tenG_amp_plus20` on it. Synthesis takes the parameters of the testbench build at the same frame size (`PAYLOAD_COLUMNS=240`, `TRACE_ADDR_WIDTH=14`, `PHY_RESET_CYCLES=1250`), and the harness is compiled with the matching `TB_TRACE_ADDR_WIDTH`. Every register access of a case is a management request over RGMII, so the management unit, its register bridge, the trace unit and the SDRAM controller are part of the netlist. The target fails on a missing tool or file, a failed synthesis or build, a crash, a timeout (`NETLIST_TIMEOUT`, 1800 s), a run without a summary line, a fatal message in a run log, or a core output that synthesis tied to an undefined value. It runs outside CI, as part of `make results`.
 
 ## Checkers on a flat netlist

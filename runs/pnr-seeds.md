@@ -1,12 +1,18 @@
 # Release-style place and route, four seeds
 
-## Release 1.0, commit c45af69
+## Release 1.0, commit d6d46c8
 
-The release run placed and routed the netlist of c45af69, in which
-synthesis keeps the four per-port `block_start` flip-flops apart (section
-"Kept registers" below). Seeds 1, 2 and 4 met every clock with no hold
-violation and every crossing bound; seed 3 stopped at the 90-minute limit
-with 185,749 arcs unrouted. `runs/pnr-final.png` is seed 1 of this run.
+The release run (`runs/release-run.md`) placed and routed the netlist of
+d6d46c8, in which synthesis keeps the four per-port `block_start`
+flip-flops apart (section "Kept registers" below). The netlist is
+byte-identical to that of 5fb0d92 (SHA-256 of `fpga_top.json` begins
+1d7e593f44ec61c7), since no input of synthesis changed in between, and
+nextpnr gave every seed the same figures as the trial of that netlist.
+Seeds 1, 2 and 4 met every clock with no hold violation and every crossing
+bound. Seed 3 stopped at the 90-minute limit with 185,706 of its 201,643
+arcs still in the router's queue after 4,156 s of routing, against 13,468
+left on the netlist of c22f49e. `runs/pnr-final.png` is seed 1 of this
+run.
 
 | Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 4 |
 |---|---:|---:|---:|---:|
@@ -19,6 +25,74 @@ with 185,749 arcs unrouted. `runs/pnr-final.png` is seed 1 of this run.
 | `sdram_clk_int` | 100 | 116.5 | 124.8 | 116.9 |
 | `eth_rxc` | 125 | 147.5 | 167.2 | 145.5 |
 | `eth_tx_clk` | 125 | 148.7 | 155.1 | 132.4 |
+| run time, min | | 33.8 | 24.4 | 28.1 |
+
+The seeds ran side by side with the other runs of `make results` at
+`nice -n 10` on 15 cores. The thinnest margin is `eth_tx_clk` on seed 4,
+132.4 MHz against 125 (5.9%), then `line_clk[3]` on seed 4, 227.3 against
+200. Seed 1, from its log:
+
+```
+Info: 	              DP16KD:     111/    208    53%
+Info: 	          MULT18X18D:      32/    156    20%
+Info: 	          TRELLIS_FF:   33883/  83640    40%
+Info: 	        TRELLIS_COMB:   46225/  83640    55%
+Info: Routing complete.
+Info: Router1 time 1288.73s
+Info: Max frequency for clock             '$glbnet$sdram_clk_int': 116.46 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock '$glbnet$line_clk[3]$TRELLIS_IO_IN': 242.90 MHz (PASS at 200.00 MHz)
+Info: Max frequency for clock                  '$glbnet$core_clk': 63.68 MHz (PASS at 50.00 MHz)
+```
+
+`make pnr-seeds-check` found every crossing inside its bound on seeds 1, 2
+and 4, each with the 29 clock pairs of the clock plan:
+
+```
+pnr-seeds: seed 1 met timing and every crossing bound
+  seed 1: cdc_skew: 86 crossings inside their bounds
+pnr-seeds: seed 2 met timing and every crossing bound
+  seed 2: cdc_skew: 86 crossings inside their bounds
+pnr-seeds: seed 3 FAILED, timing FAILED, skew FAILED, see build/fpga/seed3/summary.md and skew.md
+pnr-seeds: seed 4 met timing and every crossing bound
+  seed 4: cdc_skew: 86 crossings inside their bounds
+```
+
+## Two-stage record select, commit c1d774f
+
+The trace control of c1d774f copies the granted slot into one register
+per kind (ODTU12, OPU1, sample, state change) in the grant cycle and forms
+the record from those four registers a cycle later, and it counts the
+lost records of each kind before the register and adds the four counts
+after it. Grants stay four cycles apart and a record leaves one cycle
+later than before. The netlist has 33,155 LUT4, 5,091 CCU2C and 34,121
+flip-flops against 33,167, 5,066 and 34,003 for d6d46c8. Seeds 3 and 1
+ran side by side with the flags of `make pnr-seeds`, beside the release
+run of d6d46c8 (load 15 to 23 on 15 cores).
+
+| Clock (MHz) | Target | Seed 1 | Seed 3 |
+|---|---:|---:|---:|
+| `core_clk` | 50 | 64.2 | 65.6 |
+| `line_clk[0]` | 200 | 288.9 | 299.2 |
+| `line_clk[1]` | 200 | 304.6 | 294.7 |
+| `line_clk[2]` | 200 | 294.7 | 285.4 |
+| `line_clk[3]` | 200 | 218.0 | 255.3 |
+| `tx_clk` | 100 | 141.6 | 156.6 |
+| `sdram_clk_int` | 100 | 115.0 | 107.0 |
+| `eth_rxc` | 125 | 131.1 | 150.2 |
+| `eth_tx_clk` | 125 | 151.5 | 157.5 |
+| run time, min | | 62.1 | 20.2 |
+
+Both seeds met every clock with no hold violation, and the skew check
+found all 86 crossings inside their bounds. Seed 3 routed in 465 s with
+no batch of 1000 arcs above 9 s. Seed 1 fell to 56,091 arcs at 809 s,
+stayed near 56,300 for about 1,330 s in batches of 93 to 322 s, and then
+cleared at 2,875 s. The densest blocks hold 7,054 (seed 3) and 7,221 (seed
+1) pips against 8,081 on seed 2 of c22f49e, and the trace unit's share of
+the ten densest fell from 48% to 38 and 40%. The largest trace nets there
+are now the first-stage selections, beside the core reset net and the
+state change detection. The change reduces the congestion and does not
+remove it. Seeds 2 and 4 of this netlist and the other runs of `make
+results` have not run on it.
 
 ## Kept registers, commit 5fb0d92
 

@@ -1,9 +1,125 @@
-# Release run of c22f49e
+# Release runs
+
+## Release 1.0, commit d6d46c8
+
+`make -k -j10 results` ran on a clean clone of d6d46c8 with an empty build
+folder and an empty HOME, on a machine of 15 cores and 48 GiB with nothing
+else running, from 11:45 to 13:40 UTC (1 h 55 min), and exited 0. Before the run, the Debian package rumur was removed from the
+machine, and the run installed it itself (`install_packages: installing
+rumur`). The RTL is that of 05e40f7 and the flow that of 5fb0d92; d6d46c8
+adds the package step and the CI check of the drawn-fault table to them.
+
+| Run | Result | Time |
+|---|---|---:|
+| Debian packages | rumur installed by `make results` | |
+| synthesis | 33,167 LUT4, 5,066 CCU2C, 34,003 flip-flops, 111 DP16KD, 32 MULT18X18D; netlist byte-identical to that of 5fb0d92 | |
+| CI checks (`make ci`) | pins, clocks (9 of 9 broken copies caught), the 29 clock pairs of the committed excerpt, the drawn-fault table (31 rows, 2 of 2 broken copies caught), lint, unit benches and their faults, cell models and pin-level simulation, 16 of 16 CI planted faults | |
+| top-level testbench, short frames | 68 cases in both views, 136 of 136 pass | 1,340 s |
+| full frames | 6 cases in both views, 12 of 12 pass | 441 s |
+| raw capture, full length | 16,777,216 words bit-exact, 1.6000 Gb/s written, 3.106 Gb/s usable | 2,791 s |
+| top-level planted faults | 64 of 64 rows caught | |
+| drawn planted faults | 31 rows: 26 caught, 5 not caught, each marked equivalent | 5,438 s |
+| coverage | 2,877 of 2,906 lines (99.0%), 88.2% of toggles, 148 of 148 runs, every missed line classified | 1,802 s |
+| four-state simulation | both views pass, no unknown output after power-on, dumps identical | 1,705 s |
+| netlist smoke | `dense_trib_amp` and `tenG_amp_plus20` pass on the synthesized netlist, 102 checkers bound | 146 s |
+| model long run | 14 cases, 0 failed | 554 s of compute |
+| Murphi | `protocol` 2,469 states and `protocol_3x3x3` 104,633 states pass, 8 of 8 variants caught | |
+| unit planted faults | SDRAM controller 20 of 20, model 24 of 24, cells 8 of 8, pin level 5 of 5, trace, elastic FIFO, DPLL and management rows caught | |
+| out of context | every unit passes; thinnest `trace_top` `sdram_clk` 133.1 MHz against 133, `mgmt_top` `eth_tx_clk` 183.2 against 167, `sdram_ctrl` 148.4 against 133 | |
+| utilization | 43,901 LUT4 and carry halves, 33,749 flip-flops, 111 DP16KD, 32 MULT18X18D by unit class | |
+| place and route | seeds 1, 2 and 4 meet every clock and every crossing bound, seed 3 stops at the 90-minute limit (`runs/pnr-seeds.md`) | 33.8, 24.4, 28.1 and 90 min |
+| bitstream | seed 1, 1,297,998 bytes | |
+| regions | 46,225 LUT, 33,883 FF, 111 EBR, 32 MULT placed (`doc/floorplan.rst`) | |
+
+```
+install_packages: installing rumur
+--- 136 of 136 runs passed, 0 failed, 1340 s, summary in build/tb/summary-p240.txt
+--- 12 of 12 runs passed, 0 failed, 441 s, summary in build/tb/summary-p3808.txt
+--- 1 of 1 runs passed, 0 failed, 2792 s, summary in build/tb/summary-raw.txt
+--- 148 of 148 runs passed, 1802 s, summary in build/coverage/summary.txt
+--- 64 of 64 planted faults caught
+--- 2 of 2 views passed, 1705 s
+run_drawn: 31 rows in 5438 s, 26 caught, 5 not caught
+14 cases, 0 failed, 554 s of compute
+protocol_3x3x3     pass        104633    3.57  No error found
+results: seeds exit 0, other runs exit 0
+regions: 46,225 LUT, 33,883 FF, 111 EBR, 32 MULT placed
+```
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 4 |
+|---|---:|---:|---:|---:|
+| `core_clk` | 50 | 63.7 | 64.5 | 66.0 |
+| line clocks | 200 | 242.9 to 303.5 | 247.4 to 296.0 | 227.3 to 275.6 |
+| `tx_clk` | 100 | 146.5 | 144.3 | 138.5 |
+| `sdram_clk_int` | 100 | 116.5 | 124.8 | 116.9 |
+| `eth_rxc` | 125 | 147.5 | 167.2 | 145.5 |
+| `eth_tx_clk` | 125 | 148.7 | 155.1 | 132.4 |
+
+| Word | Seed 1 | Seed 2 | Seed 4 | Bound |
+|---|---:|---:|---:|---:|
+| deskew write pointer, spread ns | 1.38 | 1.45 | 1.37 | 5.00 |
+| trace command, spread ns | 4.76 | 4.43 | 4.49 | 10.00 |
+
+Each of seeds 1, 2 and 4 reports exactly the 29 clock pairs of the clock
+plan, and all 86 Gray pointers and held fields are inside their bounds.
+The five rows of the drawn table that are not caught are d011, d019,
+d022, d025 and d027, whose notes give the reason each is equivalent. The
+run shared the machine with a trial place and route of a later trace
+control (`runs/pnr-seeds.md`) from 11:58, so its times are longer than
+those of the run of 7040a95 below.
+
+## Release run of 7040a95
+
+The first run on the new machine, on a clean clone of 7040a95 from 09:48
+to 11:32 UTC, exited 2 for one reason: `make model` stopped at `missing
+tool: rumur`, because only CI installed Debian packages and the machine
+had only its image. Every other run passed, with the same figures as the
+release run above, and `make model` passed in the same tree in 44 s once
+rumur was installed by hand. Commit d6d46c8 makes `make results` install
+the packages of its runs first, and the release run was made again from
+it.
+
+## Lost runs of c45af69 and 6721d3f
+
+A release run of c45af69 stopped when the disk filled with the build
+folders of earlier runs under the cache folder. A release run of 6721d3f ended when the
+machine was shut down. Neither left figures.
+
+## First release run, commit bac96df
+
+`make -k -j10 results` ran on a clean clone of bac96df (RTL of c22f49e)
+from 06:48 to 08:50 UTC and exited 2 on the drawn-fault table alone.
+
+| Run | Result |
+|---|---|
+| top-level testbench, short frames | 136 of 136 runs pass (1611 s) |
+| full frames | 12 of 12 pass (438 s) |
+| raw capture, full length | passes, 16,777,216 words bit-exact (3487 s) |
+| top-level planted faults | 64 of 64 caught |
+| coverage | 2,877 of 2,906 lines (99.0%), 88.2% of toggles, 148 of 148 runs, every missed line classified |
+| four-state | both views pass, 1573 s |
+| Murphi | 2,469 and 104,633 states pass |
+| model long run | 14 cases, 0 failed, 523 s of compute |
+| netlist smoke | 2 of 2 pass |
+| out of context | every unit passes |
+| seeds | 1, 2 and 4 meet every clock, as on c22f49e; 3 stops at the limit |
+| bitstream | 1,299,386 bytes |
+| drawn faults, every row | 31 rows in 5,886 s: 23 caught, 3 not caught and marked equivalent, 5 errors |
+
+The five errors came from one stale row: d018 no longer matched its line
+in `mk/fpga.mk`, and its unchanged copy, the baseline of every flow row
+with the same checks, failed the same way (`runs/drawn-faults.md`). Commit
+c45af69 re-based the row, and `make drawn-table-check` now finds such a
+row in CI. The same run showed that the four `block_start` flip-flops
+were still one in the netlist (`runs/pnr-seeds.md`, section "Kept
+registers"), fixed in 5fb0d92.
+
+## Release run attempt, commit c22f49e
 
 `make -k -j10 results` ran on a clean clone of c22f49e. It builds the
 netlist, places and routes the four seeds in a make of their own beside
 every other full-size run, and then packs the bitstream and counts the
-resources by region. The session ended before the run did, so release 1.0
+resources by region. The run was stopped before it finished, so release 1.0
 is not made, and this record keeps what finished.
 
 The build folder was empty when the first attempt started on 5ec1249. That
@@ -16,7 +132,7 @@ and tool versions, checked by content) did not change between 5ec1249 and
 c22f49e. The last attempt started at 04:19 UTC, and the machine was
 shared with the clean-clone CI run of the same commit.
 
-## Finished
+### Finished
 
 | Run | Result |
 |---|---|
@@ -27,7 +143,7 @@ shared with the clean-clone CI run of the same commit.
 | unit testbenches | every unit bench passes (management 103 of 103, SDRAM model and controller, trace 24 checks in both views, `jc_engine` and `chan_buffer`, line receive, registers, model 22 self-tests) |
 | unit planted faults | SDRAM controller 20 of 20, model 24 of 24, and the trace, elastic FIFO and DPLL rows seen caught in the log |
 | top-level planted faults, CI rows | 16 of 16 caught |
-| top-level planted faults, whole table | 52 of the 64 rows had run, all 52 caught, when the session ended |
+| top-level planted faults, whole table | 52 of the 64 rows had run, all 52 caught, when the run was stopped |
 | top-level testbench, short frames | 68 cases, 136 of 136 runs pass |
 | full frames | 6 cases in both views, 12 of 12 pass |
 | coverage | 2,877 of 2,906 lines (99.0%), 88.2% of toggles, 148 of 148 runs, every missed line classified |
@@ -51,7 +167,7 @@ protocol_3x3x3     pass        104633    6.37  No error found
 24 planted, 24 caught, 0 missed
 ```
 
-## Place and route
+### Place and route
 
 The four seeds ran side by side from 04:19. Seeds 1, 2 and 4 met every
 clock with no hold violation. Seed 3 stopped at the 90-minute limit with
@@ -100,9 +216,9 @@ pnr-seeds: seed 4 met timing and every crossing bound
 `runs/pnr-final.png` is the placement of seed 1. The region count of
 `make regions` ran after it.
 
-## Not finished
+### Not finished
 
-When the session ended, 52 of the 64 rows of the top-level planted-fault
+When the run was stopped, 52 of the 64 rows of the top-level planted-fault
 table had run (all caught), the drawn faults had started row d015 after
 their baselines, and the full-length raw capture was running. Those three
 have no figure from this commit; their last figures are in
@@ -122,7 +238,7 @@ fpga: fpga PASS 1198 s
 --- 2 of 2 views passed, 1210 s
 ```
 
-## CI
+### CI
 
 `.ci/run` on a clean clone of c22f49e with an empty HOME passed in 24 min
 30 s while the release run used the rest of the machine (load 15 to 21 on

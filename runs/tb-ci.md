@@ -1,5 +1,15 @@
 # Top-level testbench, short frames
 
+## Release 1.0
+
+`make tb-ci` in the release run of d6d46c8 (`runs/release-run.md`) passed
+the 68 cases in both views, 136 of 136 runs in 1,340 s beside the other
+runs.
+
+```
+--- 136 of 136 runs passed, 0 failed, 1340 s, summary in build/tb/summary-p240.txt
+```
+
 ## All 68 cases on the final harness, commit c22f49e
 
 The CI run of a clean clone of c22f49e ran the 68 CI cases in both views,

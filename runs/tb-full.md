@@ -1,5 +1,10 @@
 # Top-level testbench, full frames
 
+## Release 1.0
+
+`make tb-full` in the release run of d6d46c8 (`runs/release-run.md`) passed
+the 6 cases in both views, 12 of 12 runs in 441 s.
+
 ## Six cases in both views, commit 646263b
 
 `make -j3 tb-full` on commit 646263b runs the six cases of

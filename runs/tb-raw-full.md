@@ -1,5 +1,20 @@
 # Raw capture at full frames
 
+## Release 1.0
+
+`make tb-raw-full` passed in the release run of d6d46c8 (`runs/release-run.md`), on the same
+RTL as the runs below, in 2,791 s of simulation. The image lies at line
+edge 6,737,778 of port 0 and the trigger word 178 words before the
+trigger command. Both differ by a few hundred line edges and three words
+from the runs on d8a0de5 below, whose RTL was older; the cause of the
+difference was not traced.
+
+```
+t=369246.300 us: capture of 0.367785 s: 18388736 words written, 1.6000 Gb/s, SDRAM 36778789 cycles, 71837 refreshes, 71831 activates, usable 3.106 Gb/s
+t=369246.300 us: raw image of 16777216 words found at line edge 6737778 of port 0, 0 words differ
+silicon PASS raw_capture_full sim 369583 us wall 2791.1 s clients 5 bytes 114662176 decisions 11329 justifications 3318 dpll 22485 requests 8412 failures 0
+```
+
 `make tb-raw-full` builds `otn_core` with `PAYLOAD_COLUMNS=3808` and `PHY_RESET_CYCLES=1250` in the silicon view, from the working tree with the trace unit, the SDRAM controller and the management unit, and runs `tests/cases/tb/raw/raw_capture_full.case`. Port 0 carries four 2.5G clients with its line clock at +20 ppm and port 1 a 10G client at -20 ppm. After acquisition the trace unit captures port 0 in raw mode for 200 ms, a trigger command follows, and the capture stops after the default post count of 8M words. The whole 16M-word SDRAM is therefore written once and wrapped, and the oldest word of the image lies 1,611,520 words past the start.
 
 The run time was estimated first from the short frames. `trib_amp_nominal` with one port ran 826 us of simulated time in 3.7 s, about 220 us a second, which for 0.37 s gives about 28 min. The first run, on an earlier working copy of the trace unit, took 29 min 19 s with 463 MB of resident memory, most of it the SDRAM model (80 MB), the image (64 MB) and the line data of port 0 (147 MB). The target was run again on the trace unit of commit d8a0de5 and the final testbench, and passed in 1547 s, 26 min 39 s with the build. Both runs gave the same figures within a refresh.

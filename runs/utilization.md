@@ -1,5 +1,11 @@
 # Utilization per unit class
 
+## Release 1.0
+
+`make utilization` in the release run of d6d46c8 (`runs/release-run.md`) gave
+43,901 LUT4 and carry halves, 33,749 flip-flops, 111 DP16KD and 32
+MULT18X18D, the figures of c22f49e, and caught its five broken copies.
+
 The whole design is synthesized twice from one copy of the sources, once
 flat as in `make synth` and once with `-noflatten` added, both for
 `fpga_top` in the FPGA view with `-nowidelut` and 3808 payload columns.
