@@ -410,11 +410,13 @@ module trace_ctrl (
   end
 
   // grant
-  // the next full slot at or after the scan position is picked a cycle ahead
-  // and granted once the record before it has left. a record takes four
-  // cycles, so the pick is always current when it is used. the event fifo is
-  // asked for sixteen words of room, which covers its registered fill and the
-  // record still going out.
+  // the next full slot at or after the scan position is picked a cycle ahead.
+  // a grant frees the slot and loads it into the first stage, and the record
+  // is taken from there a cycle later, so the next grant may come two words
+  // before the record ahead of it ends. grants stay four cycles apart, so the
+  // pick is always current when it is used. the event fifo is asked for
+  // sixteen words of room, which covers its registered fill and the records
+  // still going out.
   logic [63:0] slot_full;
   logic [63:0] scan_mask;
   logic [63:0] upper;
@@ -426,6 +428,7 @@ module trace_ctrl (
   logic [3:0]  scan_chan;
   logic        scan_full;
   logic        room;
+  logic        taking;
   logic        sending;
   logic [1:0]  word_index;
   logic        grant;
@@ -444,7 +447,7 @@ module trace_ctrl (
   assign {scan_kind, scan_chan} = scan_index;
   assign scan_full = (slot_full & scan_select) != '0;
   assign room      = event_wr_fill < 10'd496;
-  assign grant     = capture && scan_full && room && (!sending || word_index == 2'd3);
+  assign grant     = capture && scan_full && room && !taking && (!sending || word_index[1]);
   assign granted   = grant ? scan_select : 64'd0;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -456,42 +459,71 @@ module trace_ctrl (
       if (grant) scan_mask <= ~((scan_select << 1) - 64'd1);
     end
 
-  // record of the granted slot
-  // the slot keeps only the low bits of its cycle and frame counts, and the
-  // full values are rebuilt from the running counts. that is exact while a
-  // record waits less than 4096 cycles and 64 frames in its slot. the slots
-  // are selected by AND and OR on the one-hot pick, which maps to about an
-  // eighth fewer LUTs than an indexed multiplexer.
-  logic [TIME_BITS-1:0]  time_low;
-  logic [FRAME_BITS-1:0] frame_low;
-  logic [3:0]            record_kind;
-  logic [31:0]           detail;
-  logic [31:0]           frequency;
+  // first stage, one slot of each kind
+  // the slots are selected by AND and OR on the one-hot pick. the kinds that
+  // are not granted load zero, so the second stage is a plain OR.
+  jc_slot_t     odtu_group, opu_group;
+  sample_slot_t sample_group;
+  change_slot_t change_group;
+  jc_slot_t     odtu_taken, opu_taken;
+  sample_slot_t sample_taken;
+  change_slot_t change_taken;
+  logic [3:0]   record_kind;
+  logic [3:0]   taken_kind;
+  logic [3:0]   taken_chan;
+  logic         taken_opu;
 
   assign record_kind = scan_kind == 2'd3 ? 4'd3 : scan_kind == 2'd2 ? 4'd2 : 4'd1;
 
   always_comb begin
-    time_low  = '0;
-    frame_low = '0;
-    detail    = {scan_kind == 2'd1, 31'd0};
-    frequency = '0;
+    odtu_group   = '0;
+    opu_group    = '0;
+    sample_group = '0;
+    change_group = '0;
     for (int c = 0; c < NCHAN; c++) begin
-      time_low  |= odtu_slot[c].time_low    & {TIME_BITS{scan_select[c]}}
-                 | opu_slot[c].time_low     & {TIME_BITS{scan_select[16 + c]}}
-                 | sample_slot[c].time_low  & {TIME_BITS{scan_select[32 + c]}}
-                 | change_slot[c].time_low  & {TIME_BITS{scan_select[48 + c]}};
-      frame_low |= odtu_slot[c].frame_low   & {FRAME_BITS{scan_select[c]}}
-                 | opu_slot[c].frame_low    & {FRAME_BITS{scan_select[16 + c]}}
-                 | sample_slot[c].frame_low & {FRAME_BITS{scan_select[32 + c]}}
-                 | change_slot[c].frame_low & {FRAME_BITS{scan_select[48 + c]}};
-      detail    |= jc_word(odtu_slot[c].jc) & {32{scan_select[c]}}
-                 | jc_word(opu_slot[c].jc)  & {32{scan_select[16 + c]}}
-                 | {2'd0, sample_slot[c].state, sample_slot[c].locked, sample_slot[c].holdover, 14'd0,
-                    sample_slot[c].fill} & {32{scan_select[32 + c]}}
-                 | {26'd0, change_slot[c].old_state, 2'd0, change_slot[c].new_state} & {32{scan_select[48 + c]}};
-      frequency |= sample_slot[c].freq & {32{scan_select[32 + c]}};
+      odtu_group   |= odtu_slot[c]   & {$bits(jc_slot_t){scan_select[c]}};
+      opu_group    |= opu_slot[c]    & {$bits(jc_slot_t){scan_select[16 + c]}};
+      sample_group |= sample_slot[c] & {$bits(sample_slot_t){scan_select[32 + c]}};
+      change_group |= change_slot[c] & {$bits(change_slot_t){scan_select[48 + c]}};
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      taking       <= 1'b0;
+      odtu_taken   <= '0;
+      opu_taken    <= '0;
+      sample_taken <= '0;
+      change_taken <= '0;
+      taken_kind   <= '0;
+      taken_chan   <= '0;
+      taken_opu    <= 1'b0;
+    end else begin
+      taking <= grant;
+      if (grant) begin
+        odtu_taken   <= odtu_group;
+        opu_taken    <= opu_group;
+        sample_taken <= sample_group;
+        change_taken <= change_group;
+        taken_kind   <= record_kind;
+        taken_chan   <= scan_chan;
+        taken_opu    <= scan_kind == 2'd1;
+      end
+    end
+
+  // second stage, the record
+  // the slot keeps only the low bits of its cycle and frame counts, and the
+  // full values are rebuilt from the running counts. that is exact while a
+  // record waits less than 4096 cycles and 64 frames in its slot.
+  logic [TIME_BITS-1:0]  time_low;
+  logic [FRAME_BITS-1:0] frame_low;
+  logic [31:0]           detail;
+
+  assign time_low  = odtu_taken.time_low | opu_taken.time_low | sample_taken.time_low | change_taken.time_low;
+  assign frame_low = odtu_taken.frame_low | opu_taken.frame_low | sample_taken.frame_low | change_taken.frame_low;
+  assign detail    = {taken_opu, 31'd0} | jc_word(odtu_taken.jc) | jc_word(opu_taken.jc)
+                   | {2'd0, sample_taken.state, sample_taken.locked, sample_taken.holdover, 14'd0, sample_taken.fill}
+                   | {26'd0, change_taken.old_state, 2'd0, change_taken.new_state};
 
   logic [3:0]            picked_kind;
   logic [3:0]            picked_chan;
@@ -511,19 +543,19 @@ module trace_ctrl (
       sending       <= 1'b0;
       word_index    <= '0;
     end else begin
-      if (grant) begin
-        picked_kind   <= record_kind;
-        picked_chan   <= scan_chan;
+      if (taking) begin
+        picked_kind   <= taken_kind;
+        picked_chan   <= taken_chan;
         picked_detail <= detail;
-        picked_freq   <= frequency;
+        picked_freq   <= sample_taken.freq;
         picked_time   <= time_low;
         picked_frame  <= frame_low;
       end
-      if (grant)
+      if (taking)
         sending <= 1'b1;
       else if (word_index == 2'd3)
         sending <= 1'b0;
-      if (sending || grant)
+      if (sending || taking)
         word_index <= sending ? word_index + 2'd1 : 2'd0;
     end
 
@@ -542,15 +574,16 @@ module trace_ctrl (
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) event_active <= 1'b0;
-    else        event_active <= capture || sending;
+    else        event_active <= capture || taking || sending;
 
   // lost records
-  logic [15:0] change_lost;
-  logic [63:0] loss;
-  logic [63:0] loss_held;
-  logic [6:0]  loss_count;
-  logic [31:0] lost;
-  logic        lost_seen;
+  logic [15:0]     change_lost;
+  logic [63:0]     loss;
+  logic [3:0][4:0] loss_group;
+  logic [3:0][4:0] loss_held;
+  logic [6:0]      loss_count;
+  logic [31:0]     lost;
+  logic            lost_seen;
 
   always_comb
     for (int c = 0; c < NCHAN; c++) change_lost[c] = change_load[c] && change_after[c] == 2'd2;
@@ -560,9 +593,17 @@ module trace_ctrl (
                  opu_load    & opu_full    & ~granted[31:16],
                  odtu_load   & odtu_full   & ~granted[15:0]};
 
+  // each kind is counted ahead of the register and the four counts are added
+  // after it
+  always_comb
+    for (int g = 0; g < 4; g++) begin
+      loss_group[g] = '0;
+      for (int c = 0; c < NCHAN; c++) loss_group[g] += 5'(loss[16 * g + c]);
+    end
+
   always_comb begin
     loss_count = '0;
-    for (int i = 0; i < 64; i++) loss_count += 7'(loss_held[i]);
+    for (int i = 0; i < 4; i++) loss_count += 7'(loss_held[i]);
   end
 
   // losses are counted a cycle late, so a clear that meets them leaves them
@@ -572,7 +613,7 @@ module trace_ctrl (
       lost      <= '0;
       lost_seen <= 1'b0;
     end else begin
-      loss_held <= loss;
+      loss_held <= loss_group;
       lost      <= (write_strobe && effect_offset == ADDR_LOST ? 32'd0 : lost) + 32'(loss_count);
       if (write_start)
         lost_seen <= 1'b0;
