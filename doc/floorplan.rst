@@ -268,8 +268,11 @@ the trace unit, and 3% are the event wires from the channels. On seed 2
 of c22f49e, before the kept ``block_start`` flip-flops, the figures were
 4,653 and 8,081 pips, with 48% inside the trace unit. The router slows in those
 blocks, and seed 3 did not finish routing there within the 90-minute
-limit of a seed run. The figures of the runs that decided this are in the
-place and route record of the four seeds.
+limit of a seed run. The trace control after release 1.0 selects its
+record in two registered stages, and in a trial the trace unit's share of
+the densest blocks fell to 38% and 40% and seed 3 routed in 20 minutes.
+The figures of the runs that decided this are in the place and route
+record of the four seeds.
 
 Long paths
 ----------

@@ -405,7 +405,13 @@ with the event FIFO and the command and status handshakes between them.
 ``trace_ctrl`` holds the trace registers and the status shadow, watches the
 trigger sources, keeps one pending slot per event source and channel (two
 for state changes) and writes each granted record as four words into the
-event FIFO. It acknowledges a register access two cycles after taking it.
+event FIFO. The record is selected in two registered stages. In the grant
+cycle the granted slot is copied into a register of its kind (ODTU12,
+OPU1, sample, state change), which frees the slot, and in the next cycle
+the record is formed from the four registers, of which only the granted
+one is not zero. The first word of a record is written two cycles after
+its grant, and grants stay four cycles apart. Lost records are counted
+per kind before a register and summed after it. ``trace_ctrl`` acknowledges a register access two cycles after taking it.
 Start, trigger and stop commands go to the store as a toggle with held
 fields, one command under way at a time, and a trigger that arrives while a
 start is waiting is held with it. The store returns a status snapshot the

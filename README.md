@@ -84,10 +84,16 @@ Full-size runs are separate targets, run outside CI:
 Release 1.0 is commit d6d46c8. `make results` ran on a clean clone of it
 with an empty build folder and an empty HOME and exited 0 after 1 h 55 min
 (`runs/release-run.md`). Every figure below comes from that run unless it
-names another commit. The commits after d6d46c8 change only the run
-records, the documents and this README. The RTL last changed in 05e40f7
-(zero fill of a raw capture gap), and the flow in 5fb0d92 (the flip-flop
+names another commit. The RTL of release 1.0 last changed in 05e40f7
+(zero fill of a raw capture gap), and its flow in 5fb0d92 (the flip-flop
 of every kept wire) and d6d46c8 (the Debian packages of the release runs).
+
+After release 1.0, commit c1d774f (merged in c4fb35c) makes the trace
+control select its record in two registered stages, to clear the routing
+congestion that stops seed 3. CI passes on it, and its only full-size
+figures are those of a trial of seeds 1 and 3 (see "Open"). The other
+commits after d6d46c8 change only the run records, the documents and this
+README.
 
 Release 1.0 meets every sign-off item of the requirements that a run can
 show. Open are seed 3 of the four place and route seeds, which does not
@@ -133,20 +139,21 @@ and a test of the bitstream on a board, for which there is no board.
 | Item | State | Record |
 |---|---|---|
 | all four seeds | seed 3 stops at the 90-minute limit of a seed run with 185,706 of 201,643 arcs in the router's queue; three attempts to route it (router2, a placement region for the trace control, no time limit) did not give a routed design that meets every clock (see known issues) | `runs/pnr-seeds.md` |
+| release with the two-stage record select of c1d774f | seeds 3 and 1 of a trial met every clock with no hold violation and every crossing bound, in 20.2 and 62.1 min; trace unit tests, the 11 trace, raw and SDRAM cases in both views and CI pass; seeds 2 and 4 and the other runs of `make results` have not run on it | `runs/pnr-seeds.md` |
 | bitstream loaded on a board | not done, no board | |
 
 ## Known issues
 
 - Seed 3 does not finish routing within the 90-minute limit of a seed
   run: on the release netlist 185,706 of its 201,643 arcs were still in
-  the router's queue at the limit. The
-  committed seed 1 and seeds 2 and 4 meet every clock, which is what the
-  requirements ask. The router slows in the blocks left of the device
+  the router's queue at the limit. The committed seed 1 and seeds 2 and 4
+  meet every clock, which is what the requirements ask. The router slows in the blocks left of the device
   centre where the trace control selects one of 64 record slots into a
   record, counts lost records over 64 inputs and detects the state changes
   of sixteen channels, with the core reset net of 14,256 loads passing
   through (`doc/floorplan.rst`, section "Routing density"). Three attempts
-  did not route it to a design that meets every clock: `--router router2`
+  on the netlist of c22f49e did not route it to a design that meets every
+  clock: `--router router2`
   routed all four seeds in 18 to 25 min but missed clocks on each; a
   placement region for the trace control left the static placer
   unconverged after 20 minutes; and the default router without the limit
@@ -154,9 +161,12 @@ and a test of the bitstream on a board, for which there is no board.
   constraint of `FPGA_REGIONS=1` cleared a line clock miss on one earlier
   seed and is off by default (`runs/region-constraint.md`). A trace
   control that selects its record in two registered stages of 16 slots and
-  counts losses per group would take most of that wiring out of one
-  place; it changes the cycle in which a record is taken and is not made
-  in release 1.0 (`runs/pnr-seeds.md`).
+  counts losses per kind takes part of that wiring out of one place. It
+  changes the cycle in which a record is taken, so it is not in release
+  1.0. In commit c1d774f, after the release, seed 3 routed in 20.2 min and
+  met every clock, and seed 1 met every clock but stalled for about 22
+  minutes near 56,000 arcs before it routed in 62.1 min; the densest
+  blocks still lie left of the centre (`runs/pnr-seeds.md`).
 - The pin budgets take the X2 DDR figures from the technical note ECP5 and
   ECP5-5G High-Speed I/O Interface. The X1 DDR figures of the data sheet
   (520 ps setup and hold, 0.3 ns output skew) are known only from a

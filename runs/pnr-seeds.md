@@ -94,6 +94,18 @@ state change detection. The change reduces the congestion and does not
 remove it. Seeds 2 and 4 of this netlist and the other runs of `make
 results` have not run on it.
 
+On the branch of the change, lint, the trace unit tests (24 checks in
+both views, 37 smoke checks, 15 of 15 smoke faults, the 7 rows of the
+trace plant table in `trace_ctrl`), the management unit test, the 11
+top-level trace, raw and SDRAM cases in both views and `make ci` on a
+clean clone passed. The row `event_level_lost` of the top-level plant
+table edited a line that the change removed, so it now clears the same
+OPU1 level bit in the first stage, where `trace_events_dense` catches it:
+
+```
+CAUGHT  event_level_lost by trace_events_dense: justification record 63 of the trace: 1000002b 01100011 00000000 0000643b, the harness saw channel 0, 00000000 81100011 00000000 0000643b
+```
+
 ## Kept registers, commit 5fb0d92
 
 The worst `tx_clk` path of seed 1 of bac96df (9.00 ns of 10) ran from one
