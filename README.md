@@ -106,7 +106,7 @@ and a test of the bitstream on a board, for which there is no board.
 | Item | Figure | Record |
 |---|---|---|
 | release 1.0, `make results` from a clean checkout | exit 0 after 1 h 55 min on 15 cores, every run below in one make, rumur installed by the run itself | `runs/release-run.md` |
-| CI (`make ci`) | passes inside the release run of d6d46c8 | `runs/release-run.md` |
+| CI (`.ci/run` from a clean clone, empty HOME) | passes inside the release run of d6d46c8, and alone in 15 min 40 s on 5de5e03 (the two-stage record select) | `runs/release-run.md` |
 | top-level testbench, short frames | 68 cases in both views, 136 of 136 runs pass, every register access over RGMII | `runs/tb-ci.md`, `runs/release-run.md` |
 | sixteen 2.5G and four 10G clients bit-exact at every ±20 ppm corner with dense and random justification | `dense_trib_amp`, `tenG_amp_plus20`, `tenG_amp_minus20`, `random_trib_amp` (+2 then 0, 0 then +2 and −1 then +2 seen) | `runs/tb-ci.md` |
 | line errors | ODU1, ODU2 and MFAS loss and recovery, missing and wrong lane markers, swapped lanes, lanes beyond the deskew range, sparse header errors, each with its alarms and counters and every other port bit-exact | `runs/tb-frame-dpll.md`, `runs/tb-lane-errors.md` |
@@ -139,7 +139,7 @@ and a test of the bitstream on a board, for which there is no board.
 | Item | State | Record |
 |---|---|---|
 | all four seeds | seed 3 stops at the 90-minute limit of a seed run with 185,706 of 201,643 arcs in the router's queue; three attempts to route it (router2, a placement region for the trace control, no time limit) did not give a routed design that meets every clock (see known issues) | `runs/pnr-seeds.md` |
-| release with the two-stage record select of c1d774f | seeds 3 and 1 of a trial met every clock with no hold violation and every crossing bound, in 20.2 and 62.1 min; trace unit tests, the 11 trace, raw and SDRAM cases in both views and CI pass; seeds 2 and 4 and the other runs of `make results` have not run on it | `runs/pnr-seeds.md` |
+| release with the two-stage record select of c1d774f | seeds 3 and 1 of a trial met every clock with no hold violation and every crossing bound, in 20.2 and 62.1 min; trace unit tests, the 11 trace, raw and SDRAM cases in both views, CI, coverage (2,901 of 2,930 lines, 99.0%) and the three top-level plant rows in `trace_ctrl` pass; seeds 2 and 4 and the other runs of `make results` have not run on it | `runs/pnr-seeds.md` |
 | bitstream loaded on a board | not done, no board | |
 
 ## Known issues

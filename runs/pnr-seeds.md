@@ -98,7 +98,9 @@ On the branch of the change, lint, the trace unit tests (24 checks in
 both views, 37 smoke checks, 15 of 15 smoke faults, the 7 rows of the
 trace plant table in `trace_ctrl`), the management unit test, the 11
 top-level trace, raw and SDRAM cases in both views and `make ci` on a
-clean clone passed. The row `event_level_lost` of the top-level plant
+clean clone passed. `make coverage` of the branch passed 148 of 148 runs
+with 2,901 of 2,930 lines (99.0%) and every missed line classified, and
+the three rows of the top-level plant table in `trace_ctrl` were caught. The row `event_level_lost` of the top-level plant
 table edited a line that the change removed, so it now clears the same
 OPU1 level bit in the first stage, where `trace_events_dense` catches it:
 

@@ -68,6 +68,19 @@ run shared the machine with a trial place and route of a later trace
 control (`runs/pnr-seeds.md`) from 11:58, so its times are longer than
 those of the run of 7040a95 below.
 
+### CI
+
+`.ci/run` on a clean clone of 5de5e03, which adds the two-stage record
+select of the trace control to the release, passed with an empty HOME in
+15 min 40 s, with one coverage simulation at `nice -n 5` beside it on 15
+cores.
+
+```
+--- 136 of 136 runs passed, 0 failed, 477 s, summary in build/tb/summary-p240.txt
+--- 16 of 16 planted faults caught
+real	15m40.465s
+```
+
 ## Release run of 7040a95
 
 The first run on the new machine, on a clean clone of 7040a95 from 09:48
