@@ -220,8 +220,11 @@ address with any of bits 31:12 set reads as zero and ignores writes.
    * - Addresses
      - Registers
      - Clock
-   * - 0x000 to 0x3FF
+   * - 0x000 to 0x31F
      - core registers (``core_regs``)
+     - ``core_clk``
+   * - 0x320 to 0x3FF
+     - slip and history registers (``chan_history``)
      - ``core_clk``
    * - 0x400 to 0x4FF
      - trace and SDRAM registers (``trace_ctrl``)
@@ -246,7 +249,8 @@ Register bus
 
 Inside ``otn_core`` the core side of the management unit's register bridge
 is the master of a register bus on ``core_clk``. Address bits 11:10 equal to
-01 select ``trace_ctrl``, and every other address selects ``core_regs``.
+01 select ``trace_ctrl``, addresses 0x320 to 0x3FF select ``chan_history``,
+and every other address selects ``core_regs``.
 The handshake is given here so that each slave can be verified on its own.
 The master raises ``reg_valid`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and holds them until it samples ``reg_ack`` high, and it drops
@@ -264,6 +268,9 @@ one cycle, and ``reg_rdata`` is valid in that cycle.
      - 2 cycles
    * - ``trace_ctrl``
      - 2 cycles
+     - 2 cycles
+   * - ``chan_history``
+     - 3 to 7 cycles
      - 2 cycles
 
 The bridge has one access under way at a time, and no slave acknowledges
@@ -501,6 +508,132 @@ reads as undefined until it has been received once after power-on.
 In 10G mode the port-level justification of the OPU2 is counted in channel
 ``4p`` and the OPU1 counters of the port's channels do not move.
 
+Slip and history registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit ``chan_history`` counts frame slips per channel and keeps a
+history of justification per channel and level. The specification (section
+"Frame slips and justification history") defines a slip, its value and the
+intervals. Addresses 0x320 to 0x3FF that the table does not name, and
+unaligned addresses in that range, read as zero and ignore writes.
+
+.. list-table:: Slip and history registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 0x320
+     - ``HIST_INTERVAL``
+     - 15:0
+     - RW
+     - 10000
+     - interval length in ODU2 frames of the port. 0 acts as 1
+   * - 0x324
+     - ``HIST_BIN_ADDR``
+     - 8:0
+     - RW
+     - 0
+     - bin address, channel in 8:5, level in 4 (0 server, 1 OPU1), bin in
+       3:0
+   * - 0x328
+     - ``HIST_BIN_DATA``
+     - 31:0
+     - RO
+     - 0
+     - bin at ``HIST_BIN_ADDR``: positive stuff bytes in 15:0, negative
+       stuff bytes in 31:16. The read copies the whole bin into the shadow
+       and then advances ``HIST_BIN_ADDR`` by one, modulo 512
+   * - 0x32C
+     - ``HIST_BIN_FLAG``
+     - 24:0
+     - RO
+     - 0
+     - shadow of the bin last read at ``HIST_BIN_DATA``: bit 0 not in run,
+       bits 24:16 its bin address
+   * - 0x330 + 4p
+     - ``HIST_INTERVALS``
+     - 31:0
+     - RO
+     - 0
+     - bits 15:0 intervals completed since the core reset, modulo 2^16,
+       bits 31:16 frames counted in the interval under way
+   * - 0x340
+     - ``HIST_ODTU_LOW``
+     - 16:0
+     - RW
+     - -65535
+     - lowest net justification of the ODTU12 level that gives no trigger
+   * - 0x344
+     - ``HIST_ODTU_HIGH``
+     - 16:0
+     - RW
+     - 65535
+     - highest net justification of the ODTU12 level that gives no trigger
+   * - 0x348
+     - ``HIST_OPU1_LOW``
+     - 16:0
+     - RW
+     - -65535
+     - as ``HIST_ODTU_LOW``, for the OPU1 level
+   * - 0x34C
+     - ``HIST_OPU1_HIGH``
+     - 16:0
+     - RW
+     - 65535
+     - as ``HIST_ODTU_HIGH``, for the OPU1 level
+   * - 0x350
+     - ``HIST_OPU2_LOW``
+     - 16:0
+     - RW
+     - -65535
+     - as ``HIST_ODTU_LOW``, for the OPU2 level of a 10G client
+   * - 0x354
+     - ``HIST_OPU2_HIGH``
+     - 16:0
+     - RW
+     - 65535
+     - as ``HIST_ODTU_HIGH``, for the OPU2 level of a 10G client
+   * - 0x358
+     - ``HIST_OVERRUN``
+     - 31:0
+     - RC
+     - 0
+     - updates of the unit that found an event of the same source still
+       pending, so events may have been lost
+   * - 0x380 + 4c
+     - ``SLIP_COUNT``
+     - 31:0
+     - RC
+     - 0
+     - frame slips of channel ``c`` at the ODU1 and the ODU2 level
+   * - 0x3C0 + 4c
+     - ``LAST_SLIP``
+     - 16:0
+     - RO
+     - 0
+     - the latest slip of channel ``c``: bits 15:0 its value in bytes, two's
+       complement, bit 16 set for a slip of the ODU2 frame
+
+The six limit registers hold 17-bit two's complement values in bits 16:0,
+and bits 31:17 read as copies of bit 16. Net justification is positive
+minus negative stuff bytes, so it lies between -65535 and 65535, and the
+reset values never give a trigger. Bin counts saturate at 65535.
+
+The bins of channel ``c`` lie at addresses ``32c`` to ``32c + 31`` of
+``HIST_BIN_ADDR``, server level first. The server level is the ODTU12 in
+tributary mode and the OPU2 at channel ``4p`` in 10G mode. Bins written
+while a port is in 10G mode hold zero at the OPU1 level of every channel
+and at both levels of channels ``4p+1`` to ``4p+3``. A host reads bins by
+writing ``HIST_BIN_ADDR`` once and then reading ``HIST_BIN_DATA`` and
+``HIST_BIN_FLAG`` in turn. The bin that the next interval end of port
+``p`` writes is bin ``HIST_INTERVALS[3:0]``, so the newest is the one below
+it, modulo 16. Both fields of ``HIST_INTERVALS`` change in the cycle in
+which the last bin of the interval has been written.
+
 Trace registers
 ~~~~~~~~~~~~~~~
 
@@ -535,8 +668,7 @@ zero and ignore writes.
      - ``TRACE_TRIG_EN``
      - RW
      - 0x1
-     - bits 5:1 enable the trigger sources below. Bit 0 reads 1, bit 6 is
-       reserved and reads 0
+     - bits 7:1 enable the trigger sources below. Bit 0 reads 1
    * - 0x410
      - ``TRACE_STATUS``
      - RO
@@ -608,9 +740,20 @@ zero and ignore writes.
      - a justification event of a masked channel at either level with a
        disagreeing copy
    * - 6
-     - 6, reads 0
-     - reserved for the per-tributary frame-slip and justification-history
-       counters
+     - 6
+     - a frame slip counted on a masked channel
+   * - 7
+     - 7
+     - a completed interval of a masked channel, not marked not in run,
+       whose net justification at a compared level lies outside that
+       level's limits
+
+Sources 1 to 5 act in the cycle after their event. Source 6 acts at most
+4 ``core_clk`` cycles after the framer that found the slip regains frame,
+and source 7 at most 64 cycles after the ODU2 frame start that ends the
+interval. The specification gives the delay from the cause of a slip or of
+an offset to the trigger, and the post-trigger count that keeps the cause
+in a raw capture.
 
 ``TRACE_STATUS`` bits 5:0, 7 and 11:8, ``TRACE_STOP_ADDR``,
 ``TRACE_TRIG_ADDR``, ``TRACE_WRITTEN``, ``TRACE_GAP_ADDR`` and
@@ -788,6 +931,27 @@ testbench must accept both.
      - events counted between the two are lost. A host that needs exact
        totals reads without clearing and takes the difference of two
        readings modulo 2^32
+   * - read of ``HIST_BIN_DATA`` while the ring of the bin's port advances
+     - the read returns the bin whole, either as it stood before the
+       interval end or as written by it, and the order is free. A read of
+       ``HIST_INTERVALS`` before and after the bins tells the two apart
+   * - write of ``HIST_INTERVAL`` during an interval
+     - the interval under way ends at the first frame start at which its
+       frame count reaches the new length, or at the next frame start if it
+       has already passed it. The frame start that meets the write in one
+       cycle is compared with the new length
+   * - write of a limit register in the cycle of an interval end
+     - the comparison of that interval uses the old or the new limit, and
+       the order is free for 64 cycles after the frame start that ends the
+       interval. Later intervals use the new limit
+   * - slip of a channel in the cycle of a write that clears its
+       ``SLIP_COUNT``
+     - as for any counter, the slip is counted after the clear.
+       ``LAST_SLIP`` is not cleared by the write
+   * - read of any slip or history register in the first cycle after the
+       core reset
+     - returns its reset value. Bins, counters and accumulators read as
+       zero until the unit writes them
    * - write to ``PORT_MODE``, or to a bit of ``CHAN_BMP`` of a port in
        tributary mode, that changes a bit, at any point of a frame
      - the affected channels go to down two cycles after the write takes
