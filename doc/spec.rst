@@ -568,6 +568,339 @@ and every output gearbox, and restarts the edge clock before the ``tx_clk``
 reset is released. Every gearbox then starts on the same edge clock cycle.
 The sequence runs from ``core_clk`` because ``tx_clk`` stops during it.
 
+Frame slips and justification history
+-------------------------------------
+
+The history unit (``chan_history``) counts the frame slips of every channel
+and keeps, for every channel and justification level, the stuff bytes of
+each of the last 16 intervals of its port. A slip or an interval whose net
+justification lies outside set limits can trigger a trace capture. The unit
+runs on ``core_clk``, and its registers are given in the interface
+reference (section "Slip and history registers").
+
+Frame slips
+~~~~~~~~~~~
+
+A frame slip is a step in the position of a frame within the byte stream
+that carries it, while the stream itself goes on. At the ODU1 level the ODU1
+frame steps within the bytes of its tributary slot. A wrong ODTU12 decision
+causes it, for example one with two JC copies corrupted the same way,
+because the decision adds or removes one to three ODU1 bytes. At the ODU2
+level the ODU2 frame steps within the aligned word stream of its port, when
+bytes are added to or dropped from the line stream while lane lock and
+alignment hold.
+
+Every ODU1 and ODU2 framer keeps a reference, a count of the bytes of its
+stream modulo the frame length ``4C``, which gives the frame position that
+the current byte has if no slip has occurred. The ODU1 reference of a
+channel advances on every byte of its slot, also while the channel is in
+down, and the ODU2 reference of a port on every byte of its aligned stream.
+A slip is detected when a framer regains frame with a valid reference that
+predicts another position for the current byte than the framer has found.
+The ODU1 framer regains frame when it locks after verifying the FAS, and the
+ODU2 framer when it passes from verify to in frame. The reference is then
+set to the framer's position and marked valid. A framer that regains frame
+without a valid reference only sets its reference.
+
+The slip value is the predicted position minus the framer's position in
+bytes, folded into the range ``-2C`` to ``2C - 1``, half a frame either way.
+A positive value means that bytes were added to the stream, so the frame
+came late. A wrong ODTU12 decision that takes one stuff byte as ODU1 data gives +1.
+
+Each slip adds one to ``SLIP_COUNT`` of the channel where it is counted, and
+its value goes to ``LAST_SLIP`` with bit 16 set for the ODU2 level. An ODU1
+slip is counted at its own channel. An ODU2 slip is counted at all four
+channels of the port in tributary mode, because every tributary moves with
+the ODU2, and at channel ``4p`` alone in 10G mode. If an ODU1 slip and an
+ODU2 slip of one channel come in the same cycle, only the ODU2 slip is
+counted.
+
+A reference is valid only while every byte of its stream has been counted,
+and the events in the table drop it. The overhead unit passes no slot bytes
+while the ODU2 is out of frame or the multiframe is out of lock, and those
+withheld bytes would be taken for a slip on every channel of the port, so
+both drop the ODU1 references of the port. Loss of the framer's own frame
+keeps its reference, because that is the case that the counters are for.
+
+.. list-table:: Events that drop a slip reference
+   :header-rows: 1
+
+   * - Event
+     - ODU1 reference
+     - ODU2 reference
+   * - loss of the framer's own frame
+     - kept
+     - kept
+   * - ODU2 out of frame, multiframe out of lock
+     - dropped, all four of the port
+     - kept
+   * - line-receive reset, loss of the port's clock, lane lock or alignment
+     - dropped
+     - dropped
+   * - change of the port's mode
+     - dropped
+     - dropped
+   * - change of the channel's mapping (``CHAN_BMP``)
+     - dropped
+     - kept
+   * - core reset
+     - dropped
+     - dropped
+
+Justification history
+~~~~~~~~~~~~~~~~~~~~~
+
+The history has two levels per channel. The server level is the ODTU12 in
+tributary mode and the OPU2 in 10G mode, and the OPU1 level exists in
+tributary mode only.
+
+.. list-table:: Levels kept per channel
+   :header-rows: 1
+
+   * - Port mode
+     - Channel
+     - Server level
+     - OPU1 level
+   * - tributary
+     - every channel
+     - ODTU12 decisions
+     - OPU1 decisions
+   * - 10G
+     - ``4p``
+     - OPU2 decisions
+     - zero
+   * - 10G
+     - ``4p+1`` to ``4p+3``
+     - zero
+     - zero
+
+Every decision adds stuff bytes according to its action, which follows from
+the voted JC code as given in the JC tables above. A positive stuff byte is
+a server byte that carries no tributary data beyond the nominal, and a
+negative stuff byte is an NJO that carries data.
+
+.. list-table:: Stuff bytes per decision
+   :header-rows: 1
+
+   * - Action
+     - ODTU12 code
+     - OPU1 or OPU2 code (AMP)
+     - Positive bytes
+     - Negative bytes
+   * - none
+     - 00
+     - 00, and 10 counted as invalid
+     - 0
+     - 0
+   * - negative justification
+     - 01
+     - 01
+     - 0
+     - 1
+   * - positive justification
+     - 11
+     - 11
+     - 1
+     - 0
+   * - double positive justification
+     - 10
+     -
+     - 2
+     - 0
+
+A BMP decision always has the action none, so a BMP level counts nothing.
+The net justification of a level is its positive minus its negative bytes.
+
+Intervals
+~~~~~~~~~
+
+Each port divides its time into intervals of ``HIST_INTERVAL`` ODU2 frames
+(1 to 65,535, and 0 acts as 1), which last 97.5 us to 6.4 s at full frames.
+Only frames that the port's framer delimits are counted, one at every
+boundary between two ODU2 frames in frame. Frames while the ODU2 is out of
+frame are not counted, so a port without clock has no interval end. An
+event belongs to the interval that holds the ODU2 frame that carried the
+JC3 copy of its decision. For the OPU1 level this is the ODU2 frame whose
+slot bytes carried the OPU1 JC3 byte.
+
+The boundary at which the frame count of the interval reaches
+``HIST_INTERVAL`` ends the interval. The positive and negative counts of
+each channel and level of the port are then written into the bin
+``HIST_INTERVALS[3:0]`` of that channel and level, in a ring of 16 bins,
+together with a not-in-run flag. The counts restart from zero, and
+``HIST_INTERVALS`` advances once the last of the port's eight bins has been
+written. The flag is set when the channel was not in run in any cycle of
+the interval. Bins written while the port is in 10G mode hold zero at the
+levels that the table marks zero, and events of those levels are ignored.
+
+A count saturates at 65,535, which no interval reaches. The longest
+interval of 65,535 frames holds at most one OPU2 decision of one byte per
+frame, one ODTU12 decision of up to two bytes per multiframe (32,768 bytes)
+and one OPU1 decision of one byte per ODU1 frame (16,316 bytes).
+
+Limits
+~~~~~~
+
+At the end of an interval the net justification of every compared level of
+every channel of the port is checked against that level's limits, and a
+net below the low limit or above the high limit fires trigger source 7 when
+the channel is masked in ``TRACE_CHAN_MASK``. A bin flagged not in run is
+not checked. The compared levels depend on the port mode.
+
+.. list-table:: Compared levels
+   :header-rows: 1
+
+   * - Port mode
+     - Level
+     - Channels
+     - Limits
+   * - tributary
+     - ODTU12
+     - every channel
+     - ``HIST_ODTU_LOW``, ``HIST_ODTU_HIGH``
+   * - tributary
+     - OPU1
+     - every channel
+     - ``HIST_OPU1_LOW``, ``HIST_OPU1_HIGH``
+   * - 10G
+     - OPU2
+     - ``4p``
+     - ``HIST_OPU2_LOW``, ``HIST_OPU2_HIGH``
+
+A level whose server runs faster than its tributary by a fraction ``r``
+carries on average ``r`` times its server bytes as net positive stuff. The
+ODTU12 slot carries ``P`` ODU1 bytes per ODU2 frame and runs 17.654 ppm
+faster than the nominal ODU1, so with the ODU2 and the ODU1 each within
+±20 ppm it runs between -22.35 and +57.66 ppm against its ODU1. The OPU1
+carries ``4P`` client bytes per ODU1 frame, which spans ``4C / P`` ODU2
+frames, and the OPU2 carries ``4(P - 16)`` client bytes per ODU2 frame.
+Both run within ±40.0 ppm of their clients, centered on zero.
+
+.. list-table:: Net justification per ODU2 frame for offsets within ±20 ppm
+   :header-rows: 1
+
+   * - Level
+     - Server against tributary
+     - Net per frame
+     - ``P = 3808``
+     - ``P = 240``
+   * - ODTU12
+     - -22.35 to +57.66 ppm
+     - ``P r``
+     - -0.0851 to +0.2196
+     - -0.00537 to +0.01384
+   * - OPU1
+     - -40.0 to +40.0 ppm
+     - ``P^2 r / C``
+     - -0.1517 to +0.1517
+     - -0.00901 to +0.00901
+   * - OPU2
+     - -40.0 to +40.0 ppm
+     - ``4(P - 16) r``
+     - -0.6068 to +0.6068
+     - -0.03585 to +0.03585
+
+The net of one interval of ``N`` frames differs from ``N`` times the rate
+in the table by the change of the mapper's backlog between the first and
+the last decision of the interval, and by less than one opportunity at the
+ends. The model's mapper keeps its backlog within 2 bytes after every
+decision, so the net stays within 5 bytes of the range. Limits that give no
+trigger on traffic within ±20 ppm are the range times ``N`` rounded outward
+and widened by that margin. For the default interval of 10,000 frames at
+full frames they are -856 and +2,201 for the ODTU12, ±1,522 for the OPU1
+and ±6,073 for the OPU2. Every range contains zero, so a level that carries
+no justification, such as a BMP client, never fires.
+
+Reset and restart
+~~~~~~~~~~~~~~~~~
+
+The core reset clears the slip counters, the last slips, the interval
+counts, the bins and ``HIST_INTERVALS``, and drops every reference. The
+intervals of every port then start from zero frames.
+
+A channel restart neither clears nor stops the history. Decisions are
+counted while the channel is in down or prefill. A tributary channel that
+has lost its ODU1 frame still counts its ODTU12 decisions, and its OPU1
+decisions stop until the ODU1 is in frame again. The bin is flagged not in
+run and gives no limit trigger.
+
+A change of a port's mode or of a channel's mapping takes the channels
+through down, so their bins of the interval under way are flagged. It drops
+the references as given above. The interval runs on, because the ODU2
+framer stays in frame.
+
+A write of ``HIST_INTERVAL`` applies to the interval under way. That
+interval ends at the first boundary at which its count reaches the new
+length, or at the next boundary if its count has already passed it. A write
+of a limit applies from the next interval end.
+
+Counter updates
+---------------
+
+Every counter has event sources that give at most one event per ODU2 frame
+of their port. A frame holds ``C`` words and a port delivers at most one
+word per ``core_clk`` cycle, so the frame starts of a port are at least
+``C`` cycles apart, 80 cycles at the smallest frame (``P = 64``). The four
+line lanes carry at most 44.4 Mwords/s between them, so such a frame takes
+about 89 cycles or more even when the line sends a backlog without idle
+blocks, and 102 cycles at the ODU2 rate.
+
+The counters of ``core_regs`` sit in a block RAM that a sequencer scans one
+counter per cycle. A host access to a counter takes the slot of its cycle.
+The slave takes at most one access in four cycles, so a scan of the 136
+counters takes at most 136 + 46 = 182 cycles. Accesses through the
+management bridge are at least 11 cycles apart, because each one passes
+its request and acknowledge through two-stage synchronizers in both
+directions, and a scan then takes at most 136 + 14 = 150 cycles. Each
+counter holds up to three pending events per source until its visit. A
+visit that finds three is counted in ``COUNTER_OVERRUN``, because a fourth
+would have been lost.
+
+The history unit serves its 48 event sources (the server-level decisions,
+the OPU1 decisions and the slips of each channel) and the interval ends of
+the four ports from a sequencer of its own, with one host slot in four. It
+holds one pending event per source and serves it in fewer than 80 cycles,
+so its counts are exact while events of one source are at least 80 cycles
+apart, which every frame ensures. An event that finds the earlier event of its
+source still pending is counted in ``HIST_OVERRUN``.
+
+.. list-table:: Spacing of events of one source
+   :header-rows: 1
+
+   * - Counters
+     - Host accesses
+     - Visit bound (cycles)
+     - Pending per source
+     - Exact at (cycles)
+     - Overrun count stays zero at (cycles)
+   * - ``core_regs``
+     - one in four, at the slave
+     - 182
+     - 3
+     - 61
+     - 91
+   * - ``core_regs``
+     - through the management bridge
+     - 150
+     - 3
+     - 50
+     - 75
+   * - ``chan_history``
+     - one in four, at the slave
+     - below 80
+     - 1
+     - 80
+     - 80
+
+At the smallest frame every counter is therefore exact, and
+``COUNTER_OVERRUN`` and ``HIST_OVERRUN`` stay at zero under host accesses
+through the bridge. A unit testbench that drives ``core_regs`` with an
+access every four cycles and frames shorter than 91 cycles can see
+``COUNTER_OVERRUN`` count while no event is lost. Counters held in
+flip-flops (``COUNTER_OVERRUN``, ``PARITY_ERRORS``, ``HIST_OVERRUN``,
+``TRACE_LOST`` and the management counters) count in the cycle of their
+event and need no spacing.
+
 Trace, SDRAM and management
 ---------------------------
 
@@ -698,6 +1031,62 @@ trigger then marks as post-trigger the up to 279 words still buffered. The
 line data that caused a hardware trigger therefore lies about 970 to 1,260
 words before ``TRACE_TRIG_ADDR``, and a ``TRACE_POST_COUNT`` below
 2^24 - 2,048 keeps it in the buffer.
+
+Sources 6 and 7 act long after their cause, because a slip is found only
+when the framer regains frame and an interval is checked only at its end.
+The first ODU1 FAS after a wrong ODTU12 decision is errored, up to one ODU1
+frame after the bytes that the decision changed. The framer loses frame at
+the fifth errored FAS, four frames later, and the channel goes to down. The
+clear on entry to down empties the framer's search window, so for a slip of
+one to three bytes the FAS is found one frame after the loss and verified
+one frame after that. The ODU1 slip is therefore found 6 to 7 ODU1 frames
+after its cause, and a larger slip can be found from 5 frames on. The ODU2
+framer keeps its search window through a loss of frame, and a frame that
+came late is found at once, so an ODU2 slip is found 5 to 7 ODU2 frames
+after the bytes that were added or dropped. An interval trigger comes at
+most 64 cycles after the boundary that ends the interval, and its cause
+can lie anywhere in the interval.
+
+The table gives the lag from the start of the ODU2 frame that holds the
+cause to the trigger. For a slip this is the frame that carried the wrong
+decision or the changed bytes, and for an interval trigger its first frame.
+A raw capture keeps that frame when ``TRACE_POST_COUNT`` is at most the
+buffer size (2^24 words) less 2,048 less the lag in raw words, where the
+2,048 words cover the deskew latency as above. The raw words are counted at the ±20 ppm corners,
+19,590 per ODU1 frame and 4,877 per ODU2 frame at full frames, and 1,312
+and 327 at ``P = 240``.
+
+.. list-table:: Lag of the slip and interval triggers
+   :header-rows: 1
+
+   * - Source
+     - Lag
+     - At full frames
+     - Raw words, full frames
+     - Raw words, ``P = 240``
+     - Largest ``TRACE_POST_COUNT``
+   * - 6, ODU1 slip
+     - 7 ODU1 frames and 1 ODU2 frame
+     - 2.84 ms
+     - 142,011
+     - 9,515
+     - 16,633,157
+   * - 6, ODU2 slip
+     - 8 ODU2 frames
+     - 0.78 ms
+     - 39,020
+     - 2,620
+     - 16,736,148
+   * - 7
+     - ``N`` ODU2 frames and 64 cycles
+     - ``N`` x 97.5 us
+     - 4,877 ``N`` + 70
+     - 327 ``N`` + 70
+     - 16,775,098 - 4,877 ``N``
+
+A raw capture at full frames can therefore hold a whole interval only for
+``HIST_INTERVAL`` up to 3,439 (335 ms). With the default of 10,000 frames
+it keeps about the last third of the interval.
 
 Stop
 ~~~~
