@@ -5,8 +5,9 @@ The architecture was reviewed against the requirements before design work
 began, by working concrete cases through the rates, buffer depths, clock
 crossings, resources and pins. A second review of the plan added DR9 to
 DR13. A third review covered the plan of the trace, SDRAM and management
-units and added DR14 to DR25. Every finding below held for the plan as
-first written. The tests named are in the testbench reference and the unit
+units and added DR14 to DR25. The frame-slip and justification-history
+change that followed release 1.0 was reviewed in the same way and added
+DR26 to DR30. Every finding below held for the plan as first written. The tests named are in the testbench reference and the unit
 test records.
 
 .. list-table::
@@ -232,3 +233,63 @@ test records.
        port, in every channel state.
      - ``trace-smoke`` check ``fill_per_frame``, ``trace-test`` with
        ``--kind2=frame``, top-level ``trace_events_dense``
+   * - DR26
+     - In tributary mode five errored ODU2 FAS, or two MFAS errors in a row,
+       made the overhead unit withhold about three frames of slot bytes.
+       Every ODU1 framer of the port then regained frame 3,872 bytes away
+       from its prediction and counted a false slip.
+     - serious
+     - The ODU1 references of a port are dropped whenever the overhead unit
+       stops passing slot bytes. The ODU2 framer keeps a reference of its
+       own, and an ODU2 slip is counted on the channels that it carries.
+     - top-level cases with an ODU2 frame loss and with a double MFAS error
+       in tributary mode, slip counters unchanged, and a case with a true
+       ODU2 slip counted on all four channels
+   * - DR27
+     - One pair of limits served both levels. Over 10,000 frames with the
+       ODU2 at +20 ppm and the ODU1 at -20 ppm the ODTU12 net is +2,195
+       bytes and the OPU1 net at most ±1,517, so limits that passed a
+       healthy ODTU12 level hid OPU1 offsets up to 57.7 ppm, and narrower
+       ones fired on a healthy channel. A window without zero fired on every
+       level that carries no justification.
+     - serious
+     - Each level has its own signed low and high limits, and only the
+       levels that carry justification in the channel's mode are compared.
+       The specification gives the range of each level for ±20 ppm.
+     - top-level case at the ±20 ppm corners with limits set from the
+       specification's ranges and no trigger, then a client offset outside
+       the limits that triggers within the stated lag
+   * - DR28
+     - The 512 bins of 33 bits filled the one 512 x 36 block RAM of the
+       history, leaving no room for 64 accumulators and 16 slip counters.
+       In the counter RAM instead, 152 scan slots and one host slot in four
+       gave a visit bound of 203 cycles, so events had to be 102 cycles
+       apart, as long as a whole frame of 64 payload columns, and
+       ``COUNTER_OVERRUN`` would count on clean traffic.
+     - serious
+     - ``chan_history`` has a second block RAM for the accumulators and
+       slip counters, with its own sequencer and one host slot in four. The
+       counter scan of ``core_regs`` is unchanged, and the specification
+       derives the spacing rule of every counter.
+     - the short-frame top-level cases, with ``COUNTER_OVERRUN`` and
+       ``HIST_OVERRUN`` read as zero after every run
+   * - DR29
+     - A bin takes two reads. At an interval of one frame of 64 payload
+       columns the ring advances every 2 us, while a request of 16 reads
+       takes about 4.6 us, so two bins changed during one request and the
+       host could not tell which was newest.
+     - minor
+     - A read of ``HIST_BIN_DATA`` copies the whole bin into a shadow, and
+       ``HIST_INTERVALS`` gives the bin index of each port.
+     - top-level case that reads bins while the ring advances at an
+       interval of one frame and checks every bin whole against the model
+   * - DR30
+     - A slip is found 5 to 7 ODU1 frames after its cause, up to 137,000
+       raw words, and an interval trigger up to 6.4 s after its cause. With
+       a post-trigger count of 2^24 - 4,096 the raw data of the wrong
+       decision had already been overwritten.
+     - minor
+     - The specification gives the lag of each source and the largest
+       post-trigger count that keeps the cause in a raw capture.
+     - top-level raw capture triggered by a slip, with the frame of the
+       corrupted JC copies found in the captured words
