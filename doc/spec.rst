@@ -605,7 +605,8 @@ without a valid reference only sets its reference.
 The slip value is the predicted position minus the framer's position in
 bytes, folded into the range ``-2C`` to ``2C - 1``, half a frame either way.
 A positive value means that bytes were added to the stream, so the frame
-came late. A wrong ODTU12 decision that takes one stuff byte as ODU1 data gives +1.
+came late. A wrong ODTU12 decision that takes one stuff byte as ODU1 data
+gives +1.
 
 Each slip adds one to ``SLIP_COUNT`` of the channel where it is counted, and
 its value goes to ``LAST_SLIP`` with bit 16 set for the ODU2 level. An ODU1
@@ -617,10 +618,11 @@ counted.
 
 A reference is valid only while every byte of its stream has been counted,
 and the events in the table drop it. The overhead unit passes no slot bytes
-while the ODU2 is out of frame or the multiframe is out of lock, and those
-withheld bytes would be taken for a slip on every channel of the port, so
-both drop the ODU1 references of the port. Loss of the framer's own frame
-keeps its reference, because that is the case that the counters are for.
+while the ODU2 is out of frame or the multiframe is out of lock. Both
+therefore drop the ODU1 references of the port, because the withheld bytes
+would otherwise be taken for a slip on every channel of the port. Loss of
+the framer's own frame keeps its reference, because that is the case that
+the counters are for.
 
 .. list-table:: Events that drop a slip reference
    :header-rows: 1
@@ -676,8 +678,8 @@ tributary mode only.
 
 Every decision adds stuff bytes according to its action, which follows from
 the voted JC code as given in the JC tables above. A positive stuff byte is
-a server byte that carries no tributary data beyond the nominal, and a
-negative stuff byte is an NJO that carries data.
+a PJO (or PJO2) that carries stuff, and a negative stuff byte is an NJO
+that carries data.
 
 .. list-table:: Stuff bytes per decision
    :header-rows: 1
@@ -809,7 +811,7 @@ trigger on traffic within ±20 ppm are the range times ``N`` rounded outward
 and widened by that margin. For the default interval of 10,000 frames at
 full frames they are -856 and +2,201 for the ODTU12, ±1,522 for the OPU1
 and ±6,073 for the OPU2. Every range contains zero, so a level that carries
-no justification, such as a BMP client, never fires.
+no justification, such as the OPU1 level of a BMP client, never fires.
 
 Reset and restart
 ~~~~~~~~~~~~~~~~~
@@ -861,8 +863,8 @@ the OPU1 decisions and the slips of each channel) and the interval ends of
 the four ports from a sequencer of its own, with one host slot in four. It
 holds one pending event per source and serves it in fewer than 80 cycles,
 so its counts are exact while events of one source are at least 80 cycles
-apart, which every frame ensures. An event that finds the earlier event of its
-source still pending is counted in ``HIST_OVERRUN``.
+apart, which every frame ensures. An event that finds the earlier event of
+its source still pending is counted in ``HIST_OVERRUN``.
 
 .. list-table:: Spacing of events of one source
    :header-rows: 1
@@ -871,8 +873,8 @@ source still pending is counted in ``HIST_OVERRUN``.
      - Host accesses
      - Visit bound (cycles)
      - Pending per source
-     - Exact at (cycles)
-     - Overrun count stays zero at (cycles)
+     - Exact when apart by (cycles)
+     - No overrun when apart by (cycles)
    * - ``core_regs``
      - one in four, at the slave
      - 182
