@@ -718,22 +718,29 @@ Intervals
 
 Each port divides its time into intervals of ``HIST_INTERVAL`` ODU2 frames
 (1 to 65,535, and 0 acts as 1), which last 97.5 us to 6.4 s at full frames.
-Only frames that the port's framer delimits are counted, one at every
-boundary between two ODU2 frames in frame. Frames while the ODU2 is out of
-frame are not counted, so a port without clock has no interval end. An
-event belongs to the interval that holds the ODU2 frame that carried the
-JC3 copy of its decision. For the OPU1 level this is the ODU2 frame whose
-slot bytes carried the OPU1 JC3 byte.
+Only frames that the port's framer delimits are counted, one at the start of
+every ODU2 frame in frame. Frames while the ODU2 is out of frame are not
+counted, so a port without clock has no interval end. An event belongs to
+the interval that holds the ODU2 frame that carried the JC3 copy of its
+decision. For the OPU1 level this is the ODU2 frame whose slot bytes carried
+the OPU1 JC3 byte.
 
-The boundary at which the frame count of the interval reaches
-``HIST_INTERVAL`` ends the interval. The positive and negative counts of
-each channel and level of the port are then written into the bin
-``HIST_INTERVALS[3:0]`` of that channel and level, in a ring of 16 bins,
-together with a not-in-run flag. The counts restart from zero, and
-``HIST_INTERVALS`` advances once the last of the port's eight bins has been
-written. The flag is set when the channel was not in run in any cycle of
-the interval. Bins written while the port is in 10G mode hold zero at the
-levels that the table marks zero, and events of those levels are ignored.
+The frame start that brings the count of an interval to ``HIST_INTERVAL``
+ends it, and the frame that begins there is the first of the next interval.
+An interval therefore holds ``HIST_INTERVAL`` frames in frame, also across
+a loss of frame. The first interval after the core reset holds one frame
+fewer, because its count begins with the start of its own first frame.
+
+At the end of an interval the positive and negative counts of each channel
+and level of the port are written into the bin ``HIST_INTERVALS[3:0]`` of
+that channel and level, in a ring of 16 bins, together with a not-in-run
+flag. The counts restart from zero, and ``HIST_INTERVALS`` advances once
+the last of the port's eight bins has been written. Events that arrive
+after the frame start that ends an interval count in the next interval,
+also while the bins of the ended one are still being written. The flag is
+set when the channel was not in run in any cycle of the interval. Bins
+written while the port is in 10G mode hold zero counts at the levels that
+the table marks zero, and events of those levels are ignored.
 
 A count saturates at 65,535, which no interval reaches. The longest
 interval of 65,535 frames holds at most one OPU2 decision of one byte per
@@ -858,13 +865,21 @@ counter holds up to three pending events per source until its visit. A
 visit that finds three is counted in ``COUNTER_OVERRUN``, because a fourth
 would have been lost.
 
-The history unit serves its 48 event sources (the server-level decisions,
-the OPU1 decisions and the slips of each channel) and the interval ends of
-the four ports from a sequencer of its own, with one host slot in four. It
-holds one pending event per source and serves it in fewer than 80 cycles,
-so its counts are exact while events of one source are at least 80 cycles
-apart, which every frame ensures. An event that finds the earlier event of
-its source still pending is counted in ``HIST_OVERRUN``.
+The history unit runs a fixed schedule of 12 cycles with eight
+accumulator visits, one slip word and three host slots, so host accesses
+never stretch its visits. Each of the 32 accumulators (two levels of each
+channel) is visited every 48 cycles and holds one pending justification,
+so its counts are exact while justifications of one source are at least
+48 cycles apart. An event that finds the earlier one of its source still
+pending is lost and counted in ``HIST_OVERRUN``. A slip counter keeps its
+two low bits in flip-flops and adds a carry to its word in the block RAM,
+which is visited every 192 cycles. One carry can wait, so slip counts are
+exact while slips of one channel are at least 48 cycles apart, and a
+second carry that finds one waiting is counted in ``HIST_OVERRUN``. An
+interval end is written at the first visit of each accumulator after the
+end. The bins of a port are therefore written within 56 cycles of the start
+of the frame that ends the interval, before the next frame start of the
+port.
 
 .. list-table:: Spacing of events of one source
    :header-rows: 1
@@ -887,12 +902,18 @@ its source still pending is counted in ``HIST_OVERRUN``.
      - 3
      - 50
      - 75
-   * - ``chan_history``
-     - one in four, at the slave
-     - below 80
+   * - ``chan_history``, accumulators
+     - three fixed slots in 12
+     - 48
      - 1
-     - 80
-     - 80
+     - 48
+     - 48
+   * - ``chan_history``, slip counters
+     - three fixed slots in 12
+     - 192
+     - 3 and one carry
+     - 48
+     - 48
 
 At the smallest frame every counter is therefore exact, and
 ``COUNTER_OVERRUN`` and ``HIST_OVERRUN`` stay at zero under host accesses
@@ -1043,11 +1064,11 @@ clear on entry to down empties the framer's search window, so for a slip of
 one to three bytes the FAS is found one frame after the loss and verified
 one frame after that. The ODU1 slip is therefore found 6 to 7 ODU1 frames
 after its cause, and a larger slip can be found from 5 frames on. The ODU2
-framer keeps its search window through a loss of frame, and a frame that
-came late is found at once, so an ODU2 slip is found 5 to 7 ODU2 frames
-after the bytes that were added or dropped. An interval trigger comes at
-most 64 cycles after the boundary that ends the interval, and its cause
-can lie anywhere in the interval.
+framer keeps its search window through a loss of frame and finds the FAS
+again within one frame of the loss, so an ODU2 slip is found 5 to 7 ODU2
+frames after the bytes that were added or dropped. An interval trigger
+comes at most 64 cycles after the frame start that ends the interval, and
+its cause can lie anywhere in the interval.
 
 The table gives the lag from the start of the ODU2 frame that holds the
 cause to the trigger. For a slip this is the frame that carried the wrong
@@ -1082,9 +1103,9 @@ and 327 at ``P = 240``.
    * - 7
      - ``N`` ODU2 frames and 64 cycles
      - ``N`` x 97.5 us
-     - 4,877 ``N`` + 70
-     - 327 ``N`` + 70
-     - 16,775,098 - 4,877 ``N``
+     - 4,877 ``N`` + 64
+     - 327 ``N`` + 64
+     - 16,775,104 - 4,877 ``N``
 
 A raw capture at full frames can therefore hold a whole interval only for
 ``HIST_INTERVAL`` up to 3,439 (335 ms). With the default of 10,000 frames
