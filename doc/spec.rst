@@ -742,7 +742,7 @@ set when the channel was not in run in any cycle of the interval. Bins
 written while the port is in 10G mode hold zero counts at the levels that
 the table marks zero, and events of those levels are ignored.
 
-A count saturates at 65,535, which no interval reaches. The longest
+A count saturates at 65,535, which no interval exceeds. The longest
 interval of 65,535 frames holds at most one OPU2 decision of one byte per
 frame, one ODTU12 decision of up to two bytes per multiframe (32,768 bytes)
 and one OPU1 decision of one byte per ODU1 frame (16,316 bytes).
@@ -839,9 +839,9 @@ the references as given above. The interval runs on, because the ODU2
 framer stays in frame.
 
 A write of ``HIST_INTERVAL`` applies to the interval under way. That
-interval ends at the first boundary at which its count reaches the new
-length, or at the next boundary if its count has already passed it. A write
-of a limit applies from the next interval end.
+interval ends at the first frame start at which its count reaches the new
+length, or at the next frame start if its count has already passed it. A
+write of a limit applies from the next interval end.
 
 Counter updates
 ---------------
