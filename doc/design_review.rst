@@ -268,9 +268,10 @@ test records.
        ``COUNTER_OVERRUN`` would count on clean traffic.
      - serious
      - ``chan_history`` has a second block RAM for the accumulators and
-       slip counters, with its own sequencer and one host slot in four. The
-       counter scan of ``core_regs`` is unchanged, and the specification
-       derives the spacing rule of every counter.
+       slip counters, with its own sequencer and three fixed host slots in
+       12 cycles, and visits each accumulator every 48 cycles. The counter
+       scan of ``core_regs`` is unchanged, and the specification derives
+       the spacing rule of every counter.
      - the short-frame top-level cases, with ``COUNTER_OVERRUN`` and
        ``HIST_OVERRUN`` read as zero after every run
    * - DR29
