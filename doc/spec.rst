@@ -1066,7 +1066,9 @@ one frame after that. The ODU1 slip is therefore found 6 to 7 ODU1 frames
 after its cause, and a larger slip can be found from 5 frames on. The ODU2
 framer keeps its search window through a loss of frame and finds the FAS
 again within one frame of the loss, so an ODU2 slip is found 5 to 7 ODU2
-frames after the bytes that were added or dropped. An interval trigger
+frames after the bytes that were added or dropped. At full frames this is
+2.0 to 2.7 ms (98,000 to 137,100 raw words) for an ODU1 slip and 0.49 to
+0.68 ms (24,400 to 34,100 raw words) for an ODU2 slip. An interval trigger
 comes at most 64 cycles after the frame start that ends the interval, and
 its cause can lie anywhere in the interval.
 
@@ -1075,9 +1077,9 @@ cause to the trigger. For a slip this is the frame that carried the wrong
 decision or the changed bytes, and for an interval trigger its first frame.
 A raw capture keeps that frame when ``TRACE_POST_COUNT`` is at most the
 buffer size (2^24 words) less 2,048 less the lag in raw words, where the
-2,048 words cover the deskew latency as above. The raw words are counted at the ±20 ppm corners,
-19,590 per ODU1 frame and 4,877 per ODU2 frame at full frames, and 1,312
-and 327 at ``P = 240``.
+2,048 words cover the deskew latency as above. The raw words are counted at
+the ±20 ppm corners, 19,590 per ODU1 frame and 4,877 per ODU2 frame at full
+frames, and 1,312 and 327 at ``P = 240``.
 
 .. list-table:: Lag of the slip and interval triggers
    :header-rows: 1
@@ -1089,13 +1091,13 @@ and 327 at ``P = 240``.
      - Raw words, ``P = 240``
      - Largest ``TRACE_POST_COUNT``
    * - 6, ODU1 slip
-     - 7 ODU1 frames and 1 ODU2 frame
+     - 7 ODU1 frames, 1 ODU2 frame and 4 cycles
      - 2.84 ms
      - 142,011
      - 9,515
      - 16,633,157
    * - 6, ODU2 slip
-     - 8 ODU2 frames
+     - 8 ODU2 frames and 4 cycles
      - 0.78 ms
      - 39,020
      - 2,620
