@@ -242,9 +242,9 @@ test records.
      - The ODU1 references of a port are dropped whenever the overhead unit
        stops passing slot bytes. The ODU2 framer keeps a reference of its
        own, and an ODU2 slip is counted on the channels that it carries.
-     - top-level cases with an ODU2 frame loss and with a double MFAS error
-       in tributary mode, slip counters unchanged, and a case with a true
-       ODU2 slip counted on all four channels
+     - top-level ``slip_odu2`` (an ODU2 frame loss and a double MFAS error
+       in tributary mode with the slip counters unchanged, then a true ODU2
+       slip counted on all four channels)
    * - DR27
      - One pair of limits served both levels. Over 10,000 frames with the
        ODU2 at +20 ppm and the ODU1 at -20 ppm the ODTU12 net is +2,195
@@ -292,5 +292,6 @@ test records.
      - minor
      - The specification gives the lag of each source and the largest
        post-trigger count that keeps the cause in a raw capture.
-     - top-level raw capture triggered by a slip, with the frame of the
-       corrupted JC copies found in the captured words
+     - top-level ``slip_raw_capture`` (a raw capture triggered by a slip,
+       with the blocks of the corrupted JC copies found in the captured
+       words)
