@@ -477,11 +477,14 @@ Core registers
      - losses of lane alignment
 
 Counters live in a block RAM that a sequencer visits one counter per cycle,
-so every counter is updated within 182 ``core_clk`` cycles of its event and
-keeps up to three events pending until then. Every event source gives at
-most one event per ODU2 frame, so counts are exact while events of one
-source are at least 91 cycles apart, which every frame of 64 payload columns
-or more ensures. ``COUNTER_OVERRUN`` then stays at zero.
+so every counter is updated within 182 ``core_clk`` cycles of its event, or
+150 when the host reaches the core through the management bridge, and keeps
+up to three events pending until then. Every event source gives at most one
+event per ODU2 frame. Counts are exact while events of one source are at
+least 61 cycles apart, and ``COUNTER_OVERRUN`` stays at zero while they are
+at least 91 cycles apart, or 75 through the bridge, which every frame of 64
+payload columns or more ensures. The specification (section "Counter
+updates") derives these figures.
 
 In 10G mode channels ``4p+1`` to ``4p+3`` take their state from channel
 ``4p``, which paces them. Their lock bit reads zero and their ``CHAN_FREQ``
@@ -602,8 +605,9 @@ unaligned addresses in that range, read as zero and ignore writes.
      - 31:0
      - RC
      - 0
-     - updates of the unit that found an event of the same source still
-       pending, so events may have been lost
+     - justification events that found the earlier event of their source
+       still pending and were lost, and slip carries that found a carry
+       waiting
    * - 0x380 + 4c
      - ``SLIP_COUNT``
      - 31:0
@@ -626,7 +630,7 @@ reset values never give a trigger. Bin counts saturate at 65535.
 The bins of channel ``c`` lie at addresses ``32c`` to ``32c + 31`` of
 ``HIST_BIN_ADDR``, server level first. The server level is the ODTU12 in
 tributary mode and the OPU2 at channel ``4p`` in 10G mode. Bins written
-while a port is in 10G mode hold zero at the OPU1 level of every channel
+while a port is in 10G mode hold zero counts at the OPU1 level of every channel
 and at both levels of channels ``4p+1`` to ``4p+3``. A host reads bins by
 writing ``HIST_BIN_ADDR`` once and then reading ``HIST_BIN_DATA`` and
 ``HIST_BIN_FLAG`` in turn. The bin that the next interval end of port
