@@ -71,7 +71,8 @@ drawn-all: synth
 	@mkdir -p $(DRAWN_BUILD)/all
 	$(DRAWN_RUN) --baseline --out $(DRAWN_BUILD)/all --results $(DRAWN_BUILD)/all/results.tsv
 
-# appends rows, never changes one. DRAWN_COUNTS gives the rows of each class.
+# appends rows, never changes one. DRAWN_COUNTS gives the rows of each class,
+# and may add --rtl-files to draw the RTL rows from named files only.
 DRAWN_COUNTS ?= --rtl 0 --lpf 0 --flow 0
 
 drawn-draw:

@@ -472,10 +472,16 @@ def flow_candidates(line):
             if operator in FLOW_OPERATORS and any(edit != line for edit in edits)}
 
 
-def gather(root, iodb):
+def gather(root, iodb, rtl_files=None):
     lines = {"rtl": [], "lpf": [], "flow": []}
-    for path in sorted(glob.glob(os.path.join(root, RTL_GLOB), recursive=True)):
-        name = os.path.relpath(path, root)
+    names = [os.path.relpath(path, root) for path in sorted(glob.glob(os.path.join(root, RTL_GLOB), recursive=True))]
+    if rtl_files:
+        missing = sorted(set(rtl_files) - set(names))
+        if missing:
+            raise SystemExit(f"draw_faults: not RTL files of the tree: {' '.join(missing)}")
+        names = [name for name in names if name in rtl_files]
+    for name in names:
+        path = os.path.join(root, name)
         for number, line in enumerate(open(path, encoding="utf-8").read().split("\n"), 1):
             candidates = rtl_candidates(line)
             if candidates:
@@ -507,10 +513,11 @@ def main():
     parser.add_argument("--rtl", type=int, default=0, help="rows to draw from the RTL")
     parser.add_argument("--lpf", type=int, default=0, help="rows to draw from the LPF")
     parser.add_argument("--flow", type=int, default=0, help="rows to draw from the flow files")
+    parser.add_argument("--rtl-files", nargs="+", help="draw the RTL rows from these files only")
     parser.add_argument("--list", action="store_true", help="print the candidate counts and draw nothing")
     args = parser.parse_args()
 
-    lines = gather(args.root, args.iodb)
+    lines = gather(args.root, args.iodb, args.rtl_files)
     if args.list:
         for kind, entries in lines.items():
             counts = {}
