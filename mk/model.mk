@@ -2,7 +2,7 @@
 
 MODEL_DIR      := model
 MODEL_INC      := -I$(MODEL_DIR)
-MODEL_SRCS     := $(addprefix $(MODEL_DIR)/,dpll.cpp geometry.cpp jc.cpp client.cpp transmit.cpp receive.cpp lanes.cpp line_port.cpp)
+MODEL_SRCS     := $(addprefix $(MODEL_DIR)/,dpll.cpp geometry.cpp jc.cpp client.cpp transmit.cpp receive.cpp lanes.cpp line_port.cpp slip.cpp)
 MODEL_HDRS     := $(MODEL_DIR)/otn_model.h $(MODEL_DIR)/dpll.h $(MODEL_DIR)/internal.h
 MODEL_BUILD    := $(BUILD)/model
 MODEL_LIB      := $(MODEL_BUILD)/libotnmodel.a

@@ -39,12 +39,20 @@ struct LinePort::State {
   uint64_t faulty_markers = 0;
   uint64_t errored_headers = 0;
 
+  StreamFramer framer;
+  uint64_t framer_losses = 0;
+  int odu2_shift = 0;
+  std::array<Queue<Slip>, kLanes> slips;
+  std::vector<SlipCause> causes;
+  size_t causes_sent = 0;  // causes before this one have every edge
+
   State(const Config& c, int p)
       : config(c),
         port(p),
         transmitter(c, p),
         receiver(c, p),
-        edge_clock(kLineEdgeHz, c.line[static_cast<size_t>(p)]) {
+        edge_clock(kLineEdgeHz, c.line[static_cast<size_t>(p)]),
+        framer(c.geometry) {
     for (int i = 0; i < c.frame_offset[static_cast<size_t>(p)]; ++i) stream.push_back(0);
     stream_end = stream.size();
 
@@ -63,8 +71,14 @@ struct LinePort::State {
       uint64_t start = stream_end;
       const std::vector<uint8_t>& frame = transmitter.next_frame();
       receiver.push_frame(frame.data(), start);
-      stream.insert(stream.end(), frame.begin(), frame.end());
-      stream_end += frame.size();
+      size_t kept = frame.size() - static_cast<size_t>(std::max(0, -odu2_shift));
+      std::vector<uint8_t> sent(frame.begin(), frame.begin() + static_cast<std::ptrdiff_t>(kept));
+      sent.resize(kept + static_cast<size_t>(std::max(0, odu2_shift)), 0);
+      odu2_shift = 0;
+      stream.insert(stream.end(), sent.begin(), sent.end());
+      stream_end += sent.size();
+      watch_frame(start);
+      follow_slips(sent);
     }
     uint32_t value = 0;
     for (uint64_t i = 4 * index; i < need; ++i) value = (value << 8) | stream[static_cast<size_t>(i - stream_first)];
@@ -79,6 +93,50 @@ struct LinePort::State {
     if (lowest > stream_first) {
       stream.erase(stream.begin(), stream.begin() + static_cast<std::ptrdiff_t>(lowest - stream_first));
       stream_first = lowest;
+    }
+  }
+
+  // the line framer sees the bytes as sent, and its losses drop the ODU1 references
+  void follow_slips(const std::vector<uint8_t>& sent) {
+    framer.push(sent.data(), sent.size());
+    bool mode_10g = config.mode_10g[static_cast<size_t>(port)];
+    if (framer.losses() != framer_losses) {
+      framer_losses = framer.losses();
+      if (!mode_10g)
+        for (int t = 0; t < 4; ++t) receiver.drop_odu1_reference(t);
+    }
+    receiver.hold_odu1_references(!framer.in_frame());
+    while (!framer.slips().empty()) {
+      Slip slip = framer.slips().pop();
+      for (int t = 0; t < (mode_10g ? 1 : 4); ++t) slips[static_cast<size_t>(t)].push(slip);
+    }
+    for (int t = 0; t < 4; ++t) {
+      Queue<Slip>& found = receiver.slips(t);
+      while (!found.empty()) slips[static_cast<size_t>(t)].push(found.pop());
+    }
+  }
+
+  void watch_frame(uint64_t start) {
+    Queue<PortTransmitter::OdtuSlip>& sent = transmitter.odtu_slips();
+    while (!sent.empty()) {
+      SlipCause cause{sent.pop(), {}, {UINT64_MAX, UINT64_MAX, UINT64_MAX}};
+      for (int copy = 0; copy < 3; ++copy)
+        cause.jc_byte[static_cast<size_t>(copy)] = start + static_cast<uint64_t>(jc_offset(config.geometry, copy));
+      causes.push_back(cause);
+    }
+  }
+
+  // edge at which the first bit of a block pushed now leaves the lane
+  void note_cause_edges(int lane, uint64_t index) {
+    for (size_t i = causes_sent; i < causes.size(); ++i) {
+      SlipCause& cause = causes[i];
+      bool all = true;
+      for (size_t copy = 0; copy < 3; ++copy) {
+        if (cause.edge[copy] == UINT64_MAX && cause.jc_byte[copy] / 4 == index)
+          cause.edge[copy] = edge + static_cast<uint64_t>(encoders[static_cast<size_t>(lane)].bits_queued() / 2);
+        all = all && cause.edge[copy] != UINT64_MAX;
+      }
+      if (all && i == causes_sent) ++causes_sent;
     }
   }
 
@@ -114,7 +172,9 @@ struct LinePort::State {
         --errored[l];
         ++errored_headers;
       } else if (index < ready_words) {
-        encoders[l].push(kHeaderData, word(index));
+        uint32_t data = word(index);
+        if (causes_sent < causes.size()) note_cause_edges(lane, index);
+        encoders[l].push(kHeaderData, data);
         ++next_word[l];
         marker_sent[l] = false;
       } else {
@@ -186,5 +246,24 @@ uint64_t LinePort::fault_edge() const { return state_->fault_edge; }
 uint64_t LinePort::faulty_markers() const { return state_->faulty_markers; }
 
 uint64_t LinePort::errored_headers() const { return state_->errored_headers; }
+
+Queue<Slip>& LinePort::slips(int channel) { return state_->slips[static_cast<size_t>(channel & 3)]; }
+
+const StreamFramer& LinePort::framer() const { return state_->framer; }
+
+void LinePort::shift_odu2(int bytes) {
+  if (bytes <= -state_->config.geometry.frame_bytes() || bytes >= state_->config.geometry.frame_bytes())
+    throw std::invalid_argument("an ODU2 shift is below one frame");
+  state_->odu2_shift += bytes;
+}
+
+void LinePort::drop_references() {
+  State& s = *state_;
+  s.framer.restart();
+  if (!s.config.mode_10g[static_cast<size_t>(s.port)])
+    for (int t = 0; t < 4; ++t) s.receiver.drop_odu1_reference(t);
+}
+
+const std::vector<LinePort::SlipCause>& LinePort::slip_causes() const { return state_->causes; }
 
 }  // namespace otn

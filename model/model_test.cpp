@@ -1060,6 +1060,230 @@ void test_destriper() {
   CHECK(n == client.size(), "destriped %zu bytes", n);
 }
 
+
+// frame slips
+
+void run_frames(LinePort& line, uint64_t frames) {
+  uint64_t target = line.transmitter().frames() + frames;
+  uint8_t bits[4];
+  while (line.transmitter().frames() < target) line.next_bits(bits);
+}
+
+std::vector<Slip> take_slips(LinePort& line, int channel) {
+  std::vector<Slip> out;
+  Queue<Slip>& queue = line.slips(channel);
+  while (!queue.empty()) out.push_back(queue.pop());
+  return out;
+}
+
+void test_slip_fold() {
+  const int frame = 4 * 256;
+  const std::pair<int64_t, int32_t> cases[] = {{0, 0},      {1, 1},      {-1, -1},    {511, 511},  {512, -512},
+                                               {-512, -512}, {-513, 511}, {1023, -1}, {1024, 0},   {-1025, -1}};
+  for (const auto& item : cases)
+    CHECK(fold_slip(item.first, frame) == item.second, "fold %lld gives %d, expected %d", (long long)item.first,
+          fold_slip(item.first, frame), item.second);
+
+  FrameReference reference(frame);
+  int32_t value = 99;
+  CHECK(!reference.regain(700, &value) && reference.valid() && reference.position() == 700,
+        "an acquisition without a reference counts");
+  for (int i = 0; i < 3; ++i) reference.advance();
+  CHECK(!reference.regain(703, &value), "a regain at the predicted place counts");
+  reference.advance();
+  CHECK(reference.regain(700, &value) && value == 4, "four bytes added give %d", value);
+  reference.advance();
+  CHECK(reference.regain(709, &value) && value == -8, "eight bytes lost give %d", value);
+  reference.drop();
+  CHECK(!reference.regain(5, &value) && reference.valid(), "a dropped reference counts");
+}
+
+// two JC copies alike move the voted justification, and the tributary's ODU1
+// framer finds its frame that many bytes later
+void test_slip_odtu() {
+  for (int bytes : {-1, 1, 2, -2, 3}) {
+    Config config = base_config(240);
+    config.dense = true;
+    set_corner(config, 1, 20, -20, 20);
+    PortTransmitter tx(config, 1);
+    PortReceiver rx(config, 1);
+    auto run = [&](int frames) {
+      for (int f = 0; f < frames; ++f) rx.push_frame(tx.next_frame().data());
+    };
+    run(60);
+    for (int t = 0; t < 4; ++t) CHECK(rx.slips(4 + t).empty(), "slip on channel %d before any corruption", 4 + t);
+    tx.add_odtu_slip(5, bytes, bytes == 2 ? 0x6 : 0x3);
+    run(40);
+    CHECK(!tx.odtu_slip_pending(5) && tx.odtu_slips().size() == 1, "%+d: corruption not sent", bytes);
+    if (tx.odtu_slips().empty()) continue;
+    PortTransmitter::OdtuSlip sent = tx.odtu_slips().pop();
+    auto count = [](uint8_t code) { return code == 1 ? 1 : code == 2 ? -2 : code == 3 ? -1 : 0; };
+    CHECK(count(sent.voted) - count(sent.sent) == bytes && (sent.frame & 3) == 1, "%+d: sent %u voted %u frame %llu",
+          bytes, sent.sent, sent.voted, (unsigned long long)sent.frame);
+    run(400);
+    CHECK(rx.odu1_frame_losses(5) == 1 && rx.odu1_in_frame(5), "%+d: %llu ODU1 losses", bytes,
+          (unsigned long long)rx.odu1_frame_losses(5));
+    Queue<Slip>& slips = rx.slips(5);
+    CHECK(slips.size() == 1 && !slips.empty() && slips.front().value == bytes && !slips.front().odu2 &&
+              slips.front().last_slip() == (static_cast<uint32_t>(bytes) & 0xFFFF),
+          "%+d: %zu slips, first %d", bytes, slips.size(), slips.empty() ? 0 : slips.front().value);
+    for (int t : {0, 2, 3}) CHECK(rx.slips(4 + t).empty(), "%+d: slip on channel %d", bytes, 4 + t);
+
+    // the frame count follows the transmitter again after the loss
+    Queue<JcEvent>& got = rx.events(5, JcLevel::kOpu1);
+    Queue<JcEvent>& want = tx.events(5, JcLevel::kOpu1);
+    CHECK(!got.empty(), "no OPU1 decision");
+    if (got.empty()) continue;
+    JcEvent last = got[got.size() - 1];
+    bool found = false;
+    for (size_t i = 0; i < want.size(); ++i) found = found || (want[i].frame == last.frame && want[i].mfas == last.mfas);
+    CHECK(found, "%+d: OPU1 decision of MFAS %02x numbered %llu", bytes, last.mfas, (unsigned long long)last.frame);
+  }
+
+  // one corrupted copy moves nothing
+  Config config = base_config(240);
+  config.dense = true;
+  PortTransmitter tx(config, 0);
+  PortReceiver rx(config, 0);
+  tx.add_odtu_slip(2, 1, 0x4);
+  for (int f = 0; f < 400; ++f) rx.push_frame(tx.next_frame().data());
+  CHECK(rx.slips(2).empty() && rx.odu1_frame_losses(2) == 0, "one copy gave a slip");
+}
+
+// the line framer's reference across a shift, a loss without a shift and a drop
+void test_slip_odu2() {
+  for (bool ten : {false, true}) {
+    Config config = base_config(240);
+    config.dense = true;
+    config.mode_10g[2] = ten;
+    config.frame_offset[2] = 3;
+    set_corner(config, 2, -20, 20, -20);
+    LinePort line(config, 2);
+    run_frames(line, 20);
+    CHECK(line.framer().in_frame() && line.framer().regains() == 1, "10G %d: line framer not in frame", ten);
+    for (int t = 0; t < 4; ++t) CHECK(take_slips(line, 8 + t).empty(), "10G %d: slip at the first acquisition", ten);
+
+    // five errored FAS: out of frame and back at the same place
+    line.transmitter().add_fas_errors(5, 2, 0x01);
+    run_frames(line, 20);
+    CHECK(line.framer().losses() == 1 && line.framer().regains() == 2, "10G %d: %llu losses after five FAS errors",
+          ten, (unsigned long long)line.framer().losses());
+    for (int t = 0; t < 4; ++t) CHECK(take_slips(line, 8 + t).empty(), "10G %d: slip after a loss in place", ten);
+    if (!ten)
+      for (int t = 0; t < 4; ++t) CHECK(line.receiver().odu1_reference_valid(t), "ODU1 reference %d not taken again", t);
+
+    for (int shift : {7, -300, 511, -512}) {
+      line.shift_odu2(shift);
+      run_frames(line, 20);
+      for (int t = 0; t < 4; ++t) {
+        std::vector<Slip> slips = take_slips(line, 8 + t);
+        size_t want = ten && t != 0 ? 0 : 1;
+        CHECK(slips.size() == want, "10G %d shift %d: %zu slips on channel %d", ten, shift, slips.size(), 8 + t);
+        if (slips.size() == 1)
+          CHECK(slips[0].odu2 && slips[0].value == shift && slips[0].last_slip() == (0x10000u | (shift & 0xFFFF)),
+                "10G %d shift %d: slip of %d", ten, shift, slips[0].value);
+      }
+    }
+
+    // a drop before the shift reaches the framer leaves nothing to count
+    line.shift_odu2(40);
+    line.drop_references();
+    run_frames(line, 20);
+    CHECK(line.framer().in_frame(), "10G %d: not in frame after the drop", ten);
+    for (int t = 0; t < 4; ++t) CHECK(take_slips(line, 8 + t).empty(), "10G %d: slip across a drop", ten);
+    line.shift_odu2(-2);
+    run_frames(line, 20);
+    std::vector<Slip> slips = take_slips(line, 8);
+    CHECK(slips.size() == 1 && slips[0].value == -2, "10G %d: the reference was not taken after the drop", ten);
+  }
+}
+
+// an ODU1 phase shift, and the drops that a mapping change and a multiframe loss give
+void test_slip_odu1() {
+  Config config = base_config(240);
+  config.dense = true;
+  set_corner(config, 3, 20, 20, -20);
+  LinePort line(config, 3);
+  run_frames(line, 30);
+  line.transmitter().shift_odu1(13, 5);
+  run_frames(line, 60);
+  std::vector<Slip> slips = take_slips(line, 13);
+  CHECK(slips.size() == 1 && !slips.empty() && slips[0].value == 5 && !slips[0].odu2, "shift +5: %zu slips, %d",
+        slips.size(), slips.empty() ? 0 : slips[0].value);
+  for (int t : {0, 2, 3}) CHECK(take_slips(line, 12 + t).empty(), "shift of channel 13 slipped channel %d", 12 + t);
+
+  line.transmitter().shift_odu1(13, -9);
+  run_frames(line, 60);
+  slips = take_slips(line, 13);
+  CHECK(slips.size() == 1 && !slips.empty() && slips[0].value == -9, "shift -9: %zu slips", slips.size());
+
+  // the drop comes before the shifted bytes, so the new phase is taken without a count
+  line.receiver().drop_odu1_reference(13);
+  line.transmitter().shift_odu1(13, 11);
+  run_frames(line, 60);
+  CHECK(take_slips(line, 13).empty() && line.receiver().odu1_reference_valid(13), "slip across a dropped reference");
+  CHECK(line.receiver().odu1_frame_losses(13) == 3, "%llu ODU1 losses", (unsigned long long)line.receiver().odu1_frame_losses(13));
+
+  // a dropped reference is taken again from the next good FAS
+  line.receiver().drop_odu1_reference(12);
+  run_frames(line, 10);
+  CHECK(line.receiver().odu1_reference_valid(12), "reference of channel 12 not taken again");
+
+  // two MFAS errors reload the multiframe and drop every ODU1 reference
+  line.transmitter().add_mfas_errors(2, 0x80);
+  run_frames(line, 2);
+  bool dropped = true;
+  for (int t = 0; t < 4; ++t) dropped = dropped && !line.receiver().odu1_reference_valid(t);
+  CHECK(dropped && line.receiver().mf_reloads() >= 1, "MFAS reload kept the ODU1 references");
+  run_frames(line, 40);
+  for (int t = 0; t < 4; ++t)
+    CHECK(line.receiver().odu1_reference_valid(t) && take_slips(line, 12 + t).empty(), "channel %d after the reload",
+          12 + t);
+}
+
+// the blocks that carry the JC copies leave the port at the edges noted, and
+// the corrupted ones carry the voted code
+void test_slip_cause() {
+  Config config = base_config(240);
+  config.dense = true;
+  config.lane_skew[0] = {5, 9, 17, 3};
+  LinePort line(config, 0);
+  LaneCapture capture;
+  uint8_t bits[4];
+  auto run = [&](uint64_t frames) {
+    uint64_t target = line.transmitter().frames() + frames;
+    while (line.transmitter().frames() < target) {
+      uint64_t e = line.edges();
+      line.next_bits(bits);
+      capture.edge(e, bits);
+    }
+  };
+  run(20);
+  line.transmitter().add_odtu_slip(1, -1, 0x5);
+  run(40);
+  const std::vector<LinePort::SlipCause>& causes = line.slip_causes();
+  CHECK(causes.size() == 1, "%zu causes", causes.size());
+  if (causes.size() != 1) return;
+  const LinePort::SlipCause& cause = causes[0];
+  CHECK(cause.slip.channel == 1 && cause.slip.copies == 0x5, "cause of channel %d", cause.slip.channel);
+  CHECK(cause.jc_byte[1] - cause.jc_byte[0] == 256 && cause.jc_byte[2] - cause.jc_byte[1] == 256,
+        "JC bytes one row apart");
+  for (size_t copy = 0; copy < 3; ++copy) {
+    uint64_t word = cause.jc_byte[copy] / 4;
+    const std::vector<std::pair<uint64_t, Block>>& blocks = capture.blocks[word % 4];
+    const Block* found = nullptr;
+    for (const auto& item : blocks)
+      if (18 * item.first == cause.edge[copy]) found = &item.second;
+    CHECK(found != nullptr && found->type == BlockType::kData, "JC%zu: no data block leaves lane %llu at edge %llu",
+          copy + 1, (unsigned long long)(word % 4), (unsigned long long)cause.edge[copy]);
+    if (found == nullptr) continue;
+    int shift = 24 - 8 * static_cast<int>(cause.jc_byte[copy] % 4);
+    uint8_t code = static_cast<uint8_t>((found->payload >> shift) & 3);
+    uint8_t want = (cause.slip.copies >> copy) & 1 ? cause.slip.voted : cause.slip.sent;
+    CHECK(code == want, "JC%zu carries %u, expected %u", copy + 1, code, want);
+  }
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1090,6 +1314,11 @@ int main(int argc, char** argv) {
       {"odu1_fas_error", test_odu1_fas_error},
       {"dpll_limits", test_dpll_limits},
       {"line_faults", test_line_faults},
+      {"slip_fold", test_slip_fold},
+      {"slip_odtu", test_slip_odtu},
+      {"slip_odu2", test_slip_odu2},
+      {"slip_odu1", test_slip_odu1},
+      {"slip_cause", test_slip_cause},
   };
 
   int passed = 0, failed = 0;

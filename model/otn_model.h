@@ -205,6 +205,84 @@ class ClientPattern {
   uint64_t key_;
 };
 
+// frame slips
+
+// A slip is a change of the frame phase against the byte stream that carries
+// it. Its value is the position that the reference predicts for a byte minus
+// the position that the framer gives it, folded into half a frame either way,
+// so a positive value means bytes were added and the frame came late.
+struct Slip {
+  int32_t value = 0;
+  bool odu2 = false;
+  uint64_t frame = 0;  // ODU2 frame of the port, or ODU1 frame of the channel, at the regain
+
+  // LAST_SLIP: bits 15:0 the value, bit 16 set for the ODU2 level
+  uint32_t last_slip() const { return (odu2 ? 1u << 16 : 0u) | (static_cast<uint32_t>(value) & 0xFFFFu); }
+};
+
+// difference folded into [-frame_bytes / 2, frame_bytes / 2)
+int32_t fold_slip(int64_t difference, int frame_bytes);
+
+// byte position modulo the frame length, carried on through losses of frame
+class FrameReference {
+ public:
+  explicit FrameReference(int frame_bytes) : frame_bytes_(frame_bytes) {}
+
+  bool valid() const { return valid_; }
+  int position() const { return position_; }  // predicted for the byte now at the framer
+  void advance() {
+    if (++position_ == frame_bytes_) position_ = 0;
+  }
+  void set(int position) {
+    position_ = position;
+    valid_ = true;
+  }
+  void drop() { valid_ = false; }
+  // The framer regains frame with the current byte at framer_position. True
+  // with the folded difference when a valid reference predicted another place.
+  bool regain(int framer_position, int32_t* value);
+
+ private:
+  int frame_bytes_;
+  int position_ = 0;
+  bool valid_ = false;
+};
+
+// ODU2 framer on the line byte stream with its reference, as port_align keeps
+// it: FAS at any byte, verified one frame later, lost after five errored FAS
+class StreamFramer {
+ public:
+  explicit StreamFramer(const Geometry& geometry);
+
+  void push(const uint8_t* bytes, size_t count);
+  // search again with the reference dropped
+  void restart();
+
+  bool in_frame() const { return state_ == kInFrame; }
+  uint64_t losses() const { return losses_; }
+  uint64_t regains() const { return regains_; }
+  uint64_t frames() const { return frames_; }
+  Queue<Slip>& slips() { return slips_; }
+
+ private:
+  enum State { kSearch, kVerify, kInFrame };
+
+  void byte(uint8_t value);
+
+  int frame_bytes_;
+  State state_ = kSearch;
+  int position_ = 0;
+  uint64_t window_ = 0;
+  int window_bytes_ = 0;
+  bool fas_bad_ = false;
+  int bad_run_ = 0;
+  uint64_t losses_ = 0;
+  uint64_t regains_ = 0;
+  uint64_t frames_ = 0;
+  FrameReference reference_;
+  Queue<Slip> slips_;
+};
+
 // transmit side of one line port
 
 class PortTransmitter {
@@ -238,6 +316,24 @@ class PortTransmitter {
   uint64_t add_fas_errors(int count, int byte, uint8_t mask);
   uint64_t add_mfas_errors(int count, uint8_t mask);
   uint64_t add_odu1_fas_errors(int channel, int count, int byte, uint8_t mask);
+
+  // The next ODTU12 justification of the channel's slot whose code allows it
+  // goes out with the copies in the mask carrying the code that gives the
+  // receiver bytes (-3 to 3, not 0) more ODU1 bytes than the mapper sent.
+  struct OdtuSlip {
+    int channel;
+    int bytes;
+    uint8_t copies;
+    uint8_t sent;
+    uint8_t voted;
+    uint64_t frame;  // ODU2 frame of the port
+  };
+  void add_odtu_slip(int channel, int bytes, uint8_t copies);
+  bool odtu_slip_pending(int channel) const;
+  Queue<OdtuSlip>& odtu_slips();
+  // the channel's ODU1 byte stream gains filler bytes (bytes > 0) or loses
+  // bytes from its next slot byte on, so its frame phase moves
+  void shift_odu1(int channel, int bytes);
 
  private:
   struct State;
@@ -275,6 +371,16 @@ class PortReceiver {
 
   // mapping of a client from the given frame on, counted as in set_bmp of the transmitter
   void set_bmp(int channel, bool bmp, uint64_t from_frame);
+
+  // ODU1 slips of a tributary. The reference starts valid at the first byte.
+  Queue<Slip>& slips(int channel);
+  // The reference is taken again from the next good FAS in frame, or set by
+  // the next acquisition, so no slip is found across the drop. A loss of the
+  // multiframe drops the references of every tributary.
+  void drop_odu1_reference(int channel);
+  bool odu1_reference_valid(int channel) const;
+  // no reference is taken again while the line framer is out of frame
+  void hold_odu1_references(bool held);
 
  private:
   struct State;
@@ -411,6 +517,27 @@ class LinePort {
   uint64_t fault_edge() const;
   uint64_t faulty_markers() const;
   uint64_t errored_headers() const;
+
+  // slips of a channel at both levels in the order found. An ODU2 slip goes
+  // to every channel of a tributary port and to channel 4p of a 10G port.
+  Queue<Slip>& slips(int channel);
+  const StreamFramer& framer() const;
+  // The ODU2 stream gains filler bytes (bytes > 0) or loses its last bytes at
+  // the end of the next frame that the model builds, below one frame.
+  void shift_odu2(int bytes);
+  // a line-receive reset, a loss of clock, lane lock or alignment, a mode
+  // change or the core reset: the ODU2 framer searches again and every
+  // reference of the port is dropped
+  void drop_references();
+
+  // JC bytes of the ODTU12 slips sent, with the edge at which the first bit
+  // of each one's block left the port (UINT64_MAX until it has)
+  struct SlipCause {
+    PortTransmitter::OdtuSlip slip;
+    std::array<uint64_t, 3> jc_byte;
+    std::array<uint64_t, 3> edge;
+  };
+  const std::vector<SlipCause>& slip_causes() const;
 
  private:
   struct State;

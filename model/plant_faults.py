@@ -48,6 +48,15 @@ FAULTS = [
      "if (fault == MarkerFault::kSequence) count += 1;"),
     ("line_faults", "line_port.cpp", "    s.order = s.next_order;\n", "    s.order = s.order;\n"),
     ("line_faults", "line_port.cpp", "        --errored[l];\n", "        errored[l] = 0;\n"),
+    ("slip_fold", "slip.cpp", "if (value >= frame_bytes / 2) value -= frame_bytes;",
+     "if (value > frame_bytes / 2) value -= frame_bytes;"),
+    ("slip_odtu", "transmit.cpp", "int voted = justification + owner.slip_bytes;",
+     "int voted = justification - owner.slip_bytes;"),
+    ("slip_odu2", "line_port.cpp", "for (int t = 0; t < (mode_10g ? 1 : 4); ++t) slips",
+     "for (int t = 0; t < 1; ++t) slips"),
+    ("slip_odu1", "receive.cpp", "if (mf_locked && !mode_10g)", "if (false)"),
+    ("slip_cause", "line_port.cpp", "edge + static_cast<uint64_t>(encoders[static_cast<size_t>(lane)].bits_queued() / 2)",
+     "edge"),
 ]
 
 
@@ -64,7 +73,7 @@ def plant(index, fault, source, out):
     path.write_text(text.replace(original, planted))
 
     sources = [str(work / f) for f in ("dpll.cpp", "geometry.cpp", "jc.cpp", "client.cpp", "transmit.cpp",
-                                       "receive.cpp", "lanes.cpp", "line_port.cpp", "model_test.cpp")]
+                                       "receive.cpp", "lanes.cpp", "line_port.cpp", "slip.cpp", "model_test.cpp")]
     binary = work / "model_test"
     build = subprocess.run(["g++", "-std=c++17", "-O2", "-I" + str(work), *sources, "-o", str(binary)],
                            capture_output=True, text=True)

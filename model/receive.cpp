@@ -42,6 +42,9 @@ struct PortReceiver::State {
     uint64_t losses = 0;
     uint64_t window = 0;
     int window_bytes = 0;
+    FrameReference reference{1};
+    bool adopt = false;
+    bool renumber = false;
   };
 
   Config config;
@@ -71,6 +74,8 @@ struct PortReceiver::State {
   std::array<Queue<uint64_t>, 4> breaks;
   std::array<int, 4> word_fill{};
   std::array<std::vector<std::pair<uint64_t, bool>>, 4> bmp_changes;
+  std::array<Queue<Slip>, 4> slips;
+  bool held = false;  // the line framer is out of frame
 
   bool bmp_at(int index, uint64_t number) const {
     bool bmp = config.bmp[static_cast<size_t>(4 * port + index)];
@@ -86,7 +91,12 @@ struct PortReceiver::State {
         columns(c.geometry.columns()),
         frame_bytes(c.geometry.frame_bytes()),
         mode_10g(c.mode_10g[p]),
-        roles(odu1_roles(c.geometry)) {}
+        roles(odu1_roles(c.geometry)) {
+    for (Odu1Receiver& rx : odu1) {
+      rx.reference = FrameReference(frame_bytes);
+      rx.reference.set(0);
+    }
+  }
 
   void emit(int index, uint8_t value, uint64_t position) {
     offer(bytes[static_cast<size_t>(index)], value, config.keep_bytes);
@@ -135,6 +145,9 @@ struct PortReceiver::State {
     }
     agreements = 0;
     if (++mismatches >= 2) {
+      // port_oh passes no slot bytes until the multiframe locks again
+      if (mf_locked && !mode_10g)
+        for (int t = 0; t < 4; ++t) drop_reference(t);
       counter = received;
       mf_locked = false;
       mismatches = 0;
@@ -142,10 +155,34 @@ struct PortReceiver::State {
     }
   }
 
+  void drop_reference(int index) {
+    Odu1Receiver& rx = odu1[static_cast<size_t>(index)];
+    rx.reference.drop();
+    rx.adopt = true;
+  }
+
   void odu1_byte(int index, uint8_t value, uint64_t position);
+  void odu1_step(int index, uint8_t value, uint64_t position);
+  void odu1_regain(int index);
 };
 
+// every slot byte moves the reference, whatever the framer does with it
 void PortReceiver::State::odu1_byte(int index, uint8_t value, uint64_t position) {
+  odu1_step(index, value, position);
+  odu1[static_cast<size_t>(index)].reference.advance();
+}
+
+// The framer has just taken FAS byte 5. The frame count restarts from the
+// next MFAS, because frames are not counted while the framer searches.
+void PortReceiver::State::odu1_regain(int index) {
+  Odu1Receiver& rx = odu1[static_cast<size_t>(index)];
+  int32_t value = 0;
+  if (rx.reference.regain(5, &value)) offer(slips[static_cast<size_t>(index)], Slip{value, false, rx.frames}, true);
+  rx.adopt = false;
+  rx.renumber = true;
+}
+
+void PortReceiver::State::odu1_step(int index, uint8_t value, uint64_t position) {
   Odu1Receiver& rx = odu1[static_cast<size_t>(index)];
 
   if (rx.state == kSearch) {
@@ -169,6 +206,7 @@ void PortReceiver::State::odu1_byte(int index, uint8_t value, uint64_t position)
       rx.state = kInFrame;
       rx.bad_run = 0;
       rx.fas_bad = false;
+      odu1_regain(index);
       rx.meaning = jc_meaning(JcLevel::kOpu1, false, bmp_at(index, rx.frames), 0);
     }
     return;
@@ -181,6 +219,10 @@ void PortReceiver::State::odu1_byte(int index, uint8_t value, uint64_t position)
     case kRoleFas:
       if (value != kFas[rx.position]) rx.fas_bad = true;
       if (rx.position == 5) {
+        if (rx.adopt && !rx.fas_bad && mf_locked && !held) {
+          rx.reference.set(5);
+          rx.adopt = false;
+        }
         rx.bad_run = rx.fas_bad ? rx.bad_run + 1 : 0;
         rx.fas_bad = false;
         if (rx.bad_run >= 5) {
@@ -196,6 +238,13 @@ void PortReceiver::State::odu1_byte(int index, uint8_t value, uint64_t position)
       break;
     case kRoleMfas:
       rx.mfas = value;
+      if (rx.renumber) {
+        uint64_t number = (rx.frames & ~0xFFull) | value;
+        if (number + 128 < rx.frames) number += 256;
+        else if (number >= rx.frames + 128 && number >= 256) number -= 256;
+        rx.frames = number;
+        rx.renumber = false;
+      }
       break;
     case kRoleJc1:
       rx.jc[0] = value;
@@ -311,6 +360,16 @@ uint64_t PortReceiver::odu1_frame_losses(int channel) const {
 
 void PortReceiver::set_bmp(int channel, bool bmp, uint64_t from_frame) {
   state_->bmp_changes[static_cast<size_t>(channel & 3)].push_back({from_frame, bmp});
+}
+
+Queue<Slip>& PortReceiver::slips(int channel) { return state_->slips[static_cast<size_t>(channel & 3)]; }
+
+void PortReceiver::drop_odu1_reference(int channel) { state_->drop_reference(channel & 3); }
+
+void PortReceiver::hold_odu1_references(bool held) { state_->held = held; }
+
+bool PortReceiver::odu1_reference_valid(int channel) const {
+  return state_->odu1[static_cast<size_t>(channel & 3)].reference.valid();
 }
 
 }  // namespace otn

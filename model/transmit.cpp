@@ -83,6 +83,9 @@ struct PortTransmitter::State {
     uint64_t odu1_frames = 0;
     uint64_t slot_sent = 0;
     Rng odtu_rng;
+    int odu1_shift = 0;
+    int slip_bytes = 0;  // ODTU12 slip waiting for a justification that allows it
+    uint8_t slip_copies = 0;
   };
 
   Config config;
@@ -101,6 +104,7 @@ struct PortTransmitter::State {
   std::array<std::array<JcCounters, 2>, 4> counters;
   std::vector<ClientPattern> patterns;
   std::vector<uint8_t> scratch[4];
+  Queue<OdtuSlip> odtu_slips;
 
   State(const Config& c, int p);
   double frame_time(uint64_t f) const {
@@ -113,6 +117,7 @@ struct PortTransmitter::State {
   void build_tributary();
   void build_odu1(Tributary& trib);
   void pull_odu1(Tributary& trib, uint8_t* out, size_t count);
+  void corrupt_for_slip(Tributary& owner, int justification);
 };
 
 PortTransmitter::State::State(const Config& c, int p)
@@ -264,7 +269,21 @@ void PortTransmitter::State::build_odu1(Tributary& trib) {
 
 void PortTransmitter::State::pull_odu1(Tributary& trib, uint8_t* out, size_t count) {
   while (count > 0) {
+    if (trib.odu1_shift > 0) {
+      size_t n = std::min(count, static_cast<size_t>(trib.odu1_shift));
+      std::fill_n(out, n, 0);
+      trib.odu1_shift -= static_cast<int>(n);
+      out += n;
+      count -= n;
+      continue;
+    }
     if (trib.odu1_position == trib.odu1.size()) build_odu1(trib);
+    if (trib.odu1_shift < 0) {
+      size_t n = std::min(static_cast<size_t>(-trib.odu1_shift), trib.odu1.size() - trib.odu1_position);
+      trib.odu1_position += n;
+      trib.odu1_shift += static_cast<int>(n);
+      continue;
+    }
     size_t n = std::min(count, trib.odu1.size() - trib.odu1_position);
     std::copy_n(trib.odu1.data() + trib.odu1_position, n, out);
     trib.odu1_position += n;
@@ -286,6 +305,7 @@ void PortTransmitter::State::build_tributary() {
   int justification = config.random_justify ? choose_any(backlog, kOdtuAny, 4, owner.odtu_rng)
                                              : choose_odtu(backlog, config.dense, owner.odtu_rng);
   uint8_t code = odtu_code(justification);
+  if (owner.slip_bytes != 0) corrupt_for_slip(owner, justification);
   uint8_t psi = mfas == 0 ? kPtMultiplex : (mfas >= 2 && mfas <= 5) ? static_cast<uint8_t>(mfas - 2) : 0;
   write_header(frame.data(), geometry, mfas, psi);
   write_jc(frame.data(), code, JcLevel::kOdu2, owner.channel, frame_count);
@@ -322,6 +342,18 @@ void PortTransmitter::State::build_tributary() {
   for (const FrameError& error : config.mfas_errors)
     if (error.port == port && error.frame == frame_count) sent ^= error.mask;
   record(phase, JcLevel::kOdu2, code, mfas, sent, frame_count);
+}
+
+// The receiver takes the ODU1 bytes of the voted code, so the copies carry
+// the code whose count differs from the one sent by the planned bytes.
+void PortTransmitter::State::corrupt_for_slip(Tributary& owner, int justification) {
+  int voted = justification + owner.slip_bytes;
+  if (voted < -2 || voted > 1) return;
+  OdtuSlip slip{owner.channel, owner.slip_bytes, owner.slip_copies, odtu_code(justification), odtu_code(voted),
+                frame_count};
+  config.jc_errors.push_back({JcLevel::kOdu2, owner.channel, frame_count, owner.slip_copies, slip.voted});
+  odtu_slips.push(slip);
+  owner.slip_bytes = 0;
 }
 
 PortTransmitter::PortTransmitter(const Config& config, int port) : state_(new State(config, port)) {}
@@ -392,6 +424,26 @@ uint64_t PortTransmitter::add_mfas_errors(int count, uint8_t mask) {
   State& s = *state_;
   for (int k = 0; k < count; ++k) s.config.mfas_errors.push_back({s.port, s.frame_count + static_cast<uint64_t>(k), mask, 0});
   return s.frame_count;
+}
+
+void PortTransmitter::add_odtu_slip(int channel, int bytes, uint8_t copies) {
+  State& s = *state_;
+  if (s.mode_10g) return;
+  State::Tributary& trib = s.tributaries[static_cast<size_t>(channel & 3)];
+  trib.slip_bytes = bytes;
+  trib.slip_copies = copies;
+}
+
+bool PortTransmitter::odtu_slip_pending(int channel) const {
+  return !state_->mode_10g && state_->tributaries[static_cast<size_t>(channel & 3)].slip_bytes != 0;
+}
+
+Queue<PortTransmitter::OdtuSlip>& PortTransmitter::odtu_slips() { return state_->odtu_slips; }
+
+void PortTransmitter::shift_odu1(int channel, int bytes) {
+  State& s = *state_;
+  if (s.mode_10g) return;
+  s.tributaries[static_cast<size_t>(channel & 3)].odu1_shift += bytes;
 }
 
 uint64_t PortTransmitter::add_odu1_fas_errors(int channel, int count, int byte, uint8_t mask) {
