@@ -368,6 +368,7 @@ class PortReceiver {
   uint64_t fas_errors() const;
   bool odu1_in_frame(int channel) const;
   uint64_t odu1_frame_losses(int channel) const;
+  uint64_t odu1_regains(int channel) const;
 
   // mapping of a client from the given frame on, counted as in set_bmp of the transmitter
   void set_bmp(int channel, bool bmp, uint64_t from_frame);

@@ -40,6 +40,7 @@ struct PortReceiver::State {
     JcMeaning meaning = {kActionNone, false, {false, true, false}};
     uint64_t frames = 0;
     uint64_t losses = 0;
+    uint64_t regains = 0;
     uint64_t window = 0;
     int window_bytes = 0;
     FrameReference reference{1};
@@ -180,6 +181,7 @@ void PortReceiver::State::odu1_regain(int index) {
   if (rx.reference.regain(5, &value)) offer(slips[static_cast<size_t>(index)], Slip{value, false, rx.frames}, true);
   rx.adopt = false;
   rx.renumber = true;
+  ++rx.regains;
 }
 
 void PortReceiver::State::odu1_step(int index, uint8_t value, uint64_t position) {
@@ -353,6 +355,8 @@ uint64_t PortReceiver::fas_errors() const { return state_->fas_errors; }
 bool PortReceiver::odu1_in_frame(int channel) const {
   return state_->mode_10g || state_->odu1[static_cast<size_t>(channel & 3)].state == State::kInFrame;
 }
+
+uint64_t PortReceiver::odu1_regains(int channel) const { return state_->odu1[static_cast<size_t>(channel & 3)].regains; }
 
 uint64_t PortReceiver::odu1_frame_losses(int channel) const {
   return state_->odu1[static_cast<size_t>(channel & 3)].losses;

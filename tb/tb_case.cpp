@@ -7,6 +7,7 @@
 #include <stdexcept>
 
 #include "tb_limits.h"
+#include "tb_slip.h"
 
 namespace tb {
 
@@ -296,6 +297,8 @@ void check_step(const Step& step) {
     if (a[1] != "amp" && a[1] != "bmp") throw std::invalid_argument("map is amp or bmp");
   } else if (kLaneVerbs.count(step.verb)) {
     check_lane_step(step);
+  } else if (slip_verb(step.verb)) {
+    check_slip_step(step);
   }
 }
 
@@ -354,7 +357,7 @@ Case load_case(const std::string& path, int payload_columns) {
     try {
       const std::string& key = words[0];
       otn::Config& config = spec.config;
-      if (kVerbs.count(key) || kLaneVerbs.count(key)) {
+      if (kVerbs.count(key) || kLaneVerbs.count(key) || slip_verb(key)) {
         Step step;
         step.verb = key;
         step.args.assign(words.begin() + 1, words.end());

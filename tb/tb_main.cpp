@@ -30,6 +30,7 @@
 #include "tb_limits.h"
 #include "tb_report.h"
 #include "tb_row_miss.h"
+#include "tb_slip.h"
 #include "tb_stall.h"
 #include "tb_trace.h"
 
@@ -316,6 +317,8 @@ class Harness {
   void bridge(int rst_n, int valid, int write, uint32_t addr, uint32_t wdata, int ack, uint32_t rdata);
   void trace_request(int rst_n, int valid, int ack, int busy);
   void jc_decision(int id, int mode, int mfas);
+  SlipWatch& slips() { return slips_; }
+  uint64_t core_cycle() const { return core_cycle_; }
 
  private:
   // clocks and edges
@@ -453,6 +456,8 @@ class Harness {
 
   // line frame errors and DPLL limits
   void frame_error(const Step& step);
+  void disturb_port_frames(int port, const std::string& cause);
+  void disturb_channel_frame(int channel, const std::string& cause);
   void resume_checks(int channel);
   void expect_register(const Step& step);
   void set_nominal(const Step& step);
@@ -462,6 +467,12 @@ class Harness {
   void nominal_pulse(const Step& step);
   void pulse_sample(int c);
   bool dpll_reached(const Step& step, bool report);
+
+  // frame slips
+  void slip_step(const Step& step);
+  bool slip_step_done(const Step& step);
+  void slip_cause_check(int line);
+  void drop_references(int port) { line_[static_cast<size_t>(port)].port->drop_references(); }
 
   Case spec_;
   VerilatedContext* context_;
@@ -671,6 +682,13 @@ class Harness {
   uint32_t pulse_restore_ = 0;
   uint64_t dpll_saturated_ = 0;
   uint64_t dpll_clamped_ = 0;
+
+  // frame slips
+  SlipWatch slips_{[this](bool write, uint32_t addr, uint32_t data, SlipWatch::Done done) {
+    reg(write, addr, data, std::move(done));
+  }};
+  uint64_t raw_image_first_edge_ = 0;
+  uint64_t raw_image_end_edge_ = 0;
 };
 
 static Harness* harness = nullptr;
@@ -783,6 +801,7 @@ void Harness::attach_port(int port) {
   }
   lanes_.set_streams(channels, ports);
   lanes_.set_port(port, mode_10g, true);
+  slips_.attach(port, &line);
 }
 
 // checkers
@@ -1025,11 +1044,13 @@ void Harness::resets(int core_rst_n, int rx_rst_n, int tx_rst_n, int sdram_rst_n
     if (!tx_rst_n_ && tx_rst_n) tx_released_ = true;
     if (core_rst_n_ && !core_rst_n) {
       ++core_resets_seen_;
+      slips_.core_reset();
       for (ChannelDpll& channel : dpll_) {
         channel.model.reset();
         channel.ran = false;
         channel.unchecked = false;
         channel.state = 0;
+        channel.went_down = true;
       }
       if (bridge_active_) {
         Report::get().note("core reset with a register access at the bridge, address %03x", bridge_current_->addr);
@@ -1434,6 +1455,7 @@ void Harness::after_core_rise() {
   }
 
   events_cycle();
+  slips_.check_triggers(core_cycle_);
   reg_pump();
   poll_steps();
 }
@@ -1934,7 +1956,7 @@ void Harness::poll_steps() {
     if (!reg_idle()) return;
     start_final();
   }
-  if (final_pending_ == 0 && reg_idle()) {
+  if (final_pending_ == 0 && slips_.idle() && reg_idle()) {
     finish_checks();
     finished_ = true;
   }
@@ -1944,6 +1966,7 @@ void Harness::begin_step(const Step& step) {
   const auto& a = step.args;
   Report::get().note("step %d: %s %s", step.line, step.verb.c_str(), a.empty() ? "" : a[0].c_str());
   if (lane_step(step.verb)) return begin_lane_step(step);
+  if (slip_verb(step.verb)) return slip_step(step);
 
   if (step.verb == "wait") {
     step_deadline_ = now_ + to_fs(parse_time(a[1]));
@@ -1955,6 +1978,7 @@ void Harness::begin_step(const Step& step) {
       size_t port = static_cast<size_t>(p);
       line_[port].stop_requested = true;
       clock_stopped_[port] = true;
+      drop_references(p);
       expect_down_[port] = true;
       stop_tx_cycle_[port] = tx_cycle_;
       // a channel that is still down from an earlier disturbance counts as down
@@ -1970,6 +1994,7 @@ void Harness::begin_step(const Step& step) {
     for (int p : ports) {
       size_t port = static_cast<size_t>(p);
       line_[port].errors_until = end;
+      drop_references(p);
       expect_down_[port] = true;
       stop_tx_cycle_[port] = tx_cycle_;
       for (int t = 0; t < 4; ++t) {
@@ -2032,6 +2057,7 @@ void Harness::begin_step(const Step& step) {
     reset_started_.fill(0);
     if (a[0] == "core") {
       domains = {kCore};
+      for (int p = 0; p < otn::kPorts; ++p) drop_references(p);
       interrupt({0, 1, 2, 3}, false, "the core reset");
       for (int p = 0; p < otn::kPorts; ++p) lanes_.set_port(p, spec_.config.mode_10g[static_cast<size_t>(p)], false);
       for (int l = 0; l < otn::kChannels; ++l) lanes_.relax_markers(l);
@@ -2047,6 +2073,7 @@ void Harness::begin_step(const Step& step) {
       std::vector<int> ports = parse_list(a[1], otn::kPorts);
       for (int p : ports) {
         domains.push_back(kRx0 + p);
+        drop_references(p);
         expect_down_[static_cast<size_t>(p)] = true;
         stop_tx_cycle_[static_cast<size_t>(p)] = tx_cycle_;
         for (int t = 0; t < 4; ++t) {
@@ -2256,6 +2283,7 @@ void Harness::begin_step(const Step& step) {
 bool Harness::step_done(const Step& step) {
   const auto& a = step.args;
   if (lane_step(step.verb)) return lane_step_done(step);
+  if (slip_verb(step.verb)) return slip_step_done(step);
 
   if (step.verb == "wait") {
     if (wait_phase_ == 0) {
@@ -2378,6 +2406,8 @@ bool Harness::step_done(const Step& step) {
       take.line = step.line;
     }
     reg(true, kRegChanBmp, map_value_, [this, leads](uint32_t, uint64_t, uint64_t ack) {
+      for (const MapLead& lead : leads)
+        if (!lead.odtu) line_[static_cast<size_t>(lead.channel / 4)].port->receiver().drop_odu1_reference(lead.channel);
       // core_regs holds the new value from the cycle before its acknowledge
       for (const MapLead& lead : leads) {
         if (!lead.odtu) continue;
@@ -3417,6 +3447,8 @@ void Harness::trace_check_raw() {
     std::string error;
     uint64_t mismatches = raw_log_.compare(*image, place, &error);
     trace_words_checked_ += count - mismatches;
+    raw_image_first_edge_ = raw_log_.first_edge() + static_cast<uint64_t>(place);
+    raw_image_end_edge_ = raw_image_first_edge_ + 4 * static_cast<uint64_t>(count);
     Report::get().note("raw image of %u words found at line edge %llu of port %d, %llu words differ", count,
                        static_cast<unsigned long long>(raw_log_.first_edge() + static_cast<uint64_t>(place)),
                        raw_log_.port(), static_cast<unsigned long long>(mismatches));
@@ -4214,6 +4246,7 @@ void Harness::start_final() {
   }
 
   final_registers();
+  slips_.final_reads();
 
   ++final_pending_;
   reg(false, kRegCounterOverrun, 0, [this](uint32_t data, uint64_t, uint64_t) {
@@ -4348,14 +4381,8 @@ void Harness::frame_error(const Step& step) {
       guard_others({}, spared);
       return;
     }
-    size_t c = static_cast<size_t>(target);
     guard_others({target}, spared);
-    channel_streams_[c]->interrupt_begin(cause);
-    opu_checks_[c]->interrupt_begin(cause);
-    chan_disturbed_[c] = true;
-    expect_chan_down_[c] = true;
-    dpll_[c].went_down = false;
-    resume_on_run_[c] = true;
+    disturb_channel_frame(target, cause);
     return;
   }
 
@@ -4381,14 +4408,34 @@ void Harness::frame_error(const Step& step) {
   std::vector<int> affected;
   for (int t = 0; t < 4; ++t) affected.push_back(4 * p + t);
   guard_others(affected, spared);
+  disturb_port_frames(p, cause);
+}
+
+// a loss of the ODU2 frame or multiframe: the port's channels go to down and
+// restart at a new place in the model's streams
+void Harness::disturb_port_frames(int p, const std::string& cause) {
+  size_t port = static_cast<size_t>(p);
+  bool mode_10g = spec_.config.mode_10g[port];
   interrupt({p}, false, cause);
   expect_down_[port] = true;
   stop_tx_cycle_[port] = tx_cycle_;
-  for (int c : affected) {
+  for (int t = 0; t < 4; ++t) {
+    int c = 4 * p + t;
     lanes_.watch_fill(c);
     dpll_[static_cast<size_t>(c)].went_down = false;
-    resume_on_run_[static_cast<size_t>(c)] = !mode_10g || c % 4 == 0;
+    resume_on_run_[static_cast<size_t>(c)] = !mode_10g || t == 0;
   }
+}
+
+// a loss of one ODU1 frame, which restarts that channel alone
+void Harness::disturb_channel_frame(int channel, const std::string& cause) {
+  size_t c = static_cast<size_t>(channel);
+  channel_streams_[c]->interrupt_begin(cause);
+  opu_checks_[c]->interrupt_begin(cause);
+  chan_disturbed_[c] = true;
+  expect_chan_down_[c] = true;
+  dpll_[c].went_down = false;
+  resume_on_run_[c] = true;
 }
 
 void Harness::resume_checks(int c) {
@@ -4623,6 +4670,7 @@ uint64_t Harness::total(const std::string& name) const {
   for (int k = 0; k < kCounters; ++k)
     if (name == kCounterNames[k]) return counter_totals_[static_cast<size_t>(k)];
   if (lane_total(name, &sum)) return sum;
+  if (slips_.total(name, &sum)) return sum;
   Report::get().fail("unknown total '%s' in an expect line", name.c_str());
   return 0;
 }
@@ -4630,6 +4678,7 @@ uint64_t Harness::total(const std::string& name) const {
 void Harness::finish_checks() {
   for (auto& check : final_checks_) check();
   finish_lane_checks();
+  slips_.finish();
 
   // management port and SDRAM
   if (!core_expected_.empty())
@@ -4739,6 +4788,7 @@ bool Harness::lane_step(const std::string& verb) {
 // reset, and every channel of the other ports that is in run must stay there.
 void Harness::lane_disturbance(int port, const std::string& cause) {
   size_t p = static_cast<size_t>(port);
+  drop_references(port);
   std::vector<int> affected;
   for (int t = 0; t < 4; ++t) affected.push_back(4 * port + t);
   guard_others(affected);
@@ -5497,10 +5547,11 @@ void Harness::trace_arm(const std::vector<std::string>& args) {
   trace_armed_post_ = static_cast<uint32_t>(std::stoul(args[2], nullptr, 0));
   trace_arm_disagree_ = total("disagree");
   trace_arm_invalid_ = total("invalid");
+  slips_.set_trace_mask(mask);
   mgmt_write({{kRegTraceCtrl, 0}, {kRegTraceChanMask, mask}, {kRegTraceTrigEn, enables},
               {kRegTracePostCount, trace_armed_post_}}, "trace setup");
   mgmt_read({kRegTraceChanMask, kRegTraceTrigEn}, "trace setup read back", [mask, enables](const eth::Reply& reply) {
-    if (reply.items[0] != (mask & 0xFFFF) || reply.items[1] != ((enables & 0x3E) | 1))
+    if (reply.items[0] != (mask & 0xFFFF) || reply.items[1] != ((enables & 0xFE) | 1))
       Report::get().fail("TRACE_CHAN_MASK %08x and TRACE_TRIG_EN %08x after writes of %08x and %08x", reply.items[0],
                          reply.items[1], mask, enables);
   });
@@ -5603,6 +5654,152 @@ void Harness::trace_check_gap() {
                        resume - gap, after.size(), static_cast<long long>((second - first) / 2 - 2 * gap));
     trace_words_checked_ += after.size();
   });
+}
+
+// frame slips made on the line, the slip registers and trigger source 6
+
+void Harness::slip_step(const Step& step) {
+  const auto& a = step.args;
+  step_pending_ = 0;
+  if (step.verb == "wait_slips") {
+    step_deadline_ = now_ + to_fs(parse_time(a[0]));
+    return;
+  }
+  if (step.verb == "expect_slips") {
+    uint32_t count = static_cast<uint32_t>(std::stoul(a[2], nullptr, 0));
+    bool check_last = a.size() > 3;
+    int value = check_last ? std::stoi(a[4], nullptr, 0) : 0;
+    bool odu2 = a.back() == "odu2";
+    slips_.expect(parse_list(a[0], otn::kChannels), count, check_last, last_slip_value(value, odu2), step.line);
+    return;
+  }
+  if (step.verb == "clear_slips") {
+    slips_.clear(parse_list(a[0], otn::kChannels));
+    return;
+  }
+  if (step.verb == "trace_enable") {
+    uint32_t enables = static_cast<uint32_t>(std::stoul(a[0], nullptr, 0));
+    uint32_t mask = static_cast<uint32_t>(std::stoul(a[1], nullptr, 0));
+    slips_.set_trace_mask(mask);
+    mgmt_write({{kRegTraceChanMask, mask}, {kRegTraceTrigEn, enables}}, "trace trigger setup");
+    mgmt_read({kRegTraceChanMask, kRegTraceTrigEn}, "trace trigger setup read back",
+              [mask, enables](const eth::Reply& reply) {
+                if (reply.items[0] != (mask & 0xFFFF) || reply.items[1] != ((enables & 0xFE) | 1))
+                  Report::get().fail("TRACE_CHAN_MASK %08x and TRACE_TRIG_EN %08x after writes of %08x and %08x",
+                                     reply.items[0], reply.items[1], mask, enables);
+              });
+    return;
+  }
+  if (step.verb == "expect_slip_cause") {
+    slip_cause_check(step.line);
+    return;
+  }
+
+  // slip odtu|odu1 CHANNEL BYTES [copies M], or slip odu2 PORT BYTES
+  bool odu2 = a[0] == "odu2";
+  int target = parse_list(a[1], odu2 ? otn::kPorts : otn::kChannels).front();
+  int p = odu2 ? target : target / 4;
+  size_t port = static_cast<size_t>(p);
+  int bytes = std::stoi(a[2], nullptr, 0);
+  int frame = spec_.config.geometry.frame_bytes();
+  std::string cause = "the " + a[0] + " slip of line " + std::to_string(step.line);
+  std::string spared = cause + ", which does not reach it";
+  if (!line_[port].running || bytes <= -frame || bytes >= frame || (!odu2 && spec_.config.mode_10g[port])) {
+    Report::get().fail("slip (line %d): port %d needs its clock, tributary mode for an ODU1 slip, and the bytes "
+                       "below one frame", step.line, p);
+    aborted_ = true;
+    return;
+  }
+  otn::LinePort& line = *line_[port].port;
+  if (odu2) {
+    line.shift_odu2(bytes);
+    slips_.planned(otn::kChannels + p);
+    std::vector<int> affected;
+    for (int t = 0; t < 4; ++t) affected.push_back(4 * p + t);
+    guard_others(affected, spared);
+    disturb_port_frames(p, cause);
+    return;
+  }
+  if (a[0] == "odtu")
+    line.transmitter().add_odtu_slip(target, bytes, static_cast<uint8_t>(a.size() == 5 ? std::stoi(a[4], nullptr, 0) : 3));
+  else
+    line.transmitter().shift_odu1(target, bytes);
+  slips_.planned(target);
+  guard_others({target}, spared);
+  disturb_channel_frame(target, cause);
+  // a channel that an earlier step took out of run has gone down already
+  dpll_[static_cast<size_t>(target)].went_down = dpll_[static_cast<size_t>(target)].state != 2;
+}
+
+bool Harness::slip_step_done(const Step& step) {
+  const auto& a = step.args;
+  if (step.verb == "wait_slips") {
+    if (slips_.settled(nullptr)) return true;
+    if (now_ > step_deadline_) {
+      std::string missing;
+      slips_.settled(&missing);
+      Report::get().fail("wait_slips (line %d): still waiting after %s for the%s", step.line, a[0].c_str(),
+                         missing.c_str());
+      aborted_ = true;
+    }
+    return false;
+  }
+  if (step.verb == "slip" && a[0] == "odtu") {
+    int c = parse_list(a[1], otn::kChannels).front();
+    otn::LinePort& line = *line_[static_cast<size_t>(c / 4)].port;
+    if (line.transmitter().odtu_slip_pending(c)) {
+      if (now_ > step_start_ + to_fs(2e-3)) {
+        Report::get().fail("slip odtu (line %d): no justification of channel %d allowed %s bytes within 2 ms",
+                           step.line, c, a[2].c_str());
+        aborted_ = true;
+      }
+      return false;
+    }
+    if (line.slip_causes().empty()) return true;
+    const otn::PortTransmitter::OdtuSlip& sent = line.slip_causes().back().slip;
+    Report::get().note("channel %d: ODTU12 JC copies %x carry %u for the %u sent, in ODU2 frame %llu", c, sent.copies,
+                       sent.voted, sent.sent, static_cast<unsigned long long>(sent.frame));
+    return true;
+  }
+  return step_pending_ == 0 && slips_.idle() && reg_idle();
+}
+
+// The raw capture that source 6 stopped must hold the blocks of the corrupted
+// JC copies of the port's last ODTU12 slip, ahead of the trigger word. Its
+// words were compared with the line data by trace_check raw.
+void Harness::slip_cause_check(int line) {
+  uint32_t status = trace_status_[0];
+  uint32_t stop = trace_status_[1] % kTraceWords;
+  uint32_t trigger = trace_status_[2] % kTraceWords;
+  if (!(status & kStatusTriggered) || ((status >> 8) & 0xF) != 6)
+    Report::get().fail("expect_slip_cause (line %d): TRACE_STATUS %08x, expected a capture triggered by source 6",
+                       line, status);
+  if (((stop - trigger) % kTraceWords) != trace_post_ % kTraceWords)
+    Report::get().fail("expect_slip_cause (line %d): stop %06x is not TRACE_POST_COUNT %u past the trigger %06x", line,
+                       stop, trace_post_, trigger);
+  const auto& causes = line_[static_cast<size_t>(trace_port_)].port->slip_causes();
+  if (raw_image_end_edge_ == 0 || causes.empty()) {
+    Report::get().fail("expect_slip_cause (line %d): no raw image placed or no ODTU12 slip sent on port %d", line,
+                       trace_port_);
+    return;
+  }
+  uint32_t oldest = (status & kStatusWrapped) ? stop : 0;
+  uint64_t trigger_edge = raw_image_first_edge_ + 4 * static_cast<uint64_t>((trigger - oldest) % kTraceWords);
+  const otn::LinePort::SlipCause& cause = causes.back();
+  for (size_t copy = 0; copy < 3; ++copy) {
+    if (!((cause.slip.copies >> copy) & 1)) continue;
+    uint64_t edge = cause.edge[copy];
+    bool inside = edge >= raw_image_first_edge_ && edge + 18 <= raw_image_end_edge_ && edge < trigger_edge;
+    Report::get().note("JC%zu of channel %d (ODU2 frame %llu) left the pins %lld words before the trigger word", copy + 1,
+                       cause.slip.channel, static_cast<unsigned long long>(cause.slip.frame),
+                       (static_cast<long long>(trigger_edge) - static_cast<long long>(edge)) / 4);
+    if (!inside)
+      Report::get().fail("expect_slip_cause (line %d): the block of JC%zu left at line edge %llu, the image covers %llu "
+                         "to %llu with the trigger word at %llu", line, copy + 1, static_cast<unsigned long long>(edge),
+                         static_cast<unsigned long long>(raw_image_first_edge_),
+                         static_cast<unsigned long long>(raw_image_end_edge_),
+                         static_cast<unsigned long long>(trigger_edge));
+  }
 }
 
 void Harness::summary(double wall) {
@@ -5746,6 +5943,23 @@ void tb_trace_request(int sdram_rst_n, int valid, int ack, int busy) {
 void tb_trace_sample(int id, int state, int locked, int holdover, int fill, int freq) {
   tb::harness->trace_sample(id, state, locked, holdover, fill, static_cast<uint32_t>(freq));
 }
+
+// framer 16 + p is the ODU2 framer of port p, and 4p + t the ODU1 framer of channel 4p + t
+int tb_slip_probe(const char* kind, const char* path) {
+  std::vector<int> numbers = tb::bracket_numbers(path);
+  if (std::strcmp(kind, "port_rx") == 0 && !numbers.empty()) return otn::kChannels + numbers[0];
+  if (std::strcmp(kind, "chan_demap") == 0 && numbers.size() >= 2)
+    return 4 * numbers[numbers.size() - 2] + numbers.back();
+  return -1;
+}
+void tb_slip_regain(int framer) { tb::harness->slips().regain(framer, tb::harness->core_cycle()); }
+void tb_slip_event(int channel, int value) {
+  tb::harness->slips().device_slip(channel, static_cast<uint32_t>(value), tb::harness->core_cycle());
+}
+void tb_slip_trigger(int channels) {
+  tb::harness->slips().slip_trigger(static_cast<uint32_t>(channels), tb::harness->core_cycle());
+}
+void tb_slip_command(int source) { tb::harness->slips().trace_trigger(source, tb::harness->core_cycle()); }
 
 int main(int argc, char** argv) {
   std::string path;
