@@ -91,10 +91,11 @@ Every output is a register on its own clock, except ``line_phase``, which
 is the divider enable. ``PHY_RESET_CYCLES`` sets the length of the PHY
 reset, and ``TRACE_ADDR_WIDTH`` the trace buffer of ``2^TRACE_ADDR_WIDTH``
 words (8 to 24). Only simulation changes either. Inside the core the
-management unit's register bridge drives the register bus, and address bits
-11:10 equal to 01 route a request to ``trace_top``, every other address to
+management unit's register bridge drives the register bus. Address bits
+11:10 equal to 01 route a request to ``trace_top``, addresses 0x320 to
+0x3FF go to ``chan_history``, and every other address goes to
 ``core_regs``. Each slave returns its acknowledge and read data, and the
-two are combined by OR, because only the selected slave answers.
+three are combined by OR, because only the selected slave answers.
 
 Units
 -----
@@ -111,6 +112,7 @@ and ``port_align``.
      input  logic [3:0][3:0]   line_nibble,    // [lane][bit]
      input  logic              core_clk,
      input  logic              core_rst_n,
+     input  logic              reference_drop, // invalidates the slip reference
      output logic [3:0]        lane_lock,      // core_clk, synchronized
      output logic              aligned,
      output logic              in_frame,       // ODU2 frame alignment
@@ -119,8 +121,23 @@ and ``port_align``.
      output logic [11:0]       odu_index,      // word index in frame, 0 to C-1
      output logic              fas_error,      // pulse per frame with an errored FAS, in frame
      output logic              align_lost,     // pulse
+     output logic              slip_valid,     // pulse, first cycle of in_frame
+     output logic [15:0]       slip_value,     // bytes, two's complement
      output logic [3:0][9:0]   deskew_fill     // core_clk view, for assertions and status
    );
+
+``port_align`` keeps a slip reference, the word index and byte offset at
+which the last acquisition placed the ODU2 frame. The index advances with
+every word that the framer examines, and loss of frame leaves it running.
+When the framer goes from verify to framed with a valid reference, the
+reference is compared with the new frame position. A difference other than
+zero, folded into -2(16+P) to 2(16+P)-1 bytes, is given on ``slip_value``
+with a ``slip_valid`` pulse in the first cycle in which ``in_frame`` is
+high. A positive value means that bytes were added to the stream, so the
+frame came late. The reference then takes the new position. It is made
+invalid by ``reference_drop`` and by a loss of alignment, which also
+follows a loss of lane lock or a line-receive reset, and an acquisition
+without a valid reference sets it without a slip.
 
 ``port_oh`` (one per port) holds the multiframe counter, the PSI and
 overhead store, and a four-byte ``jc_engine``.
@@ -183,6 +200,7 @@ its byte passes, and the decision is settled with JC3.
      input  logic              clk,
      input  logic              rst_n,
      input  logic              clear,          // mode or mapping change, channel down
+     input  logic              reference_drop, // invalidates the slip reference
      input  logic              mode_10g,
      input  logic              bmp,
      input  logic              odu1_valid,     // tributary mode, from port_oh
@@ -191,9 +209,21 @@ its byte passes, and the decision is settled with JC3.
      input  logic [7:0]        client_byte,
      output logic              odu1_in_frame,  // high in 10G mode
      output otn_pkg::jc_event_t opu_event,
+     output logic              slip_valid,     // pulse, first cycle of odu1_in_frame
+     output logic [15:0]       slip_value,     // bytes, two's complement
      output logic              wr_valid,       // packed client words
      output logic [31:0]       wr_word         // first byte in bits 31:24
    );
+
+The slip reference of ``chan_demap`` counts slot bytes modulo the ODU1
+frame of 4(16+P) bytes. It counts while ``clear`` is high as well, so a
+channel restart and a loss of ODU1 frame keep it. When the framer enters
+the locked state with a valid reference, the position that the reference
+predicts for the last FAS byte is compared with position 5, where the
+framer places it. A difference other than zero is folded and reported as
+in ``port_align``, with the ``slip_valid`` pulse in the first cycle in
+which ``odu1_in_frame`` is high. The reference then takes the framer's
+position. ``reference_drop`` makes it invalid.
 
 ``port_stripe`` (one per port) deals the compacted 10G client bytes to the
 four channels, byte ``n`` to channel ``4p + (n mod 4)``. ``clear`` restarts
@@ -347,6 +377,73 @@ outputs pulse for one cycle when a write changes a bit of ``PORT_MODE`` or
      input  logic [3:0][7:0]               oh_rd_data   // one cycle after oh_rd_addr
    );
 
+History inputs
+--------------
+
+``otn_core`` gives ``chan_history`` the justification events of both
+levels, one frame mark per port, the run state of each channel
+(``chan_run[c]`` is high while channel ``c`` is in run) and one slip input
+per channel.
+
+The frame mark of port ``p`` is a one-cycle pulse 6 ``core_clk`` cycles
+after a word with index 0 leaves ``port_rx`` while ``in_frame`` is high. A
+frame that the framer does not delimit gets no mark, so a port without
+clock or frame ends no interval. The mark must separate the events of two
+frames. Every event decided on bytes of frame N must arrive before the mark
+between frames N and N+1, and every event of frame N+1 after it. The
+table gives the cycle in which each stage holds a word that left
+``port_rx`` in cycle t.
+
+.. list-table:: Word pipeline behind ``port_rx``
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+   * - ``port_oh`` input stage
+     - t+1
+   * - ``port_oh`` engine input stage
+     - t+2
+   * - ``port_oh`` engine output
+     - t+3
+   * - ``odtu_event``, ``slot_valid``, ``client_count``
+     - t+4
+   * - ``opu_event`` from the engine of ``chan_demap``
+     - t+5
+
+Words leave ``port_rx`` at most one per cycle. If word 0 of frame N+1
+leaves in cycle t0, the last word of frame N left by t0-1, and every event
+of frame N arrives by t0+4. The first four words of a frame are overhead
+and carry no slot byte and no JC byte, so the earliest event of frame N+1
+is decided on word 4 or later, which leaves at t0+4 or later, and arrives
+at t0+9 or later. Any delay from 5 to 8 cycles keeps the rule. The delay of
+6 puts the last event of frame N at least 2 cycles before the mark and the
+first event of frame N+1 at least 3 cycles after it.
+
+The ODU1 slip of channel ``c`` comes from its ``chan_demap`` and the ODU2
+slip of port ``p`` from its ``port_rx``. A slip of channel ``c`` is its
+ODU1 slip or the ODU2 slip of its port, which is carried by all four
+channels in tributary mode and by channel ``4p`` alone in 10G mode. An
+ODU2 slip wins when both come in one cycle, and bit 16 of ``slip_value``
+is set for it. Both framers register the slip in the cycle in which they
+enter the locked or framed state and the merge has no register, so
+``slip_valid`` reaches ``chan_history`` in the first cycle in which
+``odu1_in_frame`` or ``in_frame`` is high.
+
+.. list-table:: Slip references and what drops them
+   :header-rows: 1
+
+   * - Reference
+     - Dropped by
+   * - ODU1, in ``chan_demap``
+     - every cycle in which ``port_oh`` passes no slot bytes, that is while
+       the port has no clock, is in its line-receive reset, lacks lane
+       lock, alignment or ODU2 frame, or has no multiframe lock. Also a
+       change of ``PORT_MODE`` bit ``p`` or of ``CHAN_BMP`` bit ``c``, and
+       the core reset
+   * - ODU2, in ``port_align``
+     - loss of the port's clock, its line-receive reset, loss of lane lock
+       or alignment, a change of ``PORT_MODE`` bit ``p``, the core reset
+
 Trace unit
 ----------
 
@@ -376,6 +473,8 @@ with the event FIFO and the command and status handshakes between them.
      input  logic [3:0][23:0]          frame_count,      // ODU2 frames per port
      input  logic [3:0]                clock_lost_event, // strobes
      input  logic [15:0]               fifo_alarm_event,
+     input  logic [15:0]               slip_trigger,     // strobes from chan_history
+     input  logic [15:0]               limit_trigger,
      input  logic [3:0]                rx_clk,
      input  logic [3:0]                rx_en,
      input  logic [3:0]                rx_rst_n,
@@ -417,6 +516,11 @@ fields, one command under way at a time, and a trigger that arrives while a
 start is waiting is held with it. The store returns a status snapshot the
 same way, one after another, so the snapshot is at most 16 ``core_clk``
 cycles old.
+
+The slip and limit triggers come from ``chan_history`` across the core.
+``trace_ctrl`` masks each with ``TRACE_CHAN_MASK`` and registers the result
+before the enable and the priority, so sources 6 and 7 take effect two
+cycles after their strobe, one cycle later than sources 1 to 5.
 
 ``trace_raw`` packs two line-receive cycles of its port into a word while
 its capture enable is set and writes the word into its own raw FIFO

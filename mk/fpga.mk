@@ -47,16 +47,18 @@ ooc:
 
 # whole design
 # Block RAMs: 16 elastic FIFOs of four each, 16 deskew buffers, 16 lane
-# bridges, 4 overhead stores and the counter RAM as before, and 10 for the
+# bridges, 4 overhead stores and the counter RAM as before, 10 for the
 # trace and management units (event FIFO, four raw capture FIFOs, trace read
-# FIFO, two each for the receive frame and reply buffers). Multipliers: two
-# per DPLL. synth_check.py fails when synthesis keeps more or fewer.
+# FIFO, two each for the receive frame and reply buffers) and 2 for the slip
+# and history unit (history bins, accumulators and slip counters).
+# Multipliers: two per DPLL. synth_check.py fails when synthesis keeps more
+# or fewer.
 SYNTH_DIR     := $(FPGA_BUILD)/synth
 SYNTH_JSON    := $(SYNTH_DIR)/fpga_top.json
 SYNTH_INPUTS   = flow/synth.tcl flow/synth_check.py $(RTL_ALL) $(FPGA_TOP_SV)
 SYNTH_KEY      = $(TOOL_VERSIONS) -nowidelut $(FPGA_COLUMNS)
 SYNTH_MULT18  := 32
-SYNTH_EBR     := 111
+SYNTH_EBR     := 113
 
 synth:
 	@mkdir -p $(SYNTH_DIR)

@@ -41,7 +41,7 @@ rx-test: rx-build
 RX_PLANT_DIR    := $(RX_BUILD)/plants
 RX_BENCH_FAULTS := lane_rx:taps lane_rx:codes lane_rx:hold lane_rx:drop lane_rx:burst lane_rx:lock_time \
                    port_rx:word port_rx:skew port_rx:frame_loss port_rx:marker port_rx:line_header \
-                   port_rx:fas_count port_rx:no_rx_reset port_rx:no_core_reset \
+                   port_rx:fas_count port_rx:no_rx_reset port_rx:no_core_reset port_rx:slip_sign \
                    clk_monitor:lost_time clk_monitor:present_time clk_monitor:gap clk_monitor:steady_gap \
                    clk_monitor:slow_present clk_monitor:return_gap rst_ctrl:order rst_ctrl:present
 

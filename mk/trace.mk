@@ -50,7 +50,9 @@ TRACE_FAULTS := \
 	'rtl/trace_store.sv|s/negedge cold_n)/negedge rst_n)/;s/if (!cold_n) begin/if (!rst_n) begin/' \
 	'rtl/trace_store.sv|s/command_start \&\& state == STOPPED/command_start \&\& state != DRAIN/' \
 	'rtl/trace_ctrl.sv|s/pending_post <= cfg_post;/pending_post <= armed ? pending_post : cfg_post;/' \
-	'rtl/trace_store.sv|s/state == STOPPED \&\& !read_busy \&\& sdram_ready/state == STOPPED \&\& sdram_ready/'
+	'rtl/trace_store.sv|s/state == STOPPED \&\& !read_busy \&\& sdram_ready/state == STOPPED \&\& sdram_ready/' \
+	'rtl/trace_ctrl.sv|s/slip_hit  <= (slip_trigger \& cfg_mask) != .0;/slip_hit  <= slip_trigger != '"'"'0;/' \
+	'rtl/trace_ctrl.sv|s/cfg_trig_en\[7\] \&\& limit_hit,/cfg_trig_en[6] \&\& limit_hit,/'
 
 trace-smoke-faults: trace-smoke
 	@number=0; status=0; for fault in $(TRACE_FAULTS); do \

@@ -6,6 +6,7 @@ module chan_demap
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        reference_drop,
   input  logic        mode_10g,
   input  logic        bmp,
   input  logic        odu1_valid,
@@ -14,6 +15,8 @@ module chan_demap
   input  logic [7:0]  client_byte,
   output logic        odu1_in_frame,
   output jc_event_t   opu_event,
+  output logic        slip_valid,
+  output logic [15:0] slip_value,
   output logic        wr_valid,
   output logic [31:0] wr_word
 );
@@ -92,6 +95,48 @@ module chan_demap
     end
 
   assign odu1_in_frame = mode_10g || frame_state == FRAME_LOCKED;
+
+  // slip reference
+  // The reference counts every slot byte, also while the channel is cleared,
+  // so a framer that regains frame can be compared with where the frame was.
+  localparam int FRAME_BYTES    = 4 * COLUMNS;
+  localparam int REFERENCE_BITS = $clog2(FRAME_BYTES);
+
+  logic [REFERENCE_BITS-1:0] reference;
+  logic                      reference_valid;
+  logic                      regained;
+  logic [15:0]               slip_bytes;
+
+  assign regained = byte_valid && frame_state == FRAME_PRESYNC && fas_end && fas_hit;
+
+  // the framer places the last fas byte at position 5
+  always_comb
+    if (reference >= REFERENCE_BITS'(5 + 2 * COLUMNS))
+      slip_bytes = 16'(reference) - 16'(5 + FRAME_BYTES);
+    else
+      slip_bytes = 16'(reference) - 16'd5;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      reference       <= '0;
+      reference_valid <= 1'b0;
+      slip_valid      <= 1'b0;
+      slip_value      <= '0;
+    end else begin
+      slip_valid <= regained && reference_valid && !reference_drop && slip_bytes != '0;
+      if (regained)
+        slip_value <= slip_bytes;
+
+      if (regained) begin
+        reference       <= REFERENCE_BITS'(6);
+        reference_valid <= !reference_drop;
+      end else begin
+        if (odu1_valid)
+          reference <= reference == REFERENCE_BITS'(FRAME_BYTES - 1) ? '0 : reference + 1'b1;
+        if (reference_drop)
+          reference_valid <= 1'b0;
+      end
+    end
 
   // opu1 byte roles
   byte_role_t role;

@@ -140,7 +140,8 @@ module otn_core
   port_alarm_t [3:0]   port_alarm;
   chan_alarm_t [15:0]  chan_alarm;
 
-  // register bus from the management bridge, trace registers at 0x400
+  // register bus from the management bridge, history registers at 0x320 and
+  // trace registers at 0x400
   logic        reg_valid;
   logic        reg_write;
   logic [11:0] reg_addr;
@@ -152,15 +153,19 @@ module otn_core
   logic [31:0] core_reg_rdata;
   logic        trace_reg_ack;
   logic [31:0] trace_reg_rdata;
+  logic        hist_select;
+  logic        hist_reg_ack;
+  logic [31:0] hist_reg_rdata;
 
   assign trace_select = reg_addr[11:10] == 2'b01;
-  assign reg_ack      = core_reg_ack | trace_reg_ack;
-  assign reg_rdata    = trace_reg_ack ? trace_reg_rdata : core_reg_rdata;
+  assign hist_select  = reg_addr[11:10] == 2'b00 && reg_addr[9:0] >= 10'h320;
+  assign reg_ack      = core_reg_ack | trace_reg_ack | hist_reg_ack;
+  assign reg_rdata    = hist_reg_ack ? hist_reg_rdata : trace_reg_ack ? trace_reg_rdata : core_reg_rdata;
 
   core_regs registers (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .reg_valid        (reg_valid & ~trace_select),
+    .reg_valid        (reg_valid & ~trace_select & ~hist_select),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
@@ -216,6 +221,15 @@ module otn_core
   logic [15:0]        strobe;
   logic [15:0]        br_flush;
   logic [15:0]        demap_clear;
+  logic [15:0]        slip_valid;
+  logic [15:0][16:0]  slip_value;
+  logic [3:0]         frame_mark;
+  logic [15:0]        chan_run;
+
+  // Frame marks trail the frame start at the framer output by six cycles.
+  // The last event of the frame before comes at least two cycles ahead of the
+  // mark and the first event of the new frame at least three cycles after it.
+  localparam int MARK_DELAY = 6;
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     logic [3:0]      lane_lock;
@@ -238,6 +252,10 @@ module otn_core
     logic            in_frame_last;
     logic            present_last;
     logic            mode_hold;
+    logic            odu2_drop;
+    logic            odu2_slip_valid;
+    logic [15:0]     odu2_slip_value;
+    logic [MARK_DELAY-1:0] mark_delay;
     logic [3:0]      odu1_in_frame;
     logic [3:0]      wr_valid;
     logic [3:0][31:0] wr_word;
@@ -248,21 +266,24 @@ module otn_core
     logic [3:0][3:0] lane_number;
 
     port_rx #(.PAYLOAD_COLUMNS(PAYLOAD_COLUMNS)) receive (
-      .line_clk   (rx_clk[p]),
-      .line_en    (rx_en[p]),
-      .rx_rst_n   (rx_rst_n[p]),
-      .line_nibble(line_nibble[p]),
-      .core_clk   (core_clk),
-      .core_rst_n (core_rst_n),
-      .lane_lock  (lane_lock),
-      .aligned    (aligned),
-      .in_frame   (in_frame),
-      .odu_valid  (odu_valid),
-      .odu_word   (odu_word),
-      .odu_index  (odu_index),
-      .fas_error  (fas_error),
-      .align_lost (align_lost),
-      .deskew_fill(deskew_fill)
+      .line_clk      (rx_clk[p]),
+      .line_en       (rx_en[p]),
+      .rx_rst_n      (rx_rst_n[p]),
+      .line_nibble   (line_nibble[p]),
+      .core_clk      (core_clk),
+      .core_rst_n    (core_rst_n),
+      .reference_drop(odu2_drop),
+      .lane_lock     (lane_lock),
+      .aligned       (aligned),
+      .in_frame      (in_frame),
+      .odu_valid     (odu_valid),
+      .odu_word      (odu_word),
+      .odu_index     (odu_index),
+      .fas_error     (fas_error),
+      .align_lost    (align_lost),
+      .slip_valid    (odu2_slip_valid),
+      .slip_value    (odu2_slip_value),
+      .deskew_fill   (deskew_fill)
     );
 
     port_oh #(.PAYLOAD_COLUMNS(PAYLOAD_COLUMNS)) overhead (
@@ -327,12 +348,26 @@ module otn_core
       if (!core_rst_n)                       frame_count[p] <= '0;
       else if (odu_valid && odu_index == '0) frame_count[p] <= frame_count[p] + 24'd1;
 
+    // history frame marks, only between frames in frame
+    always_ff @(posedge core_clk or negedge core_rst_n)
+      if (!core_rst_n) mark_delay <= '0;
+      else             mark_delay <= {mark_delay[MARK_DELAY-2:0], odu_valid && odu_index == '0 && in_frame};
+
+    assign frame_mark[p] = mark_delay[MARK_DELAY-1];
+
+    // the odu2 slip reference
+    assign odu2_drop = ~clock_present[p] | rx_in_reset[p] | port_mode_changed[p];
+
     // channels
     for (genvar t = 0; t < 4; t++) begin : g_chan
       localparam int C = 4 * p + t;
 
       logic chan_up;
       logic change_hold;
+      logic odu1_drop;
+      logic odu1_slip_valid;
+      logic [15:0] odu1_slip_value;
+      logic odu2_carried;
       chan_state_t lead_state;
       logic        lead_strobe;
       logic        lead_flush;
@@ -365,20 +400,30 @@ module otn_core
                      ? port_ok & ~mode_hold
                      : port_ok & mf_locked & odu1_in_frame[t] & ~change_hold;
 
+      // slips, an odu2 slip wins over an odu1 slip in the same cycle
+      assign odu1_drop    = ~(port_ok & mf_locked) | port_mode_changed[p] | chan_bmp_changed[C];
+      assign odu2_carried = odu2_slip_valid & (~port_mode_10g[p] | (t == 0));
+      assign slip_valid[C] = odu1_slip_valid | odu2_carried;
+      assign slip_value[C] = odu2_carried ? {1'b1, odu2_slip_value} : {1'b0, odu1_slip_value};
+      assign chan_run[C]   = state[C] == CH_RUN;
+
       chan_demap #(.PAYLOAD_COLUMNS(PAYLOAD_COLUMNS)) demap (
-        .clk          (core_clk),
-        .rst_n        (core_rst_n),
-        .clear        (demap_clear[C] | change_hold | pack_hold),
-        .mode_10g     (port_mode_10g[p]),
-        .bmp          (chan_bmp[C]),
-        .odu1_valid   (slot_valid[t]),
-        .odu1_byte    (slot_byte[t]),
-        .client_valid (stripe_valid[t]),
-        .client_byte  (stripe_byte[t]),
-        .odu1_in_frame(odu1_in_frame[t]),
-        .opu_event    (opu_event[C]),
-        .wr_valid     (wr_valid[t]),
-        .wr_word      (wr_word[t])
+        .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .clear         (demap_clear[C] | change_hold | pack_hold),
+        .reference_drop(odu1_drop),
+        .mode_10g      (port_mode_10g[p]),
+        .bmp           (chan_bmp[C]),
+        .odu1_valid    (slot_valid[t]),
+        .odu1_byte     (slot_byte[t]),
+        .client_valid  (stripe_valid[t]),
+        .client_byte   (stripe_byte[t]),
+        .odu1_in_frame (odu1_in_frame[t]),
+        .opu_event     (opu_event[C]),
+        .slip_valid    (odu1_slip_valid),
+        .slip_value    (odu1_slip_value),
+        .wr_valid      (wr_valid[t]),
+        .wr_word       (wr_word[t])
       );
 
       // a lead channel ties its lead inputs, so no loop runs through its own outputs
@@ -510,6 +555,30 @@ module otn_core
     .sdram_dq_in (sdram_dq_in)
   );
 
+  // slip and justification history
+  logic [15:0] slip_trigger;
+  logic [15:0] limit_trigger;
+
+  chan_history history (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .reg_valid    (reg_valid & hist_select),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (hist_reg_ack),
+    .reg_rdata    (hist_reg_rdata),
+    .port_mode_10g(port_mode_10g),
+    .odtu_event   (odtu_event),
+    .opu_event    (opu_event),
+    .frame_mark   (frame_mark),
+    .chan_run     (chan_run),
+    .slip_valid   (slip_valid),
+    .slip_value   (slip_value),
+    .slip_trigger (slip_trigger),
+    .limit_trigger(limit_trigger)
+  );
+
   // trace
   logic        trace_rd_valid;
   logic [23:0] trace_rd_addr;
@@ -549,6 +618,8 @@ module otn_core
     .frame_count     (frame_count),
     .clock_lost_event(clock_lost_event),
     .fifo_alarm_event(fifo_alarm_event),
+    .slip_trigger    (slip_trigger),
+    .limit_trigger   (limit_trigger),
     .rx_clk          (rx_clk),
     .rx_en           (rx_en),
     .rx_rst_n        (rx_rst_n),

@@ -10,13 +10,16 @@ module port_align #(
   output logic [3:0]        rd_en,
   input  logic [3:0]        rd_valid,
   input  logic [3:0][35:0]  rd_data,
+  input  logic              reference_drop,
   output logic              aligned,
   output logic              in_frame,
   output logic              odu_valid,
   output logic [31:0]       odu_word,
   output logic [11:0]       odu_index,
   output logic              fas_error,
-  output logic              align_lost
+  output logic              align_lost,
+  output logic              slip_valid,
+  output logic [15:0]       slip_value
 );
 
   import otn_pkg::*;
@@ -310,5 +313,47 @@ module port_align #(
 
   always_ff @(posedge clk)
     if (evaluate) odu_word <= pair[63 - 8 * offset_next -: 32];
+
+  // slip reference
+  // Index and offset of the first byte of the pair as the last frame placed
+  // it. The reference survives a loss of frame, and a regain of frame at
+  // another byte position is a slip.
+  localparam int FRAME_BYTES = 4 * COLUMNS;
+
+  logic [11:0] reference_index;
+  logic [1:0]  reference_offset;
+  logic        reference_valid;
+  logic        regained;
+  logic [15:0] slip_distance;
+  logic [15:0] slip_bytes;
+
+  assign regained      = aligned && evaluate && frame_state == VERIFY && frame_next == FRAMED;
+  assign slip_distance = {2'b00, reference_index, 2'b00} + 16'(fas_offset) - 16'(reference_offset);
+  assign slip_bytes    = $signed(slip_distance) >= $signed(16'(2 * COLUMNS)) ?
+                         slip_distance - 16'(FRAME_BYTES) : slip_distance;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      reference_index  <= '0;
+      reference_offset <= '0;
+      reference_valid  <= 1'b0;
+      slip_valid       <= 1'b0;
+      slip_value       <= '0;
+    end else begin
+      slip_valid <= regained && reference_valid && !reference_drop && slip_bytes != '0;
+      if (regained)
+        slip_value <= slip_bytes;
+
+      if (regained) begin
+        reference_index  <= 12'd1;
+        reference_offset <= fas_offset;
+        reference_valid  <= !reference_drop;
+      end else begin
+        if (evaluate)
+          reference_index <= reference_index == 12'(COLUMNS - 1) ? 12'd0 : reference_index + 12'd1;
+        if (reference_drop || !aligned)
+          reference_valid <= 1'b0;
+      end
+    end
 
 endmodule

@@ -7,6 +7,7 @@ module port_rx #(
   input  logic [3:0][3:0]   line_nibble,
   input  logic              core_clk,
   input  logic              core_rst_n,
+  input  logic              reference_drop,
   output logic [3:0]        lane_lock,
   output logic              aligned,
   output logic              in_frame,
@@ -15,6 +16,8 @@ module port_rx #(
   output logic [11:0]       odu_index,
   output logic              fas_error,
   output logic              align_lost,
+  output logic              slip_valid,
+  output logic [15:0]       slip_value,
   output logic [3:0][9:0]   deskew_fill
 );
 
@@ -69,22 +72,25 @@ module port_rx #(
   end
 
   port_align #(.PAYLOAD_COLUMNS(PAYLOAD_COLUMNS)) align (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .lane_lock   (lane_lock),
-    .buffer_reset(buffer_reset),
-    .buffer_fill (deskew_fill),
-    .buffer_avail(buffer_avail),
-    .rd_en       (rd_en),
-    .rd_valid    (rd_valid),
-    .rd_data     (rd_data),
-    .aligned     (aligned),
-    .in_frame    (in_frame),
-    .odu_valid   (odu_valid),
-    .odu_word    (odu_word),
-    .odu_index   (odu_index),
-    .fas_error   (fas_error),
-    .align_lost  (align_lost)
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .lane_lock     (lane_lock),
+    .buffer_reset  (buffer_reset),
+    .buffer_fill   (deskew_fill),
+    .buffer_avail  (buffer_avail),
+    .rd_en         (rd_en),
+    .rd_valid      (rd_valid),
+    .rd_data       (rd_data),
+    .reference_drop(reference_drop),
+    .aligned       (aligned),
+    .in_frame      (in_frame),
+    .odu_valid     (odu_valid),
+    .odu_word      (odu_word),
+    .odu_index     (odu_index),
+    .fas_error     (fas_error),
+    .align_lost    (align_lost),
+    .slip_valid    (slip_valid),
+    .slip_value    (slip_value)
   );
 
 endmodule

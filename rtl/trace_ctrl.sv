@@ -21,6 +21,8 @@ module trace_ctrl (
   input  logic [3:0][23:0]            frame_count,
   input  logic [3:0]                  clock_lost_event,
   input  logic [15:0]                 fifo_alarm_event,
+  input  logic [15:0]                 slip_trigger,
+  input  logic [15:0]                 limit_trigger,
 
   // commands to the store
   output logic                        command_request,
@@ -115,7 +117,7 @@ module trace_ctrl (
   logic        cfg_raw;
   logic [1:0]  cfg_port;
   logic [15:0] cfg_mask;
-  logic [5:1]  cfg_trig_en;
+  logic [7:1]  cfg_trig_en;
   logic [31:0] cfg_post;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -132,7 +134,7 @@ module trace_ctrl (
           cfg_port <= effect_data[5:4];
         end
         ADDR_CHAN_MASK:  cfg_mask    <= effect_data[15:0];
-        ADDR_TRIG_EN:    cfg_trig_en <= effect_data[5:1];
+        ADDR_TRIG_EN:    cfg_trig_en <= effect_data[7:1];
         ADDR_POST_COUNT: cfg_post    <= effect_data;
         default: ;
       endcase
@@ -153,12 +155,24 @@ module trace_ctrl (
   logic [15:0] entered_down;
   logic [15:0] jc_invalid;
   logic [15:0] jc_disagree;
-  logic [5:0]  trigger_hits;
+  logic        slip_hit;
+  logic        limit_hit;
+  logic [7:0]  trigger_hits;
   logic [3:0]  trigger_index;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) previous_state <= '0;
     else        previous_state <= chan_state;
+
+  // the history triggers come from across the core and are registered first
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      slip_hit  <= 1'b0;
+      limit_hit <= 1'b0;
+    end else begin
+      slip_hit  <= (slip_trigger & cfg_mask) != '0;
+      limit_hit <= (limit_trigger & cfg_mask) != '0;
+    end
 
   always_comb
     for (int c = 0; c < NCHAN; c++) begin
@@ -169,7 +183,9 @@ module trace_ctrl (
                         opu_event[c].valid && opu_event[c].disagree != '0;
     end
 
-  assign trigger_hits = {cfg_trig_en[5] && (jc_disagree & cfg_mask) != '0,
+  assign trigger_hits = {cfg_trig_en[7] && limit_hit,
+                         cfg_trig_en[6] && slip_hit,
+                         cfg_trig_en[5] && (jc_disagree & cfg_mask) != '0,
                          cfg_trig_en[4] && (jc_invalid & cfg_mask) != '0,
                          cfg_trig_en[3] && (fifo_alarm_event & cfg_mask) != '0,
                          cfg_trig_en[2] && clock_lost_event != '0,
@@ -178,7 +194,7 @@ module trace_ctrl (
 
   always_comb begin
     trigger_index = '0;
-    for (int i = 5; i >= 0; i--)
+    for (int i = 7; i >= 0; i--)
       if (trigger_hits[i]) trigger_index = 4'(i);
   end
 
@@ -652,7 +668,7 @@ module trace_ctrl (
     case (effect_offset)
       ADDR_CTRL:       read_value = {26'd0, cfg_port, 3'd0, cfg_raw};
       ADDR_CHAN_MASK:  read_value = {16'd0, cfg_mask};
-      ADDR_TRIG_EN:    read_value = {26'd0, cfg_trig_en, 1'b1};
+      ADDR_TRIG_EN:    read_value = {24'd0, cfg_trig_en, 1'b1};
       ADDR_STATUS:     read_value = {20'd0, status_index, status_bits[6], lost_seen, status_bits[5:0]};
       ADDR_STOP_ADDR:  read_value = {8'd0, shadow_stop_addr};
       ADDR_TRIG_ADDR:  read_value = {8'd0, shadow_trig_addr};

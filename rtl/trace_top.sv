@@ -22,6 +22,8 @@ module trace_top #(
   input  logic [3:0][23:0]            frame_count,
   input  logic [3:0]                  clock_lost_event,
   input  logic [15:0]                 fifo_alarm_event,
+  input  logic [15:0]                 slip_trigger,
+  input  logic [15:0]                 limit_trigger,
 
   input  logic [3:0]                  rx_clk,
   input  logic [3:0]                  rx_en,
@@ -110,6 +112,8 @@ module trace_top #(
     .frame_count      (frame_count),
     .clock_lost_event (clock_lost_event),
     .fifo_alarm_event (fifo_alarm_event),
+    .slip_trigger     (slip_trigger),
+    .limit_trigger    (limit_trigger),
     .command_request  (command_request),
     .command_ack      (command_ack),
     .command_start    (command_start),

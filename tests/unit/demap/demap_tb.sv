@@ -8,6 +8,7 @@ module demap_tb
   input  logic                   mode_10g,
   input  logic [3:0]             bmp,
   input  logic [3:0]             clear,
+  input  logic [3:0]             reference_drop,
   input  logic                   odu_valid,
   input  logic [31:0]            odu_word,
   input  logic [11:0]            odu_index,
@@ -16,6 +17,8 @@ module demap_tb
   output logic [3:0]             odu1_in_frame,
   output jc_event_t [3:0]        odtu_event,
   output jc_event_t [3:0]        opu_event,
+  output logic [3:0]             slip_valid,
+  output logic [3:0][15:0]       slip_value,
   output logic [3:0]             wr_valid,
   output logic [3:0][31:0]       wr_word,
   input  logic [9:0]             oh_rd_addr,
@@ -60,19 +63,22 @@ module demap_tb
 
   for (genvar t = 0; t < 4; t++) begin : chan
     chan_demap #(.PAYLOAD_COLUMNS(PAYLOAD_COLUMNS)) demap (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .clear        (clear[t]),
-      .mode_10g     (mode_10g),
-      .bmp          (mode_10g ? bmp[0] : bmp[t]),
-      .odu1_valid   (slot_valid[t]),
-      .odu1_byte    (slot_byte[t]),
-      .client_valid (lane_valid[t]),
-      .client_byte  (lane_byte[t]),
-      .odu1_in_frame(odu1_in_frame[t]),
-      .opu_event    (opu_event[t]),
-      .wr_valid     (wr_valid[t]),
-      .wr_word      (wr_word[t])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .clear         (clear[t]),
+      .reference_drop(reference_drop[t]),
+      .mode_10g      (mode_10g),
+      .bmp           (mode_10g ? bmp[0] : bmp[t]),
+      .odu1_valid    (slot_valid[t]),
+      .odu1_byte     (slot_byte[t]),
+      .client_valid  (lane_valid[t]),
+      .client_byte   (lane_byte[t]),
+      .odu1_in_frame (odu1_in_frame[t]),
+      .opu_event     (opu_event[t]),
+      .slip_valid    (slip_valid[t]),
+      .slip_value    (slip_value[t]),
+      .wr_valid      (wr_valid[t]),
+      .wr_word       (wr_word[t])
     );
   end
 

@@ -130,7 +130,18 @@ struct Odu1Gen {
       : bmp(bmp_mapping), jc_errors(errors), rng(seed), client_rng(seed ^ 0xC11E47),
         mfas(uint8_t(seed * 37)) {}
 
+  // bytes added to (positive) or taken from the stream before the next byte
+  int shift = 0;
+
   uint8_t next() {
+    if (shift > 0) {
+      shift--;
+      return rng.byte();
+    }
+    for (; shift < 0; shift++) {
+      if (pos == frame.size()) build();
+      pos++;
+    }
     if (pos == frame.size()) build();
     return frame[pos++];
   }
@@ -261,6 +272,8 @@ struct Odu2Gen {
       pjo2_data = plan.code != 2 || fault == "pjo2_data";
     }
 
+    if (fault == "odu1_shift" && !ten_g && frames == 60) trib[2]->shift++;
+
     uint8_t mfas_sent = mfas;
     bool hit = mfas_errors && frames >= 10 && frames % 9 == 5;
     bool second = mfas_errors && fault == "mfas_two" && frames >= 10 && frames % 9 == 6;
@@ -335,11 +348,28 @@ struct Phase {
   int frames;
 };
 
+// an action on one tributary in the middle of an odu2 frame
+enum StepKind { SHIFT, DROP, CLEAR };
+
+struct Step {
+  int frame;
+  StepKind kind;
+  int channel;
+  int value;
+};
+
+struct Slip {
+  int channel;
+  int value;
+};
+
 struct Case {
   const char* name;
   std::vector<Phase> phases;
   bool jc_errors;
   bool mfas_errors;
+  std::vector<Step> steps = {};
+  std::vector<Slip> slips = {};
 };
 
 // what the dut gave during one phase
@@ -458,6 +488,7 @@ class Bench {
   void tick() {
     dut->clk = 1;
     dut->eval();
+    cycle++;
     sample();
     dut->clk = 0;
     dut->eval();
@@ -469,6 +500,7 @@ class Bench {
     dut->mode_10g = 0;
     dut->bmp = 0;
     dut->clear = 0;
+    dut->reference_drop = 0;
     dut->odu_valid = 0;
     dut->odu_word = 0;
     dut->odu_index = 0;
@@ -495,12 +527,26 @@ class Bench {
     }
     if (dut->mf_locked) seen_lock = true;
     if (seen_lock && !dut->mf_locked) lock_dropped = true;
+
+    // a slip comes with the regain of its odu1 frame
+    for (int l = 0; l < 4; l++) {
+      bool framed = (dut->odu1_in_frame >> l) & 1;
+      if ((dut->slip_valid >> l) & 1) {
+        slips.push_back({l, int(int16_t(uint16_t(dut->slip_value >> (16 * l))))});
+        if (!framed || framed_last[l]) slips_out_of_step++;
+      }
+      framed_last[l] = framed;
+    }
   }
 
   std::unique_ptr<Vdemap_tb> dut;
   Capture* capture = nullptr;
   bool seen_lock = false;
   bool lock_dropped = false;
+  uint64_t cycle = 0;
+  std::vector<Slip> slips;
+  int slips_out_of_step = 0;
+  bool framed_last[4] = {false, false, false, false};
 };
 
 std::vector<uint8_t> unstripe(const Capture& cap) {
@@ -621,16 +667,35 @@ void run_case(VerilatedContext* context, const Case& test, Result& result, uint6
 
       // a mode change clears the channels part way through the last frame
       bool switching = p + 1 < test.phases.size() && f == phase.frames - 1;
+      bool switched = false;
+      bool stepped = false;
 
       for (int w = 0; w < C;) {
-        bool clear = switching && w == 2 * C / 3 && bench.capture == caps[p].get();
-        if (clear) {
+        uint8_t clear = 0;
+        uint8_t drop = bench.dut->mf_locked ? 0 : 0xF;
+        bool change = switching && !switched && w == 2 * C / 3;
+        if (change) {
           const Phase& after = test.phases[p + 1];
+          switched = true;
           bench.dut->mode_10g = after.ten_g;
           bench.dut->bmp = uint8_t(after.bmp_mask);
-          bench.dut->clear = 0xF;
+          clear = 0xF;
+          drop = 0xF;
           bench.capture = nullptr;
         }
+
+        if (!stepped && w == C / 2) {
+          stepped = true;
+          for (const Step& step : test.steps) {
+            if (step.frame != frame) continue;
+            if (step.kind == SHIFT) gen.trib[size_t(step.channel)]->shift += step.value;
+            if (step.kind == DROP) drop |= uint8_t(1 << step.channel);
+            if (step.kind == CLEAR) clear |= uint8_t(1 << step.channel);
+          }
+        }
+
+        bench.dut->clear = clear;
+        bench.dut->reference_drop = drop;
         if (rng.chance(20)) {
           bench.dut->odu_valid = 0;
           bench.dut->odu_word = rng.next();
@@ -643,10 +708,7 @@ void run_case(VerilatedContext* context, const Case& test, Result& result, uint6
         }
         bench.dut->in_frame = frame > 0;
         bench.tick();
-        if (clear) {
-          bench.dut->clear = 0;
-          bench.capture = caps[p + 1].get();
-        }
+        if (change) bench.capture = caps[p + 1].get();
       }
     }
   }
@@ -655,13 +717,38 @@ void run_case(VerilatedContext* context, const Case& test, Result& result, uint6
   for (int i = 0; i < 64; i++) bench.tick();
   bench.capture = nullptr;
 
+  // a case with steps breaks the client streams on purpose and checks slips only
   for (size_t p = 0; p < test.phases.size(); p++) {
     char tag[32];
     snprintf(tag, sizeof tag, "phase %zu", p);
-    check_phase(result, test.phases[p], test.jc_errors, *gens[p], *caps[p], tag);
+    if (test.steps.empty()) check_phase(result, test.phases[p], test.jc_errors, *gens[p], *caps[p], tag);
   }
 
   std::string error;
+  char text[160];
+  for (int t = 0; t < 4 && error.empty(); t++) {
+    std::vector<int> got, want;
+    for (const Slip& slip : bench.slips)
+      if (slip.channel == t) got.push_back(slip.value);
+    for (const Slip& slip : test.slips)
+      if (slip.channel == t) want.push_back(slip.value);
+    if (fault == "slip_sign")
+      for (int& value : want) value = -value;
+    if (got != want) {
+      std::string list;
+      for (int value : got) list += " " + std::to_string(value);
+      snprintf(text, sizeof text, "channel %d gave %zu slips (%s), expected %zu", t, got.size(),
+               list.empty() ? " none" : list.c_str() + 1, want.size());
+      error = text;
+    }
+  }
+  if (error.empty() && bench.slips_out_of_step) {
+    snprintf(text, sizeof text, "%d slips not in the cycle in which odu1_in_frame rises", bench.slips_out_of_step);
+    error = text;
+  }
+  result.check("slips", error);
+
+  error.clear();
   if (!bench.seen_lock) error = "multiframe never locked";
   else if (bench.lock_dropped) error = "multiframe lock dropped after acquisition";
   result.check("mf_locked", error);
@@ -669,7 +756,6 @@ void run_case(VerilatedContext* context, const Case& test, Result& result, uint6
   // psi by multiframe count and the last frame's overhead
   const Odu2Gen& last = *gens.back();
   error.clear();
-  char text[160];
   uint8_t count = uint8_t(mfas - 1);
   for (int back = 0; back < 64 && error.empty(); back++, count--) {
     bench.dut->oh_rd_addr = count;
@@ -708,9 +794,9 @@ int main(int argc, char** argv) {
     }
   }
 
-  static const std::set<std::string> faults = {"",         "njo_stuff", "pjo2_data", "fixed_stuff",
-                                               "jc_two",   "jc_column", "mfas_two",  "no_just",
-                                               "psi_row"};
+  static const std::set<std::string> faults = {"",         "njo_stuff", "pjo2_data",  "fixed_stuff",
+                                               "jc_two",   "jc_column", "mfas_two",   "no_just",
+                                               "psi_row",  "slip_sign", "odu1_shift"};
   if (!faults.count(fault)) {
     fprintf(stderr, "unknown fault %s\n", fault.c_str());
     return 2;
@@ -728,6 +814,20 @@ int main(int argc, char** argv) {
       {"10g_bmp", {{true, 0x1, 120}}, false, false},
       {"10g_errors", {{true, 0x0, 120}}, true, true},
       {"mode_change", {{false, 0x0, 100}, {true, 0x0, 60}, {false, 0x5, 100}}, true, false},
+      {"trib_slip",
+       {{false, 0x3, 200}},
+       false,
+       false,
+       {{40, SHIFT, 0, 1},
+        {40, SHIFT, 1, -2},
+        {40, SHIFT, 2, 2 * C},
+        {40, SHIFT, 3, 2 * C - 1},
+        {90, DROP, 0, 0},
+        {91, SHIFT, 0, 1},
+        {130, CLEAR, 1, 0},
+        {160, CLEAR, 2, 0},
+        {160, SHIFT, 2, 3}},
+       {{0, 1}, {1, -2}, {2, -2 * C}, {2, 3}, {3, 2 * C - 1}}},
   };
 
   int passed = 0, failed = 0, run = 0;

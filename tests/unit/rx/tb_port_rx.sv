@@ -15,6 +15,7 @@ module tb_port_rx #(
   logic [3:0][3:0]  line_nibble = '0;
   logic             core_clk = 1'b0;
   logic             core_rst_n = 1'b0;
+  logic             reference_drop = 1'b0;
   logic [3:0]       lane_lock;
   logic             aligned;
   logic             in_frame;
@@ -23,24 +24,29 @@ module tb_port_rx #(
   logic [11:0]      odu_index;
   logic             fas_error;
   logic             align_lost;
+  logic             slip_valid;
+  logic [15:0]      slip_value;
   logic [3:0][9:0]  deskew_fill;
 
   port_rx #(.PAYLOAD_COLUMNS(PAYLOAD_COLUMNS)) dut (
-    .line_clk   (line_clk),
-    .line_en    (line_en),
-    .rx_rst_n   (rx_rst_n),
-    .line_nibble(line_nibble),
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .lane_lock  (lane_lock),
-    .aligned    (aligned),
-    .in_frame   (in_frame),
-    .odu_valid  (odu_valid),
-    .odu_word   (odu_word),
-    .odu_index  (odu_index),
-    .fas_error  (fas_error),
-    .align_lost (align_lost),
-    .deskew_fill(deskew_fill)
+    .line_clk      (line_clk),
+    .line_en       (line_en),
+    .rx_rst_n      (rx_rst_n),
+    .line_nibble   (line_nibble),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .reference_drop(reference_drop),
+    .lane_lock     (lane_lock),
+    .aligned       (aligned),
+    .in_frame      (in_frame),
+    .odu_valid     (odu_valid),
+    .odu_word      (odu_word),
+    .odu_index     (odu_index),
+    .fas_error     (fas_error),
+    .align_lost    (align_lost),
+    .slip_valid    (slip_valid),
+    .slip_value    (slip_value),
+    .deskew_fill   (deskew_fill)
   );
 
   // clocks
@@ -133,6 +139,21 @@ module tb_port_rx #(
 
   int late_lane = -1;
   int late_holds;
+
+  // slips, with the cycles from the regain of frame to the pulse
+  int slips;
+  int slip_last;
+  int slip_delay_bad;
+  bit in_frame_seen;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && slip_valid) begin
+      slips++;
+      slip_last = int'($signed(slip_value));
+      if (!(in_frame && !in_frame_seen)) slip_delay_bad++;
+    end
+    in_frame_seen = in_frame;
+  end
 
   always @(posedge core_clk) begin
     if (align_lost) align_losses++;
@@ -294,6 +315,59 @@ module tb_port_rx #(
           order_bad == 0, where());
   endtask
 
+  // The frame phase of the line moves by shift bytes, so the framer loses
+  // frame and finds it again. A valid reference gives one slip of the folded
+  // value in the cycle in which in_frame rises.
+  task automatic slip_step(string name, int shift, int value, bit counted);
+    int earlier;
+    int cycles;
+    earlier = slips;
+    odu.offset += shift;
+    cycles = 0;
+    while (in_frame && cycles < 60 * COLUMNS) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    wait_in_frame(400);
+    wait_core(20);
+    if (faulty("slip_sign")) value = -value;
+    if (counted)
+      check($sformatf("%s: one slip of %0d bytes as in_frame rises", name, value),
+            in_frame && slips == earlier + 1 && slip_last == value && slip_delay_bad == 0,
+            $sformatf("in frame %b, %0d slips, last %0d, %0d out of step", in_frame, slips - earlier,
+                      slip_last, slip_delay_bad));
+    else
+      check($sformatf("%s: frame found again without a slip", name),
+            in_frame && slips == earlier, $sformatf("in frame %b, %0d slips", in_frame, slips - earlier));
+  endtask
+
+  task automatic slip_run();
+    int skew[4] = '{20, 0, 127, 64};
+    start(skew, 2, 20.0, 1, 118);
+    wait_in_frame(500);
+    slips          = 0;
+    slip_delay_bad = 0;
+
+    slip_step("five bytes added", 5, 5, 1);
+    slip_step("two bytes removed", -2, -2, 1);
+    slip_step("half a frame added", 2 * COLUMNS, -2 * COLUMNS, 1);
+    slip_step("a byte short of half a frame added", 2 * COLUMNS - 1, 2 * COLUMNS - 1, 1);
+
+    @(negedge core_clk) reference_drop = 1'b1;
+    @(negedge core_clk) reference_drop = 1'b0;
+    slip_step("reference dropped", 1, 0, 0);
+    slip_step("reference set again by the last acquisition", 3, 3, 1);
+
+    @(negedge line_clk) rx_rst_n = 1'b0;
+    odu.offset += 9;
+    wait_core(100);
+    @(negedge line_clk) rx_rst_n = 1'b1;
+    wait_in_frame(500);
+    wait_core(20);
+    check("line-receive reset drops the reference", in_frame && slips == 5 && slip_delay_bad == 0,
+          $sformatf("in frame %b, %0d slips", in_frame, slips));
+  endtask
+
   // each event must drop alignment exactly once, and the port must align
   // and frame again with exact words
   task automatic realign(string name, int losses);
@@ -382,6 +456,8 @@ module tb_port_rx #(
     error_run();
     alignment_run();
     reset_run();
+    check("no slip while the frame phase of the line stays", slips == 0, $sformatf("%0d slips", slips));
+    slip_run();
 
     summary("tb_port_rx");
     $finish;

@@ -19,6 +19,8 @@ module trace_harness (
   input  logic [95:0]  frame_count,
   input  logic [3:0]   clock_lost_event,
   input  logic [15:0]  fifo_alarm_event,
+  input  logic [15:0]  slip_trigger,
+  input  logic [15:0]  limit_trigger,
 
   input  logic [3:0]   rx_clk,
   input  logic [3:0]   rx_en,
@@ -63,7 +65,7 @@ module trace_harness (
     .opu_event        (otn_pkg::jc_event_t [15:0]'(opu_event)),
     .chan_state       (chan_state),
     .dpll_sample, .chan_fill, .chan_freq, .dpll_locked, .holdover,
-    .frame_count, .clock_lost_event, .fifo_alarm_event,
+    .frame_count, .clock_lost_event, .fifo_alarm_event, .slip_trigger, .limit_trigger,
     .rx_clk, .rx_en, .rx_rst_n, .rx_raw,
     .sdram_clk, .sdram_rst_n, .sdram_cold_n,
     .cmd_valid, .cmd_write, .cmd_addr, .cmd_count, .cmd_ready,

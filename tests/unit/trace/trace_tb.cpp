@@ -368,6 +368,8 @@ private:
         t.dpll_sample = 0;
         t.clock_lost_event = 0;
         t.fifo_alarm_event = 0;
+        t.slip_trigger = 0;
+        t.limit_trigger = 0;
 
         // frames run on while events are off, so no start is made by the switch
         uint64_t phase = core_cycle_ % 16;

@@ -41,6 +41,8 @@ module trace_tb;
   logic [3:0][23:0]   frame_count = '0;
   logic [3:0]         clock_lost_event = '0;
   logic [15:0]        fifo_alarm_event = '0;
+  logic [15:0]        slip_trigger = '0;
+  logic [15:0]        limit_trigger = '0;
 
   logic [3:0]         rx_clk = '0;
   logic [3:0]         rx_en = '0;
@@ -353,6 +355,76 @@ module trace_tb;
     reg_get(TRACE_TRIG_ADDR, trig_addr);
     check("jc_trigger", status[2:0] == 3'b110 && status[11:8] == 4'd4 && stop_addr - trig_addr == 32'd8,
           $sformatf("status %h stop %0d trig %0d", status, stop_addr, trig_addr));
+
+    // all seven enables read back
+    reg_set(TRACE_TRIG_EN, 32'hFF);
+    reg_get(TRACE_TRIG_EN, value);
+    check("trig_en_bits", value == 32'hFF, $sformatf("%h", value));
+
+    // a slip of a masked-out channel is ignored, one of a masked channel
+    // triggers two cycles later with source 6. raw mode keeps words coming
+    reg_set(TRACE_CTRL, 32'h01);
+    reg_set(TRACE_CHAN_MASK, 32'h0100);
+    reg_set(TRACE_TRIG_EN, 32'h40);
+    reg_set(TRACE_POST_COUNT, 32'd8);
+    reg_set(TRACE_CMD, 32'h1);
+    repeat (40) @(posedge core_clk);
+    slip_trigger[3]  <= 1'b1;
+    limit_trigger[8] <= 1'b1;
+    @(posedge core_clk);
+    slip_trigger  <= '0;
+    limit_trigger <= '0;
+    repeat (40) @(posedge core_clk);
+    reg_get(TRACE_STATUS, status);
+    check("slip_trigger_masked", status[1:0] == 2'b01, $sformatf("status %h", status));
+    begin
+      int delay = -1;
+      slip_trigger[8] <= 1'b1;
+      @(posedge core_clk);
+      slip_trigger <= '0;
+      for (int k = 1; k <= 8 && delay < 0; k++) begin
+        if (dut.control.pending_trigger) delay = k;
+        @(posedge core_clk);
+      end
+      wait_stopped(status);
+      reg_get(TRACE_STOP_ADDR, stop_addr);
+      reg_get(TRACE_TRIG_ADDR, trig_addr);
+      check("slip_trigger", status[2:0] == 3'b110 && status[11:8] == 4'd6 && stop_addr - trig_addr == 32'd8 &&
+                            delay >= 1 && delay <= 2,
+            $sformatf("status %h stop %0d trig %0d, taken %0d cycles after the pulse", status, stop_addr,
+                      trig_addr, delay));
+    end
+
+    // slip and limit of masked channels in one cycle, the lower index wins
+    reg_set(TRACE_CHAN_MASK, 32'h8001);
+    reg_set(TRACE_TRIG_EN, 32'hC0);
+    reg_set(TRACE_CMD, 32'h1);
+    repeat (40) @(posedge core_clk);
+    slip_trigger[15] <= 1'b1;
+    limit_trigger[0] <= 1'b1;
+    @(posedge core_clk);
+    slip_trigger  <= '0;
+    limit_trigger <= '0;
+    wait_stopped(status);
+    check("slip_before_limit", status[2:0] == 3'b110 && status[11:8] == 4'd6, $sformatf("status %h", status));
+
+    reg_set(TRACE_TRIG_EN, 32'h80);
+    reg_set(TRACE_CMD, 32'h1);
+    repeat (40) @(posedge core_clk);
+    slip_trigger[15] <= 1'b1;
+    @(posedge core_clk);
+    slip_trigger <= '0;
+    repeat (40) @(posedge core_clk);
+    reg_get(TRACE_STATUS, status);
+    check("slip_disabled", status[1:0] == 2'b01, $sformatf("status %h", status));
+    limit_trigger[15] <= 1'b1;
+    @(posedge core_clk);
+    limit_trigger <= '0;
+    wait_stopped(status);
+    check("limit_trigger", status[2:0] == 3'b110 && status[11:8] == 4'd7, $sformatf("status %h", status));
+    reg_set(TRACE_CHAN_MASK, 32'hFFFF);
+    reg_set(TRACE_TRIG_EN, 32'h1);
+    reg_set(TRACE_CTRL, 32'h0);
 
     // start and trigger in one write
     reg_set(TRACE_CTRL, 32'h21);
