@@ -961,6 +961,19 @@ testbench must accept both.
        no byte of the frame in progress enters the restarted channel. A justification decision of
        the channel in the cycle in which the write takes effect can be
        taken and counted under either mapping. Other channels are untouched
+   * - write to ``CHAN_BMP`` that changes bit ``4p`` of a port in 10G
+       mode, at any point of a frame
+     - the overhead unit takes the new mapping at the first ODU2 frame
+       start at or after the cycle in which the write takes effect. The
+       port's four channels go to down 4 cycles after the word with index 0
+       of that frame leaves ``port_rx``, stay down for two cycles and
+       acquire again in the new mapping. Frames before that frame start are
+       read in the old mapping and none of their bytes enters the
+       restarted channels. From that frame start on every byte and every
+       justification decision of the port is read in the new mapping, and
+       no client byte is lost. A later write that restores the bit before
+       that frame start cancels the change, and the channels are not
+       restarted. Other ports are untouched
    * - write to ``PORT_MODE`` or ``CHAN_BMP`` that leaves the value
        unchanged, or that changes only bits ``4p+1`` to ``4p+3`` of
        ``CHAN_BMP`` in 10G mode

@@ -154,6 +154,7 @@ overhead store, and a four-byte ``jc_engine``.
      input  logic [11:0]       odu_index,
      input  logic              in_frame,
      output logic              mf_locked,
+     output logic              mapping_taken,  // pulse, 10G mapping changed at this frame start
      output logic [3:0]        slot_valid,     // tributary mode, ODU1 bytes per slot
      output logic [3:0][7:0]   slot_byte,
      output logic [2:0]        client_count,   // 10G mode, 0 to 4 client bytes
@@ -162,6 +163,11 @@ overhead store, and a four-byte ``jc_engine``.
      input  logic [9:0]        oh_rd_addr,     // register read of the overhead store
      output logic [7:0]        oh_rd_data      // one cycle later
    );
+
+``port_oh`` takes ``mode_10g`` and ``bmp_10g`` when a word with index 0
+enters its input stage. ``mapping_taken`` pulses in the next cycle when the
+port was and stays in 10G mode and ``bmp_10g`` differs from the mapping in
+use.
 
 ``jc_engine`` is the justification engine of both levels. The caller tags
 every byte with its role. The engine votes the three JC copies and returns
@@ -443,6 +449,21 @@ enter the locked or framed state and the merge has no register, so
    * - ODU2, in ``port_align``
      - loss of the port's clock, its line-receive reset, loss of lane lock
        or alignment, a change of ``PORT_MODE`` bit ``p``, the core reset
+
+A change of ``CHAN_BMP`` bit ``4p`` on a port in 10G mode restarts the
+port's channels at the frame start at which ``port_oh`` takes it, not at
+the write. ``mapping_taken`` is high in cycle t0+2 when word 0 of that
+frame left ``port_rx`` in t0. It is held for two cycles, so the channels
+are down in cycles t0+4 and t0+5, and the stripe and the packers are
+cleared in both. The last client byte of the old mapping leaves ``port_oh``
+by t0+3 and reaches the stripe by t0+4, so it is cleared. The first client
+byte of the new mapping comes from word 4 and leaves ``port_oh`` at t0+8
+or later, after the clear. The last cycle in down may lie from t0+4 to
+t0+7, and t0+5 leaves one cycle of margin before and two after. A mapping
+change of a tributary channel and a change of ``PORT_MODE`` still restart
+the channels at once. The tributary channel searches for its ODU1 frame
+again, and after a mode change ``port_oh`` gives the channels no bytes
+until it takes the new mode.
 
 Trace unit
 ----------

@@ -20,7 +20,7 @@ demap-test: $(DEMAP_SIM)
 DEMAP_FAULTS := njo_stuff:trib_amp:data pjo2_data:trib_amp:data \
   fixed_stuff:10g_amp:data jc_two:trib_jc_error:decision jc_column:trib_amp:events \
   mfas_two:trib_mfas_error:mf_locked no_just:trib_amp:kinds psi_row:trib_amp:oh_store \
-  slip_sign:trib_slip:slips odu1_shift:trib_amp:slips
+  slip_sign:trib_slip:slips odu1_shift:trib_amp:slips remap_at_write:10g_remap:data
 
 demap-test-faults: $(DEMAP_SIM)
 	@status=0; \

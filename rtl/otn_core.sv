@@ -252,6 +252,8 @@ module otn_core
     logic            in_frame_last;
     logic            present_last;
     logic            mode_hold;
+    logic            mapping_taken;
+    logic [1:0]      mapping_hold;
     logic            odu2_drop;
     logic            odu2_slip_valid;
     logic [15:0]     odu2_slip_value;
@@ -287,22 +289,23 @@ module otn_core
     );
 
     port_oh #(.PAYLOAD_COLUMNS(PAYLOAD_COLUMNS)) overhead (
-      .clk         (core_clk),
-      .rst_n       (core_rst_n),
-      .mode_10g    (port_mode_10g[p]),
-      .bmp_10g     (chan_bmp[4*p]),
-      .odu_valid   (odu_valid),
-      .odu_word    (odu_word),
-      .odu_index   (odu_index),
-      .in_frame    (in_frame),
-      .mf_locked   (mf_locked),
-      .slot_valid  (slot_valid),
-      .slot_byte   (slot_byte),
-      .client_count(client_count),
-      .client_bytes(client_bytes),
-      .odtu_event  (odtu_event[4*p +: 4]),
-      .oh_rd_addr  (oh_rd_addr),
-      .oh_rd_data  (oh_rd_data[p])
+      .clk          (core_clk),
+      .rst_n        (core_rst_n),
+      .mode_10g     (port_mode_10g[p]),
+      .bmp_10g      (chan_bmp[4*p]),
+      .odu_valid    (odu_valid),
+      .odu_word     (odu_word),
+      .odu_index    (odu_index),
+      .in_frame     (in_frame),
+      .mf_locked    (mf_locked),
+      .mapping_taken(mapping_taken),
+      .slot_valid   (slot_valid),
+      .slot_byte    (slot_byte),
+      .client_count (client_count),
+      .client_bytes (client_bytes),
+      .odtu_event   (odtu_event[4*p +: 4]),
+      .oh_rd_addr   (oh_rd_addr),
+      .oh_rd_data   (oh_rd_data[p])
     );
 
     // In 10G mode the stripe and the packers stay cleared while the port is
@@ -330,10 +333,12 @@ module otn_core
         in_frame_last <= 1'b0;
         present_last  <= 1'b0;
         mode_hold     <= 1'b0;
+        mapping_hold  <= '0;
       end else begin
         in_frame_last <= in_frame;
         present_last  <= clock_present[p];
-        mode_hold     <= port_mode_changed[p] | chan_bmp_changed[4*p];
+        mode_hold     <= port_mode_changed[p];
+        mapping_hold  <= {mapping_hold[0], mapping_taken};
       end
 
     // concatenations in field order, because Icarus rejects named patterns
@@ -383,21 +388,22 @@ module otn_core
       logic [31:0] freq;
       chan_state_t state_last;
 
-      // A mapping change restarts the channel, and in 10G mode the whole port.
-      // The mapping bits of a follower do nothing in 10G mode and are masked,
-      // because a clear of its packer alone would drop client bytes.
+      // A mapping change of a tributary restarts it at once. A 10G port
+      // restarts at the frame start at which port_oh takes the new mapping,
+      // and stays down for two cycles so that no client byte of the old
+      // mapping is left in the stripe or the packers.
       always_ff @(posedge core_clk or negedge core_rst_n)
         if (!core_rst_n) begin
           change_hold <= 1'b0;
           state_last  <= CH_DOWN;
         end else begin
-          change_hold <= port_mode_changed[p] | (chan_bmp_changed[C] & ~follow);
+          change_hold <= port_mode_changed[p] | (chan_bmp_changed[C] & ~port_mode_10g[p]);
           state_last  <= chan_state_t'(state[C]);
         end
 
       assign follow  = port_mode_10g[p] & (t != 0);
       assign chan_up = port_mode_10g[p]
-                     ? port_ok & ~mode_hold
+                     ? port_ok & ~mode_hold & ~|mapping_hold
                      : port_ok & mf_locked & odu1_in_frame[t] & ~change_hold;
 
       // slips, an odu2 slip wins over an odu1 slip in the same cycle

@@ -12,6 +12,7 @@ module port_oh
   input  logic [11:0]            odu_index,
   input  logic                   in_frame,
   output logic                   mf_locked,
+  output logic                   mapping_taken,
   output logic [3:0]             slot_valid,
   output logic [3:0][7:0]        slot_byte,
   output logic [2:0]             client_count,
@@ -86,6 +87,11 @@ module port_oh
       frame_10g <= mode_10g;
       frame_bmp <= bmp_10g;
     end
+
+  // a 10g port that changes its mapping here restarts its channels
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) mapping_taken <= 1'b0;
+    else        mapping_taken <= frame_start && frame_10g && mode_10g && bmp_10g != frame_bmp;
 
   // multiframe counter
   logic [7:0] mf_count;

@@ -14,6 +14,7 @@ module demap_tb
   input  logic [11:0]            odu_index,
   input  logic                   in_frame,
   output logic                   mf_locked,
+  output logic                   mapping_taken,
   output logic [3:0]             odu1_in_frame,
   output jc_event_t [3:0]        odtu_event,
   output jc_event_t [3:0]        opu_event,
@@ -33,22 +34,23 @@ module demap_tb
   logic [3:0][7:0] lane_byte;
 
   port_oh #(.PAYLOAD_COLUMNS(PAYLOAD_COLUMNS)) oh (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .mode_10g    (mode_10g),
-    .bmp_10g     (bmp[0]),
-    .odu_valid   (odu_valid),
-    .odu_word    (odu_word),
-    .odu_index   (odu_index),
-    .in_frame    (in_frame),
-    .mf_locked   (mf_locked),
-    .slot_valid  (slot_valid),
-    .slot_byte   (slot_byte),
-    .client_count(client_count),
-    .client_bytes(client_bytes),
-    .odtu_event  (odtu_event),
-    .oh_rd_addr  (oh_rd_addr),
-    .oh_rd_data  (oh_rd_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .mode_10g     (mode_10g),
+    .bmp_10g      (bmp[0]),
+    .odu_valid    (odu_valid),
+    .odu_word     (odu_word),
+    .odu_index    (odu_index),
+    .in_frame     (in_frame),
+    .mf_locked    (mf_locked),
+    .mapping_taken(mapping_taken),
+    .slot_valid   (slot_valid),
+    .slot_byte    (slot_byte),
+    .client_count (client_count),
+    .client_bytes (client_bytes),
+    .odtu_event   (odtu_event),
+    .oh_rd_addr   (oh_rd_addr),
+    .oh_rd_data   (oh_rd_data)
   );
 
   port_stripe stripe (

@@ -537,6 +537,7 @@ class Bench {
       }
       framed_last[l] = framed;
     }
+    if (dut->mapping_taken) taken.push_back(cycle);
   }
 
   std::unique_ptr<Vdemap_tb> dut;
@@ -547,6 +548,7 @@ class Bench {
   std::vector<Slip> slips;
   int slips_out_of_step = 0;
   bool framed_last[4] = {false, false, false, false};
+  std::vector<uint64_t> taken;
 };
 
 std::vector<uint8_t> unstripe(const Capture& cap) {
@@ -559,8 +561,10 @@ std::vector<uint8_t> unstripe(const Capture& cap) {
   return stream;
 }
 
+// a 10g phase after a change of mapping must start with the first client byte
+// of its first frame
 void check_phase(Result& result, const Phase& phase, bool jc_errors, const Odu2Gen& gen,
-                 const Capture& cap, const char* tag) {
+                 const Capture& cap, const char* tag, bool exact_start) {
   std::string error;
   char label[64];
   size_t frame_bytes = size_t(4 * P);
@@ -568,7 +572,8 @@ void check_phase(Result& result, const Phase& phase, bool jc_errors, const Odu2G
   // client data
   if (phase.ten_g) {
     snprintf(label, sizeof label, "%s 10g", tag);
-    error = check_stream(unstripe(cap), gen.client, 3 * frame_bytes, size_t(2 * C + 64), label);
+    error = check_stream(unstripe(cap), gen.client, exact_start ? 0 : 3 * frame_bytes, size_t(2 * C + 64),
+                         label);
   } else
     for (int t = 0; t < 4 && error.empty(); t++) {
       snprintf(label, sizeof label, "%s channel %d", tag, t);
@@ -656,6 +661,11 @@ void run_case(VerilatedContext* context, const Case& test, Result& result, uint6
   bench.dut->bmp = uint8_t(test.phases[0].bmp_mask);
   bench.capture = caps[0].get();
 
+  // a 10g phase that follows a change of mapping alone, and the mapping_taken
+  // pulses used so far
+  size_t remap_to = 0;
+  size_t taken_used = 0;
+
   for (size_t p = 0; p < test.phases.size(); p++) {
     const Phase& phase = test.phases[p];
     gens.push_back(std::make_unique<Odu2Gen>(phase.ten_g, phase.bmp_mask, test.jc_errors,
@@ -665,8 +675,12 @@ void run_case(VerilatedContext* context, const Case& test, Result& result, uint6
     for (int f = 0; f < phase.frames; f++, frame++, mfas++) {
       gen.build(mfas, words);
 
-      // a mode change clears the channels part way through the last frame
+      // A mode change clears the channels part way through the last frame, as
+      // otn_core does. A change of mapping alone on a 10g port waits for
+      // mapping_taken, and the channels are cleared two and three cycles
+      // after it.
       bool switching = p + 1 < test.phases.size() && f == phase.frames - 1;
+      bool remap = switching && phase.ten_g && test.phases[p + 1].ten_g && fault != "remap_at_write";
       bool switched = false;
       bool stepped = false;
 
@@ -679,9 +693,13 @@ void run_case(VerilatedContext* context, const Case& test, Result& result, uint6
           switched = true;
           bench.dut->mode_10g = after.ten_g;
           bench.dut->bmp = uint8_t(after.bmp_mask);
-          clear = 0xF;
-          drop = 0xF;
-          bench.capture = nullptr;
+          if (remap) {
+            remap_to = p + 1;
+          } else {
+            clear = 0xF;
+            drop = 0xF;
+            bench.capture = nullptr;
+          }
         }
 
         if (!stepped && w == C / 2) {
@@ -691,6 +709,17 @@ void run_case(VerilatedContext* context, const Case& test, Result& result, uint6
             if (step.kind == SHIFT) gen.trib[size_t(step.channel)]->shift += step.value;
             if (step.kind == DROP) drop |= uint8_t(1 << step.channel);
             if (step.kind == CLEAR) clear |= uint8_t(1 << step.channel);
+          }
+        }
+
+        if (remap_to && bench.taken.size() > taken_used) {
+          uint64_t age = bench.cycle - bench.taken[taken_used];
+          if (age == 1) bench.capture = nullptr;
+          if (age == 2 || age == 3) clear = 0xF;
+          if (age == 3) {
+            bench.capture = caps[remap_to].get();
+            remap_to = 0;
+            taken_used++;
           }
         }
 
@@ -708,7 +737,7 @@ void run_case(VerilatedContext* context, const Case& test, Result& result, uint6
         }
         bench.dut->in_frame = frame > 0;
         bench.tick();
-        if (change) bench.capture = caps[p + 1].get();
+        if (change && !remap) bench.capture = caps[p + 1].get();
       }
     }
   }
@@ -718,10 +747,14 @@ void run_case(VerilatedContext* context, const Case& test, Result& result, uint6
   bench.capture = nullptr;
 
   // a case with steps breaks the client streams on purpose and checks slips only
+  size_t remaps = 0;
   for (size_t p = 0; p < test.phases.size(); p++) {
     char tag[32];
+    bool after_remap = p > 0 && test.phases[p - 1].ten_g && test.phases[p].ten_g;
+    remaps += after_remap;
     snprintf(tag, sizeof tag, "phase %zu", p);
-    if (test.steps.empty()) check_phase(result, test.phases[p], test.jc_errors, *gens[p], *caps[p], tag);
+    if (test.steps.empty())
+      check_phase(result, test.phases[p], test.jc_errors, *gens[p], *caps[p], tag, after_remap);
   }
 
   std::string error;
@@ -747,6 +780,14 @@ void run_case(VerilatedContext* context, const Case& test, Result& result, uint6
     error = text;
   }
   result.check("slips", error);
+
+  error.clear();
+  if (bench.taken.size() != remaps) {
+    snprintf(text, sizeof text, "mapping_taken pulsed %zu times for %zu changes of the 10g mapping",
+             bench.taken.size(), remaps);
+    error = text;
+  }
+  result.check("mapping", error);
 
   error.clear();
   if (!bench.seen_lock) error = "multiframe never locked";
@@ -796,7 +837,7 @@ int main(int argc, char** argv) {
 
   static const std::set<std::string> faults = {"",         "njo_stuff", "pjo2_data",  "fixed_stuff",
                                                "jc_two",   "jc_column", "mfas_two",   "no_just",
-                                               "psi_row",  "slip_sign", "odu1_shift"};
+                                               "psi_row",  "slip_sign", "odu1_shift", "remap_at_write"};
   if (!faults.count(fault)) {
     fprintf(stderr, "unknown fault %s\n", fault.c_str());
     return 2;
@@ -814,6 +855,7 @@ int main(int argc, char** argv) {
       {"10g_bmp", {{true, 0x1, 120}}, false, false},
       {"10g_errors", {{true, 0x0, 120}}, true, true},
       {"mode_change", {{false, 0x0, 100}, {true, 0x0, 60}, {false, 0x5, 100}}, true, false},
+      {"10g_remap", {{true, 0x0, 60}, {true, 0x1, 60}, {true, 0x0, 60}}, false, false},
       {"trib_slip",
        {{false, 0x3, 200}},
        false,
