@@ -317,7 +317,8 @@ class Harness {
   void bridge(int rst_n, int valid, int write, uint32_t addr, uint32_t wdata, int ack, uint32_t rdata);
   void trace_request(int rst_n, int valid, int ack, int busy);
   void jc_decision(int id, int mode, int mfas);
-  SlipWatch& slips() { return slips_; }
+  // flops hold random values until the power-on reset reaches them
+  SlipWatch* slips() { return dut_->por_n ? &slips_ : nullptr; }
   uint64_t core_cycle() const { return core_cycle_; }
 
  private:
@@ -5952,14 +5953,20 @@ int tb_slip_probe(const char* kind, const char* path) {
     return 4 * numbers[numbers.size() - 2] + numbers.back();
   return -1;
 }
-void tb_slip_regain(int framer) { tb::harness->slips().regain(framer, tb::harness->core_cycle()); }
+void tb_slip_regain(int framer) {
+  if (tb::SlipWatch* slips = tb::harness->slips()) slips->regain(framer, tb::harness->core_cycle());
+}
 void tb_slip_event(int channel, int value) {
-  tb::harness->slips().device_slip(channel, static_cast<uint32_t>(value), tb::harness->core_cycle());
+  if (tb::SlipWatch* slips = tb::harness->slips())
+    slips->device_slip(channel, static_cast<uint32_t>(value), tb::harness->core_cycle());
 }
 void tb_slip_trigger(int channels) {
-  tb::harness->slips().slip_trigger(static_cast<uint32_t>(channels), tb::harness->core_cycle());
+  if (tb::SlipWatch* slips = tb::harness->slips())
+    slips->slip_trigger(static_cast<uint32_t>(channels), tb::harness->core_cycle());
 }
-void tb_slip_command(int source) { tb::harness->slips().trace_trigger(source, tb::harness->core_cycle()); }
+void tb_slip_command(int source) {
+  if (tb::SlipWatch* slips = tb::harness->slips()) slips->trace_trigger(source, tb::harness->core_cycle());
+}
 
 int main(int argc, char** argv) {
   std::string path;

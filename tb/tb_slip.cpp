@@ -107,10 +107,6 @@ void SlipWatch::device_slip(int channel, uint32_t value, uint64_t cycle) {
   value &= 0x1FFFF;
   log_.push_back({channel, value, cycle});
   trigger_due_[static_cast<size_t>(channel)] = static_cast<int64_t>(cycle);
-  bool odu2 = (value >> 16) & 1;
-  size_t framer = odu2 ? otn::kChannels + static_cast<size_t>(channel / 4) : static_cast<size_t>(channel);
-  uint64_t regain = regain_cycle_[framer];
-
   otn::LinePort* port = line(channel);
   if (port == nullptr || port->slips(channel).empty()) {
     Report::get().fail("channel %d: %s slip of %d bytes at chan_history, the model found none", channel, level(value),
@@ -124,8 +120,7 @@ void SlipWatch::device_slip(int channel, uint32_t value, uint64_t cycle) {
     return;
   }
   ++matched_;
-  Report::get().note("channel %d: %s slip of %d bytes, %llu cycles after its framer regained frame", channel,
-                     level(value), bytes_of(value), static_cast<unsigned long long>(cycle - regain));
+  Report::get().note("channel %d: %s slip of %d bytes", channel, level(value), bytes_of(value));
 }
 
 void SlipWatch::slip_trigger(uint32_t channels, uint64_t cycle) {
