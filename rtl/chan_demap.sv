@@ -97,46 +97,43 @@ module chan_demap
   assign odu1_in_frame = mode_10g || frame_state == FRAME_LOCKED;
 
   // slip reference
-  // The reference counts every slot byte, also while the channel is cleared,
-  // so a framer that regains frame can be compared with where the frame was.
+  // The reference counts every slot byte, also while the channel is cleared.
+  // It holds the predicted position less that of the last fas byte, folded
+  // into half a frame either way, so at a regain of frame it is the slip.
   localparam int FRAME_BYTES    = 4 * COLUMNS;
   localparam int REFERENCE_BITS = $clog2(FRAME_BYTES);
 
-  logic [REFERENCE_BITS-1:0] reference;
-  logic                      reference_valid;
-  logic                      regained;
-  logic [15:0]               slip_bytes;
+  logic signed [REFERENCE_BITS-1:0] reference;
+  logic                             reference_valid;
+  logic                             regained;
+  logic signed [REFERENCE_BITS-1:0] slip_bytes;
 
   assign regained = byte_valid && frame_state == FRAME_PRESYNC && fas_end && fas_hit;
-
-  // the framer places the last fas byte at position 5
-  always_comb
-    if (reference >= REFERENCE_BITS'(5 + 2 * COLUMNS))
-      slip_bytes = 16'(reference) - 16'(5 + FRAME_BYTES);
-    else
-      slip_bytes = 16'(reference) - 16'd5;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       reference       <= '0;
       reference_valid <= 1'b0;
       slip_valid      <= 1'b0;
-      slip_value      <= '0;
+      slip_bytes      <= '0;
     end else begin
-      slip_valid <= regained && reference_valid && !reference_drop && slip_bytes != '0;
+      slip_valid <= regained && reference_valid && !reference_drop && reference != '0;
       if (regained)
-        slip_value <= slip_bytes;
+        slip_bytes <= reference;
 
       if (regained) begin
-        reference       <= REFERENCE_BITS'(6);
+        reference       <= REFERENCE_BITS'(1);
         reference_valid <= !reference_drop;
       end else begin
         if (odu1_valid)
-          reference <= reference == REFERENCE_BITS'(FRAME_BYTES - 1) ? '0 : reference + 1'b1;
+          reference <= reference == REFERENCE_BITS'(2 * COLUMNS - 1) ? REFERENCE_BITS'(-2 * COLUMNS)
+                                                                     : reference + 1'b1;
         if (reference_drop)
           reference_valid <= 1'b0;
       end
     end
+
+  assign slip_value = 16'(slip_bytes);
 
   // opu1 byte roles
   byte_role_t role;
