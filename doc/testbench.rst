@@ -38,6 +38,9 @@ Structure
      - idle runs inserted on line lanes
    * - ``tb/tb_trace.cpp``
      - comparison of unloaded event records and raw images
+   * - ``tb/tb_slip.cpp``
+     - frame slips against the model, the slip registers and the lag of
+       trigger source 6
    * - ``tb/eth_host.cpp``
      - PHY and host on RGMII: requests, repeats, ARP, MDIO, fault injection
    * - ``tb/sdram_model.cpp``
@@ -47,6 +50,10 @@ Structure
        ``port_tx``, ``cdc_fifo``, ``lane_tx``, ``eth_tx``,
        ``mgmt_engine``, ``rst_ctrl``, ``mgmt_top``, ``trace_top``,
        ``jc_engine``)
+   * - ``tb/tb_slip.sv``
+     - probes bound to ``port_rx`` and ``chan_demap`` (regain of frame),
+       ``chan_history`` (slips and slip triggers) and ``trace_ctrl``
+       (trigger command)
    * - ``tb/tb_limits.cpp``
      - core register names for the ``expect_register`` step
    * - ``tb/tb_row_miss.cpp``
@@ -209,6 +216,23 @@ Comparisons
        what the case did to a port or channel since the last acquisition.
        Every port in use must be in frame, and every channel in run outside
        holdover with its fill within 512 words of center.
+   * - frame slips
+     - Every slip at the ``slip_valid`` and ``slip_value`` inputs of
+       ``chan_history`` must be the next slip that the model found on that
+       channel, with the same value and level, and must give its
+       ``slip_trigger`` pulse within 2 cycles. At the end every slip that
+       the model found must have been seen. ``SLIP_COUNT`` must hold the
+       slips seen since its last clear or core reset, and ``LAST_SLIP`` the
+       value of the last one, or 0. A slip within 96 cycles of a read or a
+       clear may count either way. ``HIST_OVERRUN`` must read zero
+   * - trigger source 6
+     - A trigger command of source 6 at the ``trace_ctrl`` ports must follow
+       a slip of a channel in ``TRACE_CHAN_MASK``, and must leave at most 6
+       cycles after the regain of frame of the framer that found it (the
+       rise of ``in_frame`` of ``port_rx`` or ``odu1_in_frame`` of
+       ``chan_demap``). ``trace_ctrl`` sends a command two cycles after it
+       takes a trigger, so the source is taken at most 4 cycles after the
+       regain
    * - channel state
      - After a ``set_mode`` or ``set_bmp`` step no channel in run that the
        write does not affect may enter down until a later step disturbs its
@@ -356,6 +380,49 @@ cycle of the write must be in the new mapping, must belong to the first
 such frame, and must carry the MFAS of the first frame that the line sends
 in the new mapping. Every decision of an earlier frame must be in the old
 mapping. Each change that passes counts one in the total ``takeovers``.
+
+Frame slips
+~~~~~~~~~~~
+
+The model keeps a frame reference for the ODU1 framer of every tributary
+and for a framer of its own on the ODU2 byte stream of each line, as the
+device does. A reference counts every byte of its stream and runs on
+through a loss of frame. When its framer regains frame, the position that
+the reference predicts less the position that the framer finds, folded
+into [-2C, 2C) with C = 16 + P, is a slip if it is not zero. An ODU2 slip
+goes to every channel of a tributary port and to channel ``4p`` of a 10G
+port.
+
+The device drops its references at events that the model does not see in
+its byte stream, so the harness drops the model's at the steps that cause
+them. A line-receive reset, a clock stop, lane errors, a marker error, a
+lane order or lane delay step and the core reset drop every reference of
+the port, and the acknowledge of a ``CHAN_BMP`` write drops the ODU1
+reference of each changed tributary. A mode change builds a new line for
+the port, whose framers start without a reference. The model drops the
+ODU1 references of a port itself when its ODU2 framer loses frame or its
+multiframe reloads. After a drop the ODU2 framer searches again from the
+next byte that the model builds. An ODU1 reference is taken again from the
+next good FAS in frame while the ODU2 is in frame and the multiframe
+locked, so the model's framer, and with it the client stream, has no gap
+that the device does not have.
+
+The model builds the line ahead of the device, by up to one ODU2 frame and
+the deskew latency of about four frames at ``P = 240``. A ``slip odu2``
+step that must fall inside a disturbance is therefore written right before
+the step of the disturbance. The bytes move at the end of the next frame
+built, which the device reads only after the disturbance has begun, and
+the model's framer, which searches again from the same point, never finds
+the old place twice in a row. ``slip_no_count_config`` gives the reasoning
+for a mapping change in its header.
+
+A ``jc_error`` line that corrupts two ODTU12 copies of a tributary changes
+the slot's ODU1 stream as well. The model votes the same copies, so its
+ODU1 framer loses and regains frame with the device and it finds the same
+slip, but the harness books no disturbance for a ``jc_error`` line, so the
+restart of the channel fails the case. The ``slip odtu`` step books it and
+also picks the frame, waiting for a justification whose code allows the
+asked number of bytes.
 
 MDIO and PHY reset
 ~~~~~~~~~~~~~~~~~~
@@ -508,7 +575,9 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
        ``trace_records``, ``trace_words``, ``trace_wraps``, ``repeats``,
        ``dpll_unlocks``, ``takeovers``, ``pairs_pos2_zero``,
        ``pairs_zero_pos2``, ``pairs_neg_pos2``, ``dpll_saturated``,
-       ``dpll_clamped`` or a counter name). ``dpll_saturated`` and
+       ``dpll_clamped``, ``slips``, ``slip_triggers`` or a counter name).
+       ``slips`` counts the device slips that matched the model, and
+       ``slip_triggers`` the source 6 triggers whose lag was checked. ``dpll_saturated`` and
        ``dpll_clamped`` count the compared DPLL samples whose integrator
        sum left the 32-bit range or whose ``f`` was clamped in the model.
        The ``pairs_`` totals count pairs of decisions by action, +2 then
@@ -685,7 +754,7 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
    * - ``trace_arm ENABLES MASK POST``
      - write ``TRACE_CTRL`` for event mode, ``TRACE_CHAN_MASK``,
        ``TRACE_TRIG_EN`` and ``TRACE_POST_COUNT``, read the mask and enables
-       back (bit 0 of the enables reads 1, bits 31:6 read 0) and write the
+       back (bit 0 of the enables reads 1, bits 31:8 read 0) and write the
        start command
    * - ``trace_expect running [disagree] [invalid]``
      - ``TRACE_STATUS`` bits 11:0 must show only running and the SDRAM
@@ -705,6 +774,43 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
        image is read through the back door. The words before
        ``TRACE_GAP_ADDR`` must be one run of line data, at most 256 zero
        words may follow, and every word after them must be one later run
+   * - ``slip odtu CHANNEL BYTES [copies M]``
+     - the next ODTU12 justification of the channel's slot whose code
+       allows it is sent with the JC copies in mask ``M`` (3 by default, at
+       least two copies) carrying the code that gives the receiver
+       ``BYTES`` (-3 to 3) more ODU1 bytes than the mapper sent. The channel
+       is booked as for five errored ODU1 FAS, and the step ends when the
+       frame is built, failing after 2 ms
+   * - ``slip odu1 CHANNEL BYTES``
+     - the channel's ODU1 stream gains ``BYTES`` filler bytes, or loses
+       ``-BYTES`` bytes, from its next slot byte on, booked as
+       ``slip odtu``
+   * - ``slip odu2 PORT BYTES``
+     - the port's ODU2 stream gains ``BYTES`` filler bytes, or loses its
+       last ``-BYTES`` bytes, at the end of the next frame that the model
+       builds, below one frame. The port is booked as for five errored FAS
+   * - ``wait_slips TIME``
+     - until the model's framer of every slip step since the last
+       ``wait_slips`` has regained frame and the device has reported every
+       slip that the model found, failing after ``TIME``
+   * - ``expect_slips LIST count N [value V [odu2]]``
+     - read ``SLIP_COUNT`` and ``LAST_SLIP`` of every listed channel and
+       compare them as given under comparisons. ``SLIP_COUNT`` must also
+       read ``N``, and with ``value`` ``LAST_SLIP`` must hold ``V`` in bits
+       15:0 and bit 16 set exactly with ``odu2``
+   * - ``clear_slips LIST``
+     - write ``SLIP_COUNT`` of every listed channel with a value other than
+       zero, which clears it
+   * - ``trace_enable ENABLES MASK``
+     - write ``TRACE_TRIG_EN`` and ``TRACE_CHAN_MASK`` and read them back,
+       for a raw capture that ``trace_start`` then starts
+   * - ``expect_slip_cause``
+     - after ``trace_check raw``, the capture must have been triggered by
+       source 6 and stopped ``TRACE_POST_COUNT`` words after its trigger
+       word. The blocks that carried the corrupted JC copies of the last
+       ``slip odtu`` of the captured port must have left the pins inside
+       the image and ahead of the trigger word. ``trace_check raw`` has
+       compared those words with the line data
 
 .. list-table:: Management checks
    :header-rows: 1
@@ -1094,11 +1200,41 @@ harness takes the same width as ``TB_TRACE_ADDR_WIDTH``.
    * - ``trace_gap``
      - raw capture of port 0 across a line-receive reset of that port,
        checked with ``trace_check gap``
+   * - ``slip_odtu``
+     - two JC copies of an ODTU12 justification corrupted alike on channel
+       5, so that its ODU1 gains -1, +1 and then +2 bytes, each counted once
+       with its value in ``LAST_SLIP``, while the other fifteen channels
+       stay in run and bit-exact. An event capture with source 6 and
+       channel 5 masked runs on through a slip of channel 6 and is
+       triggered by source 6 at the next slip of channel 5
+   * - ``slip_odu2``
+     - five errored ODU2 FAS and then two MFAS errors on a tributary port
+       with no slip counted (DR26), then 7 bytes added to the ODU2 stream of
+       that port, counted with bit 16 on its four channels, and 300 bytes
+       taken from a 10G port, counted on channel ``4p`` alone
+   * - ``slip_no_count_line``
+     - ODU2 bytes added or taken just before a line-receive reset, a clock
+       stop, lane errors and the core reset, with no slip counted after any
+       of them
+   * - ``slip_no_count_config``
+     - no slip after two mode changes, and after a mapping change whose
+       channel comes back with its ODU1 three bytes later
+   * - ``slip_count_clear``
+     - ``SLIP_COUNT`` read, a slip, the clearing write and a read of 0 with
+       ``LAST_SLIP`` kept, then one more slip counted from zero. A slip in
+       the cycle of the clearing write is not aimed at, for the reason given
+       below
+   * - ``slip_raw_capture``
+     - raw capture of a tributary port stopped by source 6 at a slip of
+       channel 4, with the corrupted JC blocks in the image ahead of the
+       trigger word (DR30)
 
 The fill assertions of every case cover DR5. A host clear of a counter in the cycle of
 a hardware increment is not aimed at the top level, because the line
 traffic sets the event cycles. The register unit test covers it for every
-counter kind and alarm register.
+counter kind and alarm register, and the history unit testbench for
+``SLIP_COUNT`` with a slip from two cycles before to two cycles after the
+clearing write.
 
 Only ``dpll_lock`` and ``dpll_unlock`` keep channels in run for the 64
 samples that DPLL lock needs, and only ``dpll_unlock``, ``dpll_saturation``
@@ -1422,6 +1558,47 @@ Every row is listed here.
      - ``trace_store.sv``
      - ``trace_registers``
      - a start and stop in one write leave the capture running
+   * - ``odu1_kept_odu2_loss``
+     - ``otn_core.sv``
+     - ``slip_odu2``
+     - the ODU1 references are kept while ``port_oh`` passes no slot bytes
+   * - ``odu2_slip_sign``
+     - ``port_align.sv``
+     - ``slip_odu2``
+     - an ODU2 slip is reported with the wrong sign
+   * - ``odu2_slip_not_fanned``
+     - ``otn_core.sv``
+     - ``slip_odu2``
+     - an ODU2 slip of a tributary port counts on channel ``4p`` alone
+   * - ``odu1_slip_sign``
+     - ``chan_demap.sv``
+     - ``slip_odtu``
+     - an ODU1 slip is reported with the wrong sign
+   * - ``slip_trigger_unmasked``
+     - ``trace_ctrl.sv``
+     - ``slip_odtu``
+     - trigger source 6 ignores ``TRACE_CHAN_MASK``
+   * - ``slip_trigger_late``
+     - ``trace_ctrl.sv``
+     - ``slip_odtu``
+     - trigger source 6 is taken three cycles late
+   * - ``odu2_kept_align_loss``
+     - ``port_align.sv``
+     - ``slip_no_count_line``
+     - the ODU2 reference is kept across a loss of lane lock or alignment
+   * - ``odu1_kept_bmp_change``
+     - ``otn_core.sv``
+     - ``slip_no_count_config``
+     - the ODU1 reference is kept across a mapping change
+   * - ``last_slip_cleared``
+     - ``chan_history.sv``
+     - ``slip_count_clear``
+     - a write of ``SLIP_COUNT`` also clears ``LAST_SLIP``
+   * - ``slip_source_from_limit``
+     - ``trace_ctrl.sv``
+     - ``slip_raw_capture``
+     - trigger source 6 fires on the limit trigger instead of the slip
+       trigger
 
 Unit testbenches
 ----------------
