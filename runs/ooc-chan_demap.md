@@ -36,3 +36,22 @@ Info: 1.84 ns logic, 4.07 ns routing
 ```
 
 The worst path runs from the ODU1 column counter through the byte role decode into the vote (`engine.jc1_now`, `engine.voted`) and ends at `opu_event`. There is ample margin.
+
+## Slip reference
+
+The slip reference adds a counter of slot bytes, its valid flag and the
+slip register to every channel. Both runs used the command above on this
+machine, with the tools named above.
+
+| RTL | `clk` MHz | LUT4 and carry halves | Flip-flops |
+|---|---:|---:|---:|
+| 3ac5035, before the change | 174.5 | 192 | 157 |
+| 63a9297, position counter with a subtractor and fold at the regain | 158.1 | 304 | 188 |
+| da41151, counter kept folded about the FAS position | 178.6 | 239 | 187 |
+
+The first version cost 112 LUT4 per channel, 1,792 over sixteen channels,
+which was too much of the growth allowed for the whole change. Keeping the
+counter as the predicted position less that of the last FAS byte, folded
+into half a frame either way, makes it the slip value at the regain, and
+the subtractors go. The worst path of da41151 is still the column counter
+into the vote and `opu_event`.

@@ -36,3 +36,16 @@ Info: 3.11 ns logic, 4.57 ns routing
 ```
 
 The worst path is the byte role decode: the column counter carry chain feeds the role of each byte and then the `frame_start` compare chain, 26 cells with 3.11 ns logic and 4.57 ns routing. There is ample margin at 50 MHz.
+
+## Mapping restart
+
+`mapping_taken`, a compare of the 10G mapping bit at the frame start and one
+flip-flop, was added in 63a9297. Both runs used the command above on this
+machine.
+
+| RTL | `clk` MHz | LUT4 and carry halves | Flip-flops |
+|---|---:|---:|---:|
+| 3ac5035, before the change | 127.7 | 579 | 490 |
+| 63a9297 | 129.2 | 581 | 491 |
+
+The worst path is the byte role decode, as before.

@@ -57,3 +57,20 @@ The shared FIFO was changed in the working tree after this run, with the convert
 | fill and ready combinational, commit 26a6196 | 108.3 | 109.1 | 9.23 ns, 16 cells, ends at DP16KD ADA3 |
 | pointer and fill registered, working tree of 14:53 | 215.4 | 110.4 | 4.64 ns, 7 cells, ends at the pointer register |
 | as committed in 784797c | 234.2 | 109.0 | |
+
+## Slip reference of the ODU2 framer
+
+`port_align` gained the ODU2 slip reference (word index, byte offset, valid
+flag) and the folded slip register in 2a75451. Both runs used the command
+above on this machine, and the line clocks still pass.
+
+| RTL | `core_clk` MHz | `line_clk` MHz | LUT4 and carry halves | Flip-flops |
+|---|---:|---:|---:|---:|
+| 3ac5035, before the change | 99.2 | 295.2 | 1802 | 1818 |
+| 63a9297 | 107.4 | 284.3 | 1907 | 1850 |
+
+The worst `core_clk` path of both runs starts at the DP16KD read port of a
+deskew buffer (9.31 ns of 14.93 in 63a9297). The worst `line_clk` path is
+the write pointer of a deskew buffer into its Gray register (3.52 ns of
+3.74), a path that the change does not touch, so the drop from 295.2 to
+284.3 MHz is placement.

@@ -55,3 +55,27 @@ Info:      setup  0.00  6.96 Source wr_data_LUT4_Z_8_C_TRELLIS_FF_Q.CE
 The fixes added 1000 LUT4 and 813 flip-flops. The flip-flops are mostly the second state-change slot of each channel (288), the register shadow (104), the previous frame counts (96) and the gap address and its two-step calculation. The round-robin pick of the next full slot adds two 64-bit carry chains, and `core_clk` still has 4.65 ns of slack (worst path 10.28 ns of 14.93). The unit is now 5520 LUT4 against the estimate of 3000, still inside the device budget. The longest crossing of run 8 is 4.73 ns from `core_clk` to `sdram_clk` against 7.52 ns.
 
 Only seed 1 was run. The unit has not been placed with the rest of the design, and its `sdram_clk` margin inside the whole device is unknown.
+
+## Trigger sources 6 and 7
+
+`trace_ctrl` takes the slip and limit triggers in 2a75451, each masked and
+registered, and `TRACE_TRIG_EN` has seven enables. The three runs below used
+`make trace-ooc` on this machine, with yosys 0.69 and nextpnr-ecp5 0.11.1,
+seed 1. The first repeats release 1.0 and gives its figure again.
+
+| RTL | `core_clk` | `sdram_clk` | Line clocks | LUT4 and carry halves | Flip-flops | Result |
+|---|---:|---:|---:|---:|---:|---|
+| d6d46c8, release 1.0 | 92.7 | 133.1 | 299.1 to 331.0 | 5641 | 5582 | pass |
+| 3ac5035, two-stage record select, before the change | 92.7 | 117.1 | 298.1 to 331.8 | 5702 | 5700 | `sdram_clk` fails |
+| 63a9297 | 97.0 | 124.3 | 309.6 to 328.3 | 5716 | 5704 | `sdram_clk` fails |
+
+Figures are MHz. The change does not make the unit worse than the tree it
+starts from, but `sdram_clk` is below 133 MHz in both. The target was
+already missed before it, after the two-stage record select of c1d774f.
+The worst `sdram_clk` path is the same in all three runs, from the
+owed-word count of `trace_store` to the write-data register in 9 cells:
+7.51 ns in d6d46c8, 8.54 in 3ac5035 and 8.05 in 63a9297, against 7.52. No
+RTL on that path changed after release 1.0, so the loss comes from the
+placement that the larger `trace_ctrl` leaves to `trace_store`. Registering the owed-word test in
+`trace_store` is the likely fix and has not been tried. No hold violation
+and no crossing beyond its bound was reported.
