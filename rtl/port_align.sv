@@ -315,8 +315,8 @@ module port_align #(
     if (evaluate) odu_word <= pair[63 - 8 * offset_next -: 32];
 
   // slip reference
-  // Index and offset of the first byte of the pair as the last frame placed
-  // it. The reference survives a loss of frame, and a regain of frame at
+  // Word index and byte offset of the frame as the last acquisition placed
+  // it, advanced with every word. A loss of frame keeps it, so a regain at
   // another byte position is a slip.
   localparam int FRAME_BYTES = 4 * COLUMNS;
 
