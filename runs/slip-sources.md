@@ -61,7 +61,7 @@ Before the merge the same cases ran against a stub of `chan_history` that
 prints every `slip_valid`. In 21 cases (the frame, MFAS, lane and reset
 cases, mode and mapping changes, clock stop and the dense and drifting
 clocks) no slip came after power-on. `make tb-plant-ci` caught 16 of 16
-with that stub.
+with that stub, and again 16 of 16 after the merge.
 
 ## Synthesis
 
