@@ -5765,42 +5765,16 @@ bool Harness::slip_step_done(const Step& step) {
   return step_pending_ == 0 && slips_.idle() && reg_idle();
 }
 
-// The raw capture that source 6 stopped must hold the blocks of the corrupted
-// JC copies of the port's last ODTU12 slip, ahead of the trigger word. Its
-// words were compared with the line data by trace_check raw.
 void Harness::slip_cause_check(int line) {
-  uint32_t status = trace_status_[0];
-  uint32_t stop = trace_status_[1] % kTraceWords;
-  uint32_t trigger = trace_status_[2] % kTraceWords;
-  if (!(status & kStatusTriggered) || ((status >> 8) & 0xF) != 6)
-    Report::get().fail("expect_slip_cause (line %d): TRACE_STATUS %08x, expected a capture triggered by source 6",
-                       line, status);
-  if (((stop - trigger) % kTraceWords) != trace_post_ % kTraceWords)
-    Report::get().fail("expect_slip_cause (line %d): stop %06x is not TRACE_POST_COUNT %u past the trigger %06x", line,
-                       stop, trace_post_, trigger);
-  const auto& causes = line_[static_cast<size_t>(trace_port_)].port->slip_causes();
-  if (raw_image_end_edge_ == 0 || causes.empty()) {
-    Report::get().fail("expect_slip_cause (line %d): no raw image placed or no ODTU12 slip sent on port %d", line,
-                       trace_port_);
-    return;
-  }
-  uint32_t oldest = (status & kStatusWrapped) ? stop : 0;
-  uint64_t trigger_edge = raw_image_first_edge_ + 4 * static_cast<uint64_t>((trigger - oldest) % kTraceWords);
-  const otn::LinePort::SlipCause& cause = causes.back();
-  for (size_t copy = 0; copy < 3; ++copy) {
-    if (!((cause.slip.copies >> copy) & 1)) continue;
-    uint64_t edge = cause.edge[copy];
-    bool inside = edge >= raw_image_first_edge_ && edge + 18 <= raw_image_end_edge_ && edge < trigger_edge;
-    Report::get().note("JC%zu of channel %d (ODU2 frame %llu) left the pins %lld words before the trigger word", copy + 1,
-                       cause.slip.channel, static_cast<unsigned long long>(cause.slip.frame),
-                       (static_cast<long long>(trigger_edge) - static_cast<long long>(edge)) / 4);
-    if (!inside)
-      Report::get().fail("expect_slip_cause (line %d): the block of JC%zu left at line edge %llu, the image covers %llu "
-                         "to %llu with the trigger word at %llu", line, copy + 1, static_cast<unsigned long long>(edge),
-                         static_cast<unsigned long long>(raw_image_first_edge_),
-                         static_cast<unsigned long long>(raw_image_end_edge_),
-                         static_cast<unsigned long long>(trigger_edge));
-  }
+  RawImage image;
+  image.status = trace_status_[0];
+  image.stop = trace_status_[1] % kTraceWords;
+  image.trigger = trace_status_[2] % kTraceWords;
+  image.post = trace_post_;
+  image.words = kTraceWords;
+  image.first_edge = raw_image_first_edge_;
+  image.end_edge = raw_image_end_edge_;
+  slips_.check_cause(line_[static_cast<size_t>(trace_port_)].port->slip_causes(), image, line);
 }
 
 void Harness::summary(double wall) {

@@ -312,6 +312,37 @@ void SlipWatch::finish() {
                        static_cast<unsigned long long>(source6_), static_cast<unsigned long long>(largest_lag_));
 }
 
+// The words of the image were compared with the line data by trace_check raw.
+void SlipWatch::check_cause(const std::vector<otn::LinePort::SlipCause>& causes, const RawImage& image,
+                            int line_number) {
+  if (!((image.status >> 1) & 1) || ((image.status >> 8) & 0xF) != 6)
+    Report::get().fail("expect_slip_cause (line %d): TRACE_STATUS %08x, expected a capture triggered by source 6",
+                       line_number, image.status);
+  if ((image.stop - image.trigger) % image.words != image.post % image.words)
+    Report::get().fail("expect_slip_cause (line %d): stop %06x is not TRACE_POST_COUNT %u past the trigger %06x",
+                       line_number, image.stop, image.post, image.trigger);
+  if (image.end_edge == 0 || causes.empty()) {
+    Report::get().fail("expect_slip_cause (line %d): no raw image placed or no ODTU12 slip sent on its port",
+                       line_number);
+    return;
+  }
+  uint32_t oldest = (image.status >> 3) & 1 ? image.stop : 0;
+  uint64_t trigger_edge = image.first_edge + 4 * static_cast<uint64_t>((image.trigger - oldest) % image.words);
+  const otn::LinePort::SlipCause& cause = causes.back();
+  for (size_t copy = 0; copy < 3; ++copy) {
+    if (!((cause.slip.copies >> copy) & 1)) continue;
+    uint64_t edge = cause.edge[copy];
+    Report::get().note("JC%zu of channel %d (ODU2 frame %llu) left the pins %lld words before the trigger word", copy + 1,
+                       cause.slip.channel, static_cast<unsigned long long>(cause.slip.frame),
+                       (static_cast<long long>(trigger_edge) - static_cast<long long>(edge)) / 4);
+    if (edge < image.first_edge || edge + 18 > image.end_edge || edge >= trigger_edge)
+      Report::get().fail("expect_slip_cause (line %d): the block of JC%zu left at line edge %llu, the image covers %llu "
+                         "to %llu with the trigger word at %llu", line_number, copy + 1,
+                         static_cast<unsigned long long>(edge), static_cast<unsigned long long>(image.first_edge),
+                         static_cast<unsigned long long>(image.end_edge), static_cast<unsigned long long>(trigger_edge));
+  }
+}
+
 bool SlipWatch::total(const std::string& name, uint64_t* value) const {
   if (name == "slips") *value = matched_;
   else if (name == "slip_triggers") *value = source6_;

@@ -18,6 +18,17 @@ void check_slip_step(const Step& step);
 // LAST_SLIP as a case writes it: a signed byte count, and bit 16 for the ODU2 level
 uint32_t last_slip_value(int bytes, bool odu2);
 
+// a raw capture as trace_check raw placed it in the line data
+struct RawImage {
+  uint32_t status = 0;
+  uint32_t stop = 0;
+  uint32_t trigger = 0;
+  uint32_t post = 0;
+  uint32_t words = 0;  // trace buffer size
+  uint64_t first_edge = 0;
+  uint64_t end_edge = 0;
+};
+
 // Slips at the chan_history ports against the model, the slip registers and
 // trigger source 6. The probes give core cycles, and every register access
 // goes through the harness.
@@ -48,6 +59,8 @@ class SlipWatch {
   void clear(const std::vector<int>& channels);
   void final_reads();
   void finish();
+  // the corrupted JC blocks of the port's last ODTU12 slip lie in the image, ahead of its trigger word
+  void check_cause(const std::vector<otn::LinePort::SlipCause>& causes, const RawImage& image, int line);
   bool idle() const { return pending_ == 0; }
   bool total(const std::string& name, uint64_t* value) const;
 
