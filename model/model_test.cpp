@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <array>
 #include <cmath>
 #include <cstdio>
 #include <cstring>
@@ -719,6 +720,48 @@ void test_odu1_fas_error() {
   }
 }
 
+// The carrier of an OPU1 decision is the ODU2 frame whose slot bytes hold the
+// JC3 byte of that ODU1 frame. The slot carries P bytes per ODU2 frame, one
+// more for a negative and one or two fewer for a positive justification of
+// its own multiframe phase.
+void test_carrier() {
+  Config config = base_config(240);
+  config.random_justify = true;
+  set_corner(config, 0, -20, 20, -20);
+  const Geometry& g = config.geometry;
+  PortTransmitter tx(config, 0);
+  PortReceiver rx(config, 0);
+  std::array<std::vector<uint64_t>, 4> slot_end;  // slot bytes up to the end of each ODU2 frame
+  std::array<uint64_t, 4> checked{};
+  for (uint64_t f = 0; f < 400; ++f) {
+    rx.push_frame(tx.next_frame().data());
+    for (int t = 0; t < 4; ++t) slot_end[t].push_back((slot_end[t].empty() ? 0 : slot_end[t].back()) + g.payload_columns);
+    Queue<JcEvent>& server = rx.events(f & 3, JcLevel::kOdu2);
+    while (!server.empty()) {
+      JcEvent event = server.pop();
+      CHECK(event.carrier == event.frame, "ODTU12 decision of frame %llu carried in frame %llu",
+            (unsigned long long)event.frame, (unsigned long long)event.carrier);
+      int change = event.action == kActionNegative ? 1 : event.action == kActionPositive ? -1
+                   : event.action == kActionDoublePositive ? -2 : 0;
+      slot_end[event.mfas & 3][event.frame] += static_cast<uint64_t>(change);
+    }
+    for (int t = 0; t < 4; ++t) {
+      Queue<JcEvent>& opu = rx.events(t, JcLevel::kOpu1);
+      while (!opu.empty()) {
+        JcEvent event = opu.pop();
+        uint64_t jc3 = event.frame * static_cast<uint64_t>(g.frame_bytes()) + 2 * static_cast<uint64_t>(g.columns()) + 15;
+        uint64_t expected = 0;
+        while (slot_end[t][expected] <= jc3) ++expected;
+        CHECK(event.carrier == expected, "channel %d: OPU1 decision of ODU1 frame %llu carried in frame %llu, JC3 "
+              "lies in frame %llu", t, (unsigned long long)event.frame, (unsigned long long)event.carrier,
+              (unsigned long long)expected);
+        ++checked[t];
+      }
+    }
+  }
+  for (int t = 0; t < 4; ++t) CHECK(checked[t] > 80, "channel %d: %llu OPU1 decisions", t, (unsigned long long)checked[t]);
+}
+
 // parameter changes, saturation both ways and the low clamp under a held fill error
 void test_dpll_limits() {
   const uint32_t nominal = 736739118u;
@@ -1090,6 +1133,7 @@ int main(int argc, char** argv) {
       {"odu1_fas_error", test_odu1_fas_error},
       {"dpll_limits", test_dpll_limits},
       {"line_faults", test_line_faults},
+      {"carrier", test_carrier},
   };
 
   int passed = 0, failed = 0;

@@ -140,6 +140,7 @@ struct JcEvent {
   uint8_t mfas = 0;           // multiframe counter (ODU2 level) or received MFAS (OPU1 level)
   uint8_t mfas_received = 0;  // MFAS byte as received
   uint64_t frame = 0;         // ODU2 frame of the port, or ODU1 frame of the channel
+  uint64_t carrier = 0;       // ODU2 frame of the port that carried JC3, receive side only
 };
 
 // action, NJO and PJO use of one voted code; data[0] is NJO, data[1] PJO or PJO1, data[2] PJO2

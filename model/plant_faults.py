@@ -48,6 +48,7 @@ FAULTS = [
      "if (fault == MarkerFault::kSequence) count += 1;"),
     ("line_faults", "line_port.cpp", "    s.order = s.next_order;\n", "    s.order = s.order;\n"),
     ("line_faults", "line_port.cpp", "        --errored[l];\n", "        errored[l] = 0;\n"),
+    ("carrier", "receive.cpp", "event.carrier = frame_count - 1;", "event.carrier = frame_count - 1 - (level == JcLevel::kOpu1);"),
 ]
 
 

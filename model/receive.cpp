@@ -110,6 +110,7 @@ struct PortReceiver::State {
     event.mfas = mfas;
     event.mfas_received = mfas_received;
     event.frame = number;
+    event.carrier = frame_count - 1;
     JcCounters& count = counters[static_cast<size_t>(index)][static_cast<size_t>(level)];
     if (meaning.action == kActionNegative) ++count.negative;
     if (meaning.action == kActionPositive) ++count.positive;
