@@ -14,7 +14,7 @@ COVERAGE_NEW_UNITS := eth_rx eth_tx mdio_master mgmt_engine mgmt_reset mgmt_top 
 
 # tb.mk and model.mk are read after this file, so the prerequisites below
 # name their inputs directly. The recipes use the tb.mk variables.
-COVERAGE_INPUTS := $(RTL_ALL) tb/tb_checks.sv $(wildcard tb/*.cpp tb/*.h model/*.h) \
+COVERAGE_INPUTS := $(RTL_ALL) tb/tb_checks.sv tb/tb_history.sv $(wildcard tb/*.cpp tb/*.h model/*.h) \
   $(BUILD)/model/libotnmodel.a $(wildcard $(COVERAGE_DIR)/coverage_write.*) \
   $(COVERAGE_DIR)/coverage.vlt mk/coverage.mk mk/tb.mk
 

@@ -1,6 +1,6 @@
 TB_BUILD      := $(BUILD)/tb
 TB_RTL        := $(RTL_ALL)
-TB_CHECKS     := tb/tb_checks.sv tb/tb_public.vlt
+TB_CHECKS     := tb/tb_checks.sv tb/tb_history.sv tb/tb_public.vlt
 TB_SOURCES    := $(sort $(wildcard tb/*.cpp))
 TB_HEADERS    := $(sort $(wildcard tb/*.h))
 TB_CI_CASES   := $(sort $(wildcard tests/cases/tb/ci/*.case))

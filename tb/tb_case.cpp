@@ -6,6 +6,7 @@
 #include <sstream>
 #include <stdexcept>
 
+#include "tb_history.h"
 #include "tb_limits.h"
 
 namespace tb {
@@ -165,6 +166,8 @@ void check_step(const Step& step) {
     if (a[0] == "rx") {
       count(2);
       parse_list(a[1], otn::kPorts);
+    } else if (a[0] == "core" && a.size() == 2) {
+      if (a[1] != "history") throw std::invalid_argument("reset core takes history or nothing");
     } else if (kResetDomains.count(a[0])) {
       count(1);
     } else {
@@ -232,7 +235,7 @@ void check_step(const Step& step) {
     if (a.empty()) throw std::invalid_argument("trace_expect running [disagree] [invalid], or triggered INDEX");
     if (a[0] == "triggered") {
       count(2);
-      if (parse_int(a[1]) < 0 || parse_int(a[1]) > 6) throw std::invalid_argument("trigger source is 0 to 6");
+      if (parse_int(a[1]) < 0 || parse_int(a[1]) > 7) throw std::invalid_argument("trigger source is 0 to 7");
     } else if (a[0] == "running") {
       for (size_t i = 1; i < a.size(); ++i)
         if (a[i] != "disagree" && a[i] != "invalid") throw std::invalid_argument("trace_expect running takes disagree or invalid");
@@ -296,6 +299,8 @@ void check_step(const Step& step) {
     if (a[1] != "amp" && a[1] != "bmp") throw std::invalid_argument("map is amp or bmp");
   } else if (kLaneVerbs.count(step.verb)) {
     check_lane_step(step);
+  } else if (HistoryCheck::handles(step.verb)) {
+    HistoryCheck::parse(step);
   }
 }
 
@@ -354,7 +359,7 @@ Case load_case(const std::string& path, int payload_columns) {
     try {
       const std::string& key = words[0];
       otn::Config& config = spec.config;
-      if (kVerbs.count(key) || kLaneVerbs.count(key)) {
+      if (kVerbs.count(key) || kLaneVerbs.count(key) || HistoryCheck::handles(key)) {
         Step step;
         step.verb = key;
         step.args.assign(words.begin() + 1, words.end());

@@ -37,6 +37,7 @@ void EventCheck::push(const RtlEvent& event) {
   // an engine that a mode change left keeps deciding until port_oh takes the
   // new mode at a frame start
   if (received_ == nullptr) {
+    if (observer_) observer_(event, nullptr);
     if (interrupted_ && !interrupt_ended_) return;
     if (unexpected_++ < 4)
       Report::get().fail("%s: decision from an engine not in use (code %u, MFAS %02x)", name_.c_str(), event.code,
@@ -49,6 +50,7 @@ void EventCheck::push(const RtlEvent& event) {
 
 void EventCheck::compare(const RtlEvent& event, const otn::JcEvent& model) {
   ++compared_;
+  if (observer_) observer_(event, &model);
   if (event.disagree) ++disagreeing_;
   if (event.action != otn::kActionNone) ++nonzero_;
   if (event.action == otn::kActionDoublePositive) ++double_positive_;
@@ -83,6 +85,7 @@ void EventCheck::process() {
       // when it ends, so decisions without a model match are skipped until
       // the first one is found again.
       if (!found) {
+        if (observer_) observer_(event, nullptr);
         if (!interrupted_)
           Report::get().fail("%s: no model decision carries MFAS %02x (core cycle %llu)", name_.c_str(), event.mfas,
                              static_cast<unsigned long long>(event.cycle));
@@ -120,6 +123,7 @@ void EventCheck::process() {
                          model.mfas, model.mfas_received, static_cast<unsigned long long>(model.frame));
     }
     located_now = false;
+    if (observer_) observer_(event, nullptr);
     pending_.pop_front();
   }
   trim();

@@ -2,6 +2,7 @@
 
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <string>
 
 #include "otn_model.h"
@@ -29,6 +30,8 @@ class EventCheck {
   bool attached() const { return received_ != nullptr; }
 
   void push(const RtlEvent& event);
+  // sees every decision, with the model's once it is compared and without one when it is dropped
+  void observe(std::function<void(const RtlEvent&, const otn::JcEvent*)> observer) { observer_ = std::move(observer); }
 
   void interrupt_begin(const std::string& cause);
   void interrupt_end() { interrupt_ended_ = true; }
@@ -63,6 +66,7 @@ class EventCheck {
   void trim();
 
   std::string name_;
+  std::function<void(const RtlEvent&, const otn::JcEvent*)> observer_;
   otn::Queue<otn::JcEvent>* received_ = nullptr;
   otn::Queue<otn::JcEvent>* sent_ = nullptr;
   std::deque<RtlEvent> pending_;

@@ -27,6 +27,7 @@
 #include "tb_client.h"
 #include "tb_mdio.h"
 #include "tb_events.h"
+#include "tb_history.h"
 #include "tb_limits.h"
 #include "tb_report.h"
 #include "tb_row_miss.h"
@@ -130,6 +131,7 @@ constexpr size_t kBatchLimit = 64;           // registers in one request
 constexpr uint64_t kFirstCycleLimit = 1;     // core cycles from the core reset end to the held request
 constexpr uint64_t kCoreRegsAckLatency = 3;  // cycles from a request taken to its reg_ack
 constexpr uint64_t kTraceAckLatency = 2;
+constexpr uint64_t kHistoryAckLatency[2] = {3, 7};  // chan_history, least and most
 constexpr uint32_t kTraceChunk = 256;
 constexpr uint32_t kFirstReadWords = 16;     // trace read held over an sdram reset
 constexpr uint32_t kKeptReadLimit = 2048;    // words of a kept capture read back after an sdram reset
@@ -342,7 +344,7 @@ class Harness {
   bool reg_idle() const { return reg_ops_.empty() && !batch_active_ && mgmt_pending_ == 0 && host_->idle(); }
   void expect_access(const std::shared_ptr<Access>& access) { core_expected_.push_back(access); }
   void program();
-  void reset_domain(const std::vector<int>& domains, uint32_t bits);
+  void reset_domain(const std::vector<int>& domains, uint32_t bits, bool history_reads = false);
   void reset_reply(int domain, const eth::Reply& reply, const char* what);
   void status_after_rx_reset(int port, const eth::Reply& reply, size_t item);
   void hold_host_until(int domain);
@@ -597,6 +599,7 @@ class Harness {
   std::vector<std::unique_ptr<StreamCheck>> port_streams_;
   std::vector<std::unique_ptr<EventCheck>> odtu_checks_;
   std::vector<std::unique_ptr<EventCheck>> opu_checks_;
+  std::unique_ptr<HistoryCheck> history_;
   std::array<ChannelDpll, otn::kChannels> dpll_;
   std::vector<EventRecord> event_log_;
   std::array<std::array<ClearWindow, kCounters>, otn::kChannels> counter_clear_;
@@ -728,10 +731,25 @@ Harness::Harness(const Case& spec, VerilatedContext* context)
   sdram_model_.reset(new sdram::SdramModel(sdram::SdramTiming::at(1e9 / kSdramClockHz)));
   sdram_model_->set_log(nullptr);
 
+  HistoryHooks hooks;
+  hooks.reg = [this](bool write, uint32_t addr, uint32_t data, RegDone done) { reg(write, addr, data, done); };
+  hooks.cycle = [this]() { return core_cycle_; };
+  hooks.idle = [this]() { return reg_idle(); };
+  hooks.mode_10g = [this](int p) { return spec_.config.mode_10g[static_cast<size_t>(p)]; };
+  hooks.active = [this](int p) { return spec_.active[static_cast<size_t>(p)]; };
+  bool history_used = false;
+  for (const Step& step : spec_.steps)
+    history_used = history_used || HistoryCheck::handles(step.verb) || (step.verb == "reset" && step.args.size() == 2);
+  history_.reset(new HistoryCheck(hooks, history_used));
   for (int c = 0; c < otn::kChannels; ++c) {
     channel_streams_.emplace_back(new StreamCheck("client " + std::to_string(c)));
     odtu_checks_.emplace_back(new EventCheck("ODTU12/OPU2 decisions of channel " + std::to_string(c)));
     opu_checks_.emplace_back(new EventCheck("OPU1 decisions of channel " + std::to_string(c)));
+    for (int level = 0; level < 2; ++level)
+      (level == 0 ? odtu_checks_ : opu_checks_).back()->observe(
+          [this, c, level](const RtlEvent& event, const otn::JcEvent* model) {
+            history_->decision(c, level, event, model);
+          });
   }
   for (int p = 0; p < otn::kPorts; ++p) port_streams_.emplace_back(new StreamCheck("10G client of port " + std::to_string(p)));
   for (int p = 0; p < otn::kPorts; ++p) attach_port(p);
@@ -926,6 +944,7 @@ void Harness::chan_state(int id, int state, int follow, uint32_t f_nominal, uint
   if (c < 0 || c >= otn::kChannels) return;
   ChannelDpll& channel = dpll_[static_cast<size_t>(c)];
   int previous = channel.state;
+  history_->channel_state(c, state);
   if (trace_expect_.active()) {
     ExpectedRecord record;
     record.cycle = core_cycle_;
@@ -1025,6 +1044,7 @@ void Harness::resets(int core_rst_n, int rx_rst_n, int tx_rst_n, int sdram_rst_n
     if (!tx_rst_n_ && tx_rst_n) tx_released_ = true;
     if (core_rst_n_ && !core_rst_n) {
       ++core_resets_seen_;
+      history_->core_reset();
       for (ChannelDpll& channel : dpll_) {
         channel.model.reset();
         channel.ran = false;
@@ -1581,7 +1601,7 @@ void Harness::program() {
 // Resets of the SDRAM and Ethernet domains would lose a frame on the wire, so
 // there the host waits for the reply and then holds its next frame until the
 // reset ends, and starts it in the first eth_rx_clk cycle after.
-void Harness::reset_domain(const std::vector<int>& domains, uint32_t bits) {
+void Harness::reset_domain(const std::vector<int>& domains, uint32_t bits, bool history_reads) {
   bool held = false;
   for (int d : domains) {
     DomainReset& domain = domains_[static_cast<size_t>(d)];
@@ -1630,14 +1650,35 @@ void Harness::reset_domain(const std::vector<int>& domains, uint32_t bits) {
   mgmt_pending_ += 1;
   step_pending_ += 1;
   if (!held) {
+    // with history_reads the request held over a core reset reads the history registers
+    std::vector<eth::Request> burst = {write_request({{kRegDomainReset, bits}})};
+    std::vector<std::shared_ptr<Access>> history;
+    if (history_reads) {
+      burst.push_back(read_request(history_->reset_reads()));
+      history = expect_request(burst.back());
+    }
     expect_all();
+    burst.push_back(write_request({{kRegScratch, pattern}}));
+    burst.push_back(read_request(reads));
     uint16_t sequence = host_->sequence();
-    step_pending_ += 2;
-    mgmt_pending_ += 2;
-    host_->burst({write_request({{kRegDomainReset, bits}}), write_request({{kRegScratch, pattern}}),
-                  read_request(reads)},
-                 [this, first, domains, sequence, check_reads](const eth::Reply& reply) {
+    uint16_t extra = history_reads ? 1 : 0;
+    step_pending_ += 2 + extra;
+    mgmt_pending_ += 2 + extra;
+    host_->burst(burst,
+                 [this, first, domains, sequence, check_reads, extra, history](const eth::Reply& reply) {
                    uint16_t index = static_cast<uint16_t>(reply.sequence - sequence);
+                   if (index == 1 && extra) {
+                     if (reply_ok(reply, "history read behind the reset write")) {
+                       accesses_done(history, "history read behind the reset write");
+                       if (reply.attempts != 1)
+                         Report::get().fail("history read behind the reset write needed %u copies", reply.attempts);
+                       history_->reset_reads_done(reply.items);
+                     }
+                     --mgmt_pending_;
+                     --step_pending_;
+                     return;
+                   }
+                   index = static_cast<uint16_t>(index - (index > 1 ? extra : 0));
                    if (index == 0) {
                      for (int d : domains) reset_reply(d, reply, "reset write");
                    } else if (index == 1) {
@@ -1944,6 +1985,7 @@ void Harness::begin_step(const Step& step) {
   const auto& a = step.args;
   Report::get().note("step %d: %s %s", step.line, step.verb.c_str(), a.empty() ? "" : a[0].c_str());
   if (lane_step(step.verb)) return begin_lane_step(step);
+  if (HistoryCheck::handles(step.verb)) return history_->begin(step);
 
   if (step.verb == "wait") {
     step_deadline_ = now_ + to_fs(parse_time(a[1]));
@@ -2074,7 +2116,7 @@ void Harness::begin_step(const Step& step) {
       bits |= 1u << d;
       reset_started_[static_cast<size_t>(d)] = 1 + domains_[static_cast<size_t>(d)].count;
     }
-    reset_domain(domains, bits);
+    reset_domain(domains, bits, a.size() == 2 && a[1] == "history");
   } else if (step.verb == "access_after_reset") {
     // the host's next frame waits for the end of a line-receive reset that the clock monitor holds
     int port = parse_list(a[1], otn::kPorts).front();
@@ -2256,6 +2298,7 @@ void Harness::begin_step(const Step& step) {
 bool Harness::step_done(const Step& step) {
   const auto& a = step.args;
   if (lane_step(step.verb)) return lane_step_done(step);
+  if (HistoryCheck::handles(step.verb)) return history_->done(step);
 
   if (step.verb == "wait") {
     if (wait_phase_ == 0) {
@@ -3224,14 +3267,19 @@ void Harness::stall_core_in_reset() {
 void Harness::held_access_acked(uint32_t addr, uint64_t ack) {
   held_pending_ = false;
   bool trace = ((addr >> 10) & 3) == 1;
+  bool history = addr >= 0x320 && addr < 0x400;
   uint64_t latency = trace ? kTraceAckLatency : kCoreRegsAckLatency;
+  uint64_t most = history ? kHistoryAckLatency[1] : latency;
+  if (history) latency = kHistoryAckLatency[0];
   uint64_t after = ack - held_release_;
   Report::get().note("register access held over the core reset acknowledged %llu cycles after the reset ended",
                      static_cast<unsigned long long>(after));
-  if (after != latency)
+  if (after < latency || after > most)
     Report::get().fail("%s access %03x held over the core reset acknowledged %llu cycles after the reset ended, "
-                       "not taken in the first cycle (latency %llu)", trace ? "trace_ctrl" : "core_regs", addr,
-                       static_cast<unsigned long long>(after), static_cast<unsigned long long>(latency));
+                       "not taken in the first cycle (latency %llu to %llu)",
+                       trace ? "trace_ctrl" : history ? "chan_history" : "core_regs", addr,
+                       static_cast<unsigned long long>(after), static_cast<unsigned long long>(latency),
+                       static_cast<unsigned long long>(most));
   else
     ++held_taken_;
 }
@@ -4220,6 +4268,11 @@ void Harness::start_final() {
     if (data != 0) Report::get().fail("COUNTER_OVERRUN reads %u, counter events may have been lost", data);
     --final_pending_;
   });
+  ++final_pending_;
+  reg(false, kRegHistOverrun, 0, [this](uint32_t data, uint64_t, uint64_t) {
+    history_->overrun(data);
+    --final_pending_;
+  });
 
   final_pending_ += 3;
   reg(false, kRegPortAlarm, 0, [this](uint32_t data, uint64_t, uint64_t) {
@@ -4623,12 +4676,14 @@ uint64_t Harness::total(const std::string& name) const {
   for (int k = 0; k < kCounters; ++k)
     if (name == kCounterNames[k]) return counter_totals_[static_cast<size_t>(k)];
   if (lane_total(name, &sum)) return sum;
+  if (history_->total(name, &sum)) return sum;
   Report::get().fail("unknown total '%s' in an expect line", name.c_str());
   return 0;
 }
 
 void Harness::finish_checks() {
   for (auto& check : final_checks_) check();
+  history_->finish();
   finish_lane_checks();
 
   // management port and SDRAM
@@ -5500,7 +5555,7 @@ void Harness::trace_arm(const std::vector<std::string>& args) {
   mgmt_write({{kRegTraceCtrl, 0}, {kRegTraceChanMask, mask}, {kRegTraceTrigEn, enables},
               {kRegTracePostCount, trace_armed_post_}}, "trace setup");
   mgmt_read({kRegTraceChanMask, kRegTraceTrigEn}, "trace setup read back", [mask, enables](const eth::Reply& reply) {
-    if (reply.items[0] != (mask & 0xFFFF) || reply.items[1] != ((enables & 0x3E) | 1))
+    if (reply.items[0] != (mask & 0xFFFF) || reply.items[1] != ((enables & 0xFE) | 1))
       Report::get().fail("TRACE_CHAN_MASK %08x and TRACE_TRIG_EN %08x after writes of %08x and %08x", reply.items[0],
                          reply.items[1], mask, enables);
   });
