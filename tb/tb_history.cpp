@@ -29,7 +29,10 @@ const char* const kLevelNames[2] = {"server", "OPU1"};
 
 constexpr uint64_t kMarkLag = 64;     // framer frame start to its frame mark
 constexpr uint64_t kUpdateLag = 64;   // frame mark to the bins and HIST_INTERVALS
-constexpr uint64_t kTriggerLag = 64;  // framer frame start to limit_trigger, see the testbench reference
+// The trace unit sees a frame start one cycle after the framer and takes a
+// history trigger through a register, so a pulse 63 cycles after the framer's
+// frame start acts 64 cycles after the trace unit's.
+constexpr uint64_t kTriggerLag = 63;
 constexpr uint64_t kRunSlack = 2;     // chan_buffer state to chan_run at the unit
 constexpr int kBinsPerRequest = 31;   // with HIST_INTERVALS before and after, 64 reads
 constexpr size_t kChoiceLimit = 10;
@@ -562,7 +565,7 @@ std::array<int32_t, 6> HistoryCheck::limits_at(uint64_t cycle, bool* either) con
   *either = false;
   for (const LimitWrite& write : limit_writes_) {
     if (write.window.high < cycle) limits = write.limits;
-    else if (write.window.low <= cycle + kTriggerLag) *either = true;
+    else if (write.window.low <= cycle + kTriggerLag + 1) *either = true;
   }
   return limits;
 }

@@ -1649,36 +1649,40 @@ void Harness::reset_domain(const std::vector<int>& domains, uint32_t bits, bool 
 
   mgmt_pending_ += 1;
   step_pending_ += 1;
-  if (!held) {
-    // with history_reads the request held over a core reset reads the history registers
-    std::vector<eth::Request> burst = {write_request({{kRegDomainReset, bits}})};
-    std::vector<std::shared_ptr<Access>> history;
-    if (history_reads) {
-      burst.push_back(read_request(history_->reset_reads()));
-      history = expect_request(burst.back());
-    }
-    expect_all();
-    burst.push_back(write_request({{kRegScratch, pattern}}));
-    burst.push_back(read_request(reads));
+  if (!held && history_reads) {
+    // The read of the history registers is the request held over the core
+    // reset. Further requests behind it would find its long reply still in
+    // the transmit queue and lose their own replies.
+    eth::Request read = read_request(history_->reset_reads());
+    std::vector<std::shared_ptr<Access>> accesses = expect_request(read);
     uint16_t sequence = host_->sequence();
-    uint16_t extra = history_reads ? 1 : 0;
-    step_pending_ += 2 + extra;
-    mgmt_pending_ += 2 + extra;
-    host_->burst(burst,
-                 [this, first, domains, sequence, check_reads, extra, history](const eth::Reply& reply) {
-                   uint16_t index = static_cast<uint16_t>(reply.sequence - sequence);
-                   if (index == 1 && extra) {
-                     if (reply_ok(reply, "history read behind the reset write")) {
-                       accesses_done(history, "history read behind the reset write");
-                       if (reply.attempts != 1)
-                         Report::get().fail("history read behind the reset write needed %u copies", reply.attempts);
-                       history_->reset_reads_done(reply.items);
-                     }
-                     --mgmt_pending_;
-                     --step_pending_;
-                     return;
+    host_->burst({write_request({{kRegDomainReset, bits}}), read},
+                 [this, domains, sequence, accesses](const eth::Reply& reply) {
+                   if (reply.sequence == sequence) {
+                     for (int d : domains) reset_reply(d, reply, "reset write");
+                   } else if (reply_ok(reply, "history read behind the reset write")) {
+                     accesses_done(accesses, "history read behind the reset write");
+                     if (reply.attempts != 1)
+                       Report::get().fail("history read behind the reset write needed %u copies", reply.attempts);
+                     history_->reset_reads_done(reply.items);
+                     interrupt_end({0, 1, 2, 3}, false);
                    }
-                   index = static_cast<uint16_t>(index - (index > 1 ? extra : 0));
+                   --mgmt_pending_;
+                   --step_pending_;
+                 });
+    step_pending_ += 1;
+    mgmt_pending_ += 1;
+    return;
+  }
+  if (!held) {
+    expect_all();
+    uint16_t sequence = host_->sequence();
+    step_pending_ += 2;
+    mgmt_pending_ += 2;
+    host_->burst({write_request({{kRegDomainReset, bits}}), write_request({{kRegScratch, pattern}}),
+                  read_request(reads)},
+                 [this, first, domains, sequence, check_reads](const eth::Reply& reply) {
+                   uint16_t index = static_cast<uint16_t>(reply.sequence - sequence);
                    if (index == 0) {
                      for (int d : domains) reset_reply(d, reply, "reset write");
                    } else if (index == 1) {
