@@ -118,7 +118,7 @@ TB_PLANT_CI   := jc_single_copy fixed_stuff_kept bridge_not_centered monitor_fas
                  bridge_rdata_flipped kept_reply_ignored raw_halves_swapped event_level_lost \
                  row_miss_as_hit odu1_loss_after_six align_missing_marker_kept \
                  lock_errors_never_expire full_buffer_committed first_cycle_skipped \
-                 mdio_turnaround_driven raw_gap_not_flagged
+                 mdio_turnaround_driven raw_gap_not_flagged hist_length_equal
 
 # $(1) row identifiers, $(2) folder of the copies and results
 TB_PLANT_DIR ?= $(TB_BUILD)/plant

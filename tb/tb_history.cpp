@@ -34,7 +34,7 @@ constexpr uint64_t kUpdateLag = 64;   // frame mark to the bins and HIST_INTERVA
 // frame start acts 64 cycles after the trace unit's.
 constexpr uint64_t kTriggerLag = 63;
 constexpr uint64_t kRunSlack = 2;     // chan_buffer state to chan_run at the unit
-constexpr int kBinsPerRequest = 31;   // with HIST_INTERVALS before and after, 64 reads
+constexpr int kBinsPerRequest = 30;   // with HIST_INTERVALS around them and a second HIST_BIN_FLAG, 63 reads
 constexpr size_t kChoiceLimit = 10;
 constexpr int kResetBins = 12;
 
@@ -157,7 +157,7 @@ int64_t HistoryCheck::start_before(const Port& port, uint64_t cycle) const {
 }
 
 void HistoryCheck::frame_start(int p, bool in_frame) {
-  if (p < 0 || p >= otn::kPorts) return;
+  if (p < 0 || p >= otn::kPorts || !hooks_.powered()) return;
   Port& port = this->port(p);
   Start start;
   start.cycle = hooks_.cycle();
@@ -169,7 +169,7 @@ void HistoryCheck::frame_start(int p, bool in_frame) {
 }
 
 void HistoryCheck::unit_pulses(uint32_t marks, uint32_t triggers) {
-  if (!used_) return;
+  if (!used_ || !hooks_.powered()) return;
   uint64_t now = hooks_.cycle();
   for (int p = 0; p < otn::kPorts; ++p) {
     if (!((marks >> p) & 1)) continue;
@@ -185,9 +185,9 @@ void HistoryCheck::unit_pulses(uint32_t marks, uint32_t triggers) {
       mark.start = -1;
     } else {
       Start& start = port.starts[static_cast<size_t>(i)];
-      if (!start.in_frame || i == 0 || !port.starts[static_cast<size_t>(i - 1)].in_frame)
-        Report::get().fail("port %d: frame mark at core cycle %llu for the frame start at %llu, which does not join "
-                           "two frames in frame", p, static_cast<unsigned long long>(now),
+      if (!start.in_frame)
+        Report::get().fail("port %d: frame mark at core cycle %llu for the frame start at %llu, which begins a frame "
+                           "out of frame", p, static_cast<unsigned long long>(now),
                            static_cast<unsigned long long>(start.cycle));
       if (start.mark >= 0)
         Report::get().fail("port %d: second frame mark at core cycle %llu for the frame start at %llu", p,
@@ -422,12 +422,6 @@ HistoryCheck::Expected HistoryCheck::expected(int p, const Timeline& line, int64
                                               int level) const {
   const Port& port = ports_[static_cast<size_t>(p)];
   Expected out;
-  if (hooks_.mode_10g(p) && (index != 0 || level == 1)) {
-    out.zero = true;
-    out.counts_known = true;
-    return out;
-  }
-
   uint64_t first = mark_cycle(port, line, interval - 1);
   uint64_t last = mark_cycle(port, line, interval);
   int channel = 4 * p + index;
@@ -437,6 +431,10 @@ HistoryCheck::Expected HistoryCheck::expected(int p, const Timeline& line, int64
     out.flag = 0;
   else
     out.flag = 2;
+  if (hooks_.mode_10g(p) && (index != 0 || level == 1)) {
+    out.counts_known = true;
+    return out;
+  }
 
   // the interval holds the frames from the one after the mark that ended the
   // last interval, or the first frame in frame after the reset
@@ -543,7 +541,7 @@ void HistoryCheck::check_bin(const BinRead& read, const std::vector<Timeline>& l
   if (chosen->flag == 2) ++bins_flag_either_;
 }
 
-// Every frame start that joins two frames in frame must get one mark within kMarkLag cycles.
+// Every frame start in frame must get one mark within kMarkLag cycles.
 void HistoryCheck::check_marks(int p, uint64_t now) {
   if (!used_ || !bound_) return;
   Port& port = this->port(p);
@@ -551,8 +549,7 @@ void HistoryCheck::check_marks(int p, uint64_t now) {
     size_t i = port.marks_checked;
     const Start& start = port.starts[i];
     if (start.cycle + kMarkLag >= now) break;
-    bool joins = start.in_frame && i > 0 && port.starts[i - 1].in_frame;
-    if (joins && start.mark < 0 && port.anchor_failures++ < 4)
+    if (start.in_frame && start.mark < 0 && port.anchor_failures++ < 4)
       Report::get().fail("port %d: no frame mark within %llu cycles of the frame start at core cycle %llu", p,
                          static_cast<unsigned long long>(kMarkLag), static_cast<unsigned long long>(start.cycle));
     ++port.marks_checked;
@@ -720,7 +717,8 @@ void HistoryCheck::limits_write(const std::vector<std::string>& args) {
 
 // Each port's 128 bins are read in address order after one write of
 // HIST_BIN_ADDR, with HIST_INTERVALS of the port read before and after every
-// 31 bins, as a host tells which intervals a read saw.
+// 30 bins, as a host tells which intervals a read saw. HIST_BIN_FLAG is read
+// once more after the last of them and must not change.
 void HistoryCheck::history_check(const std::vector<int>& ports) {
   auto intervals = [this](int p) {
     ++pending_;
@@ -736,8 +734,9 @@ void HistoryCheck::history_check(const std::vector<int>& ports) {
     hooks_.reg(true, kRegHistBinAddr, base, [this](uint32_t, uint64_t, uint64_t) { --pending_; });
     for (uint32_t first = 0; first < 128; first += kBinsPerRequest) {
       intervals(p);
+      std::shared_ptr<BinRead> read;
       for (uint32_t address = base + first; address < base + std::min(first + kBinsPerRequest, 128u); ++address) {
-        auto read = std::make_shared<BinRead>();
+        read = std::make_shared<BinRead>();
         read->address = address;
         pending_ += 2;
         hooks_.reg(false, kRegHistBinData, 0, [this, read](uint32_t data, uint64_t present, uint64_t ack) {
@@ -752,6 +751,13 @@ void HistoryCheck::history_check(const std::vector<int>& ports) {
           --pending_;
         });
       }
+      ++pending_;
+      hooks_.reg(false, kRegHistBinFlag, 0, [this, read](uint32_t data, uint64_t, uint64_t) {
+        if (data != read->flag)
+          Report::get().fail("HIST_BIN_FLAG reads %08x and then %08x with no read of HIST_BIN_DATA between", read->flag,
+                             data);
+        --pending_;
+      });
       intervals(p);
     }
     ++pending_;

@@ -19,6 +19,7 @@ using RegDone = std::function<void(uint32_t data, uint64_t present, uint64_t ack
 struct HistoryHooks {
   std::function<void(bool write, uint32_t addr, uint32_t data, RegDone done)> reg;
   std::function<uint64_t()> cycle;
+  std::function<bool()> powered;  // por_n released
   std::function<bool()> idle;
   std::function<bool(int port)> mode_10g;
   std::function<bool(int port)> active;

@@ -734,6 +734,7 @@ Harness::Harness(const Case& spec, VerilatedContext* context)
   HistoryHooks hooks;
   hooks.reg = [this](bool write, uint32_t addr, uint32_t data, RegDone done) { reg(write, addr, data, done); };
   hooks.cycle = [this]() { return core_cycle_; };
+  hooks.powered = [this]() { return dut_->por_n != 0; };
   hooks.idle = [this]() { return reg_idle(); };
   hooks.mode_10g = [this](int p) { return spec_.config.mode_10g[static_cast<size_t>(p)]; };
   hooks.active = [this](int p) { return spec_.active[static_cast<size_t>(p)]; };
