@@ -34,6 +34,12 @@ Structure
      - client lane decoding, payload comparison, marker and lane checks
    * - ``tb/tb_events.cpp``
      - comparison of justification decisions
+   * - ``tb/tb_history.cpp``
+     - comparison of the history bins, ``HIST_INTERVALS`` and the limit
+       triggers of ``chan_history`` with the model's decisions
+   * - ``tb/tb_history.sv``
+     - probes on the frame starts of ``port_align`` and on the frame marks
+       and limit triggers of ``chan_history``
    * - ``tb/tb_stall.h``
      - idle runs inserted on line lanes
    * - ``tb/tb_trace.cpp``
@@ -200,7 +206,8 @@ Comparisons
        the wrap is read from 384 words before the buffer end, so one read
        crosses the end and continues at word 0.
    * - status and alarms
-     - At the end ``FIFO_ALARM`` and ``COUNTER_OVERRUN`` must be zero.
+     - At the end ``FIFO_ALARM``, ``COUNTER_OVERRUN`` and ``HIST_OVERRUN``
+       must be zero.
        ``CHAN_STATUS`` bit 3 and ``CHAN_FREQ`` of every channel with a
        model must equal the model's lock and frequency word. A sample that
        lands within 8 core cycles before the read, or during it, lets the
@@ -356,6 +363,116 @@ cycle of the write must be in the new mapping, must belong to the first
 such frame, and must carry the MFAS of the first frame that the line sends
 in the new mapping. Every decision of an earlier frame must be in the old
 mapping. Each change that passes counts one in the total ``takeovers``.
+
+Justification history
+~~~~~~~~~~~~~~~~~~~~~
+
+``tb/tb_history.cpp`` predicts every bin of ``chan_history`` from the
+model's decisions. The model's receiver gives each decision the ODU2 frame
+of the port that carried its JC3 copy. Every decision that the decision
+comparison matches adds its stuff bytes to that frame, at the channel and
+level of the decision. A decision that the comparison drops while it
+searches after an interruption is kept with its cycle. The counts of a bin
+whose interval holds such a decision are not predicted (total
+``history_unpredicted``), and its flag is still compared.
+
+A probe on ``port_align`` reports every frame start at its output
+(``odu_valid`` with ``odu_index`` 0) and whether the frame that begins is in
+frame. The server-level decision of model frame ``F`` arrives within the
+frame that started last before it, so that frame start is frame ``F``, and
+the frame starts in frame around it are numbered on from there. Every frame
+start in frame must be followed within 64 cycles by exactly one frame mark
+at the input of ``chan_history``, and no mark may come otherwise.
+
+The harness counts the intervals from these marks as the specification
+gives (section "Intervals"). Each mark counts one, and the mark at which the
+count reaches ``HIST_INTERVAL`` ends the interval. Interval ``j`` holds the
+model frames from the one that begins at the mark that ended interval
+``j - 1`` up to the frame before the one that begins at its own ending
+mark. The first counted frame after a core reset is the first frame start
+in frame after the reset, as the probe reports it. Its own start is the
+first mark, so the first interval holds one frame fewer than
+``HIST_INTERVAL``. A write of ``HIST_INTERVAL`` takes effect in some cycle
+from two cycles after the earliest cycle in which ``chan_history`` can have
+taken the request (7 cycles before the acknowledge, and not before the
+request) to the cycle before the acknowledge. A mark inside that window may
+be counted with either length, so the harness keeps both outcomes and
+drops each one that a later read of ``HIST_INTERVALS`` contradicts.
+
+The not-in-run flag is predicted from the channel state that the
+``chan_buffer`` checker reports. It must be set when the channel was out of
+run in a cycle more than two cycles inside the marks of the interval, clear
+when the channel was in run from two cycles before the first mark to two
+cycles after the last, and may be either otherwise. Bins of a 10G port hold
+zero counts at the OPU1 level and at channels ``4p+1`` to ``4p+3``, with the
+channel's own flag.
+
+A read of ``HIST_BIN_DATA`` is placed by its request and acknowledge
+cycles. Every interval whose ending mark came more than 64 cycles before
+the request counts as written, and an interval that ended before the
+acknowledge may have been written. The bin must equal, counts and flag
+together, one of the intervals of its index that this allows, or zero if
+none has ended since the core reset. A read of ``HIST_INTERVALS`` must
+likewise equal the interval count and frame count after one of the marks
+that the same window allows. ``HIST_BIN_FLAG`` must carry the address of
+the bin read in bits 24:16 and keep its value over the second read that
+ends each group of 30 bins.
+
+At each interval end the net justification of every compared level is
+judged against the limits that the case wrote, or their reset values. A
+limit write whose effect window overlaps the 64 cycles after the frame
+start that ends the interval allows either result, and a channel whose bin
+is predicted flagged is not judged. ``limit_trigger`` of ``chan_history``
+must pulse once for every channel judged outside, within 63 cycles after
+the framer's frame start that ends the interval, and at no other time. The
+trace unit sees that frame start one cycle after the framer and registers
+the history triggers once, so source 7 then acts within the 64 cycles that
+the interface reference allows.
+
+``reset core history`` sends one read of 64 history registers right behind
+the core reset write: twelve bins from bin address 0, each with its
+``HIST_BIN_FLAG``, then ``HIST_BIN_ADDR``, ``HIST_INTERVAL``, the four
+``HIST_INTERVALS``, the six limits, ``HIST_OVERRUN``, every ``SLIP_COUNT``
+and ``LAST_SLIP`` of channels 0 to 10. After ``core_clock_hold`` this read
+is held at the bridge, and its acknowledge must come 3 to 7 cycles after
+the reset ends. Every item must read its reset value. No request follows it
+in the burst, because the reply of a request right behind would find the
+long reply of the read in the transmit queue and be dropped.
+
+.. list-table:: History totals
+   :header-rows: 1
+
+   * - Total
+     - Counts
+   * - ``history_bins``
+     - bins compared
+   * - ``history_nonzero``, ``history_flagged``, ``history_zero``
+     - bins read with a nonzero count, with the flag set, and never
+       written since the core reset
+   * - ``history_either``, ``history_flag_either``
+     - bins read while an interval end could still write them, and bins
+       whose flag may be either
+   * - ``history_wrapped``
+     - bins that held an interval of number 16 or more
+   * - ``history_unpredicted``
+     - bins whose counts were not predicted
+   * - ``history_anchors``, ``history_marks``
+     - reads of ``HIST_INTERVALS`` compared, frame marks seen
+   * - ``history_triggers``, ``history_quiet``, ``history_triggers_either``
+     - channels and interval ends with a predicted trigger seen, with no
+       trigger predicted or seen, and with either allowed
+   * - ``history_passed``, ``history_reached``
+     - writes of ``HIST_INTERVAL`` whose interval ended at the next mark
+       because its count had passed the new length, and those whose
+       interval ran on to the new length
+   * - ``history_reset_reads``, ``history_overrun_reads``
+     - registers read behind a core reset, reads of ``HIST_OVERRUN``
+
+The frame marks, the limit triggers and the ``history_`` totals are judged
+only in a case that has a history step. The intervals follow the marks at
+the unit's input, so a fault that moves every mark of a port alike shows
+only through the mark rules above. The ``HIST_OVERRUN`` read at the end is
+made in every case.
 
 MDIO and PHY reset
 ~~~~~~~~~~~~~~~~~~
@@ -519,7 +636,9 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
        the other resets whose held frame was answered at once.
        ``held_taken`` counts the accesses held over a core reset whose
        ``reg_ack`` came exactly the slave's latency (3 cycles for
-       ``core_regs``, 2 for ``trace_ctrl``) after the reset ended
+       ``core_regs``, 2 for ``trace_ctrl``, 3 to 7 for ``chan_history``)
+       after the reset ended. The ``history_`` totals are given under
+       Justification history
 
 .. list-table:: Steps
    :header-rows: 1
@@ -534,6 +653,9 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
    * - ``reset core|tx|sdram|eth_rx|eth_tx``, ``reset rx LIST``
      - write the domain bits of ``DOMAIN_RESET`` and make the accesses
        around the reset given under domain resets
+   * - ``reset core history``
+     - as ``reset core``, but the request behind the reset write is the
+       read of the history registers given under Justification history
    * - ``stop_clock LIST``, ``start_clock LIST``
      - stop or restart line clocks
    * - ``lane_error LIST TIME``
@@ -685,7 +807,7 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
    * - ``trace_arm ENABLES MASK POST``
      - write ``TRACE_CTRL`` for event mode, ``TRACE_CHAN_MASK``,
        ``TRACE_TRIG_EN`` and ``TRACE_POST_COUNT``, read the mask and enables
-       back (bit 0 of the enables reads 1, bits 31:6 read 0) and write the
+       back (bit 0 of the enables reads 1, bits 31:8 read 0) and write the
        start command
    * - ``trace_expect running [disagree] [invalid]``
      - ``TRACE_STATUS`` bits 11:0 must show only running and the SDRAM
@@ -705,6 +827,17 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
        image is read through the back door. The words before
        ``TRACE_GAP_ADDR`` must be one run of line data, at most 256 zero
        words may follow, and every word after them must be one later run
+   * - ``history_interval N``
+     - write ``HIST_INTERVAL`` with ``N`` (0 to 65535) and read it back
+   * - ``history_limits LEVEL LOW HIGH ...``
+     - write the low and high limits of each level named (``odtu``,
+       ``opu1`` or ``opu2``, -65536 to 65535), then read all six limit
+       registers back as 17-bit values with bits 31:17 copying bit 16
+   * - ``history_check [LIST]``
+     - read every bin of the ports (by default every port whose clock
+       runs) with ``HIST_INTERVALS`` around each 30 bins, then
+       ``HIST_BIN_ADDR`` and ``HIST_OVERRUN``, and compare as given under
+       Justification history
 
 .. list-table:: Management checks
    :header-rows: 1
@@ -800,7 +933,7 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
      - every trace register from 0x400 to 0x42C and 0x430 and 0x4FC read
        at reset, after writes of ones and after writes of zeros
        (``TRACE_CMD`` written with 0): reserved bits read 0,
-       ``TRACE_TRIG_EN`` reads 0x3F and then 0x1, the read-only registers,
+       ``TRACE_TRIG_EN`` reads 0xFF and then 0x1, the read-only registers,
        0x430 and 0x4FC keep their values, ``SDRAM_STATUS`` reads 1 and
        ``TRACE_STATUS`` 0x10. Then a start and trigger in one write with a
        post count of 64, 100 us later 0x414 to 0x42C read 0, the shadow of
@@ -1094,11 +1227,41 @@ harness takes the same width as ``TB_TRACE_ADDR_WIDTH``.
    * - ``trace_gap``
      - raw capture of port 0 across a line-receive reset of that port,
        checked with ``trace_check gap``
+   * - ``hist_corners_dense``
+     - every history bin of two tributary and two 10G ports at the
+       ±20 ppm corners with dense stuffing and an interval of three frames,
+       read twice, the second time after the ring of 16 bins has wrapped
+   * - ``hist_corners_random``
+     - the same with every legal justification drawn at random, an
+       interval of five frames and the 10G corners that
+       ``hist_corners_dense`` leaves out
+   * - ``hist_ring_advance``
+     - bins read while the ring advances at an interval of one frame, each
+       read whole and placed by ``HIST_INTERVALS`` (DR29)
+   * - ``hist_not_in_run``
+     - an ODU1 frame loss on channel 1 and a mapping change on channel 6,
+       whose bins of the intervals that hold the restart are flagged not in
+       run while every other bin stays clear
+   * - ``hist_interval_write``
+     - ``HIST_INTERVAL`` written twelve times while intervals run, also
+       with 0, so that intervals end both at the next frame start and at the
+       new length
+   * - ``hist_core_reset``
+     - the history registers read in the first cycle after a core reset,
+       every bin zero after it, and the intervals counted again from the
+       first frame in frame
+   * - ``hist_limits``
+     - limits from the specification's ranges at ±20 ppm for an interval of
+       64 frames with no trigger, a client at +900 ppm that fires source 7
+       on its channel, and windows that exclude zero at the levels that a
+       port mode does not compare with no trigger from them (DR27)
 
-The fill assertions of every case cover DR5. A host clear of a counter in the cycle of
-a hardware increment is not aimed at the top level, because the line
-traffic sets the event cycles. The register unit test covers it for every
-counter kind and alarm register.
+The fill assertions of every case cover DR5, and the reads of
+``COUNTER_OVERRUN`` and ``HIST_OVERRUN`` at the end of every case cover
+DR28, the cases with dense justification included. A host clear of a
+counter in the cycle of a hardware increment is not aimed at the top level,
+because the line traffic sets the event cycles. The register unit test
+covers it for every counter kind and alarm register.
 
 Only ``dpll_lock`` and ``dpll_unlock`` keep channels in run for the 64
 samples that DPLL lock needs, and only ``dpll_unlock``, ``dpll_saturation``
@@ -1422,6 +1585,36 @@ Every row is listed here.
      - ``trace_store.sv``
      - ``trace_registers``
      - a start and stop in one write leave the capture running
+   * - ``hist_end_window_earlier``
+     - ``chan_history.sv``
+     - ``hist_corners_dense``
+     - an event that arrives while the bins of an ended interval are
+       written counts in that interval
+   * - ``hist_ring_of_eight``
+     - ``chan_history.sv``
+     - ``hist_corners_random``
+     - the ring of bins has 8 entries
+   * - ``hist_shadow_every_read``
+     - ``chan_history.sv``
+     - ``hist_ring_advance``
+     - the bin shadow is taken again at every read
+   * - ``hist_length_equal``
+     - ``chan_history.sv``
+     - ``hist_interval_write``
+     - an interval whose count has passed a new ``HIST_INTERVAL`` never ends
+   * - ``hist_unwritten_bin_read``
+     - ``chan_history.sv``
+     - ``hist_core_reset``
+     - the bin that the next interval end writes reads its RAM word before
+       the ring has wrapped
+   * - ``hist_not_run_last_cycle``
+     - ``chan_history.sv``
+     - ``hist_not_in_run``
+     - the not-in-run flag takes only the last cycle of the interval
+   * - ``hist_limit_levels_swapped``
+     - ``chan_history.sv``
+     - ``hist_limits``
+     - the ODTU12 and OPU1 levels are compared with each other's limits
 
 Unit testbenches
 ----------------

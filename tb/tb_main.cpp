@@ -3195,11 +3195,11 @@ void Harness::mgmt_address_change() {
 // Every unmapped address reads as zero and ignores writes. Those below 0x500
 // cross to the core and the rest must not, which the bridge probe checks.
 void Harness::mgmt_unmapped_reads() {
-  const std::vector<uint32_t> unmapped = {0x050,      0x07C,      0x320,      0x3FC,      0x005,      0x103,
+  const std::vector<uint32_t> unmapped = {0x050,      0x07C,      0x35C,      0x37C,      0x005,      0x103,
                                           0x430,      0x4FC,      0x411,      0x500,      0x6A4,      0x7FC,
                                           0x801,      0x80A,      0x838,      0x83C,      0x8FC,      0x904,
                                           0xFFC,      0x00001000, 0x80000004, 0xFFFFF808};
-  const std::vector<uint32_t> written = {0x005, 0x050, 0x3FC, 0x401, 0x409, 0x4FC, 0x600, 0x801,
+  const std::vector<uint32_t> written = {0x005, 0x050, 0x37C, 0x401, 0x409, 0x4FC, 0x600, 0x801,
                                          0x8FC, 0xA00, 0x00001408, 0x80000004, 0xFFFFF800};
   uint32_t pattern = static_cast<uint32_t>(random_());
   std::vector<Stage> stages;
@@ -5455,7 +5455,7 @@ void Harness::trace_registers_check() {
     mgmt_write(writes, "trace registers written with ones");
     mgmt_read(addresses, "trace registers after ones", [check_all, next](const eth::Reply& reply) {
       check_all("trace registers after ones",
-                {0x31, 0, 0xFFFF, 0x3F, kStatusSdramReady, 0, 0, 0, 0xFFFFFFFF, 0, 1, 0, 0, 0})(reply);
+                {0x31, 0, 0xFFFF, 0xFF, kStatusSdramReady, 0, 0, 0, 0xFFFFFFFF, 0, 1, 0, 0, 0})(reply);
       next();
     });
   });
