@@ -1,6 +1,6 @@
 TB_BUILD      := $(BUILD)/tb
 TB_RTL        := $(RTL_ALL)
-TB_CHECKS     := tb/tb_checks.sv tb/tb_slip.sv tb/tb_public.vlt
+TB_CHECKS     := tb/tb_checks.sv tb/tb_slip.sv tb/tb_history.sv tb/tb_public.vlt
 TB_SOURCES    := $(sort $(wildcard tb/*.cpp))
 TB_HEADERS    := $(sort $(wildcard tb/*.h))
 TB_CI_CASES   := $(sort $(wildcard tests/cases/tb/ci/*.case))
@@ -118,7 +118,7 @@ TB_PLANT_CI   := jc_single_copy fixed_stuff_kept bridge_not_centered monitor_fas
                  bridge_rdata_flipped kept_reply_ignored raw_halves_swapped event_level_lost \
                  row_miss_as_hit odu1_loss_after_six align_missing_marker_kept \
                  lock_errors_never_expire full_buffer_committed first_cycle_skipped \
-                 mdio_turnaround_driven raw_gap_not_flagged
+                 mdio_turnaround_driven raw_gap_not_flagged hist_length_equal
 
 # $(1) row identifiers, $(2) folder of the copies and results
 TB_PLANT_DIR ?= $(TB_BUILD)/plant

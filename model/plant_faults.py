@@ -57,6 +57,7 @@ FAULTS = [
     ("slip_odu1", "receive.cpp", "if (mf_locked && !mode_10g)", "if (false)"),
     ("slip_cause", "line_port.cpp", "edge + static_cast<uint64_t>(encoders[static_cast<size_t>(lane)].bits_queued() / 2)",
      "edge"),
+    ("carrier", "receive.cpp", "event.carrier = frame_count - 1;", "event.carrier = frame_count - 1 - (level == JcLevel::kOpu1);"),
 ]
 
 

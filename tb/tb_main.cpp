@@ -27,6 +27,7 @@
 #include "tb_client.h"
 #include "tb_mdio.h"
 #include "tb_events.h"
+#include "tb_history.h"
 #include "tb_limits.h"
 #include "tb_report.h"
 #include "tb_row_miss.h"
@@ -131,6 +132,7 @@ constexpr size_t kBatchLimit = 64;           // registers in one request
 constexpr uint64_t kFirstCycleLimit = 1;     // core cycles from the core reset end to the held request
 constexpr uint64_t kCoreRegsAckLatency = 3;  // cycles from a request taken to its reg_ack
 constexpr uint64_t kTraceAckLatency = 2;
+constexpr uint64_t kHistoryAckLatency[2] = {3, 7};  // chan_history, least and most
 constexpr uint32_t kTraceChunk = 256;
 constexpr uint32_t kFirstReadWords = 16;     // trace read held over an sdram reset
 constexpr uint32_t kKeptReadLimit = 2048;    // words of a kept capture read back after an sdram reset
@@ -346,7 +348,7 @@ class Harness {
   bool reg_idle() const { return reg_ops_.empty() && !batch_active_ && mgmt_pending_ == 0 && host_->idle(); }
   void expect_access(const std::shared_ptr<Access>& access) { core_expected_.push_back(access); }
   void program();
-  void reset_domain(const std::vector<int>& domains, uint32_t bits);
+  void reset_domain(const std::vector<int>& domains, uint32_t bits, bool history_reads = false);
   void reset_reply(int domain, const eth::Reply& reply, const char* what);
   void status_after_rx_reset(int port, const eth::Reply& reply, size_t item);
   void hold_host_until(int domain);
@@ -609,6 +611,7 @@ class Harness {
   std::vector<std::unique_ptr<StreamCheck>> port_streams_;
   std::vector<std::unique_ptr<EventCheck>> odtu_checks_;
   std::vector<std::unique_ptr<EventCheck>> opu_checks_;
+  std::unique_ptr<HistoryCheck> history_;
   std::array<ChannelDpll, otn::kChannels> dpll_;
   std::vector<EventRecord> event_log_;
   std::array<std::array<ClearWindow, kCounters>, otn::kChannels> counter_clear_;
@@ -747,10 +750,26 @@ Harness::Harness(const Case& spec, VerilatedContext* context)
   sdram_model_.reset(new sdram::SdramModel(sdram::SdramTiming::at(1e9 / kSdramClockHz)));
   sdram_model_->set_log(nullptr);
 
+  HistoryHooks hooks;
+  hooks.reg = [this](bool write, uint32_t addr, uint32_t data, RegDone done) { reg(write, addr, data, done); };
+  hooks.cycle = [this]() { return core_cycle_; };
+  hooks.powered = [this]() { return dut_->por_n != 0; };
+  hooks.idle = [this]() { return reg_idle(); };
+  hooks.mode_10g = [this](int p) { return spec_.config.mode_10g[static_cast<size_t>(p)]; };
+  hooks.active = [this](int p) { return spec_.active[static_cast<size_t>(p)]; };
+  bool history_used = false;
+  for (const Step& step : spec_.steps)
+    history_used = history_used || HistoryCheck::handles(step.verb) || (step.verb == "reset" && step.args.size() == 2);
+  history_.reset(new HistoryCheck(hooks, history_used));
   for (int c = 0; c < otn::kChannels; ++c) {
     channel_streams_.emplace_back(new StreamCheck("client " + std::to_string(c)));
     odtu_checks_.emplace_back(new EventCheck("ODTU12/OPU2 decisions of channel " + std::to_string(c)));
     opu_checks_.emplace_back(new EventCheck("OPU1 decisions of channel " + std::to_string(c)));
+    for (int level = 0; level < 2; ++level)
+      (level == 0 ? odtu_checks_ : opu_checks_).back()->observe(
+          [this, c, level](const RtlEvent& event, const otn::JcEvent* model) {
+            history_->decision(c, level, event, model);
+          });
   }
   for (int p = 0; p < otn::kPorts; ++p) port_streams_.emplace_back(new StreamCheck("10G client of port " + std::to_string(p)));
   for (int p = 0; p < otn::kPorts; ++p) attach_port(p);
@@ -946,6 +965,7 @@ void Harness::chan_state(int id, int state, int follow, uint32_t f_nominal, uint
   if (c < 0 || c >= otn::kChannels) return;
   ChannelDpll& channel = dpll_[static_cast<size_t>(c)];
   int previous = channel.state;
+  history_->channel_state(c, state);
   if (trace_expect_.active()) {
     ExpectedRecord record;
     record.cycle = core_cycle_;
@@ -1046,6 +1066,7 @@ void Harness::resets(int core_rst_n, int rx_rst_n, int tx_rst_n, int sdram_rst_n
     if (core_rst_n_ && !core_rst_n) {
       ++core_resets_seen_;
       slips_.core_reset();
+      history_->core_reset();
       for (ChannelDpll& channel : dpll_) {
         channel.model.reset();
         channel.ran = false;
@@ -1604,7 +1625,7 @@ void Harness::program() {
 // Resets of the SDRAM and Ethernet domains would lose a frame on the wire, so
 // there the host waits for the reply and then holds its next frame until the
 // reset ends, and starts it in the first eth_rx_clk cycle after.
-void Harness::reset_domain(const std::vector<int>& domains, uint32_t bits) {
+void Harness::reset_domain(const std::vector<int>& domains, uint32_t bits, bool history_reads) {
   bool held = false;
   for (int d : domains) {
     DomainReset& domain = domains_[static_cast<size_t>(d)];
@@ -1652,6 +1673,31 @@ void Harness::reset_domain(const std::vector<int>& domains, uint32_t bits) {
 
   mgmt_pending_ += 1;
   step_pending_ += 1;
+  if (!held && history_reads) {
+    // The read of the history registers is the request held over the core
+    // reset. Further requests behind it would find its long reply still in
+    // the transmit queue and lose their own replies.
+    eth::Request read = read_request(history_->reset_reads());
+    std::vector<std::shared_ptr<Access>> accesses = expect_request(read);
+    uint16_t sequence = host_->sequence();
+    host_->burst({write_request({{kRegDomainReset, bits}}), read},
+                 [this, domains, sequence, accesses](const eth::Reply& reply) {
+                   if (reply.sequence == sequence) {
+                     for (int d : domains) reset_reply(d, reply, "reset write");
+                   } else if (reply_ok(reply, "history read behind the reset write")) {
+                     accesses_done(accesses, "history read behind the reset write");
+                     if (reply.attempts != 1)
+                       Report::get().fail("history read behind the reset write needed %u copies", reply.attempts);
+                     history_->reset_reads_done(reply.items);
+                     interrupt_end({0, 1, 2, 3}, false);
+                   }
+                   --mgmt_pending_;
+                   --step_pending_;
+                 });
+    step_pending_ += 1;
+    mgmt_pending_ += 1;
+    return;
+  }
   if (!held) {
     expect_all();
     uint16_t sequence = host_->sequence();
@@ -1968,6 +2014,7 @@ void Harness::begin_step(const Step& step) {
   Report::get().note("step %d: %s %s", step.line, step.verb.c_str(), a.empty() ? "" : a[0].c_str());
   if (lane_step(step.verb)) return begin_lane_step(step);
   if (slip_verb(step.verb)) return slip_step(step);
+  if (HistoryCheck::handles(step.verb)) return history_->begin(step);
 
   if (step.verb == "wait") {
     step_deadline_ = now_ + to_fs(parse_time(a[1]));
@@ -2102,7 +2149,7 @@ void Harness::begin_step(const Step& step) {
       bits |= 1u << d;
       reset_started_[static_cast<size_t>(d)] = 1 + domains_[static_cast<size_t>(d)].count;
     }
-    reset_domain(domains, bits);
+    reset_domain(domains, bits, a.size() == 2 && a[1] == "history");
   } else if (step.verb == "access_after_reset") {
     // the host's next frame waits for the end of a line-receive reset that the clock monitor holds
     int port = parse_list(a[1], otn::kPorts).front();
@@ -2285,6 +2332,7 @@ bool Harness::step_done(const Step& step) {
   const auto& a = step.args;
   if (lane_step(step.verb)) return lane_step_done(step);
   if (slip_verb(step.verb)) return slip_step_done(step);
+  if (HistoryCheck::handles(step.verb)) return history_->done(step);
 
   if (step.verb == "wait") {
     if (wait_phase_ == 0) {
@@ -3178,11 +3226,11 @@ void Harness::mgmt_address_change() {
 // Every unmapped address reads as zero and ignores writes. Those below 0x500
 // cross to the core and the rest must not, which the bridge probe checks.
 void Harness::mgmt_unmapped_reads() {
-  const std::vector<uint32_t> unmapped = {0x050,      0x07C,      0x320,      0x3FC,      0x005,      0x103,
+  const std::vector<uint32_t> unmapped = {0x050,      0x07C,      0x35C,      0x37C,      0x005,      0x103,
                                           0x430,      0x4FC,      0x411,      0x500,      0x6A4,      0x7FC,
                                           0x801,      0x80A,      0x838,      0x83C,      0x8FC,      0x904,
                                           0xFFC,      0x00001000, 0x80000004, 0xFFFFF808};
-  const std::vector<uint32_t> written = {0x005, 0x050, 0x3FC, 0x401, 0x409, 0x4FC, 0x600, 0x801,
+  const std::vector<uint32_t> written = {0x005, 0x050, 0x37C, 0x401, 0x409, 0x4FC, 0x600, 0x801,
                                          0x8FC, 0xA00, 0x00001408, 0x80000004, 0xFFFFF800};
   uint32_t pattern = static_cast<uint32_t>(random_());
   std::vector<Stage> stages;
@@ -3255,14 +3303,19 @@ void Harness::stall_core_in_reset() {
 void Harness::held_access_acked(uint32_t addr, uint64_t ack) {
   held_pending_ = false;
   bool trace = ((addr >> 10) & 3) == 1;
+  bool history = addr >= 0x320 && addr < 0x400;
   uint64_t latency = trace ? kTraceAckLatency : kCoreRegsAckLatency;
+  uint64_t most = history ? kHistoryAckLatency[1] : latency;
+  if (history) latency = kHistoryAckLatency[0];
   uint64_t after = ack - held_release_;
   Report::get().note("register access held over the core reset acknowledged %llu cycles after the reset ended",
                      static_cast<unsigned long long>(after));
-  if (after != latency)
+  if (after < latency || after > most)
     Report::get().fail("%s access %03x held over the core reset acknowledged %llu cycles after the reset ended, "
-                       "not taken in the first cycle (latency %llu)", trace ? "trace_ctrl" : "core_regs", addr,
-                       static_cast<unsigned long long>(after), static_cast<unsigned long long>(latency));
+                       "not taken in the first cycle (latency %llu to %llu)",
+                       trace ? "trace_ctrl" : history ? "chan_history" : "core_regs", addr,
+                       static_cast<unsigned long long>(after), static_cast<unsigned long long>(latency),
+                       static_cast<unsigned long long>(most));
   else
     ++held_taken_;
 }
@@ -4254,6 +4307,11 @@ void Harness::start_final() {
     if (data != 0) Report::get().fail("COUNTER_OVERRUN reads %u, counter events may have been lost", data);
     --final_pending_;
   });
+  ++final_pending_;
+  reg(false, kRegHistOverrun, 0, [this](uint32_t data, uint64_t, uint64_t) {
+    history_->overrun(data);
+    --final_pending_;
+  });
 
   final_pending_ += 3;
   reg(false, kRegPortAlarm, 0, [this](uint32_t data, uint64_t, uint64_t) {
@@ -4672,12 +4730,14 @@ uint64_t Harness::total(const std::string& name) const {
     if (name == kCounterNames[k]) return counter_totals_[static_cast<size_t>(k)];
   if (lane_total(name, &sum)) return sum;
   if (slips_.total(name, &sum)) return sum;
+  if (history_->total(name, &sum)) return sum;
   Report::get().fail("unknown total '%s' in an expect line", name.c_str());
   return 0;
 }
 
 void Harness::finish_checks() {
   for (auto& check : final_checks_) check();
+  history_->finish();
   finish_lane_checks();
   slips_.finish();
 
@@ -5446,7 +5506,7 @@ void Harness::trace_registers_check() {
     mgmt_write(writes, "trace registers written with ones");
     mgmt_read(addresses, "trace registers after ones", [check_all, next](const eth::Reply& reply) {
       check_all("trace registers after ones",
-                {0x31, 0, 0xFFFF, 0x3F, kStatusSdramReady, 0, 0, 0, 0xFFFFFFFF, 0, 1, 0, 0, 0})(reply);
+                {0x31, 0, 0xFFFF, 0xFF, kStatusSdramReady, 0, 0, 0, 0xFFFFFFFF, 0, 1, 0, 0, 0})(reply);
       next();
     });
   });
