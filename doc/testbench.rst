@@ -1360,13 +1360,6 @@ harness takes the same width as ``TB_TRACE_ADDR_WIDTH``.
      - raw capture of a tributary port stopped by source 6 at a slip of
        channel 4, with the corrupted JC blocks in the image ahead of the
        trigger word (DR30)
-
-The fill assertions of every case cover DR5. A host clear of a counter in the cycle of
-a hardware increment is not aimed at the top level, because the line
-traffic sets the event cycles. The register unit test covers it for every
-counter kind and alarm register, and the history unit testbench for
-``SLIP_COUNT`` with a slip from two cycles before to two cycles after the
-clearing write.
    * - ``hist_corners_dense``
      - every history bin of two tributary and two 10G ports at the
        ±20 ppm corners with dense stuffing and an interval of three frames,
@@ -1401,7 +1394,9 @@ The fill assertions of every case cover DR5, and the reads of
 DR28, the cases with dense justification included. A host clear of a
 counter in the cycle of a hardware increment is not aimed at the top level,
 because the line traffic sets the event cycles. The register unit test
-covers it for every counter kind and alarm register.
+covers it for every counter kind and alarm register, and the history unit
+testbench for ``SLIP_COUNT`` with a slip from two cycles before to two
+cycles after the clearing write.
 
 Only ``dpll_lock`` and ``dpll_unlock`` keep channels in run for the 64
 samples that DPLL lock needs, and only ``dpll_unlock``, ``dpll_saturation``
