@@ -52,7 +52,8 @@ PINSIM_CASES   ?= $(sort $(wildcard tests/cases/pin_sim/*.case))
 PINSIM_TIMEOUT ?= 3600
 PINSIM_RTL     ?= $(RTL_ALL)
 PINSIM_DIR     ?= $(PINSIM_BUILD)/sim-p$(PINSIM_COLUMNS)
-PINSIM_SOURCES := tests/pin_sim/pin_main.cpp tb/tb_case.cpp tb/tb_client.cpp tb/tb_limits.cpp tb/eth_host.cpp
+PINSIM_SOURCES := tests/pin_sim/pin_main.cpp tb/tb_case.cpp tb/tb_client.cpp tb/tb_limits.cpp tb/tb_slip.cpp tb/tb_history.cpp \
+                  tb/eth_host.cpp
 PINSIM_SIM      = $(PINSIM_DIR)/Vpin_top
 
 pin-sim-build: $(MODEL_LIB)
