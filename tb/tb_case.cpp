@@ -72,7 +72,8 @@ const std::set<std::string> kVerbs = {"wait",        "run",         "stop_clock"
                                       "trace_busy",  "access_after_reset", "frame_error", "wait_down",
                                       "expect_register", "set_nominal", "nominal_pulse", "wait_dpll",
                                       "trace_status", "trace_start_stop", "row_miss", "reset_queued",
-                                      "core_clock_hold", "parity_error", "trace_arm", "trace_expect"};
+                                      "core_clock_hold", "parity_error", "trace_arm", "trace_expect",
+                                      "mode_toggle"};
 
 const std::set<std::string> kTraceFlags = {"running", "triggered", "stopped", "wrapped",
                                            "ready",   "overflow",  "lost",    "gap"};
@@ -274,10 +275,15 @@ void check_step(const Step& step) {
       throw std::invalid_argument("set_nominal 2g5|10g nominal|offset STEPS|word VALUE");
     if (a.size() == 3) parse_int(a[2]);
   } else if (step.verb == "nominal_pulse") {
-    count(3);
-    if (parse_list(a[0], otn::kChannels).size() != 1 || a[1] != "word")
-      throw std::invalid_argument("nominal_pulse CHANNEL word VALUE");
+    if ((a.size() != 3 && !(a.size() == 4 && a[3] == "restart")) || parse_list(a[0], otn::kChannels).size() != 1 ||
+        a[1] != "word")
+      throw std::invalid_argument("nominal_pulse CHANNEL word VALUE [restart]");
     parse_int(a[2]);
+  } else if (step.verb == "mode_toggle") {
+    count(2);
+    parse_list(a[0], otn::kPorts);
+    long long writes = parse_int(a[1]);
+    if (writes < 2 || writes > 64 || writes % 2 != 0) throw std::invalid_argument("mode_toggle takes an even count of 2 to 64 writes");
   } else if (step.verb == "wait_dpll") {
     parse_list(a.at(0), otn::kChannels);
     if (a.size() == 3 && a[1] == "saturated") {

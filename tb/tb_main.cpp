@@ -89,6 +89,7 @@ constexpr uint32_t kRegTraceChanMask = 0x408;
 constexpr uint32_t kRegTraceStatus = 0x410;
 constexpr uint32_t kRegTraceWritten = 0x41C;
 constexpr uint32_t kRegTracePostCount = 0x420;
+constexpr uint32_t kRegTraceLost = 0x424;
 constexpr uint32_t kRegSdramStatus = 0x428;
 constexpr uint32_t kRegTraceGapAddr = 0x42C;
 
@@ -138,6 +139,11 @@ constexpr uint32_t kGapZeroLimit = 256;      // zero words of one emptied write 
 // line samples from the end of a line-receive reset to the first word after the
 // gap, 8 line-receive cycles for the restart of the raw FIFO
 constexpr int64_t kGapResumeSamples = 16;
+// raw words from the trigger word to the line position at the effect of a
+// TRACE_CMD trigger, as the interface reference bounds them
+constexpr int64_t kTriggerLagMin = 0;
+constexpr int64_t kTriggerLagMax = 264;
+constexpr int64_t kTriggerEffectWords = 2;
 // sdram_clk cycles from the end of an sdram reset to the LOAD MODE REGISTER at
 // the model. ready rises after 61, and the command reaches the model 3 cycles
 // later.
@@ -406,6 +412,7 @@ class Harness {
   void trace_unload(uint32_t first, uint32_t count, std::function<void(uint32_t, const std::vector<uint32_t>&)> chunk,
                     std::function<void()> finished);
   void trace_check_events();
+  void check_lost(uint32_t status, uint32_t lost, const TraceMissing& missing);
   void trace_check_raw();
   void trace_busy();
   void trace_check_kept();
@@ -461,6 +468,7 @@ class Harness {
   bool follow_params(ChannelDpll& channel, int c, int fill, uint32_t freq, const otn::DpllParams& reported);
   void nominal_pulse(const Step& step);
   void pulse_sample(int c);
+  void toggle_mode(const std::vector<int>& ports, int writes, const std::string& cause);
   bool dpll_reached(const Step& step, bool report);
 
   Case spec_;
@@ -555,6 +563,7 @@ class Harness {
   bool trace_started_ = false;
   uint32_t trace_status_[4] = {};
   uint64_t trace_records_ = 0;
+  uint64_t trace_lost_ = 0;
   uint64_t trace_words_checked_ = 0;
   uint64_t trace_wraps_ = 0;
   uint32_t capture_written_ = 0;
@@ -647,6 +656,7 @@ class Harness {
   std::array<Takeover, otn::kPorts> takeover_{};
   std::array<std::deque<uint64_t>, otn::kPorts> frame_starts_;
   std::array<uint64_t, otn::kPorts> mode_pending_{};  // PORT_MODE effect cycle, until the next frame start
+  std::array<uint64_t, otn::kPorts> toggle_pending_{};  // the same for the last write of mode_toggle
   uint64_t takeovers_ = 0;
   std::vector<int> map_affected_;
   uint32_t map_value_ = 0;
@@ -669,8 +679,11 @@ class Harness {
   uint32_t pulse_addr_ = 0;
   uint32_t pulse_word_ = 0;
   uint32_t pulse_restore_ = 0;
+  bool pulse_restart_ = false;
+  int pulse_line_ = 0;
   uint64_t dpll_saturated_ = 0;
   uint64_t dpll_clamped_ = 0;
+  uint64_t dpll_clamped_high_ = 0;
 };
 
 static Harness* harness = nullptr;
@@ -858,6 +871,15 @@ void Harness::trace_frame(int channel, int state, int locked, int holdover, int 
       mode_pending_[port] = 0;
       interrupt_end({channel / 4}, false);
     }
+    // the engines run on in the same mode, so their checks end at a match
+    if (toggle_pending_[port] != 0 && toggle_pending_[port] != UINT64_MAX && core_cycle_ >= toggle_pending_[port]) {
+      toggle_pending_[port] = 0;
+      interrupt_end({channel / 4}, true);
+      for (size_t c = 4 * port; c < 4 * port + 4; ++c) {
+        odtu_checks_[c]->interrupt_end_on_match();
+        opu_checks_[c]->interrupt_end_on_match();
+      }
+    }
   }
   if (!trace_expect_.active()) return;
   ExpectedRecord record;
@@ -994,6 +1016,7 @@ void Harness::dpll_sample(int id, int fill, uint32_t freq, int locked, uint32_t 
   ++channel.compared;
   dpll_saturated_ += channel.model->saturated();
   dpll_clamped_ += channel.model->clamped();
+  dpll_clamped_high_ += channel.model->clamped() && channel.model->freq() == 0xFFFFFFFFu;
   if (c == pulse_channel_) pulse_sample(c);
   if (channel.locked_before && !channel.model->locked()) ++dpll_unlocks_;
   if (channel.locked_before != channel.model->locked())
@@ -2201,6 +2224,8 @@ void Harness::begin_step(const Step& step) {
     reg(true, kRegPortMode, mode, [this, changed](uint32_t, uint64_t, uint64_t ack) {
       for (int p : changed) mode_pending_[static_cast<size_t>(p)] = ack - 1;
     });
+  } else if (step.verb == "mode_toggle") {
+    toggle_mode(parse_list(a[0], otn::kPorts), std::stoi(a[1]), "the PORT_MODE writes of line " + std::to_string(step.line));
   } else if (step.verb == "frame_error") {
     frame_error(step);
   } else if (step.verb == "wait_down") {
@@ -2350,7 +2375,7 @@ bool Harness::step_done(const Step& step) {
     return false;
   }
   if (step.verb == "check_overhead") return overhead_pending_ == 0;
-  if (step.verb == "set_mode") return reg_idle();
+  if (step.verb == "set_mode" || step.verb == "mode_toggle") return reg_idle();
 
   if (step.verb == "set_bmp") {
     if (map_sent_) return reg_idle();
@@ -3252,6 +3277,7 @@ void Harness::trace_start(const std::vector<std::string>& args) {
       trace_post_ = static_cast<uint32_t>(std::stoul(args[i + 1], nullptr, 0));
       writes.push_back({kRegTracePostCount, trace_post_});
     }
+  if (!trace_raw_) writes.push_back({kRegTraceLost, 0});
   mgmt_write(writes, "trace setup");
   if (trace_raw_) raw_log_.start(trace_port_, line_[static_cast<size_t>(trace_port_)].edge);
   else trace_expect_.start();
@@ -3333,20 +3359,43 @@ void Harness::trace_check_events() {
     uint32_t status = trace_status_[0];
     if (!(status & kStatusStopped) || (status & kStatusRunning))
       Report::get().fail("TRACE_STATUS %08x at the event check, expected stopped", status);
-    if (status & (kStatusLost | kStatusWrapped))
-      Report::get().fail("TRACE_STATUS %08x shows lost records or a wrap in the event check", status);
+    if (status & kStatusWrapped) Report::get().fail("TRACE_STATUS %08x shows a wrap in the event check", status);
     uint32_t stop = trace_status_[1];
     if (stop % 4 != 0) Report::get().fail("TRACE_STOP_ADDR %06x is not on a record boundary", stop);
     Report::get().note("event trace: %u words, status %08x", stop, status);
-    auto words = std::make_shared<std::vector<uint32_t>>();
-    trace_unload(0, stop,
-                 [words](uint32_t, const std::vector<uint32_t>& items) { words->insert(words->end(), items.begin(), items.end()); },
-                 [this, words]() {
-                   trace_expect_.stop();
-                   trace_records_ += trace_expect_.compare(*words, trace_stop_cycle_, 0xFFFF);
-                   if (words->empty()) Report::get().fail("event trace is empty");
-                 });
+    mgmt_read({kRegTraceLost}, "TRACE_LOST", [this, status, stop](const eth::Reply& lost_reply) {
+      uint32_t lost = lost_reply.items[0];
+      auto words = std::make_shared<std::vector<uint32_t>>();
+      trace_unload(0, stop,
+                   [words](uint32_t, const std::vector<uint32_t>& items) { words->insert(words->end(), items.begin(), items.end()); },
+                   [this, words, status, lost]() {
+                     trace_expect_.stop();
+                     TraceMissing missing;
+                     trace_records_ += trace_expect_.compare(*words, trace_stop_cycle_, 0xFFFF, &missing);
+                     if (words->empty()) Report::get().fail("event trace is empty");
+                     check_lost(status, lost, missing);
+                   });
+    });
   });
+}
+
+// Every event of the capture gives a record or a count in TRACE_LOST, except
+// those still in their slots when the capture ends, which are at most 254
+// cycles old then. Bit 6 of TRACE_STATUS is set by a lost record and cleared
+// by the start, and TRACE_LOST was cleared before it.
+void Harness::check_lost(uint32_t status, uint32_t lost, const TraceMissing& missing) {
+  trace_lost_ += lost;
+  Report::get().note("TRACE_LOST %u, status %08x; records missing from the trace: %llu older than 256 cycles before "
+                     "the stop, %llu younger", lost, status, static_cast<unsigned long long>(missing.before_stop),
+                     static_cast<unsigned long long>(missing.at_stop));
+  if (lost < missing.before_stop || lost > missing.before_stop + missing.at_stop)
+    Report::get().fail("TRACE_LOST %u, but %llu records seen by the harness are missing from the trace and %llu more "
+                       "may have waited in their slots at the stop", lost,
+                       static_cast<unsigned long long>(missing.before_stop),
+                       static_cast<unsigned long long>(missing.at_stop));
+  if (((status & kStatusLost) != 0) != (lost != 0))
+    Report::get().fail("TRACE_STATUS %08x %s bit 6 with TRACE_LOST at %u", status,
+                       (status & kStatusLost) ? "sets" : "clears", lost);
 }
 
 void Harness::trace_check_raw() {
@@ -3423,17 +3472,20 @@ void Harness::trace_check_raw() {
     if (mismatches) Report::get().fail("raw image: %llu of %u words differ from the line data, first: %s",
                                        static_cast<unsigned long long>(mismatches), count, error.c_str());
 
-    // the trigger word lies where the line was when the trigger command took effect
+    // The trigger word against the line when the TRACE_CMD write took effect.
+    // The edge is taken in the cycle after the acknowledge, two core cycles and
+    // so two raw words after the effect.
     if (trace_trigger_cycle_ != 0) {
       if (!(status & 0x2)) Report::get().fail("TRACE_STATUS %08x without the triggered bit", status);
       uint32_t offset = (trigger - oldest) % kTraceWords;
       int64_t edge = static_cast<int64_t>(raw_log_.first_edge()) + place + 4 * static_cast<int64_t>(offset);
-      int64_t lag = (static_cast<int64_t>(trace_trigger_edge_) - edge) / 4;
+      int64_t lag = (static_cast<int64_t>(trace_trigger_edge_) - edge) / 4 + kTriggerEffectWords;
       Report::get().note("trigger word %06x was on the line %lld words before the trigger command took effect", trigger,
                          static_cast<long long>(lag));
-      if (lag < -16 || lag > 1024)
-        Report::get().fail("trigger word %06x is %lld words from the line position at the trigger", trigger,
-                           static_cast<long long>(lag));
+      if (lag < kTriggerLagMin || lag > kTriggerLagMax)
+        Report::get().fail("trigger word %06x was on the line %lld words before the trigger command took effect, "
+                           "outside %lld to %lld", trigger, static_cast<long long>(lag),
+                           static_cast<long long>(kTriggerLagMin), static_cast<long long>(kTriggerLagMax));
       uint32_t after = (stop - trigger) % kTraceWords;
       if (after + 1 < trace_post_ || after > trace_post_ + 1)
         Report::get().fail("%u words written after the trigger, TRACE_POST_COUNT %u", after, trace_post_);
@@ -4488,6 +4540,8 @@ void Harness::nominal_pulse(const Step& step) {
   pulse_word_ = static_cast<uint32_t>(std::stoll(a[2], nullptr, 0));
   pulse_channel_ = c;
   pulse_phase_ = 0;
+  pulse_restart_ = a.size() == 4;
+  pulse_line_ = step.line;
   follow_params_ = true;
   step_deadline_ = now_ + to_fs(1e-3);
   if (dpll_[static_cast<size_t>(c)].state != 2 || dpll_[static_cast<size_t>(c)].follower) {
@@ -4514,6 +4568,49 @@ void Harness::pulse_sample(int c) {
                        pulse_word_, channel.model->error() + otn::kFifoCenter);
   dpll_write(pulse_addr_, pulse_restore_);
   pulse_channel_ = -1;
+
+  // A word clamped at 2^32 - 1 reads a word every cycle and would empty the
+  // elastic FIFO within about 2,500 cycles, so the port restarts first.
+  if (pulse_restart_) {
+    if (!spec_.config.mode_10g[static_cast<size_t>(c / 4)])
+      Report::get().fail("nominal_pulse (line %d): restart needs a 10G port", pulse_line_);
+    else
+      toggle_mode({c / 4}, 2, "the restart after the pulse of line " + std::to_string(pulse_line_));
+  }
+}
+
+// PORT_MODE written in one request with the bits of the ports inverted in
+// every other write, so each write restarts their channels and the mode ends
+// as it was. The line keeps its mode. port_oh may read the frame that starts
+// during the writes in the other mode, so the port's checks stay interrupted
+// until the first frame start after the last write.
+void Harness::toggle_mode(const std::vector<int>& ports, int writes, const std::string& cause) {
+  std::vector<int> affected;
+  uint32_t mode = 0;
+  uint32_t flip = 0;
+  for (int p = 0; p < otn::kPorts; ++p) mode |= spec_.config.mode_10g[static_cast<size_t>(p)] ? 1u << p : 0;
+  for (int p : ports) {
+    flip |= 1u << p;
+    for (int t = 0; t < 4; ++t) affected.push_back(4 * p + t);
+  }
+  guard_others(affected, cause);
+  uint64_t discard_end = tx_cycle_ + kModeFlushCycles;
+  for (int p : ports) {
+    size_t port = static_cast<size_t>(p);
+    interrupt({p}, false, cause);
+    port_streams_[port]->discard_until_fill(discard_end);
+    for (int t = 0; t < 4; ++t) {
+      channel_streams_[port * 4 + static_cast<size_t>(t)]->discard_until_fill(discard_end);
+      lanes_.relax_markers(4 * p + t);
+      dpll_[port * 4 + static_cast<size_t>(t)].went_down = false;
+    }
+    expect_down_[port] = true;
+    toggle_pending_[port] = UINT64_MAX;
+  }
+  for (int k = 0; k + 1 < writes; ++k) reg(true, kRegPortMode, k % 2 == 0 ? mode ^ flip : mode, nullptr);
+  reg(true, kRegPortMode, mode, [this, ports](uint32_t, uint64_t, uint64_t ack) {
+    for (int p : ports) toggle_pending_[static_cast<size_t>(p)] = ack - 1;
+  });
 }
 
 // each channel's last sample has its integrator at a limit, or its fill error
@@ -4598,6 +4695,7 @@ uint64_t Harness::total(const std::string& name) const {
   if (name == "dpll_unlocks") return dpll_unlocks_;
   if (name == "dpll_saturated") return dpll_saturated_;
   if (name == "dpll_clamped") return dpll_clamped_;
+  if (name == "dpll_clamped_high") return dpll_clamped_high_;
   if (name == "overhead_reads") return overhead_reads_;
   if (name == "in_step") {
     for (int p = 0; p < otn::kPorts; ++p) sum += lanes_.in_step_cycles(p);
@@ -4606,6 +4704,7 @@ uint64_t Harness::total(const std::string& name) const {
   if (name == "bridge_drops") return bridge_drops_total_;
   if (name == "requests") return requests_;
   if (name == "trace_records") return trace_records_;
+  if (name == "trace_lost") return trace_lost_;
   if (name == "trace_words") return trace_words_checked_;
   if (name == "trace_wraps") return trace_wraps_;
   if (name == "trace_gaps") return trace_gaps_;
@@ -4947,7 +5046,6 @@ constexpr uint32_t kRegParityErrors = 0x03C;
 constexpr uint32_t kRegTraceTrigEn = 0x40C;
 constexpr uint32_t kRegTraceStopAddr = 0x414;
 constexpr uint32_t kRegTraceTrigAddr = 0x418;
-constexpr uint32_t kRegTraceLost = 0x424;
 constexpr uint32_t kRegMdioCmd = 0x828;
 constexpr uint32_t kRegMdioStatus = 0x82C;
 constexpr uint32_t kRegPhyCtrl = 0x830;

@@ -25,6 +25,20 @@ bool same(const Unloaded& record, const ExpectedRecord& expected, bool freq_afte
   return record.word[2] == freq;
 }
 
+// a slot waits at most 254 cycles for its grant, and the capture ends within
+// 64 cycles of the stop command's acknowledge
+constexpr uint64_t kSlotWait = 256;
+constexpr uint64_t kCaptureEnd = 64;
+constexpr size_t kSkipLimit = 4096;
+
+// the first record of the list from 'from' on that the trace record matches
+size_t next_match(const Unloaded& record, const std::vector<ExpectedRecord>& want, size_t from, bool freq_after,
+                  uint32_t delta) {
+  for (size_t k = from; k < want.size() && k < from + kSkipLimit; ++k)
+    if (same(record, want[k], freq_after, delta)) return k;
+  return SIZE_MAX;
+}
+
 std::string describe(const uint32_t* word) {
   char text[96];
   std::snprintf(text, sizeof text, "%08x %08x %08x %08x", word[0], word[1], word[2], word[3]);
@@ -35,14 +49,20 @@ std::string describe(const uint32_t* word) {
 
 // Records of one kind are written in the order of their source cycles, and
 // the unit's cycle count differs from the harness's by a constant, so each
-// kind is placed once and must then follow the harness's list without a gap.
-uint64_t TraceExpect::compare(const std::vector<uint32_t>& words, uint64_t stop_cycle, uint16_t channel_mask) {
+// kind is placed once and must then follow the harness's list in order. A
+// record of the list that the trace skips is lost or was still waiting in its
+// slot when the capture ended, and the caller accounts for it.
+uint64_t TraceExpect::compare(const std::vector<uint32_t>& words, uint64_t stop_cycle, uint16_t channel_mask,
+                              TraceMissing* missing) {
   std::array<std::vector<Unloaded>, 4> unloaded;
   std::array<std::vector<ExpectedRecord>, 5> expected;
   uint64_t matched = 0;
   std::array<int64_t, 4> last_frame;
   last_frame.fill(-1);
+  bool placed_any = false;
+  uint32_t placed_delta = 0;
 
+  std::vector<Unloaded> by_cycle;
   for (size_t i = 0; i + 3 < words.size(); i += 4) {
     Unloaded record{{words[i], words[i + 1], words[i + 2], words[i + 3]}, i / 4};
     int kind = static_cast<int>(words[i] >> 28);
@@ -52,15 +72,24 @@ uint64_t TraceExpect::compare(const std::vector<uint32_t>& words, uint64_t stop_
     }
     if (!((channel_mask >> record.channel()) & 1))
       Report::get().fail("trace record %zu of channel %d, which the mask leaves out", i / 4, record.channel());
+    unloaded[static_cast<size_t>(kind)].push_back(record);
+    by_cycle.push_back(record);
+  }
+
+  // records leave in arbiter order, so the frame counts are checked in the
+  // order of their cycle counts
+  std::stable_sort(by_cycle.begin(), by_cycle.end(), [](const Unloaded& a, const Unloaded& b) {
+    return static_cast<int32_t>(a.word[3] - b.word[3]) < 0;
+  });
+  for (const Unloaded& record : by_cycle) {
     int port = record.channel() / 4;
-    int64_t frame = words[i] & 0xFFFFFF;
+    int64_t frame = record.word[0] & 0xFFFFFF;
     if (last_frame[static_cast<size_t>(port)] >= 0 && frame < last_frame[static_cast<size_t>(port)] &&
         last_frame[static_cast<size_t>(port)] - frame < 0x800000)
-      Report::get().fail("trace record %zu: ODU2 frame count %lld of port %d below the %lld of an earlier record",
-                         i / 4, static_cast<long long>(frame), port,
+      Report::get().fail("trace record %zu: ODU2 frame count %lld of port %d below the %lld of an earlier event",
+                         record.index, static_cast<long long>(frame), port,
                          static_cast<long long>(last_frame[static_cast<size_t>(port)]));
     last_frame[static_cast<size_t>(port)] = frame;
-    unloaded[static_cast<size_t>(kind)].push_back(record);
   }
   for (const ExpectedRecord& record : records_)
     if ((channel_mask >> record.channel) & 1 && record.kind >= 1 && record.kind <= 4)
@@ -95,17 +124,28 @@ uint64_t TraceExpect::compare(const std::vector<uint32_t>& words, uint64_t stop_
     uint32_t delta = 0;
     bool freq_after = false;
     bool at_frames = false;
+    // The offset of a kind already placed is tried first, because records
+    // that repeat from frame to frame can also follow a frame apart. A run of
+    // eight records without a gap places a kind before a run with gaps.
+    for (int pass = 0; pass < 4 && place == SIZE_MAX; ++pass)
     for (int source = 0; source < (kind == 2 ? 2 : 1) && place == SIZE_MAX; ++source) {
+      bool strict = pass % 2 == 0;
+      bool known = pass < 2;
+      if (known && !placed_any) continue;
       list = &expected[static_cast<size_t>(source == 0 ? kind : 4)];
       const auto& want = *list;
       for (size_t j = 0; j < want.size() && j < 4096 && place == SIZE_MAX; ++j) {
         uint32_t trial = have[0].word[3] - static_cast<uint32_t>(want[j].cycle);
+        if (known && trial != placed_delta) continue;
         for (int after = 0; after < 2 && place == SIZE_MAX; ++after) {
           size_t run = 0;
-          while (run < 8 && run < have.size() && j + run < want.size() &&
-                 same(have[run], want[j + run], after != 0, trial))
-            ++run;
-          if (run == std::min<size_t>(8, std::min(have.size(), want.size() - j))) {
+          for (size_t k = j; run < 8 && run < have.size() && k < want.size(); ++run, ++k) {
+            if (strict) k = same(have[run], want[k], after != 0, trial) ? k : SIZE_MAX;
+            else k = run == 0 ? (same(have[0], want[j], after != 0, trial) ? j : SIZE_MAX)
+                              : next_match(have[run], want, k, after != 0, trial);
+            if (k == SIZE_MAX) break;
+          }
+          if (run == std::min<size_t>(8, strict ? std::min(have.size(), want.size() - j) : have.size())) {
             place = j;
             delta = trial;
             freq_after = after != 0;
@@ -130,41 +170,49 @@ uint64_t TraceExpect::compare(const std::vector<uint32_t>& words, uint64_t stop_
                          kKindNames[kind], describe(have[0].word).c_str(), have[0].channel(), nearest.c_str());
       continue;
     }
+    placed_any = true;
+    placed_delta = delta;
     if (kind == 2)
       Report::get().note("fill and DPLL records are taken at every %s and carry the frequency word %s it",
                          at_frames ? "frame start" : "DPLL sample", freq_after ? "produced by" : "present at");
 
+    uint64_t gaps = 0;
+    auto skipped = [&](const ExpectedRecord& record) {
+      if (record.cycle >= stop_cycle + kCaptureEnd) return;
+      ++gaps;
+      if (record.cycle + kSlotWait < stop_cycle) ++missing->before_stop;
+      else ++missing->at_stop;
+    };
     uint64_t failures = 0;
     size_t j = place;
-    for (size_t i = 0; i < have.size(); ++i, ++j) {
-      if (j >= want.size() || !same(have[i], want[j], freq_after, delta)) {
-        if (++failures <= 5) {
-          std::string wanted = "nothing";
-          if (j < want.size()) {
-            uint32_t word[4] = {0, want[j].body, kind == 2 ? (freq_after ? want[j].freq_after : want[j].freq) : 0,
-                                static_cast<uint32_t>(want[j].cycle) + delta};
-            char head[32];
-            std::snprintf(head, sizeof head, "channel %d, ", want[j].channel);
-            wanted = head + describe(word);
-          }
-          Report::get().fail("%s record %zu of the trace: %s, the harness saw %s", kKindNames[kind], have[i].index,
-                             describe(have[i].word).c_str(), wanted.c_str());
-        }
+    for (size_t i = 0; i < have.size(); ++i) {
+      size_t k = j < want.size() ? next_match(have[i], want, j, freq_after, delta) : SIZE_MAX;
+      if (k != SIZE_MAX) {
+        for (; j < k; ++j) skipped(want[j]);
+        ++j;
+        ++matched;
         continue;
       }
-      ++matched;
+      if (++failures <= 5) {
+        std::string wanted = "nothing";
+        if (j < want.size()) {
+          uint32_t word[4] = {0, want[j].body, kind == 2 ? (freq_after ? want[j].freq_after : want[j].freq) : 0,
+                              static_cast<uint32_t>(want[j].cycle) + delta};
+          char head[32];
+          std::snprintf(head, sizeof head, "channel %d, ", want[j].channel);
+          wanted = head + describe(word);
+        }
+        Report::get().fail("%s record %zu of the trace: %s, the harness saw %s", kKindNames[kind], have[i].index,
+                           describe(have[i].word).c_str(), wanted.c_str());
+      }
+      if (j < want.size()) ++j;
     }
-    // records that the harness saw well before the stop must all be there
-    size_t missing = 0;
-    for (; j < want.size(); ++j)
-      if (want[j].cycle + 64 < stop_cycle) ++missing;
-    if (missing)
-      Report::get().fail("%zu %s records seen before the stop are not in the trace", missing, kKindNames[kind]);
+    for (; j < want.size(); ++j) skipped(want[j]);
     if (failures)
       Report::get().fail("%llu of %zu %s records differ", static_cast<unsigned long long>(failures), have.size(),
                          kKindNames[kind]);
-    Report::get().note("%zu %s records compared, cycle offset %d", have.size(), kKindNames[kind],
-                       static_cast<int32_t>(delta));
+    Report::get().note("%zu %s records compared, %llu seen by the harness and not in the trace, cycle offset %d",
+                       have.size(), kKindNames[kind], static_cast<unsigned long long>(gaps), static_cast<int32_t>(delta));
   }
   return matched;
 }

@@ -16,6 +16,13 @@ struct ExpectedRecord {
   uint32_t freq_after = 0;  // the word that the sample produced
 };
 
+// records the harness saw that are missing from the trace, split at the
+// longest wait of a slot before the stop
+struct TraceMissing {
+  uint64_t before_stop = 0;  // at least 256 cycles older than the stop command
+  uint64_t at_stop = 0;      // younger, up to 64 cycles after it
+};
+
 // event records collected while a capture runs, compared with the unloaded image
 class TraceExpect {
  public:
@@ -34,7 +41,8 @@ class TraceExpect {
   }
 
   // words are the records in the order written; returns the records matched
-  uint64_t compare(const std::vector<uint32_t>& words, uint64_t stop_cycle, uint16_t channel_mask);
+  uint64_t compare(const std::vector<uint32_t>& words, uint64_t stop_cycle, uint16_t channel_mask,
+                   TraceMissing* missing);
 
  private:
   std::vector<ExpectedRecord> records_;
