@@ -295,7 +295,7 @@ void check_step(const Step& step) {
       throw std::invalid_argument("wait_dpll CHANNELS saturated TIME or wait_dpll CHANNELS error MAX TIME");
     }
   } else if (step.verb == "set_bmp") {
-    count(2);
+    if (a.size() != 2 && !(a.size() == 3 && a[2] == "late")) throw std::invalid_argument("set_bmp CHANNELS amp|bmp [late]");
     std::vector<int> channels = parse_list(a[0], otn::kChannels);
     for (int c : channels)
       if (c / 4 != channels.front() / 4) throw std::invalid_argument("set_bmp takes the channels of one port");

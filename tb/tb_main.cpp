@@ -150,6 +150,9 @@ constexpr int64_t kTriggerEffectWords = 2;
 constexpr int64_t kWarmModeCycles = 64;
 constexpr uint32_t kTraceWords = 1u << TB_TRACE_ADDR_WIDTH;
 constexpr uint64_t kModeFlushCycles = 200;  // tx_clk cycles from a mode write to fill at the pins
+// from the decision of the last frame in the old mapping to a late CHAN_BMP
+// write, so that the write lands in the first third of the next frame
+constexpr double kLateWrite = 4.5e-6;
 constexpr uint64_t kSampleMargin = 8;       // core cycles around a register read where a DPLL sample may land either way
 constexpr double kDelayErrors = 20e-6;      // random bits on a port while its lane offsets change
 
@@ -279,6 +282,7 @@ struct Takeover {
   uint64_t effect = 0;   // first core cycle with the new CHAN_BMP
   uint8_t line_mfas = 0;  // first frame that the line sends in the new mapping
   int line = 0;
+  bool late = false;  // written inside the first frame sent in the new mapping
 };
 
 // management counters and SCRATCH, read without clearing
@@ -661,6 +665,8 @@ class Harness {
   std::vector<int> map_affected_;
   uint32_t map_value_ = 0;
   bool map_sent_ = false;
+  bool map_late_ = false;
+  int64_t map_send_at_ = 0;
   std::array<std::array<int, otn::kChannels>, 2> last_mfas_;
   bool final_started_ = false;
   bool finished_ = false;
@@ -938,6 +944,7 @@ void Harness::jc_decision(int id, int mode, int mfas) {
     return;
   }
   ++takeovers_;
+  if (take.late) odtu_checks_[4 * port]->interrupt_end_on_match();
   Report::get().note("port %d: %s from the frame of MFAS %02x, started %llu core cycles after the CHAN_BMP write took "
                      "effect", p, name(bmp), mfas, static_cast<unsigned long long>(start - take.effect));
 }
@@ -2267,6 +2274,9 @@ void Harness::begin_step(const Step& step) {
     map_value_ = 0;
     for (int c = 0; c < otn::kChannels; ++c) map_value_ |= spec_.config.bmp[static_cast<size_t>(c)] ? 1u << c : 0;
     map_sent_ = false;
+    map_late_ = a.size() == 3;
+    map_send_at_ = 0;
+    if (map_late_ && !mode_10g) Report::get().fail("set_bmp (line %d): a late write needs a 10G port", step.line);
     step_deadline_ = now_ + to_fs(1e-3);
     guard_others(map_affected_);
     for (int c : map_affected_) {
@@ -2389,9 +2399,13 @@ bool Harness::step_done(const Step& step) {
       }
       return false;
     }
+    if (map_late_ && map_send_at_ == 0) map_send_at_ = now_ + to_fs(kLateWrite);
+    if (now_ < map_send_at_) return false;
     map_sent_ = true;
-    interrupt_channels(map_affected_, "the mapping change on line " + std::to_string(step.line));
+    std::string cause = "the mapping change on line " + std::to_string(step.line);
+    interrupt_channels(map_affected_, cause);
     std::vector<MapLead> leads = map_leads_;
+    bool late = map_late_;
     for (const MapLead& lead : leads) {
       if (!lead.odtu) continue;
       Takeover& take = takeover_[static_cast<size_t>(lead.channel / 4)];
@@ -2399,10 +2413,13 @@ bool Harness::step_done(const Step& step) {
       take.armed = true;
       take.new_bmp = spec_.config.bmp[static_cast<size_t>(lead.channel)];
       take.old_bmp = !take.new_bmp;
-      take.line_mfas = lead.first_mfas;
+      take.line_mfas = static_cast<uint8_t>(lead.first_mfas + (late ? 1 : 0));
       take.line = step.line;
+      take.late = late;
+      // the first frame sent in the new mapping is decided in the old one
+      if (late) odtu_checks_[static_cast<size_t>(lead.channel)]->interrupt_begin(cause);
     }
-    reg(true, kRegChanBmp, map_value_, [this, leads](uint32_t, uint64_t, uint64_t ack) {
+    reg(true, kRegChanBmp, map_value_, [this, leads, late](uint32_t, uint64_t, uint64_t ack) {
       // core_regs holds the new value from the cycle before its acknowledge
       for (const MapLead& lead : leads) {
         if (!lead.odtu) continue;
@@ -2411,7 +2428,7 @@ bool Harness::step_done(const Step& step) {
         take.effect = ack - 1;
       }
       for (const MapLead& lead : leads)
-        if (decided(lead, 0))
+        if (!late && decided(lead, 0))
           Report::get().fail("channel %d: CHAN_BMP write acknowledged after the decision of the first frame in "
                              "the new mapping (MFAS %02x)", lead.channel, lead.first_mfas);
     });
