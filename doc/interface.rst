@@ -755,6 +755,17 @@ interval. The specification gives the delay from the cause of a slip or of
 an offset to the trigger, and the post-trigger count that keeps the cause
 in a raw capture.
 
+In raw mode the trigger word, at ``TRACE_TRIG_ADDR``, is the first captured
+word that the store has not yet claimed for a write command when the trigger
+reaches it. For a ``TRACE_CMD`` trigger that word was on the line of the
+captured port 0 to 264 words (5.3 us) before the write took effect. The store
+claims words in commands that end at 256-word boundaries and issues a command
+as soon as its registered counts show the block complete, so up to 259 words
+wait unclaimed. About 5 more are on their way from the pins through the
+packer, the FIFO pointer synchronizer and the store's registered counts, and
+about 3 arrive while the trigger crosses to ``sdram_clk``. That gives 2 to 261
+words, and the bound allows 3 more either way for the phases of the clocks.
+
 ``TRACE_STATUS`` bits 5:0, 7 and 11:8, ``TRACE_STOP_ADDR``,
 ``TRACE_TRIG_ADDR``, ``TRACE_WRITTEN``, ``TRACE_GAP_ADDR`` and
 ``SDRAM_STATUS`` come from ``sdram_clk`` as one snapshot, at most 16

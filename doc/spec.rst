@@ -321,9 +321,16 @@ past 384 words discards the marker and hunts on, so no deskew buffer
 overflows during the hunt. Reading starts when all four buffers hold more than
 256 words, and continues row by row, one word from lanes 0, 1, 2 and 3 in
 turn, only while all four hold more than 256. Markers are checked and
-dropped. A marker missing on any lane where lane 0 has one, a wrong sequence
-count or lane number, or loss of lock on any lane drops alignment and starts
-it again.
+dropped. Lane 0 decides whether a row is a marker row, and lanes 1 to 3 must
+agree with it. A marker missing on lane 1, 2 or 3 of a marker row, a marker on
+lane 1, 2 or 3 of any other row, a wrong sequence count or lane number, or
+loss of lock on any lane drops alignment and starts it again.
+
+A marker row that lacks only its lane-0 marker is therefore taken as a data
+row. Lane 0 gives the next data word in place of the marker, and the marker of
+lane 1, which lands one cycle later, drops alignment. That one word of lane 0
+is passed to the framer, and the channels of the port flush it with
+everything else they hold when they enter down with the loss of alignment.
 
 With the lane skew under 128 blocks every buffer fill stays within 128 words
 of its center after alignment, which is a quarter of the depth.
@@ -443,6 +450,12 @@ and every sample taken two or more cycles after a change of ``f_nominal``,
 down and prefill the NCO runs at ``h`` and each carry puts one fill word in
 the bridge. The DPLL is locked after 64 samples in a row with ``|e| <= 8``,
 and unlocked by any sample with ``|e| > 64``.
+
+Because ``p`` is at most 131071 x 1024 / 4 = 33,554,176 and ``acc >>> 8`` at
+most 8,388,607, ``f`` reaches its upper clamp only while ``f_nominal`` lies
+within 41,942,783 of 2^32 - 1. The NCO then reads a word in almost every
+cycle, about 0.8 words a cycle more than arrive, so the elastic FIFO
+underflows within 2,600 cycles unless the channel leaves run first.
 
 The default gains are ``kp = 34360`` and ``ki = 4504``. One word per second
 of frequency error is 85.9 steps of ``f``. The proportional path then gives
@@ -663,13 +676,14 @@ hold for event mode.
 A testbench that compares records can rely on these rules:
 
 * every event of a masked channel while capture runs gives exactly one
-  record or one count in ``TRACE_LOST``, and for a capture ended by a stop
-  command ``TRACE_WRITTEN / 4 + TRACE_LOST`` equals the number of such
-  events,
+  record or one count in ``TRACE_LOST``, except an event that still waits in
+  its slot when the capture ends. Such an event is neither written nor
+  counted, and it is at most 254 cycles old at the end of the capture,
+* for a capture ended by a stop command, ``TRACE_WRITTEN / 4 + TRACE_LOST``
+  therefore equals the number of such events less those still waiting at the
+  end, at most one per slot and two per state-change slot,
 * the fields of a fill and DPLL record are the inputs of the cycle of its
-  frame start,
-* events in the last 4096 cycles before a stop can be missing from the
-  buffer, because their slots are cleared when the capture ends.
+  frame start.
 
 Triggers
 ~~~~~~~~

@@ -180,17 +180,24 @@ Comparisons
        frame start of the channel's port (from a probe on the inputs of
        ``trace_top``), and the first record decides which. Their frequency
        word is the one that the DPLL comparison has checked against the
-       model. Each kind is placed once, and the unit's cycle count must
-       then keep one offset from the harness's. Every record seen more than 64 cycles
-       before the stop must be in the trace, and the ODU2 frame count of a
-       port never goes back.
+       model. Each kind is placed once, at the offset of a kind already
+       placed where it can be, and the unit's cycle count must then keep
+       that offset from the harness's. The records of a kind must follow the
+       harness's list in order, and a record that the trace leaves out
+       counts as missing. ``TRACE_LOST``, which the start clears, must lie
+       between the records missing that are older than 256 cycles at the
+       stop command and all those missing up to 64 cycles after it, and
+       ``TRACE_STATUS`` bit 6 must be set exactly when ``TRACE_LOST`` is not
+       zero. Taken in the order of their cycle counts, the records of a port
+       never show its ODU2 frame count going back
    * - raw capture
      - ``trace_check raw`` reads the whole image back from the SDRAM model,
        oldest word first, and finds it in the line data that the harness
        drove on the captured port. Every word must equal two line-receive
        cycles of that port with the earlier in bits 31:16. The trigger
-       word must lie within 1024 words before the line position at the
-       trigger command, the stop must follow it by ``TRACE_POST_COUNT``
+       word must lie within the bound that the interface reference gives
+       for a ``TRACE_CMD`` trigger, from the line position two core cycles
+       before the cycle after the command's acknowledge. The stop must follow it by ``TRACE_POST_COUNT``
        words, and the capture FIFO must not overflow. A capture with the
        wrap bit set must have ``TRACE_WRITTEN`` at least the buffer size
        and equal to the stop address modulo that size, and one without it
@@ -357,6 +364,15 @@ such frame, and must carry the MFAS of the first frame that the line sends
 in the new mapping. Every decision of an earlier frame must be in the old
 mapping. Each change that passes counts one in the total ``takeovers``.
 
+A late write (``set_bmp ... late``) is sent 4.5 us after the decision of the
+last frame in the old mapping, which puts it about 40% into the first frame
+that the line sends in the new mapping, ahead of that frame's justification
+bytes. That frame is then read in the old mapping, so the OPU2 decision check
+of the port is interrupted until the takeover, and the takeover must come in
+the next frame with its MFAS. The client stream is placed again after the
+restart and must then be bit-exact, so a restart that let the rest of the
+misread frame into the elastic FIFO fails.
+
 MDIO and PHY reset
 ~~~~~~~~~~~~~~~~~~
 
@@ -508,9 +524,12 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
        ``trace_records``, ``trace_words``, ``trace_wraps``, ``repeats``,
        ``dpll_unlocks``, ``takeovers``, ``pairs_pos2_zero``,
        ``pairs_zero_pos2``, ``pairs_neg_pos2``, ``dpll_saturated``,
-       ``dpll_clamped`` or a counter name). ``dpll_saturated`` and
-       ``dpll_clamped`` count the compared DPLL samples whose integrator
-       sum left the 32-bit range or whose ``f`` was clamped in the model.
+       ``dpll_clamped``, ``dpll_clamped_high``, ``trace_lost`` or a counter
+       name). ``dpll_saturated`` and ``dpll_clamped`` count the compared
+       DPLL samples whose integrator sum left the 32-bit range or whose
+       ``f`` was clamped in the model, and ``dpll_clamped_high`` those
+       clamped at 2^32 - 1. ``trace_lost`` adds up ``TRACE_LOST`` as read by
+       every event check.
        The ``pairs_`` totals count pairs of decisions by action, +2 then
        0, 0 then +2 and −1 then +2.
        ``first_cycle`` counts the core resets whose held request met the
@@ -556,10 +575,19 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
    * - ``set_mode LIST trib|10g``
      - change the port mode while traffic runs. ``PORT_MODE`` is written
        even when no bit changes
-   * - ``set_bmp LIST amp|bmp``
+   * - ``set_bmp LIST amp|bmp [late]``
      - change the mapping of channels of one port while traffic runs, at
        the model's mapper and in ``CHAN_BMP``, which is written even when
-       no bit changes
+       no bit changes. With ``late`` (10G ports only) the write lands inside
+       the first frame that the line sends in the new mapping, as given
+       below
+   * - ``mode_toggle LIST COUNT``
+     - ``COUNT`` writes of ``PORT_MODE`` (even, 2 to 64) in one request,
+       every other one with the bits of the listed ports inverted, so that
+       each write restarts their channels and the mode ends as it was. The
+       ports are disturbed as by a mode change, and their decision checks
+       end their interruption at the next matching decision after the first
+       frame start that follows the last write
    * - ``access_after_reset rx PORT``
      - while the clock monitor holds the port in its line-receive reset
        (after ``start_clock``), the host holds a ``SCRATCH`` write, which
@@ -595,10 +623,13 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
    * - ``set_nominal 2g5|10g nominal|offset N|word N``
      - write ``F_NOMINAL_2G5`` or ``F_NOMINAL_10G`` with the nominal word
        of the frame size, that word plus ``N``, or ``N``
-   * - ``nominal_pulse CHANNEL word N``
+   * - ``nominal_pulse CHANNEL word N [restart]``
      - write the nominal word of the channel's mode with ``N`` after one
        DPLL sample of the channel and back after the next, so that exactly
-       one sample uses ``N``
+       one sample uses ``N``. With ``restart`` (a 10G port only) the request
+       that writes the word back also writes ``PORT_MODE`` twice, as
+       ``mode_toggle`` does, so the port restarts before a clamped word can
+       empty its elastic FIFO
    * - ``wait_dpll LIST saturated TIME``
      - until the model integrator of every listed lead channel sits at a
        limit after its last sample, failing after ``TIME``
@@ -1094,6 +1125,31 @@ harness takes the same width as ``TB_TRACE_ADDR_WIDTH``.
    * - ``trace_gap``
      - raw capture of port 0 across a line-receive reset of that port,
        checked with ``trace_check gap``
+   * - ``trace_lost_records``
+     - four 10G ports restarted by eight ``PORT_MODE`` writes in one
+       request while all sixteen channels are traced, so that state changes
+       come about 15 cycles apart and records are lost, each counted in
+       ``TRACE_LOST`` with ``TRACE_STATUS`` bit 6 set
+   * - ``trace_state_pairs``
+     - a 10G mapping change under an event trace, whose run, down and
+       prefill come in consecutive cycles, so the second record of every
+       channel waits in its slot behind the first and nothing is lost
+   * - ``dpll_clamp_high``
+     - ``F_NOMINAL_10G`` at 0xFFFFFFFF for one sample with the fill above
+       centre, so ``f`` is clamped at 2^32 - 1, the port restarted in the
+       request that restores the word, and the loop back from a holdover
+       word about 7% fast
+   * - ``lane_marker_upper_only``
+     - a marker row without its lane-0 marker on a tributary and on a 10G
+       port, one alignment loss each with the lanes locked, fill, holdover
+       and the port aligned again, the other ports untouched
+   * - ``raw_trigger_lag``
+     - four raw captures triggered by ``TRACE_CMD`` at the top and the
+       bottom of the 256-word command cycle, each trigger word within the
+       bound of the interface reference
+   * - ``tenG_bmp_late``
+     - a 10G port changed from AMP to BMP and back with late writes, the
+       client bit-exact from the first byte after each restart
 
 The fill assertions of every case cover DR5. A host clear of a counter in the cycle of
 a hardware increment is not aimed at the top level, because the line
@@ -1107,9 +1163,10 @@ offset within the justification range reaches a limit of the DPLL, which
 needs a frequency error of about 1%, so ``dpll_saturation`` and
 ``dpll_clamp`` hold the fill error with the nominal word. A settling after
 saturation takes about 200 samples (16 ms) at the largest gains, so both
-cases stop once the loop has turned back, and the upper clamp of ``f``,
-which needs a nominal word within about 3% of 2^32, would empty the elastic
-FIFO within one sample period and is not reached. ``check_overhead`` reads the
+cases stop once the loop has turned back. ``dpll_clamp_high`` clamps ``f``
+at 2^32 - 1 for one sample and restarts the port at once, because the elastic
+FIFO would empty long before the next sample (specification, section
+"DPLL"). ``check_overhead`` reads the
 store at the positions that ``port_oh`` uses, PSI byte ``m`` at byte ``m``
 and row ``r``, column ``k`` of the last frame at byte
 ``0x100 + 16(r - 1) + k - 1``, because the interface reference gives only
@@ -1422,6 +1479,26 @@ Every row is listed here.
      - ``trace_store.sv``
      - ``trace_registers``
      - a start and stop in one write leave the capture running
+   * - ``lost_changes_uncounted``
+     - ``trace_ctrl.sv``
+     - ``trace_lost_records``
+     - lost state-change records are not counted in TRACE_LOST
+   * - ``change_spare_stale``
+     - ``trace_ctrl.sv``
+     - ``trace_state_pairs``
+     - a state change that waits behind another takes the fields of the first
+   * - ``freq_wraps_above_max``
+     - ``dpll.sv``
+     - ``dpll_clamp_high``
+     - a frequency word above 2^32 - 1 wraps instead of being clamped
+   * - ``align_upper_marker_kept``
+     - ``port_align.sv``
+     - ``lane_marker_upper_only``
+     - a marker on lanes 1 to 3 in a row where lane 0 has none leaves the port aligned
+   * - ``commands_claimed_late``
+     - ``trace_store.sv``
+     - ``raw_trigger_lag``
+     - the store claims words for a write command only when 16 more are buffered
 
 Unit testbenches
 ----------------
