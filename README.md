@@ -47,7 +47,7 @@ unit testbenches (line receive, justification engine, elastic FIFO and
 DPLL, demapper, registers, SDRAM model, SDRAM controller, trace unit,
 management unit), the ECP5 cell models and the pin-level simulation of
 `fpga_top`, the top-level testbench on short frames (`PAYLOAD_COLUMNS=240`,
-68 cases in both views), 16 rows of the top-level planted-fault table and
+74 cases in both views), 16 rows of the top-level planted-fault table and
 the planted faults of the quicker unit benches, checks that every drawn
 fault still applies to the tree and runs the first of them,
 synthesizes the whole design at full size, packs it for the device and
@@ -206,13 +206,23 @@ and a test of the bitstream on a board, for which there is no board.
 - In 10G mode a change of `CHAN_BMP` bit 4p restarts the port's channels at
   once, but `port_oh` takes the new mapping at the next ODU2 frame start,
   so the rest of that frame enters the prefilling elastic FIFO under the
-  old mapping, at most one byte wrong and only if the frame justifies. No
-  case provokes it.
+  old mapping, one byte wrong if the line already sends the new mapping and
+  the frame justifies. `tenG_bmp_late` provokes it and fails in both views,
+  so `make tb-ci` and `make ci` fail, until the restart at the frame start
+  of commit 63a9297 is merged. With that change copied into this tree the
+  case passes (`runs/tb-after-release.md`).
+- A `PORT_MODE` write that makes a port 10G lets a channel that is in down
+  enter prefill for one cycle before the mode change takes it down, because
+  `otn_core` sees the new mode one cycle before `mode_hold`. The FIFO is
+  flushed again at once, but the three state changes in three cycles
+  overfill the channel's record slot (`runs/tb-after-release.md`).
 - The counters are exact only while the events of one source are at least
   91 `core_clk` cycles apart, and trace records only while the events of one
   source are at least 260 cycles apart. Faster events are counted in
-  `COUNTER_OVERRUN` and `TRACE_LOST`. `TRACE_LOST` is seen only at zero at
-  the top level.
+  `COUNTER_OVERRUN` and `TRACE_LOST`. `trace_lost_records` checks
+  `TRACE_LOST` exactly against the records missing from the trace, but the
+  end of a capture is taken as at most 64 cycles after the stop command's
+  acknowledge, which was not measured.
 - A read of a counter followed by a clearing write in a later item can lose
   the events between them. Hosts that need exact totals read without
   clearing and take differences. One host session at a time is supported:
@@ -224,17 +234,19 @@ and a test of the bitstream on a board, for which there is no board.
   in `tests/coverage/uncovered.tsv`: 13 unreachable from the pins, 9 error
   paths not provoked (a FAS found at another offset during verification, a
   raw FIFO that never fills, a reset reply that finds the transmit queue
-  full), 5 not counted by Verilator, and 2 missing tests in `trace_ctrl` (a
-  second state change of a channel while its first record still waits for
-  its slot). Verilator gives no FSM coverage and counts a line as hit when
-  any instance hits it.
+  full), 5 not counted by Verilator, and 2 missing tests in `trace_ctrl`.
+  On 170c700 the two missing tests are covered and 27 of 2,930 lines stay
+  unhit (`runs/coverage.md`). Verilator gives no FSM coverage and counts a
+  line as hit when any instance hits it, or when a combinational block
+  meets it once with the random values of the first cycle.
 - Weak or assumed points of the top-level cases: the DPLL limit cases stop
   once the loop has turned back, not at full settling (about 16 ms), and
-  the upper clamp of the frequency word is not reached; the MFAS reload
+  `dpll_clamp_high` reaches the upper clamp of the frequency word only with
+  a restart of the port right after the clamped sample; the MFAS reload
   value is not observable at the ports; after a lane swap the swapped words
   pass as data on that port until its next marker row and are noted, not
-  failed; a marker on lanes 1 to 3 where lane 0 has none is neither
-  specified nor tested; the PHY reset pulse may start up to 16 cycles after
+  failed; `tenG_bmp_late` times its write by a fixed 4.5 us after a
+  decision, which a slower management path would move; the PHY reset pulse may start up to 16 cycles after
   the gap of its reply, a testbench tolerance; parity is shown by flipping
   stored parity bits only; `sdram_reset_trace_read` depends on a margin of
   two `sdram_clk` cycles between the read and the end of the controller's

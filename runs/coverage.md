@@ -1,5 +1,34 @@
 # Line and toggle coverage of the top-level testbench
 
+## Cases after release 1.0, commit 170c700
+
+`make -j8 coverage COVERAGE_JOBS=2` on the tree of 170c700 (the two-stage
+record select and the six cases of `runs/tb-after-release.md`) ran 160 runs
+in 1,199 s. 158 passed. `tenG_bmp_late` failed in both views, as it does on
+every run of this RTL, and wrote its data, so the target exited 2 after a
+report that classifies every missed line.
+
+```
+| total | 2903/2930 (99.1%) | 2903/2930 (99.1%) | 59003/65330 (90.3%) | 59049/65330 (90.4%) |
+| missing-test | 0 | 0 |
+FAIL 158 of 160 runs passed
+```
+
+| Item | d6d46c8 | 170c700 |
+|---|---:|---:|
+| RTL lines hit, CI | 2,877 of 2,906 (99.0%) | 2,903 of 2,930 (99.1%) |
+| toggles, CI | 88.2% | 90.3% |
+| missed lines classed as missing tests | 2 | 0 |
+| runs passed | 148 of 148 | 158 of 160 |
+
+The two lines of `trace_ctrl` that loaded the second entry of a state-change
+slot are reached by `trace_state_pairs` (4 loads in the silicon view) and
+`trace_lost_records` (39), and their rows left `tests/coverage/uncovered.tsv`.
+The upper clamp of the DPLL word, `f_next = '1`, was never a missed line:
+every case executes it once in the first cycle, when the unreset copy of
+`f_nominal` holds a random value, although no sample used it before
+`dpll_clamp_high`.
+
 ## Release 1.0
 
 `make coverage` in the release run of d6d46c8 (`runs/release-run.md`) ran
