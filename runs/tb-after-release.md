@@ -126,6 +126,21 @@ copied into an export of 170c700 (`port_oh` with `mapping_taken` and the
 views, with 197 records lost as before. The case has no planted-fault row,
 because the fault it exists for is the release RTL itself.
 
+A merge of fc2e4cc, which carries 63a9297 and the slip and history units,
+into bba9064 went through without conflicts and was run, not committed.
+`make -j8 tb-ci` passed 144 of 148 runs in 287 s, `tenG_bmp_late` and the
+other five new cases among them in both views, with 197 records lost in
+`trace_lost_records` as before. `mgmt_unmapped_reads` and `trace_registers`
+failed in both views, as they do on fc2e4cc alone, because the harness there
+still expects 0x320 to read as zero and `TRACE_TRIG_EN` to hold no bits above
+5.
+
+```
+FAIL  t=492.343 us core cycle 24618: unmapped address 00000320 reads 00002710
+FAIL  t=502.011 us core cycle 25101: trace registers after ones: register 40c reads 000000ff, expected 0000003f
+--- 144 of 148 runs passed, 4 failed, 287 s, summary in build/tb/summary-p240.txt
+```
+
 ## Not checked
 
 The late write is timed from a decision by a fixed 4.5 us, so a slower
