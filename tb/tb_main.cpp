@@ -91,6 +91,7 @@ constexpr uint32_t kRegTraceChanMask = 0x408;
 constexpr uint32_t kRegTraceStatus = 0x410;
 constexpr uint32_t kRegTraceWritten = 0x41C;
 constexpr uint32_t kRegTracePostCount = 0x420;
+constexpr uint32_t kRegTraceLost = 0x424;
 constexpr uint32_t kRegSdramStatus = 0x428;
 constexpr uint32_t kRegTraceGapAddr = 0x42C;
 
@@ -141,12 +142,20 @@ constexpr uint32_t kGapZeroLimit = 256;      // zero words of one emptied write 
 // line samples from the end of a line-receive reset to the first word after the
 // gap, 8 line-receive cycles for the restart of the raw FIFO
 constexpr int64_t kGapResumeSamples = 16;
+// raw words from the trigger word to the line position at the effect of a
+// TRACE_CMD trigger, as the interface reference bounds them
+constexpr int64_t kTriggerLagMin = 0;
+constexpr int64_t kTriggerLagMax = 264;
+constexpr int64_t kTriggerEffectWords = 2;
 // sdram_clk cycles from the end of an sdram reset to the LOAD MODE REGISTER at
 // the model. ready rises after 61, and the command reaches the model 3 cycles
 // later.
 constexpr int64_t kWarmModeCycles = 64;
 constexpr uint32_t kTraceWords = 1u << TB_TRACE_ADDR_WIDTH;
 constexpr uint64_t kModeFlushCycles = 200;  // tx_clk cycles from a mode write to fill at the pins
+// from the decision of the last frame in the old mapping to a late CHAN_BMP
+// write, so that the write lands in the first third of the next frame
+constexpr double kLateWrite = 4.5e-6;
 constexpr uint64_t kSampleMargin = 8;       // core cycles around a register read where a DPLL sample may land either way
 constexpr double kDelayErrors = 20e-6;      // random bits on a port while its lane offsets change
 
@@ -276,6 +285,7 @@ struct Takeover {
   uint64_t effect = 0;   // first core cycle with the new CHAN_BMP
   uint8_t line_mfas = 0;  // first frame that the line sends in the new mapping
   int line = 0;
+  bool late = false;  // written inside the first frame sent in the new mapping
 };
 
 // management counters and SCRATCH, read without clearing
@@ -412,6 +422,7 @@ class Harness {
   void trace_unload(uint32_t first, uint32_t count, std::function<void(uint32_t, const std::vector<uint32_t>&)> chunk,
                     std::function<void()> finished);
   void trace_check_events();
+  void check_lost(uint32_t status, uint32_t lost, const TraceMissing& missing);
   void trace_check_raw();
   void trace_busy();
   void trace_check_kept();
@@ -469,6 +480,7 @@ class Harness {
   bool follow_params(ChannelDpll& channel, int c, int fill, uint32_t freq, const otn::DpllParams& reported);
   void nominal_pulse(const Step& step);
   void pulse_sample(int c);
+  void toggle_mode(const std::vector<int>& ports, int writes, const std::string& cause);
   bool dpll_reached(const Step& step, bool report);
 
   // frame slips
@@ -569,6 +581,7 @@ class Harness {
   bool trace_started_ = false;
   uint32_t trace_status_[4] = {};
   uint64_t trace_records_ = 0;
+  uint64_t trace_lost_ = 0;
   uint64_t trace_words_checked_ = 0;
   uint64_t trace_wraps_ = 0;
   uint32_t capture_written_ = 0;
@@ -662,10 +675,13 @@ class Harness {
   std::array<Takeover, otn::kPorts> takeover_{};
   std::array<std::deque<uint64_t>, otn::kPorts> frame_starts_;
   std::array<uint64_t, otn::kPorts> mode_pending_{};  // PORT_MODE effect cycle, until the next frame start
+  std::array<uint64_t, otn::kPorts> toggle_pending_{};  // the same for the last write of mode_toggle
   uint64_t takeovers_ = 0;
   std::vector<int> map_affected_;
   uint32_t map_value_ = 0;
   bool map_sent_ = false;
+  bool map_late_ = false;
+  int64_t map_send_at_ = 0;
   std::array<std::array<int, otn::kChannels>, 2> last_mfas_;
   bool final_started_ = false;
   bool finished_ = false;
@@ -684,6 +700,8 @@ class Harness {
   uint32_t pulse_addr_ = 0;
   uint32_t pulse_word_ = 0;
   uint32_t pulse_restore_ = 0;
+  bool pulse_restart_ = false;
+  int pulse_line_ = 0;
   uint64_t dpll_saturated_ = 0;
   uint64_t dpll_clamped_ = 0;
 
@@ -693,6 +711,7 @@ class Harness {
   }};
   uint64_t raw_image_first_edge_ = 0;
   uint64_t raw_image_end_edge_ = 0;
+  uint64_t dpll_clamped_high_ = 0;
 };
 
 static Harness* harness = nullptr;
@@ -897,6 +916,15 @@ void Harness::trace_frame(int channel, int state, int locked, int holdover, int 
       mode_pending_[port] = 0;
       interrupt_end({channel / 4}, false);
     }
+    // the engines run on in the same mode, so their checks end at a match
+    if (toggle_pending_[port] != 0 && toggle_pending_[port] != UINT64_MAX && core_cycle_ >= toggle_pending_[port]) {
+      toggle_pending_[port] = 0;
+      interrupt_end({channel / 4}, true);
+      for (size_t c = 4 * port; c < 4 * port + 4; ++c) {
+        odtu_checks_[c]->interrupt_end_on_match();
+        opu_checks_[c]->interrupt_end_on_match();
+      }
+    }
   }
   if (!trace_expect_.active()) return;
   ExpectedRecord record;
@@ -955,6 +983,7 @@ void Harness::jc_decision(int id, int mode, int mfas) {
     return;
   }
   ++takeovers_;
+  if (take.late) odtu_checks_[4 * port]->interrupt_end_on_match();
   Report::get().note("port %d: %s from the frame of MFAS %02x, started %llu core cycles after the CHAN_BMP write took "
                      "effect", p, name(bmp), mfas, static_cast<unsigned long long>(start - take.effect));
 }
@@ -1034,6 +1063,7 @@ void Harness::dpll_sample(int id, int fill, uint32_t freq, int locked, uint32_t 
   ++channel.compared;
   dpll_saturated_ += channel.model->saturated();
   dpll_clamped_ += channel.model->clamped();
+  dpll_clamped_high_ += channel.model->clamped() && channel.model->freq() == 0xFFFFFFFFu;
   if (c == pulse_channel_) pulse_sample(c);
   if (channel.locked_before && !channel.model->locked()) ++dpll_unlocks_;
   if (channel.locked_before != channel.model->locked())
@@ -2276,6 +2306,8 @@ void Harness::begin_step(const Step& step) {
     reg(true, kRegPortMode, mode, [this, changed](uint32_t, uint64_t, uint64_t ack) {
       for (int p : changed) mode_pending_[static_cast<size_t>(p)] = ack - 1;
     });
+  } else if (step.verb == "mode_toggle") {
+    toggle_mode(parse_list(a[0], otn::kPorts), std::stoi(a[1]), "the PORT_MODE writes of line " + std::to_string(step.line));
   } else if (step.verb == "frame_error") {
     frame_error(step);
   } else if (step.verb == "wait_down") {
@@ -2317,6 +2349,9 @@ void Harness::begin_step(const Step& step) {
     map_value_ = 0;
     for (int c = 0; c < otn::kChannels; ++c) map_value_ |= spec_.config.bmp[static_cast<size_t>(c)] ? 1u << c : 0;
     map_sent_ = false;
+    map_late_ = a.size() == 3;
+    map_send_at_ = 0;
+    if (map_late_ && !mode_10g) Report::get().fail("set_bmp (line %d): a late write needs a 10G port", step.line);
     step_deadline_ = now_ + to_fs(1e-3);
     guard_others(map_affected_);
     for (int c : map_affected_) {
@@ -2427,7 +2462,7 @@ bool Harness::step_done(const Step& step) {
     return false;
   }
   if (step.verb == "check_overhead") return overhead_pending_ == 0;
-  if (step.verb == "set_mode") return reg_idle();
+  if (step.verb == "set_mode" || step.verb == "mode_toggle") return reg_idle();
 
   if (step.verb == "set_bmp") {
     if (map_sent_) return reg_idle();
@@ -2441,9 +2476,13 @@ bool Harness::step_done(const Step& step) {
       }
       return false;
     }
+    if (map_late_ && map_send_at_ == 0) map_send_at_ = now_ + to_fs(kLateWrite);
+    if (now_ < map_send_at_) return false;
     map_sent_ = true;
-    interrupt_channels(map_affected_, "the mapping change on line " + std::to_string(step.line));
+    std::string cause = "the mapping change on line " + std::to_string(step.line);
+    interrupt_channels(map_affected_, cause);
     std::vector<MapLead> leads = map_leads_;
+    bool late = map_late_;
     for (const MapLead& lead : leads) {
       if (!lead.odtu) continue;
       Takeover& take = takeover_[static_cast<size_t>(lead.channel / 4)];
@@ -2451,10 +2490,13 @@ bool Harness::step_done(const Step& step) {
       take.armed = true;
       take.new_bmp = spec_.config.bmp[static_cast<size_t>(lead.channel)];
       take.old_bmp = !take.new_bmp;
-      take.line_mfas = lead.first_mfas;
+      take.line_mfas = static_cast<uint8_t>(lead.first_mfas + (late ? 1 : 0));
       take.line = step.line;
+      take.late = late;
+      // the first frame sent in the new mapping is decided in the old one
+      if (late) odtu_checks_[static_cast<size_t>(lead.channel)]->interrupt_begin(cause);
     }
-    reg(true, kRegChanBmp, map_value_, [this, leads](uint32_t, uint64_t, uint64_t ack) {
+    reg(true, kRegChanBmp, map_value_, [this, leads, late](uint32_t, uint64_t, uint64_t ack) {
       for (const MapLead& lead : leads)
         if (!lead.odtu) line_[static_cast<size_t>(lead.channel / 4)].port->receiver().drop_odu1_reference(lead.channel);
       // core_regs holds the new value from the cycle before its acknowledge
@@ -2465,7 +2507,7 @@ bool Harness::step_done(const Step& step) {
         take.effect = ack - 1;
       }
       for (const MapLead& lead : leads)
-        if (decided(lead, 0))
+        if (!late && decided(lead, 0))
           Report::get().fail("channel %d: CHAN_BMP write acknowledged after the decision of the first frame in "
                              "the new mapping (MFAS %02x)", lead.channel, lead.first_mfas);
     });
@@ -3336,6 +3378,7 @@ void Harness::trace_start(const std::vector<std::string>& args) {
       trace_post_ = static_cast<uint32_t>(std::stoul(args[i + 1], nullptr, 0));
       writes.push_back({kRegTracePostCount, trace_post_});
     }
+  if (!trace_raw_) writes.push_back({kRegTraceLost, 0});
   mgmt_write(writes, "trace setup");
   if (trace_raw_) raw_log_.start(trace_port_, line_[static_cast<size_t>(trace_port_)].edge);
   else trace_expect_.start();
@@ -3417,20 +3460,43 @@ void Harness::trace_check_events() {
     uint32_t status = trace_status_[0];
     if (!(status & kStatusStopped) || (status & kStatusRunning))
       Report::get().fail("TRACE_STATUS %08x at the event check, expected stopped", status);
-    if (status & (kStatusLost | kStatusWrapped))
-      Report::get().fail("TRACE_STATUS %08x shows lost records or a wrap in the event check", status);
+    if (status & kStatusWrapped) Report::get().fail("TRACE_STATUS %08x shows a wrap in the event check", status);
     uint32_t stop = trace_status_[1];
     if (stop % 4 != 0) Report::get().fail("TRACE_STOP_ADDR %06x is not on a record boundary", stop);
     Report::get().note("event trace: %u words, status %08x", stop, status);
-    auto words = std::make_shared<std::vector<uint32_t>>();
-    trace_unload(0, stop,
-                 [words](uint32_t, const std::vector<uint32_t>& items) { words->insert(words->end(), items.begin(), items.end()); },
-                 [this, words]() {
-                   trace_expect_.stop();
-                   trace_records_ += trace_expect_.compare(*words, trace_stop_cycle_, 0xFFFF);
-                   if (words->empty()) Report::get().fail("event trace is empty");
-                 });
+    mgmt_read({kRegTraceLost}, "TRACE_LOST", [this, status, stop](const eth::Reply& lost_reply) {
+      uint32_t lost = lost_reply.items[0];
+      auto words = std::make_shared<std::vector<uint32_t>>();
+      trace_unload(0, stop,
+                   [words](uint32_t, const std::vector<uint32_t>& items) { words->insert(words->end(), items.begin(), items.end()); },
+                   [this, words, status, lost]() {
+                     trace_expect_.stop();
+                     TraceMissing missing;
+                     trace_records_ += trace_expect_.compare(*words, trace_stop_cycle_, 0xFFFF, &missing);
+                     if (words->empty()) Report::get().fail("event trace is empty");
+                     check_lost(status, lost, missing);
+                   });
+    });
   });
+}
+
+// Every event of the capture gives a record or a count in TRACE_LOST, except
+// those still in their slots when the capture ends, which are at most 254
+// cycles old then. Bit 6 of TRACE_STATUS is set by a lost record and cleared
+// by the start, and TRACE_LOST was cleared before it.
+void Harness::check_lost(uint32_t status, uint32_t lost, const TraceMissing& missing) {
+  trace_lost_ += lost;
+  Report::get().note("TRACE_LOST %u, status %08x; records missing from the trace: %llu older than 256 cycles before "
+                     "the stop, %llu younger", lost, status, static_cast<unsigned long long>(missing.before_stop),
+                     static_cast<unsigned long long>(missing.at_stop));
+  if (lost < missing.before_stop || lost > missing.before_stop + missing.at_stop)
+    Report::get().fail("TRACE_LOST %u, but %llu records seen by the harness are missing from the trace and %llu more "
+                       "may have waited in their slots at the stop", lost,
+                       static_cast<unsigned long long>(missing.before_stop),
+                       static_cast<unsigned long long>(missing.at_stop));
+  if (((status & kStatusLost) != 0) != (lost != 0))
+    Report::get().fail("TRACE_STATUS %08x %s bit 6 with TRACE_LOST at %u", status,
+                       (status & kStatusLost) ? "sets" : "clears", lost);
 }
 
 void Harness::trace_check_raw() {
@@ -3509,17 +3575,20 @@ void Harness::trace_check_raw() {
     if (mismatches) Report::get().fail("raw image: %llu of %u words differ from the line data, first: %s",
                                        static_cast<unsigned long long>(mismatches), count, error.c_str());
 
-    // the trigger word lies where the line was when the trigger command took effect
+    // The trigger word against the line when the TRACE_CMD write took effect.
+    // The edge is taken in the cycle after the acknowledge, two core cycles and
+    // so two raw words after the effect.
     if (trace_trigger_cycle_ != 0) {
       if (!(status & 0x2)) Report::get().fail("TRACE_STATUS %08x without the triggered bit", status);
       uint32_t offset = (trigger - oldest) % kTraceWords;
       int64_t edge = static_cast<int64_t>(raw_log_.first_edge()) + place + 4 * static_cast<int64_t>(offset);
-      int64_t lag = (static_cast<int64_t>(trace_trigger_edge_) - edge) / 4;
+      int64_t lag = (static_cast<int64_t>(trace_trigger_edge_) - edge) / 4 + kTriggerEffectWords;
       Report::get().note("trigger word %06x was on the line %lld words before the trigger command took effect", trigger,
                          static_cast<long long>(lag));
-      if (lag < -16 || lag > 1024)
-        Report::get().fail("trigger word %06x is %lld words from the line position at the trigger", trigger,
-                           static_cast<long long>(lag));
+      if (lag < kTriggerLagMin || lag > kTriggerLagMax)
+        Report::get().fail("trigger word %06x was on the line %lld words before the trigger command took effect, "
+                           "outside %lld to %lld", trigger, static_cast<long long>(lag),
+                           static_cast<long long>(kTriggerLagMin), static_cast<long long>(kTriggerLagMax));
       uint32_t after = (stop - trigger) % kTraceWords;
       if (after + 1 < trace_post_ || after > trace_post_ + 1)
         Report::get().fail("%u words written after the trigger, TRACE_POST_COUNT %u", after, trace_post_);
@@ -4594,6 +4663,8 @@ void Harness::nominal_pulse(const Step& step) {
   pulse_word_ = static_cast<uint32_t>(std::stoll(a[2], nullptr, 0));
   pulse_channel_ = c;
   pulse_phase_ = 0;
+  pulse_restart_ = a.size() == 4;
+  pulse_line_ = step.line;
   follow_params_ = true;
   step_deadline_ = now_ + to_fs(1e-3);
   if (dpll_[static_cast<size_t>(c)].state != 2 || dpll_[static_cast<size_t>(c)].follower) {
@@ -4620,6 +4691,49 @@ void Harness::pulse_sample(int c) {
                        pulse_word_, channel.model->error() + otn::kFifoCenter);
   dpll_write(pulse_addr_, pulse_restore_);
   pulse_channel_ = -1;
+
+  // A word clamped at 2^32 - 1 reads a word every cycle and would empty the
+  // elastic FIFO within about 2,500 cycles, so the port restarts first.
+  if (pulse_restart_) {
+    if (!spec_.config.mode_10g[static_cast<size_t>(c / 4)])
+      Report::get().fail("nominal_pulse (line %d): restart needs a 10G port", pulse_line_);
+    else
+      toggle_mode({c / 4}, 2, "the restart after the pulse of line " + std::to_string(pulse_line_));
+  }
+}
+
+// PORT_MODE written in one request with the bits of the ports inverted in
+// every other write, so each write restarts their channels and the mode ends
+// as it was. The line keeps its mode. port_oh may read the frame that starts
+// during the writes in the other mode, so the port's checks stay interrupted
+// until the first frame start after the last write.
+void Harness::toggle_mode(const std::vector<int>& ports, int writes, const std::string& cause) {
+  std::vector<int> affected;
+  uint32_t mode = 0;
+  uint32_t flip = 0;
+  for (int p = 0; p < otn::kPorts; ++p) mode |= spec_.config.mode_10g[static_cast<size_t>(p)] ? 1u << p : 0;
+  for (int p : ports) {
+    flip |= 1u << p;
+    for (int t = 0; t < 4; ++t) affected.push_back(4 * p + t);
+  }
+  guard_others(affected, cause);
+  uint64_t discard_end = tx_cycle_ + kModeFlushCycles;
+  for (int p : ports) {
+    size_t port = static_cast<size_t>(p);
+    interrupt({p}, false, cause);
+    port_streams_[port]->discard_until_fill(discard_end);
+    for (int t = 0; t < 4; ++t) {
+      channel_streams_[port * 4 + static_cast<size_t>(t)]->discard_until_fill(discard_end);
+      lanes_.relax_markers(4 * p + t);
+      dpll_[port * 4 + static_cast<size_t>(t)].went_down = false;
+    }
+    expect_down_[port] = true;
+    toggle_pending_[port] = UINT64_MAX;
+  }
+  for (int k = 0; k + 1 < writes; ++k) reg(true, kRegPortMode, k % 2 == 0 ? mode ^ flip : mode, nullptr);
+  reg(true, kRegPortMode, mode, [this, ports](uint32_t, uint64_t, uint64_t ack) {
+    for (int p : ports) toggle_pending_[static_cast<size_t>(p)] = ack - 1;
+  });
 }
 
 // each channel's last sample has its integrator at a limit, or its fill error
@@ -4704,6 +4818,7 @@ uint64_t Harness::total(const std::string& name) const {
   if (name == "dpll_unlocks") return dpll_unlocks_;
   if (name == "dpll_saturated") return dpll_saturated_;
   if (name == "dpll_clamped") return dpll_clamped_;
+  if (name == "dpll_clamped_high") return dpll_clamped_high_;
   if (name == "overhead_reads") return overhead_reads_;
   if (name == "in_step") {
     for (int p = 0; p < otn::kPorts; ++p) sum += lanes_.in_step_cycles(p);
@@ -4712,6 +4827,7 @@ uint64_t Harness::total(const std::string& name) const {
   if (name == "bridge_drops") return bridge_drops_total_;
   if (name == "requests") return requests_;
   if (name == "trace_records") return trace_records_;
+  if (name == "trace_lost") return trace_lost_;
   if (name == "trace_words") return trace_words_checked_;
   if (name == "trace_wraps") return trace_wraps_;
   if (name == "trace_gaps") return trace_gaps_;
@@ -5058,7 +5174,6 @@ constexpr uint32_t kRegParityErrors = 0x03C;
 constexpr uint32_t kRegTraceTrigEn = 0x40C;
 constexpr uint32_t kRegTraceStopAddr = 0x414;
 constexpr uint32_t kRegTraceTrigAddr = 0x418;
-constexpr uint32_t kRegTraceLost = 0x424;
 constexpr uint32_t kRegMdioCmd = 0x828;
 constexpr uint32_t kRegMdioStatus = 0x82C;
 constexpr uint32_t kRegPhyCtrl = 0x830;
