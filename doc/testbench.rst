@@ -1426,10 +1426,10 @@ Every row is listed here.
 Unit testbenches
 ----------------
 
-The trace unit, the SDRAM controller and the management unit are also
-tested alone, each against models of its neighbours, before the top-level
-testbench sees them together. Their targets are listed at the end of this
-section.
+The trace unit, the SDRAM controller, the management unit and the history
+unit are also tested alone, each against models of its neighbours, before
+the top-level testbench sees them together. Their targets are listed at the
+end of this section.
 
 SDRAM model
 ~~~~~~~~~~~
@@ -1917,6 +1917,159 @@ tested. The host timeout is 320 us instead of the 10 ms of the interface
 reference. A core reset that clears the slave's acknowledge in the instant
 that the bridge samples it is covered by ``core_reset_sweep`` only at its
 10 ns steps, not at the edge itself.
+
+History unit testbench
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/chan_history/hist_tb.cpp`` drives ``chan_history`` alone in
+Verilator, with the unit as the top module and ``core_clk`` as the only
+clock. It plays the register bus master and the sources of frame marks,
+justification events, run states, slips and port modes. Every register read
+and every trigger cycle is compared with a cycle-level model of the
+interface reference (section "Slip and history registers" and the rows of
+"Requests that meet" on the unit). The model keeps each event, mark, run
+state and slip by cycle, each register write with the cycle in which it
+acts, and every version of each bin. Where the interface reference leaves a
+latency open, the model accepts every value that a unit within it could
+give, and only those. A read of ``HIST_BIN_DATA`` must return one whole
+version of its bin, and the ``HIST_BIN_FLAG`` read after it must show the
+flag of the same version. The RAM contents start at random values
+(``--x-initial unique``), so a bin or counter that the core reset does not
+clear reads as garbage.
+
+The bench runs in both views of ``mem_sdp``, the silicon view with
+``--seed=1`` and ``FPGA_VIEW`` with ``--seed=2``. The seed draws the
+stimulus and the initial values.
+
+.. list-table:: Timing rules of the model
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - request taken
+     - first cycle with ``reg_valid`` high and the core out of reset
+   * - acknowledge
+     - 3 to 7 cycles after the request is taken, never in reset
+   * - write
+     - the register is written by the clock edge that ends the cycle after
+       the request is taken. A frame mark or slip of that cycle meets the
+       write, as in the race cases of the ``core_regs`` testbench, so it is
+       compared with the new ``HIST_INTERVAL`` and counted after a clear
+   * - counter read
+     - includes every slip before the request is taken and none from the
+       acknowledge cycle on
+   * - interval end
+     - the eight bins are written, ``HIST_INTERVALS`` advances and the limit
+       trigger pulses within 64 cycles of the mark
+   * - frame count in ``HIST_INTERVALS``
+     - changes within 64 cycles of a mark that ends no interval
+   * - ``slip_trigger``
+     - one pulse 0 to 2 cycles after each slip
+   * - run state in the cycle of an ending mark
+     - ``chan_run`` low in that cycle flags the new interval and may flag
+       the ended one
+   * - bins written as zero in 10G mode
+     - data zero, flag zero or the channel's flag
+   * - limit written near an interval end
+     - the comparison may use any value that the register held from the
+       cycle before the mark to 64 cycles after it
+
+The 64-cycle bound on bins and ``HIST_INTERVALS`` is the testbench's
+reading. The interface reference bounds only the limit trigger, which needs
+the same counts. The stimulus keeps the guarantees of ``otn_core``: the
+marks of one port and the events of one source are at least 80 cycles
+apart, except in the overrun case, and no event comes in a mark cycle of
+its port. Mode changes fall in an interval in which the port has no events.
+The ``testbench`` check fails if the stimulus breaks a rule, or if the
+limit case gives fewer than 100 triggers or fewer than 100 quiet interval
+ends.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``protocol``
+     - acknowledge latency, one acknowledge per request, none without a
+       request
+   * - ``reset_no_ack``, ``reset_outputs``
+     - no acknowledge and no trigger while the core is in reset
+   * - ``reset_values``
+     - every register, and all 512 bins with their flags, after power-on
+   * - ``reset_first_cycle``
+     - a read of each register waiting through a reset in mid-traffic is
+       taken in the first cycle after it and returns the reset value. A
+       waiting ``HIST_INTERVAL`` write acts on a mark one cycle after the
+       reset, and events, slips and a low ``chan_run`` of the first cycle
+       count
+   * - ``reset_clears``
+     - after resets in mid-traffic every bin, counter and accumulator
+       starts from zero, also while intervals of one frame end at once. An
+       access cut by a reset is executed once, after it
+   * - ``register_rw``
+     - field widths, sign extension of the limits, writes to read-only
+       registers ignored
+   * - ``unmapped``
+     - every unnamed and every unaligned address in 0x320 to 0x3FF reads
+       zero, leaves ``HIST_BIN_ADDR`` alone and ignores writes
+   * - ``count_actions``
+     - positive and negative stuff bytes by action at both levels, on every
+       channel, one action at a time and mixed
+   * - ``interval_length``
+     - ends after ``HIST_INTERVAL`` marks (0 acts as 1), both fields of
+       ``HIST_INTERVALS``, bins at the bin index
+   * - ``ring_wrap``
+     - 21 intervals on every port, so the ring of 16 bins wraps
+   * - ``mark_boundary``
+     - events one cycle before an ending mark count in the ended interval,
+       events one cycle after it in the next, and the same for ``chan_run``
+   * - ``ports_together``
+     - marks of all four ports in one cycle, intervals of one frame
+   * - ``spacing_exact``
+     - all 48 sources in one cycle every 80 cycles, at 40, 1 and 79 cycles
+       after the marks, with the host reading all the time. Counts exact and
+       ``HIST_OVERRUN`` zero
+   * - ``mode_10g``
+     - ports in 10G mode keep only the server level of channel ``4p``, with
+       events on every source, and a change of mode
+   * - ``not_in_run``
+     - ``chan_run`` low for one cycle in mid-interval, before, in and after
+       the ending mark
+   * - ``saturation``
+     - an interval of 32,769 frames with a double positive justification in
+       each gives 65535 at the server level of channel 0 and 65534 on
+       channel 1, and the next interval starts from zero
+   * - ``bin_read``
+     - shadow, ``HIST_BIN_FLAG`` with the bin address, increment modulo 512
+       twice round the ring
+   * - ``bin_read_live``
+     - 1,500 reads of the bin that the next interval end writes, placed
+       from 12 cycles before to 36 cycles after the mark, at intervals of
+       one frame of 80 cycles
+   * - ``interval_write``
+     - a new ``HIST_INTERVAL`` below, above and at the count of the interval
+       under way, and a mark from one cycle before to four cycles after the
+       write
+   * - ``limit_trigger``
+     - every trigger pulse of the whole run against the compared levels and
+       limits of its interval end, none for an interval not in run, within
+       64 cycles of the mark. The limit case writes limits between -5 and 7
+       at random moments, in tributary mode and with two ports in 10G mode
+   * - ``slip_trigger``
+     - every trigger pulse of the whole run within 2 cycles of its slip
+   * - ``slip_count``, ``last_slip``
+     - counts and values under random slips, reads and clears
+   * - ``slip_clear_race``
+     - a slip from two cycles before to two cycles after the clearing
+       write, on every channel. ``LAST_SLIP`` keeps its value
+   * - ``overrun``
+     - 40 events of one source in 40 cycles, 20 of another 8 cycles apart
+       and 30 slips 2 cycles apart. ``HIST_OVERRUN`` is not zero, events
+       lost are no more than it counts, every other source stays exact, and
+       a write clears it
+   * - ``random``
+     - 1,500,000 cycles of random marks, events, slips, run states, mode
+       changes, limits, interval lengths, clears, resets and reads
 
 Unit planted faults and targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
