@@ -52,7 +52,7 @@ const char* const CHECKS[] = {
     "ring_wrap",      "mark_boundary",  "ports_together", "mode_10g",     "not_in_run",
     "saturation",     "bin_read",       "bin_read_live", "interval_write", "limit_trigger",
     "slip_trigger",   "slip_count",     "slip_clear_race", "last_slip",   "spacing_exact",
-    "overrun",        "random",         "testbench"};
+    "overrun",        "overrun_count",  "random",        "testbench"};
 
 uint64_t sim_cycle = 0;
 long failures = 0;
@@ -613,6 +613,7 @@ class Bench {
   uint16_t run_level = 0xFFFF;
   uint8_t mode_level = 0;
   bool fast_allowed = false;
+  std::string context;
   Access last;
   long limit_pulses = 0, limit_quiet_ends = 0, slip_pulses = 0;
   std::function<void(uint64_t, Inputs&)> extra;
@@ -705,11 +706,24 @@ class Bench {
     if (a.timed_out) return 0;
     std::string expected;
     bool ok = model.read(addr, a.result, a.taken_at, a.ack_at, expected);
-    check(name, ok, strf("0x%03x reads 0x%08x, expected %s", addr, a.result, expected.c_str()));
+    check(name, ok, strf("0x%03x reads 0x%08x, expected %s%s", addr, a.result, expected.c_str(), context.c_str()));
     return a.result;
   }
 
   void write(unsigned addr, uint32_t data) { access(true, addr, data); }
+
+  bool mark_due(uint64_t n) const {
+    if (!traffic.marks) return false;
+    for (int p = 0; p < 4; p++)
+      if ((traffic.ports >> p & 1) && traffic.next_mark[traffic.aligned ? 0 : p] == n) return true;
+    return false;
+  }
+
+  // keeps a frame mark out of the cycle that meets the write, a race that interval_write judges alone
+  void write_interval(uint32_t value) {
+    while (mark_due(now + WRITE_CYCLE)) cycle();
+    write(HIST_INTERVAL, value);
+  }
 
   void write_limits(const int32_t values[6]) {
     for (int r = 0; r < 6; r++) write(HIST_LIMIT + 4 * r, uint32_t(values[r]));
@@ -986,7 +1000,7 @@ void Bench::test_first_cycle() {
   const int32_t limits[6] = {-3, 5, -2, 2, -1, 1};
 
   for (unsigned addr : REGISTERS) {
-    write(HIST_INTERVAL, 1);
+    write_interval(1);
     write_limits(limits);
     write(HIST_BIN_ADDR, 131);
     read(HIST_BIN_DATA, "reset_first_cycle");
@@ -1007,7 +1021,7 @@ void Bench::test_first_cycle() {
     read(c % 2 ? LAST_SLIP + 4 * c : SLIP_COUNT + 4 * c, "reset_first_cycle");
   }
 
-  // a write waiting through the reset acts two cycles after the reset, events in the first cycle count
+  // a write waiting through the reset acts on a mark two cycles after it, events of the first cycle count
   settle();
   for (int round = 0; round < 2; round++) {
     write(HIST_INTERVAL, 7);
@@ -1027,8 +1041,7 @@ void Bench::test_first_cycle() {
       }
       in.run &= ~(1u << 9);
     });
-    at(release + 1, [](Inputs& in) { in.mark = 0xC; });
-    at(release + 2, [](Inputs& in) { in.mark = 0x1; });
+    at(release + 2, [](Inputs& in) { in.mark = 0xD; });
     write(HIST_INTERVAL, round == 0 ? 1 : 0);
     check("reset_first_cycle", last.taken_at == release, "write waiting through the reset not taken at once");
     run(SPACING);
@@ -1054,7 +1067,7 @@ void Bench::test_reset_traffic() {
     traffic.weights[POS2] = 3;
     traffic.run_drop = 0.001;
     traffic.start(now, rng);
-    write(HIST_INTERVAL, round < 3 ? 1 : 40);
+    write_interval(round < 3 ? 1 : 40);
     const int32_t limits[6] = {1, 2, -1, 0, 3, 4};
     write_limits(limits);
     run(round < 3 ? 3000 : 3000 + rng() % 2000);
@@ -1070,6 +1083,7 @@ void Bench::test_reset_traffic() {
     // reset with a write of HIST_INTERVAL waiting, so intervals end at once after it
     rst_level = false;
     uint64_t release = now + 1 + rng() % 5;
+    while (mark_due(release + WRITE_CYCLE)) release++;
     release_reset_at(release);
     if (round % 2 == 0) {
       write(HIST_INTERVAL, 1);
@@ -1138,7 +1152,7 @@ void Bench::test_unmapped() {
   traffic.weights[NONE] = 0;
   traffic.gap_max = 90;
   traffic.start(now, rng);
-  write(HIST_INTERVAL, 1);
+  write_interval(1);
   run(2000);
   settle();
   for (int c = 0; c < 16; c++)
@@ -1202,7 +1216,7 @@ void Bench::test_interval_length() {
   traffic.gap_max = 150;
   traffic.start(now, rng);
   for (uint32_t length : {3u, 0u, 1u, 5u, 2u}) {
-    write(HIST_INTERVAL, length);
+    write_interval(length);
     for (int i = 0; i < 120; i++) {
       read(HIST_INTERVALS + 4 * (rng() % 4), "interval_length");
       run(rng() % 40);
@@ -1519,23 +1533,25 @@ void Bench::test_interval_write() {
   marks(1);
   read(HIST_INTERVALS, "interval_write");
 
+  run(END_LAG);
+  read_bins(0, 32, "interval_write");
+
   // the mark that meets the write in its cycle uses the new length
   for (int offset = -2; offset <= 3; offset++)
     for (int round = 0; round < 2; round++) {
-      write(HIST_INTERVAL, 1);
-      marks(1);
+      fresh();
       write(HIST_INTERVAL, 5);
       marks(3);
       uint64_t start = now;
       mark_port0(start + WRITE_CYCLE + uint64_t(offset));
       write(HIST_INTERVAL, round ? 4 : 1);
+      context = strf(" (mark %d cycles after the write cycle, length 5 to %d after 3 frames)", offset, round ? 4 : 1);
       run(100);
       read(HIST_INTERVALS, "interval_write");
       marks(1);
       read(HIST_INTERVALS, "interval_write");
+      context.clear();
     }
-  run(END_LAG);
-  read_bins(0, 32, "interval_write");
 }
 
 // limits near the nets of short intervals, rewritten at random moments
@@ -1624,19 +1640,28 @@ void Bench::test_overrun() {
   run(1000);
   traffic.marks = false;
   run(10);
+
+  // one burst per source kind, each counted alone
+  uint32_t overruns[3];
   fast_allowed = true;
-  uint64_t first = now + SPACING;
-  for (int i = 0; i < 40; i++) at(first + uint64_t(i), [](Inputs& in) { in.odtu[5] = action_event(POS2); });
-  for (int i = 0; i < 20; i++) at(first + 8 * uint64_t(i), [](Inputs& in) { in.opu[9] = action_event(NEG); });
-  for (int i = 0; i < 30; i++)
-    at(first + 2 * uint64_t(i), [i](Inputs& in) {
-      in.slip |= 1 << 12;
-      in.slip_value[12] = uint32_t(i);
-    });
-  run(SPACING + 200);
+  for (int burst = 0; burst < 3; burst++) {
+    uint64_t first = now + SPACING;
+    for (int i = 0; i < 40 && burst == 0; i++)
+      at(first + uint64_t(i), [](Inputs& in) { in.odtu[5] = action_event(POS2); });
+    for (int i = 0; i < 20 && burst == 1; i++)
+      at(first + 8 * uint64_t(i), [](Inputs& in) { in.opu[9] = action_event(NEG); });
+    for (int i = 0; i < 30 && burst == 2; i++)
+      at(first + 2 * uint64_t(i), [i](Inputs& in) {
+        in.slip |= 1 << 12;
+        in.slip_value[12] = uint32_t(i);
+      });
+    run(SPACING + 400);
+    overruns[burst] = read(HIST_OVERRUN, "overrun");
+    check("overrun", overruns[burst] >= 1, strf("HIST_OVERRUN reads 0 after burst %d", burst));
+    write(HIST_OVERRUN, uint32_t(rng()));
+    read(HIST_OVERRUN, "overrun");
+  }
   fast_allowed = false;
-  uint32_t overruns = read(HIST_OVERRUN, "overrun");
-  check("overrun", overruns >= 1, "HIST_OVERRUN reads 0 after events closer than the spacing");
   uint32_t slip_count = read(SLIP_COUNT + 48, "overrun");
   read(LAST_SLIP + 48, "overrun");
 
@@ -1653,12 +1678,11 @@ void Bench::test_overrun() {
     if (bin == 5 * 32) server = value;
     if (bin == 9 * 32 + 16) opu1 = value;
   }
-  uint64_t lost = (80 - (server & 0xFFFF)) / 2 + (20 - (opu1 >> 16)) + (30 - slip_count);
-  check("overrun", lost <= overruns,
-        strf("%" PRIu64 " events lost (server 0x%08x, OPU1 0x%08x, %u slips) with HIST_OVERRUN %u", lost, server,
-             opu1, slip_count, overruns));
-  write(HIST_OVERRUN, 0);
-  read(HIST_OVERRUN, "overrun");
+  int64_t lost[3] = {(80 - int64_t(server & 0xFFFF)) / 2, 20 - int64_t(opu1 >> 16), 30 - int64_t(slip_count)};
+  const char* what[3] = {"server events of channel 5", "OPU1 events of channel 9", "slips of channel 12"};
+  for (int burst = 0; burst < 3; burst++)
+    check("overrun_count", lost[burst] <= int64_t(overruns[burst]),
+          strf("%" PRId64 " %s lost, HIST_OVERRUN counted %u", lost[burst], what[burst], overruns[burst]));
   read_registers("overrun");
 }
 
@@ -1690,7 +1714,7 @@ void Bench::test_random(uint64_t cycles) {
       });
     }
   };
-  write(HIST_INTERVAL, 2);
+  write_interval(2);
   uint64_t end = now + cycles;
   int resets = 0;
   while (now < end) {
@@ -1721,7 +1745,7 @@ void Bench::test_random(uint64_t cycles) {
     } else if (choice < 72) {
       uint32_t length = uint32_t(rng() % 5);
       if (rng() % 10 == 0) length = 8 + uint32_t(rng() % 20);
-      write(HIST_INTERVAL, length | (uint32_t(rng()) << 16));
+      write_interval(length | (uint32_t(rng()) << 16));
     } else if (choice < 75) {
       read(rng() % 2 ? HIST_INTERVAL : HIST_BIN_ADDR, "random");
     } else if (choice < 79) {
@@ -1740,7 +1764,7 @@ void Bench::test_random(uint64_t cycles) {
       rst_level = false;
       release_reset_at(now + 1 + rng() % 6);
       read(HIST_INTERVALS + 4 * p, "random");
-      write(HIST_INTERVAL, 1 + rng() % 3);
+      write_interval(1 + rng() % 3);
     } else {
       run(rng() % 60);
     }
