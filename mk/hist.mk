@@ -5,7 +5,7 @@ HIST_RTL    := $(RTL_PKG) $(RTL_PRIMS) rtl/chan_history.sv
 HIST_TB     := tests/unit/chan_history/hist_tb.cpp
 HIST_PLANTS := tests/cases/hist_plants.tsv
 HIST_FLAGS  := --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-               --top-module chan_history -CFLAGS "-O2 -std=c++17" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
+               --top-module chan_history -CFLAGS "-O1 -std=c++17" -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
 HIST_ROWS   := $(shell grep -v '^\#' $(HIST_PLANTS) 2>/dev/null | cut -f1)
 
 .PHONY: hist-test hist-faults
@@ -33,11 +33,17 @@ hist-test: $(HIST_BUILD)/silicon/Vchan_history $(HIST_BUILD)/fpga/Vchan_history
 	  tail -1 $$log | grep -q '^PASS chan_history' || status=1; \
 	done; exit $$status
 
-# every row of the table in a copy of the RTL must fail the checks it names. The rows
-# are separate targets, so make -j runs them side by side.
-hist-fault-%: $(HIST_PLANTS) $(HIST_BUILD)/silicon/Vchan_history
+# the unchanged RTL runs once, and its log serves every row
+$(HIST_BUILD)/clean.log: $(HIST_BUILD)/silicon/Vchan_history
+	@timeout 300 $< > $@.part 2>&1; tail -1 $@.part | grep -q ' chan_history' || \
+	  { echo "FAIL the clean run of $< did not finish"; tail -5 $@.part; exit 1; }; mv $@.part $@
+
+# every row of the table in a copy of the RTL must fail the checks it names, and its
+# run ends once they have. The rows are separate targets, so make -j runs them side by side.
+hist-fault-%: $(HIST_PLANTS) $(HIST_BUILD)/clean.log
 	@mkdir -p $(HIST_BUILD)/plants; rm -f $(HIST_BUILD)/plants/$*.status; \
-	CLEAN_BINARY=$(HIST_BUILD)/silicon/Vchan_history PLANTS=$* \
+	checks=$$(awk -F'\t' '$$1 == "$*" { print $$2 }' $(HIST_PLANTS)); \
+	CLEAN_LOG=$(HIST_BUILD)/clean.log PLANTS=$* BENCH_ARGS=--stop-on=$$checks \
 	  tests/unit/sdram/run_plants.sh $(HIST_PLANTS) $(HIST_BUILD)/plants/$* Vchan_history \
 	  $(HIST_FLAGS) -- $(HIST_RTL) -- $(abspath $(HIST_TB)) > $(HIST_BUILD)/plants/$*.log 2>&1; \
 	echo $$? > $(HIST_BUILD)/plants/$*.status

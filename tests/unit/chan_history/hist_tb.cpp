@@ -10,6 +10,8 @@
 #include <map>
 #include <memory>
 #include <random>
+#include <set>
+#include <sstream>
 #include <string>
 #include <vector>
 
@@ -63,6 +65,10 @@ struct Tally {
 };
 std::map<std::string, Tally> tally;
 
+// a planted run may end once every check of its row has failed
+std::set<std::string> stop_on;
+struct Stopped {};
+
 std::string strf(const char* format, ...) {
   char text[512];
   va_list args;
@@ -81,6 +87,10 @@ void check(const std::string& name, bool ok, const std::string& detail) {
   t.failed++;
   failures++;
   if (t.failed <= 5) std::printf("FAIL %s: cycle %" PRIu64 ", %s\n", name.c_str(), sim_cycle, detail.c_str());
+  if (stop_on.empty()) return;
+  for (const std::string& other : stop_on)
+    if (tally[other].failed == 0) return;
+  throw Stopped{};
 }
 
 int32_t sign17(uint32_t value) {
@@ -1803,8 +1813,13 @@ void Bench::tests() {
 
 int main(int argc, char** argv) {
   uint64_t seed = 1;
-  for (int i = 1; i < argc; i++)
+  for (int i = 1; i < argc; i++) {
     if (!std::strncmp(argv[i], "--seed=", 7)) seed = std::strtoull(argv[i] + 7, nullptr, 0);
+    if (!std::strncmp(argv[i], "--stop-on=", 10)) {
+      std::stringstream names(argv[i] + 10);
+      for (std::string name; std::getline(names, name, ',');) stop_on.insert(name);
+    }
+  }
 
   auto context = std::make_unique<VerilatedContext>();
   context->randReset(2);
@@ -1812,7 +1827,11 @@ int main(int argc, char** argv) {
   context->commandArgs(argc, argv);
   {
     Bench bench(context.get(), seed);
-    bench.tests();
+    try {
+      bench.tests();
+    } catch (const Stopped&) {
+      std::printf("note: stopped once every check of --stop-on had failed\n");
+    }
     std::printf("note: %" PRIu64 " cycles, %" PRIu64 " interval ends, %ld limit and %ld slip trigger cycles\n",
                 bench.now, bench.model.ends_total, bench.limit_pulses, bench.slip_pulses);
   }

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: run_plants.sh TABLE BUILD_DIR BINARY VERILATOR_ARGUMENTS... -- RTL... -- BENCH...
 # CLEAN_BINARY is run first on the unchanged RTL, and a check that fails
-# there cannot show a plant. BENCH_ARGS go to every run.
+# there cannot show a plant. CLEAN_LOG instead names the log of that run made
+# beforehand. BENCH_ARGS go to every run.
 set -u
 
 table=$1
@@ -26,11 +27,18 @@ count=0
 caught=0
 mkdir -p "$build"
 clean_log=$build/clean.log
-if [ -z "${CLEAN_BINARY:-}" ] || [ ! -x "$CLEAN_BINARY" ]; then
+if [ -n "${CLEAN_LOG:-}" ]; then
+  if [ ! -s "$CLEAN_LOG" ]; then
+    echo "FAIL no clean log $CLEAN_LOG"
+    exit 1
+  fi
+  cp "$CLEAN_LOG" "$clean_log"
+elif [ -z "${CLEAN_BINARY:-}" ] || [ ! -x "$CLEAN_BINARY" ]; then
   echo "FAIL no clean testbench binary given"
   exit 1
+else
+  timeout 600 "$CLEAN_BINARY" ${BENCH_ARGS:-} > "$clean_log" 2>&1
 fi
-timeout 600 "$CLEAN_BINARY" ${BENCH_ARGS:-} > "$clean_log" 2>&1
 while IFS=$'\t' read -r name checks file pattern replacement description; do
   case "$name" in ''|'#'*) continue ;; esac
   if [ -n "${PLANTS:-}" ] && ! grep -qw -- "$name" <<< "$PLANTS"; then continue; fi
