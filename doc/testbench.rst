@@ -1955,7 +1955,7 @@ stimulus and the initial values.
        the request is taken. A frame mark or slip of that cycle meets the
        write, as in the race cases of the ``core_regs`` testbench, so it is
        compared with the new ``HIST_INTERVAL`` and counted after a clear
-   * - counter read
+   * - read of ``SLIP_COUNT`` or ``LAST_SLIP``
      - includes every slip before the request is taken and none from the
        acknowledge cycle on
    * - interval end
@@ -1980,9 +1980,12 @@ the same counts. The stimulus keeps the guarantees of ``otn_core``: the
 marks of one port and the events of one source are at least 80 cycles
 apart, except in the overrun case, and no event comes in a mark cycle of
 its port. Mode changes fall in an interval in which the port has no events.
-The ``testbench`` check fails if the stimulus breaks a rule, or if the
-limit case gives fewer than 100 triggers or fewer than 100 quiet interval
-ends.
+A mark that meets a ``HIST_INTERVAL`` write is judged by ``interval_write``
+alone. The other cases move such a write by a cycle, because a unit that
+takes the other length counts one interval more or less from then on and
+every later read of the port would fail with it. The ``testbench`` check
+fails if the stimulus breaks a rule, or if the limit case gives fewer than
+100 triggers or fewer than 100 quiet interval ends.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -1999,7 +2002,7 @@ ends.
    * - ``reset_first_cycle``
      - a read of each register waiting through a reset in mid-traffic is
        taken in the first cycle after it and returns the reset value. A
-       waiting ``HIST_INTERVAL`` write acts on a mark one cycle after the
+       waiting ``HIST_INTERVAL`` write acts on a mark two cycles after the
        reset, and events, slips and a low ``chan_run`` of the first cycle
        count
    * - ``reset_clears``
@@ -2043,13 +2046,13 @@ ends.
      - shadow, ``HIST_BIN_FLAG`` with the bin address, increment modulo 512
        twice round the ring
    * - ``bin_read_live``
-     - 1,500 reads of the bin that the next interval end writes, placed
-       from 12 cycles before to 36 cycles after the mark, at intervals of
-       one frame of 80 cycles
+     - 1,500 reads of the bin that the next interval end writes, with the
+       address written from 12 cycles before to 35 cycles after the mark
+       and the read right after it, at intervals of one frame of 80 cycles
    * - ``interval_write``
      - a new ``HIST_INTERVAL`` below, above and at the count of the interval
-       under way, and a mark from one cycle before to four cycles after the
-       write
+       under way, and a mark from two cycles before to three cycles after
+       the cycle that meets the write, with a reset before each
    * - ``limit_trigger``
      - every trigger pulse of the whole run against the compared levels and
        limits of its interval end, none for an interval not in run, within
@@ -2063,20 +2066,38 @@ ends.
      - a slip from two cycles before to two cycles after the clearing
        write, on every channel. ``LAST_SLIP`` keeps its value
    * - ``overrun``
-     - 40 events of one source in 40 cycles, 20 of another 8 cycles apart
-       and 30 slips 2 cycles apart. ``HIST_OVERRUN`` is not zero, events
-       lost are no more than it counts, every other source stays exact, and
-       a write clears it
+     - three bursts, each followed by a read and a clear of
+       ``HIST_OVERRUN``: 40 server events of channel 5 in 40 cycles, 20
+       OPU1 events of channel 9 8 cycles apart and 30 slips of channel 12 2
+       cycles apart. ``HIST_OVERRUN`` is not zero after each, a write clears
+       it, and every other source stays exact
+   * - ``overrun_count``
+     - the events lost in each burst are no more than ``HIST_OVERRUN``
+       counted for it, so every lost event is counted as in
+       ``COUNTER_OVERRUN``
    * - ``random``
      - 1,500,000 cycles of random marks, events, slips, run states, mode
        changes, limits, interval lengths, clears, resets and reads
 
+``tests/cases/hist_plants.tsv`` plants each fault in a copy of
+``chan_history.sv`` and names the checks that must catch it. The faults
+cover the interval attribution of an event waiting at the mark and of one
+after it, saturation, the sign of the net, the compared level and limits in
+10G mode, triggers for an interval not in run, a flag read apart from its
+data, bins and accumulators that a reset leaves, uncounted overruns, the
+run state of the ending cycle, the slip that meets a clear, ``LAST_SLIP``
+cleared with the count, the first cycle after a reset, the host slot and
+the byte offset. The bench runs once on the unchanged RTL, and every row
+takes that log. A planted run takes ``--stop-on`` with the checks of its
+row and ends once each of them has failed.
+
 Unit planted faults and targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A row of ``tests/cases/sdram_plants.tsv`` or ``tests/cases/trace_plants.tsv``
-names the checks that must fail, the file, and a literal pattern that must
-occur exactly once, with its replacement. A row of
+A row of ``tests/cases/sdram_plants.tsv``, ``tests/cases/trace_plants.tsv``
+or ``tests/cases/hist_plants.tsv`` names the checks that must fail, the
+file, and a literal pattern that must occur exactly once, with its
+replacement. A row of
 ``tests/cases/mgmt_plants.tsv`` names a file, a ``sed -E`` expression and
 the cases that must catch the fault. The runners first run the unchanged
 RTL, and a row whose checks or cases already fail there counts as not
@@ -2118,6 +2139,11 @@ a word of the full buffer under ``raw_wrap``.
    * - ``make sdram-unit-faults``, ``make trace-faults``,
        ``make sdram-faults``, ``make trace-smoke-faults``
      - every planted fault of the SDRAM and trace benches
+   * - ``make hist-test``
+     - history unit testbench in both views, in CI
+   * - ``make hist-faults``
+     - every row of the history plant table, in CI under ``plants``, one
+       make target per row
    * - ``make sdram-full``, ``make trace-full``
      - whole-device runs, outside CI
 

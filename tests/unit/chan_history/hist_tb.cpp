@@ -626,6 +626,7 @@ class Bench {
   std::string context;
   Access last;
   long limit_pulses = 0, limit_quiet_ends = 0, slip_pulses = 0;
+  uint64_t lag_min = NEVER, lag_max = 0;
   std::function<void(uint64_t, Inputs&)> extra;
 
   Bench(VerilatedContext* context, uint64_t seed) : rng(seed), top_(new Vchan_history(context)) {
@@ -931,6 +932,8 @@ class Bench {
                  found->matched[k] ? ", second pulse" : ""));
       found->matched[k] = true;
       limit_pulses++;
+      lag_min = std::min(lag_min, now - found->mark);
+      lag_max = std::max(lag_max, now - found->mark);
     }
     while (!model.ends.empty() && model.ends.front().mark + END_LAG <= now) {
       End& e = model.ends.front();
@@ -1834,6 +1837,9 @@ int main(int argc, char** argv) {
     }
     std::printf("note: %" PRIu64 " cycles, %" PRIu64 " interval ends, %ld limit and %ld slip trigger cycles\n",
                 bench.now, bench.model.ends_total, bench.limit_pulses, bench.slip_pulses);
+    if (bench.limit_pulses)
+      std::printf("note: limit triggers %" PRIu64 " to %" PRIu64 " cycles after their mark\n", bench.lag_min,
+                  bench.lag_max);
   }
 
   for (const char* name : CHECKS) {

@@ -45,7 +45,7 @@ constraints, the clock pairs of a committed report excerpt and the skew
 check on a small committed routed netlist, runs the model self-test, the
 unit testbenches (line receive, justification engine, elastic FIFO and
 DPLL, demapper, registers, SDRAM model, SDRAM controller, trace unit,
-management unit), the ECP5 cell models and the pin-level simulation of
+management unit, slip and history unit), the ECP5 cell models and the pin-level simulation of
 `fpga_top`, the top-level testbench on short frames (`PAYLOAD_COLUMNS=240`,
 68 cases in both views), 16 rows of the top-level planted-fault table and
 the planted faults of the quicker unit benches, checks that every drawn
@@ -263,4 +263,16 @@ and a test of the bitstream on a board, for which there is no board.
   use `fork`, `join_any`, `disable fork` or `continue` in timed loops, and
   `x[$urandom_range(n)] ^= 1` draws its index twice. The unit benches avoid
   all three.
+- The unit testbench of `chan_history` fails two of its 29 checks on the
+  unit of 59274dd, so `make hist-test` and CI fail (`runs/hist-test.md`).
+  A frame mark sampled by the edge that writes `HIST_INTERVAL` is compared
+  with the old length, although the interface reference gives the new
+  length to the frame start that meets the write, and the same unit counts
+  a slip of that cycle after a `SLIP_COUNT` clear (`interval_write`). A
+  lost slip carry drops four slips and adds one to `HIST_OVERRUN`, so the
+  register undercounts lost slips (`overrun_count`). Only slips closer than
+  80 cycles, which no framer gives, can lose one.
+- The 64-cycle bound within which the history testbench expects the bins
+  and `HIST_INTERVALS` of an interval end is its own reading. The interface
+  reference bounds only the limit trigger.
 - The bitstream has not been loaded on a board.
