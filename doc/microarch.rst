@@ -347,6 +347,220 @@ outputs pulse for one cycle when a write changes a bit of ``PORT_MODE`` or
      input  logic [3:0][7:0]               oh_rd_data   // one cycle after oh_rd_addr
    );
 
+Slip and history unit
+---------------------
+
+``chan_history`` (one) counts frame slips per channel and keeps the
+justification history per channel and level behind the register bus at
+0x320 to 0x3FF. Its map is in the interface reference. Everything runs on
+``core_clk``.
+
+.. code-block:: systemverilog
+
+   module chan_history
+     import otn_pkg::*;
+   (
+     input  logic                 clk,
+     input  logic                 rst_n,
+     input  logic                 reg_valid,      // register bus slave, 0x320 to 0x3FF
+     input  logic                 reg_write,
+     input  logic [11:0]          reg_addr,
+     input  logic [31:0]          reg_wdata,
+     output logic                 reg_ack,
+     output logic [31:0]          reg_rdata,
+     input  logic [3:0]           port_mode_10g,
+     input  jc_event_t [15:0]     odtu_event,     // server level
+     input  jc_event_t [15:0]     opu_event,      // OPU1 level
+     input  logic [3:0]           frame_mark,     // ODU2 frame boundary per port
+     input  logic [15:0]          chan_run,
+     input  logic [15:0]          slip_valid,
+     input  logic [15:0][16:0]    slip_value,     // bit 16 ODU2 slip, 15:0 bytes
+     output logic [15:0]          slip_trigger,
+     output logic [15:0]          limit_trigger
+   );
+
+Storage
+~~~~~~~
+
+The unit has two block RAMs (``mem_sdp``, 512 x 36). The count RAM holds
+the accumulators of the interval under way and the upper bits of the slip
+counters. The bin RAM holds the 512 bins and is addressed exactly as
+``HIST_BIN_ADDR``. Limits, interval counts, ``LAST_SLIP`` and the two low
+bits of every slip counter are flip-flops.
+
+.. list-table:: RAM layouts
+   :header-rows: 1
+
+   * - RAM
+     - Word
+     - Bits
+     - Contents
+   * - count
+     - ``2c + l``
+     - 15:0, 31:16
+     - positive and negative stuff bytes of channel ``c`` at level ``l``
+       (0 server, 1 OPU1) in the interval under way
+   * - count
+     - ``32 + c``
+     - 29:0
+     - bits 31:2 of ``SLIP_COUNT`` of channel ``c``
+   * - count
+     - 48 to 511
+     -
+     - not used
+   * - bin
+     - ``32c + 16l + b``
+     - 15:0, 31:16, 32
+     - positive bytes, negative bytes and not-in-run flag of bin ``b``
+
+Bits 35:32 of the count RAM and 35:33 of the bin RAM are written as zero.
+
+Sequencer
+~~~~~~~~~
+
+A step counter runs from 0 to 11 and repeats. Each step gives the count RAM
+to one visit or to the register bus, and a visit reads its word in its
+step and writes it back two steps later. Steps 3, 7 and 11 are the host
+slot of the count RAM, one in four. The eight accumulator steps of a run
+visit the eight sources of one port in order, so four runs visit all 32
+accumulators and every accumulator is visited exactly once in 48 cycles.
+Step 0 visits one slip word, so every slip word is visited once in 192
+cycles.
+
+.. list-table:: Sequencer schedule
+   :header-rows: 1
+
+   * - Step
+     - Count RAM read
+     - Count RAM write
+     - Bin RAM
+   * - 0
+     - slip word
+     - accumulator of step 10
+     - bin of step 10
+   * - 1, 5, 9
+     - accumulator
+     - none
+     - read for ``HIST_BIN_DATA``
+   * - 2
+     - accumulator
+     - slip word of step 0
+     - none
+   * - 3, 7, 11
+     - slip word of the register access
+     - accumulator of step 1, 5 or 9
+     - bin of step 1, 5 or 9
+   * - 4, 6, 8, 10
+     - accumulator
+     - accumulator of step 2, 4, 6 or 8
+     - bin of step 2, 4, 6 or 8
+
+A bin is written only by an end visit (below). The bin RAM is never read in
+a cycle in which it is written, and no count RAM word is read in the cycle
+in which it is written, so neither RAM needs a bypass.
+
+Events and intervals
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the 32 sources (channel and level) has one pending slot of two bits
+that holds the action of its latest event until its next visit. A decision
+with action ``JUST_NONE`` is not taken, and neither is an event of a level
+that keeps no history in the port's mode. The visit adds the pending bytes
+to the accumulator, saturating each field at 65535, and empties the slot.
+An event that finds the slot full is dropped and counted in
+``HIST_OVERRUN``. An event waits at most 48 cycles for its visit, and a
+visit frees the slot for an event in its own cycle, so counts are exact
+while the events of one source are at least 48 cycles apart. The smallest
+frame of 64 payload columns gives 80.
+
+A frame mark that completes the interval of port ``p`` sets the port's end
+flag and marks every pending event of the port as closing, together with an
+event that arrives in the cycle of the mark. Events after the mark are not
+closing. The first visit of each of the port's eight sources after the mark
+is an end visit. It writes the accumulator plus a closing event, if any,
+into bin ``HIST_INTERVALS[3:0]`` and leaves only a non-closing event in the
+accumulator. Because every source is visited once in every 48 cycles, the
+eight end visits fall in the 48 cycles after the mark, and events of the
+next frame are never counted in the bin, however soon after the mark they
+come. The sticky not-in-run flag of each channel is copied at the mark for
+the bins and restarted with the value of that cycle.
+
+The store of the last of the eight bins also advances ``HIST_INTERVALS``,
+clears the frame count and pulses ``limit_trigger``. With the mark in cycle
+``M``, the end visits fall in cycles ``M + 1`` to ``M + 48``. The last of
+them is in ``M + 10`` when the mark comes just before the port's run of
+steps and in ``M + 48`` when the mark meets the visit of one of the port's
+sources. The last bin is written at the end of the second cycle after its
+visit, so the new ``HIST_INTERVALS`` and the pulse are seen from cycle
+``M + 13`` at the earliest to ``M + 51`` at the latest. A frame mark of a
+port that comes while its previous interval end is still being written is
+not counted. This cannot happen while marks are at least 51 cycles apart.
+
+Limits
+~~~~~~
+
+Each end visit compares the net justification of its bin (positive minus
+negative bytes, 17 bits signed) with the limits of its level in the store
+stage. In tributary mode the server level uses ``HIST_ODTU_*`` and the OPU1
+level ``HIST_OPU1_*``. In 10G mode the server level of channel ``4p`` uses
+``HIST_OPU2_*`` and the other bins are not compared. A channel whose bin is
+outside at either level fires ``limit_trigger`` with the last bin of the
+port, unless the channel was not in run during the interval. Each bin is
+compared with the limits in force when it is written.
+
+Slip counters
+~~~~~~~~~~~~~
+
+``slip_trigger[c]`` is ``slip_valid[c]`` delayed by one cycle, and
+``LAST_SLIP[c]`` takes ``slip_value[c]`` in the same cycle. The two low
+bits of each ``SLIP_COUNT`` count in flip-flops, and a carry out of them
+waits for the slip word's visit, which adds it to the upper 30 bits in the
+count RAM. A carry that finds the previous carry still waiting is counted
+in ``HIST_OVERRUN``. A carry comes at most every four slips and is taken
+within 192 cycles, so slip counts are exact while slips of one channel are
+at least 48 cycles apart.
+
+A write of ``SLIP_COUNT[c]`` sets the low bits to the slip of that cycle,
+drops a waiting carry and marks the RAM word empty. A slip visit that meets
+the clear between its read and its write leaves the word marked empty.
+
+Register access
+~~~~~~~~~~~~~~~
+
+The unit takes a request when it is idle and acts on a write in the next
+cycle, so a write takes effect two cycles after the request is taken. The
+access then waits for its slot, at steps 1, 5 and 9 for ``HIST_BIN_DATA``
+and at steps 3, 7 and 11 for every other address, and ``reg_ack`` follows
+two cycles after the slot. ``reg_ack`` therefore comes 3 to 6 cycles after
+the request is taken. Reads of flip-flop registers take the value of the
+cycle after the slot.
+
+A read of ``HIST_BIN_DATA`` reads the bin at ``HIST_BIN_ADDR`` in its slot,
+copies the flag and the address into the shadow read at ``HIST_BIN_FLAG``
+and advances the address. A read of ``SLIP_COUNT`` reads the upper bits in
+its slot and adds a waiting carry.
+
+Reset
+~~~~~
+
+The core reset clears every flip-flop, but not the RAMs. The first run of
+32 accumulator visits after the reset takes every accumulator as zero, and a slip
+word counts as zero until a visit has written it after the reset or a
+clear. A bin counts as zero until an interval end has written it, which the
+bin's port shows by its interval count: bin ``b`` of port ``p`` has been
+written once ``HIST_INTERVALS[15:0]`` of the port has passed ``b`` since the
+reset. So every bin, counter and accumulator reads zero from the first
+cycle after the reset, and no RAM is swept.
+
+Resources
+~~~~~~~~~
+
+Out of context at 67 MHz (run of commit 59274dd) the unit uses 2230 LUT4
+and carry halves, 1146 flip-flops and the two DP16KD, and reaches
+98.6 MHz. Of the flip-flops, 272 hold ``LAST_SLIP`` and 145 are added by
+synthesis to give both RAMs the read-first behaviour of the ``mem_sdp``
+FPGA view, which the unit does not need.
+
 Trace unit
 ----------
 
