@@ -50,6 +50,7 @@ UNIT_CLASS = {
     "mdio_master": "Ethernet management and register bridge",
     "reg_bridge": "Ethernet management and register bridge",
     "core_regs": "Performance counters, alarms, registers",
+    "chan_history": "Performance counters, alarms, registers",
 }
 
 # The wrappers and the shared justification engine serve several classes,

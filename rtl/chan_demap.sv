@@ -100,15 +100,18 @@ module chan_demap
   // The reference counts every slot byte, also while the channel is cleared.
   // It holds the predicted position less that of the last fas byte, folded
   // into half a frame either way, so at a regain of frame it is the slip.
+  // The value of the latest counted slip is held until the next one.
   localparam int FRAME_BYTES    = 4 * COLUMNS;
   localparam int REFERENCE_BITS = $clog2(FRAME_BYTES);
 
   logic signed [REFERENCE_BITS-1:0] reference;
   logic                             reference_valid;
   logic                             regained;
+  logic                             counted;
   logic signed [REFERENCE_BITS-1:0] slip_bytes;
 
   assign regained = byte_valid && frame_state == FRAME_PRESYNC && fas_end && fas_hit;
+  assign counted  = regained && reference_valid && !reference_drop && reference != '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -117,8 +120,8 @@ module chan_demap
       slip_valid      <= 1'b0;
       slip_bytes      <= '0;
     end else begin
-      slip_valid <= regained && reference_valid && !reference_drop && reference != '0;
-      if (regained)
+      slip_valid <= counted;
+      if (counted)
         slip_bytes <= reference;
 
       if (regained) begin

@@ -14,21 +14,27 @@ module chan_history
   input  jc_event_t [15:0]     opu_event,
   input  logic [3:0]           frame_mark,
   input  logic [15:0]          chan_run,
-  input  logic [15:0]          slip_valid,
-  input  logic [15:0][16:0]    slip_value,
+  input  logic [15:0]          odu1_slip,
+  input  logic [15:0][15:0]    odu1_slip_value,
+  input  logic [3:0]           odu2_slip,
+  input  logic [3:0][15:0]     odu2_slip_value,
   output logic [15:0]          slip_trigger,
   output logic [15:0]          limit_trigger
 );
 
-  localparam logic [7:0] ADDR_INTERVAL = 8'h20;
-  localparam logic [7:0] ADDR_BIN_ADDR = 8'h24;
-  localparam logic [7:0] ADDR_BIN_DATA = 8'h28;
-  localparam logic [7:0] ADDR_BIN_FLAG = 8'h2C;
-  localparam logic [7:0] ADDR_OVERRUN  = 8'h58;
+  localparam logic [5:0] WORD_INTERVAL = 6'h08;
+  localparam logic [5:0] WORD_BIN_ADDR = 6'h09;
+  localparam logic [5:0] WORD_BIN_DATA = 6'h0A;
+  localparam logic [5:0] WORD_BIN_FLAG = 6'h0B;
+  localparam logic [5:0] WORD_OVERRUN  = 6'h16;
 
   localparam logic [15:0] INTERVAL_RESET   = 16'd10000;
   localparam logic [16:0] LIMIT_LOW_RESET  = 17'h10001;
   localparam logic [16:0] LIMIT_HIGH_RESET = 17'h0FFFF;
+
+  // Slip values are folded into half a frame, at most 7648 bytes either way,
+  // so only bits 13:0 are selected and bit 13 is extended.
+  localparam int SLIP_BITS = 14;
 
   // count ram layout: accumulator of channel c and level l at 2c + l, upper
   // slip count of channel c at SLIP_WORDS + c
@@ -39,7 +45,6 @@ module chan_history
   localparam logic [1:0] LIMIT_ODTU = 2'd0;
   localparam logic [1:0] LIMIT_OPU1 = 2'd1;
   localparam logic [1:0] LIMIT_OPU2 = 2'd2;
-  localparam logic [1:0] LIMIT_NONE = 2'd3;
 
   // sequencer
   // steps 0 to 11 repeat: a slip word at step 0, the host at steps 3, 7 and
@@ -76,31 +81,33 @@ module chan_history
     end
 
   // access pipeline: taken, wait for a slot, serve, respond, ack
-  logic        request_taken;
-  logic        queued;
-  logic        effect;
-  logic        serve;
-  logic        respond;
-  logic        effect_write;
-  logic [11:0] effect_addr;
+  logic       request_taken;
+  logic       queued;
+  logic       effect;
+  logic       serve;
+  logic       respond;
+  logic       effect_write;
+  logic       effect_mapped;
+  logic [5:0] effect_word;
   logic [16:0] effect_data;
-  logic        bin_access;
+  logic       bin_access;
 
   // bin reads are served at steps 1, 5 and 9, where no bin is ever written,
   // so the bin ram never reads a word in the cycle it is written
-  assign bin_access    = effect_addr[7:0] == ADDR_BIN_DATA;
+  assign bin_access    = effect_word == WORD_BIN_DATA;
   assign request_taken = reg_valid && !queued && !respond && !reg_ack;
   assign serve         = queued && (bin_access ? bin_slot : host_slot);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      queued       <= 1'b0;
-      effect       <= 1'b0;
-      respond      <= 1'b0;
-      reg_ack      <= 1'b0;
-      effect_write <= 1'b0;
-      effect_addr  <= '0;
-      effect_data  <= '0;
+      queued        <= 1'b0;
+      effect        <= 1'b0;
+      respond       <= 1'b0;
+      reg_ack       <= 1'b0;
+      effect_write  <= 1'b0;
+      effect_mapped <= 1'b0;
+      effect_word   <= '0;
+      effect_data   <= '0;
     end else begin
       effect  <= request_taken;
       respond <= serve;
@@ -110,14 +117,14 @@ module chan_history
       else if (serve)
         queued <= 1'b0;
       if (request_taken) begin
-        effect_write <= reg_write;
-        effect_addr  <= reg_addr;
-        effect_data  <= reg_wdata[16:0];
+        effect_write  <= reg_write;
+        effect_mapped <= reg_addr[11:8] == 4'h3 && reg_addr[1:0] == 2'b00;
+        effect_word   <= reg_addr[7:2];
+        effect_data   <= reg_wdata[16:0];
       end
     end
 
   // decode
-  logic       effect_mapped;
   logic       write_strobe;
   logic       limit_access;
   logic [1:0] limit_set;
@@ -126,16 +133,18 @@ module chan_history
   logic       bin_read;
   logic       slip_clear;
 
-  assign effect_mapped     = effect_addr[11:8] == 4'h3 && effect_addr[1:0] == 2'b00;
   assign write_strobe      = effect && effect_write && effect_mapped;
-  assign limit_access      = effect_addr[7:5] == 3'b010 && effect_addr[4:3] != 2'b11;
-  assign limit_set         = effect_addr[4:3];
-  assign slip_count_access = effect_addr[7:6] == 2'b10;
-  assign effect_chan       = effect_addr[5:2];
+  assign limit_access      = effect_word[5:3] == 3'b010 && effect_word[2:1] != 2'b11;
+  assign limit_set         = effect_word[2:1];
+  assign slip_count_access = effect_word[5:4] == 2'b10;
+  assign effect_chan       = effect_word[3:0];
   assign bin_read          = !effect_write && effect_mapped && bin_access;
   assign slip_clear        = write_strobe && slip_count_access;
 
   // configuration
+  // HIST_INTERVAL is written with the edge that takes the request, a cycle
+  // ahead of the other registers. A frame mark in the cycle in which the write
+  // takes effect is then compared with the new length.
   logic [15:0]      interval_length;
   logic [8:0]       bin_addr;
   logic [2:0][16:0] limit_low;
@@ -148,15 +157,15 @@ module chan_history
       limit_low       <= {3{LIMIT_LOW_RESET}};
       limit_high      <= {3{LIMIT_HIGH_RESET}};
     end else begin
-      if (write_strobe && effect_addr[7:0] == ADDR_INTERVAL)
-        interval_length <= effect_data[15:0];
-      if (write_strobe && effect_addr[7:0] == ADDR_BIN_ADDR)
+      if (request_taken && reg_write && reg_addr == 12'h320)
+        interval_length <= reg_wdata[15:0];
+      if (write_strobe && effect_word == WORD_BIN_ADDR)
         bin_addr <= effect_data[8:0];
-      else if (serve && bin_read)
+      else if (respond && bin_read)
         bin_addr <= bin_addr + 9'd1;
-      if (write_strobe && limit_access && !effect_addr[2])
+      if (write_strobe && limit_access && !effect_word[0])
         limit_low[limit_set] <= effect_data;
-      if (write_strobe && limit_access && effect_addr[2])
+      if (write_strobe && limit_access && effect_word[0])
         limit_high[limit_set] <= effect_data;
     end
 
@@ -171,6 +180,7 @@ module chan_history
   logic        store_add_neg;
   logic [3:0]  store_bin;
   logic        store_flag;
+  logic        store_compare;
   logic [1:0]  store_limit;
   logic        store_cancel;
 
@@ -186,11 +196,11 @@ module chan_history
   logic [3:0][2:0]  end_visits;
   logic [3:0]       end_now;
   logic [3:0]       advance;
-  logic [16:0]      length;
+  logic [15:0]      last_frame;
   logic [1:0]       visit_port;
   logic             end_visit;
 
-  assign length     = interval_length == 16'd0 ? 17'd1 : {1'b0, interval_length};
+  assign last_frame = interval_length == 16'd0 ? 16'd0 : interval_length - 16'd1;
   assign visit_port = source[4:3];
   assign end_visit  = source_slot && end_open[visit_port];
 
@@ -198,7 +208,7 @@ module chan_history
   // marks of one port are 80 cycles apart or more, and an end takes 51 at most
   always_comb
     for (int p = 0; p < NPORT; p++) begin
-      end_now[p] = frame_mark[p] && !ending[p] && {1'b0, frames[p]} + 17'd1 >= length;
+      end_now[p] = frame_mark[p] && !ending[p] && frames[p] >= last_frame;
       advance[p] = store_last && store_index[4:3] == 2'(p);
     end
 
@@ -252,85 +262,93 @@ module chan_history
     end
 
   // justification events
-  logic [SOURCES-1:0]      source_active;
   logic [SOURCES-1:0][1:0] event_action;
   logic [SOURCES-1:0]      take;
 
-  always_comb begin
+  always_comb
     for (int c = 0; c < NCHAN; c++) begin
-      source_active[2*c]     = !port_mode_10g[c / 4] || c % 4 == 0;
-      source_active[2*c + 1] = !port_mode_10g[c / 4];
-      event_action[2*c]      = odtu_event[c].valid ? odtu_event[c].action : JUST_NONE;
-      event_action[2*c + 1]  = opu_event[c].valid ? opu_event[c].action : JUST_NONE;
+      event_action[2*c]     = odtu_event[c].action;
+      event_action[2*c + 1] = opu_event[c].action;
+      take[2*c]             = odtu_event[c].valid && odtu_event[c].action != JUST_NONE &&
+                              (!port_mode_10g[c / 4] || c % 4 == 0);
+      take[2*c + 1]         = opu_event[c].valid && opu_event[c].action != JUST_NONE &&
+                              !port_mode_10g[c / 4];
     end
-    for (int s = 0; s < SOURCES; s++)
-      take[s] = source_active[s] && event_action[s] != JUST_NONE;
-  end
 
   // pending events
   // one event waits per source. an event that was waiting when its port's
   // interval ended is marked closing, and the visit that writes the bin adds
-  // it to the bin instead of the new interval.
+  // it to the bin instead of the new interval. lost remembers an event that
+  // found the slot full, for the overrun count of the next visit.
   logic [SOURCES-1:0][1:0] pending;
   logic [SOURCES-1:0]      closing;
-  logic [SOURCES-1:0]      source_overrun;
+  logic [SOURCES-1:0]      lost;
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_source
     logic visit;
     logic full;
 
-    assign visit             = source_slot && source == 5'(s);
-    assign full              = pending[s] != JUST_NONE;
-    assign source_overrun[s] = take[s] && full && !visit;
+    assign visit = source_slot && source == 5'(s);
+    assign full  = pending[s] != JUST_NONE;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         pending[s] <= JUST_NONE;
         closing[s] <= 1'b0;
-      end else if (visit || !full) begin
-        pending[s] <= take[s] ? event_action[s] : JUST_NONE;
-        closing[s] <= take[s] && end_now[s / 8];
+        lost[s]    <= 1'b0;
       end else begin
-        closing[s] <= closing[s] || end_now[s / 8];
+        if (visit || !full) begin
+          pending[s] <= take[s] ? event_action[s] : JUST_NONE;
+          closing[s] <= take[s] && end_now[s / 8];
+        end else begin
+          closing[s] <= closing[s] || end_now[s / 8];
+        end
+        lost[s] <= !visit && (lost[s] || (take[s] && full));
       end
   end
 
   // slips
+  // An odu2 slip counts on every channel of its port in tributary mode and on
+  // channel 4p in 10g mode. level says which framer holds the latest slip.
   // the two low bits of each slip count are kept here and the rest in the
-  // count ram, which takes a carry at the slip visit every 192 cycles
-  logic [15:0][16:0] last_slip;
-  logic [15:0][1:0]  slip_low;
-  logic [15:0]       slip_carry;
-  logic [15:0]       slip_stored;
-  logic [15:0]       carry_overrun;
+  // count ram, which takes a carry at the slip visit every 192 cycles.
+  logic [15:0]      slip_event;
+  logic [15:0]      level;
+  logic [15:0][1:0] slip_low;
+  logic [15:0]      slip_carry;
+  logic [15:0]      slip_stored;
+  logic [15:0]      carry_lost;
 
   for (genvar c = 0; c < NCHAN; c++) begin : g_slip
+    logic odu2_here;
     logic cleared;
     logic carry_now;
     logic carry_taken;
 
-    assign cleared          = slip_clear && effect_chan == 4'(c);
-    assign carry_now        = slip_valid[c] && slip_low[c] == 2'd3;
-    assign carry_taken      = slip_slot && slip_index == 4'(c);
-    assign carry_overrun[c] = !cleared && carry_now && slip_carry[c] && !carry_taken;
+    assign odu2_here     = odu2_slip[c / 4] && (!port_mode_10g[c / 4] || c % 4 == 0);
+    assign slip_event[c] = odu1_slip[c] || odu2_here;
+    assign cleared       = slip_clear && effect_chan == 4'(c);
+    assign carry_now     = slip_event[c] && slip_low[c] == 2'd3;
+    assign carry_taken   = slip_slot && slip_index == 4'(c);
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
-        last_slip[c]    <= '0;
-        slip_trigger[c] <= 1'b0;
-        slip_low[c]     <= '0;
-        slip_carry[c]   <= 1'b0;
-        slip_stored[c]  <= 1'b0;
+        level[c]       <= 1'b0;
+        slip_low[c]    <= '0;
+        slip_carry[c]  <= 1'b0;
+        slip_stored[c] <= 1'b0;
+        carry_lost[c]  <= 1'b0;
       end else begin
-        slip_trigger[c] <= slip_valid[c];
-        if (slip_valid[c])
-          last_slip[c] <= slip_value[c];
+        if (slip_event[c])
+          level[c] <= odu2_here;
         if (cleared) begin
-          slip_low[c]   <= {1'b0, slip_valid[c]};
+          slip_low[c]   <= {1'b0, slip_event[c]};
           slip_carry[c] <= 1'b0;
+          carry_lost[c] <= 1'b0;
         end else begin
-          slip_low[c]   <= slip_low[c] + 2'(slip_valid[c]);
+          slip_low[c]   <= slip_low[c] + 2'(slip_event[c]);
           slip_carry[c] <= carry_now || (slip_carry[c] && !carry_taken);
+          carry_lost[c] <= !carry_taken && (carry_lost[c] || (carry_now && slip_carry[c]));
         end
         // a clear that meets a slip visit between its read and its write leaves
         // the word marked empty, so the stale count written is never used
@@ -340,6 +358,8 @@ module chan_history
           slip_stored[c] <= 1'b1;
       end
   end
+
+  assign slip_trigger = slip_event;
 
   // count ram read
   logic [3:0]  word_chan;
@@ -360,6 +380,7 @@ module chan_history
   logic       fetch_active;
   logic       fetch_mode;
   logic       fetch_first;
+  logic       fetch_lost;
   logic       fetch_cancel;
   logic       word_stored;
   logic       word_carry;
@@ -376,6 +397,7 @@ module chan_history
       fetch_active  <= 1'b0;
       fetch_mode    <= 1'b0;
       fetch_first   <= 1'b0;
+      fetch_lost    <= 1'b0;
       fetch_cancel  <= 1'b0;
       word_stored   <= 1'b0;
       word_carry    <= 1'b0;
@@ -390,29 +412,47 @@ module chan_history
       fetch_active  <= !port_mode_10g[visit_port] || source[2:0] == 3'd0;
       fetch_mode    <= port_mode_10g[visit_port];
       fetch_first   <= first_round;
+      fetch_lost    <= source_slot ? lost[source] : slip_slot && carry_lost[slip_index];
       fetch_cancel  <= slip_clear && effect_chan == slip_index;
       word_stored   <= slip_stored[word_chan];
       word_carry    <= slip_carry[word_chan];
     end
 
   // accumulate, saturating at 65535
-  logic [15:0] stored_pos;
-  logic [15:0] stored_neg;
+  // The first run after the reset and an inactive source discard the ram word
+  // after the adder rather than before it, where the mask costs no extra cells.
   logic [1:0]  add_pos;
   logic        add_neg;
   logic        add_now;
+  logic [1:0]  take_pos;
+  logic        take_neg;
   logic [16:0] raw_pos;
   logic [16:0] raw_neg;
+  logic [15:0] sum_pos;
+  logic [15:0] sum_neg;
   logic [29:0] slip_high;
 
-  assign stored_pos = fetch_first ? 16'd0 : count_read_data[15:0];
-  assign stored_neg = fetch_first ? 16'd0 : count_read_data[31:16];
-  assign add_pos    = fetch_action == JUST_POS2 ? 2'd2 : fetch_action == JUST_POS ? 2'd1 : 2'd0;
-  assign add_neg    = fetch_action == JUST_NEG;
-  assign add_now    = !fetch_end || fetch_closing;
-  assign raw_pos    = {1'b0, stored_pos} + 17'(add_now ? add_pos : 2'd0);
-  assign raw_neg    = {1'b0, stored_neg} + 17'(add_now && add_neg);
-  assign slip_high  = (word_stored ? count_read_data[29:0] : 30'd0) + 30'(word_carry);
+  assign add_pos  = fetch_action == JUST_POS2 ? 2'd2 : fetch_action == JUST_POS ? 2'd1 : 2'd0;
+  assign add_neg  = fetch_action == JUST_NEG;
+  assign add_now  = !fetch_end || fetch_closing;
+  assign take_pos = add_now ? add_pos : 2'd0;
+  assign take_neg = add_now && add_neg;
+  assign raw_pos  = {1'b0, count_read_data[15:0]} + 17'(take_pos);
+  assign raw_neg  = {1'b0, count_read_data[31:16]} + 17'(take_neg);
+
+  always_comb
+    if (!fetch_active) begin
+      sum_pos = '0;
+      sum_neg = '0;
+    end else if (fetch_first) begin
+      sum_pos = 16'(take_pos);
+      sum_neg = 16'(take_neg);
+    end else begin
+      sum_pos = raw_pos[16] ? 16'hFFFF : raw_pos[15:0];
+      sum_neg = raw_neg[16] ? 16'hFFFF : raw_neg[15:0];
+    end
+
+  assign slip_high = (word_stored ? count_read_data[29:0] : 30'd0) + 30'(word_carry);
 
   // store stage
   always_ff @(posedge clk or negedge rst_n)
@@ -427,7 +467,8 @@ module chan_history
       store_add_neg <= 1'b0;
       store_bin     <= '0;
       store_flag    <= 1'b0;
-      store_limit   <= LIMIT_NONE;
+      store_compare <= 1'b0;
+      store_limit   <= LIMIT_ODTU;
       store_cancel  <= 1'b0;
     end else begin
       store_source  <= fetch_source;
@@ -435,19 +476,13 @@ module chan_history
       store_end     <= fetch_end;
       store_last    <= fetch_last;
       store_index   <= fetch_index;
-      if (fetch_slip)
-        store_sum <= {2'd0, slip_high};
-      else if (!fetch_active)
-        store_sum <= '0;
-      else
-        store_sum <= {raw_neg[16] ? 16'hFFFF : raw_neg[15:0], raw_pos[16] ? 16'hFFFF : raw_pos[15:0]};
+      store_sum     <= fetch_slip ? {2'd0, slip_high} : {sum_neg, sum_pos};
       store_add_pos <= fetch_active && !fetch_closing ? add_pos : 2'd0;
       store_add_neg <= fetch_active && !fetch_closing && add_neg;
       store_bin     <= intervals[fetch_index[4:3]][3:0];
       store_flag    <= closing_not_run[fetch_index[4:1]];
-      if (!fetch_active)
-        store_limit <= LIMIT_NONE;
-      else if (fetch_mode)
+      store_compare <= fetch_end && fetch_active;
+      if (fetch_mode)
         store_limit <= LIMIT_OPU2;
       else
         store_limit <= fetch_index[0] ? LIMIT_OPU1 : LIMIT_ODTU;
@@ -494,62 +529,43 @@ module chan_history
   logic [3:0]         store_chan;
 
   assign net        = $signed({1'b0, store_sum[15:0]}) - $signed({1'b0, store_sum[31:16]});
-  assign low        = $signed(limit_low[store_limit == LIMIT_NONE ? LIMIT_ODTU : store_limit]);
-  assign high       = $signed(limit_high[store_limit == LIMIT_NONE ? LIMIT_ODTU : store_limit]);
-  assign outside    = store_end && store_limit != LIMIT_NONE && (net < low || net > high);
+  assign low        = $signed(limit_low[store_limit]);
+  assign high       = $signed(limit_high[store_limit]);
+  assign outside    = store_compare && (net < low || net > high);
   assign store_chan = store_index[4:1];
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      outside_seen  <= '0;
-      limit_trigger <= '0;
-    end else begin
-      for (int c = 0; c < NCHAN; c++) begin
-        limit_trigger[c] <= 1'b0;
-        if (advance[c / 4]) begin
-          limit_trigger[c] <= (outside_seen[c] || (outside && store_chan == 4'(c))) &&
-                              !closing_not_run[c];
-          outside_seen[c]  <= 1'b0;
-        end else if (outside && store_chan == 4'(c)) begin
+    if (!rst_n)
+      outside_seen <= '0;
+    else
+      for (int c = 0; c < NCHAN; c++)
+        if (advance[c / 4])
+          outside_seen[c] <= 1'b0;
+        else if (outside && store_chan == 4'(c))
           outside_seen[c] <= 1'b1;
-        end
-      end
-    end
 
-  // overruns, counted a cycle late
-  logic [47:0]      overrun_flags;
-  logic [11:0][2:0] overrun_four;
-  logic [5:0][3:0]  overrun_eight;
-  logic [2:0][4:0]  overrun_sixteen;
-  logic [5:0]       overrun_new;
-  logic [31:0]      overruns;
+  always_comb
+    for (int c = 0; c < NCHAN; c++)
+      limit_trigger[c] = advance[c / 4] && (outside_seen[c] || (outside && store_chan == 4'(c))) &&
+                         !closing_not_run[c];
 
-  assign overrun_flags = {carry_overrun, source_overrun};
-
-  always_comb begin
-    for (int g = 0; g < 12; g++)
-      overrun_four[g] = 3'(overrun_flags[4*g]) + 3'(overrun_flags[4*g + 1]) +
-                        3'(overrun_flags[4*g + 2]) + 3'(overrun_flags[4*g + 3]);
-    for (int g = 0; g < 6; g++)
-      overrun_eight[g] = 4'(overrun_four[2*g]) + 4'(overrun_four[2*g + 1]);
-    for (int g = 0; g < 3; g++)
-      overrun_sixteen[g] = 5'(overrun_eight[2*g]) + 5'(overrun_eight[2*g + 1]);
-  end
+  // overruns, one per visit that found a loss, counted a cycle late
+  logic        overrun_new;
+  logic [31:0] overruns;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      overrun_new <= '0;
+      overrun_new <= 1'b0;
       overruns    <= '0;
     end else begin
-      overrun_new <= 6'(overrun_sixteen[0]) + 6'(overrun_sixteen[1]) + 6'(overrun_sixteen[2]);
-      overruns    <= (write_strobe && effect_addr[7:0] == ADDR_OVERRUN ? 32'd0 : overruns) +
+      overrun_new <= fetch_lost;
+      overruns    <= (write_strobe && effect_word == WORD_OVERRUN ? 32'd0 : overruns) +
                      32'(overrun_new);
     end
 
   // bin reads
   // a bin that no interval end has written since the core reset reads as zero
   logic       answer_valid;
-  logic [8:0] answer_addr;
   logic [1:0] answer_low;
   logic [1:0] bin_port;
 
@@ -558,11 +574,9 @@ module chan_history
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       answer_valid <= 1'b0;
-      answer_addr  <= '0;
       answer_low   <= '0;
     end else if (serve) begin
       answer_valid <= wrapped[bin_port] || bin_addr[3:0] < intervals[bin_port][3:0];
-      answer_addr  <= bin_addr;
       answer_low   <= slip_low[effect_chan];
     end
 
@@ -578,56 +592,45 @@ module chan_history
       shadow_addr <= '0;
     end else if (respond && bin_read) begin
       shadow_flag <= bin_word[32];
-      shadow_addr <= answer_addr;
+      shadow_addr <= bin_addr;
     end
 
   // read data
-  logic [31:0] read_value;
-  logic [31:0] read_slip;
-  logic [31:0] read_port;
-  logic [16:0] read_limit;
-  logic [15:0] chan_hit;
-  logic        word_interval;
-  logic        word_bin_addr;
-  logic        word_bin_data;
-  logic        word_bin_flag;
-  logic        word_overrun;
-  logic        word_intervals;
-  logic        word_limit;
-  logic        word_count;
-  logic        word_last;
+  logic [SLIP_BITS-1:0] odu1_value;
+  logic [SLIP_BITS-1:0] odu2_value;
+  logic [SLIP_BITS-1:0] slip_value;
+  logic [31:0]          read_value;
+
+  assign odu1_value = odu1_slip_value[effect_chan][SLIP_BITS-1:0];
+  assign odu2_value = odu2_slip_value[effect_chan[3:2]][SLIP_BITS-1:0];
+  assign slip_value = level[effect_chan] ? odu2_value : odu1_value;
 
   always_comb begin
-    for (int c = 0; c < NCHAN; c++) chan_hit[c] = effect_chan == 4'(c);
-    read_slip = '0;
-    for (int c = 0; c < NCHAN; c++) read_slip |= {32{chan_hit[c]}} & 32'(last_slip[c]);
-    read_port = '0;
-    for (int p = 0; p < NPORT; p++)
-      read_port |= {32{effect_addr[3:2] == 2'(p)}} & {frames[p], intervals[p]};
-    read_limit = '0;
-    for (int k = 0; k < 3; k++)
-      read_limit |= {17{limit_set == 2'(k)}} & (effect_addr[2] ? limit_high[k] : limit_low[k]);
+    read_value = '0;
+    if (effect_mapped)
+      case (effect_word[5:4])
+        2'b00:
+          case (effect_word[3:0])
+            4'h8:    read_value = 32'(interval_length);
+            4'h9:    read_value = 32'(bin_addr);
+            4'hA:    read_value = bin_word[31:0];
+            4'hB:    read_value = {7'd0, shadow_addr, 15'd0, shadow_flag};
+            4'hC:    read_value = {frames[0], intervals[0]};
+            4'hD:    read_value = {frames[1], intervals[1]};
+            4'hE:    read_value = {frames[2], intervals[2]};
+            4'hF:    read_value = {frames[3], intervals[3]};
+            default: read_value = '0;
+          endcase
+        2'b01:
+          if (limit_access)
+            read_value = 32'($signed(effect_word[0] ? limit_high[limit_set] : limit_low[limit_set]));
+          else if (effect_word[3:0] == WORD_OVERRUN[3:0])
+            read_value = overruns;
+        2'b10:   read_value = {slip_high, answer_low};
+        default: read_value = {15'd0, level[effect_chan], {(16 - SLIP_BITS){slip_value[SLIP_BITS-1]}},
+                               slip_value};
+      endcase
   end
-
-  assign word_interval  = effect_mapped && effect_addr[7:0] == ADDR_INTERVAL;
-  assign word_bin_addr  = effect_mapped && effect_addr[7:0] == ADDR_BIN_ADDR;
-  assign word_bin_data  = effect_mapped && effect_addr[7:0] == ADDR_BIN_DATA;
-  assign word_bin_flag  = effect_mapped && effect_addr[7:0] == ADDR_BIN_FLAG;
-  assign word_overrun   = effect_mapped && effect_addr[7:0] == ADDR_OVERRUN;
-  assign word_intervals = effect_mapped && effect_addr[7:4] == 4'h3;
-  assign word_limit     = effect_mapped && limit_access;
-  assign word_count     = effect_mapped && effect_addr[7:6] == 2'b10;
-  assign word_last      = effect_mapped && effect_addr[7:6] == 2'b11;
-
-  assign read_value = {32{word_interval}}  & 32'(interval_length) |
-                      {32{word_bin_addr}}  & 32'(bin_addr) |
-                      {32{word_bin_data}}  & bin_word[31:0] |
-                      {32{word_bin_flag}}  & {7'd0, shadow_addr, 15'd0, shadow_flag} |
-                      {32{word_overrun}}   & overruns |
-                      {32{word_intervals}} & read_port |
-                      {32{word_limit}}     & 32'($signed(read_limit)) |
-                      {32{word_count}}     & {slip_high, answer_low} |
-                      {32{word_last}}      & read_slip;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) reg_rdata <= '0;
@@ -636,6 +639,6 @@ module chan_history
   // event fields that only the counters and the trace use, and spare bits
   logic unused;
   assign unused = ^{odtu_event, opu_event, count_read_data[35:32], bin_read_data[35:33],
-                    reg_wdata[31:17]};
+                    reg_wdata[31:17], odu1_slip_value, odu2_slip_value};
 
 endmodule

@@ -160,7 +160,7 @@ module otn_core
   assign trace_select = reg_addr[11:10] == 2'b01;
   assign hist_select  = reg_addr[11:10] == 2'b00 && reg_addr[9:0] >= 10'h320;
   assign reg_ack      = core_reg_ack | trace_reg_ack | hist_reg_ack;
-  assign reg_rdata    = hist_reg_ack ? hist_reg_rdata : trace_reg_ack ? trace_reg_rdata : core_reg_rdata;
+  assign reg_rdata    = core_reg_rdata | trace_reg_rdata | hist_reg_rdata;
 
   core_regs registers (
     .clk              (core_clk),
@@ -221,8 +221,10 @@ module otn_core
   logic [15:0]        strobe;
   logic [15:0]        br_flush;
   logic [15:0]        demap_clear;
-  logic [15:0]        slip_valid;
-  logic [15:0][16:0]  slip_value;
+  logic [15:0]        odu1_slip;
+  logic [15:0][15:0]  odu1_slip_value;
+  logic [3:0]         odu2_slip;
+  logic [3:0][15:0]   odu2_slip_value;
   logic [3:0]         frame_mark;
   logic [15:0]        chan_run;
 
@@ -255,8 +257,6 @@ module otn_core
     logic            mapping_taken;
     logic [1:0]      mapping_hold;
     logic            odu2_drop;
-    logic            odu2_slip_valid;
-    logic [15:0]     odu2_slip_value;
     logic [MARK_DELAY-1:0] mark_delay;
     logic [3:0]      odu1_in_frame;
     logic [3:0]      wr_valid;
@@ -283,8 +283,8 @@ module otn_core
       .odu_index     (odu_index),
       .fas_error     (fas_error),
       .align_lost    (align_lost),
-      .slip_valid    (odu2_slip_valid),
-      .slip_value    (odu2_slip_value),
+      .slip_valid    (odu2_slip[p]),
+      .slip_value    (odu2_slip_value[p]),
       .deskew_fill   (deskew_fill)
     );
 
@@ -370,9 +370,6 @@ module otn_core
       logic chan_up;
       logic change_hold;
       logic odu1_drop;
-      logic odu1_slip_valid;
-      logic [15:0] odu1_slip_value;
-      logic odu2_carried;
       chan_state_t lead_state;
       logic        lead_strobe;
       logic        lead_flush;
@@ -406,12 +403,8 @@ module otn_core
                      ? port_ok & ~mode_hold & ~|mapping_hold
                      : port_ok & mf_locked & odu1_in_frame[t] & ~change_hold;
 
-      // slips, an odu2 slip wins over an odu1 slip in the same cycle
-      assign odu1_drop    = ~(port_ok & mf_locked) | port_mode_changed[p] | chan_bmp_changed[C];
-      assign odu2_carried = odu2_slip_valid & (~port_mode_10g[p] | (t == 0));
-      assign slip_valid[C] = odu1_slip_valid | odu2_carried;
-      assign slip_value[C] = odu2_carried ? {1'b1, odu2_slip_value} : {1'b0, odu1_slip_value};
-      assign chan_run[C]   = state[C] == CH_RUN;
+      assign odu1_drop   = ~(port_ok & mf_locked) | port_mode_changed[p] | chan_bmp_changed[C];
+      assign chan_run[C] = state[C] == CH_RUN;
 
       chan_demap #(.PAYLOAD_COLUMNS(PAYLOAD_COLUMNS)) demap (
         .clk           (core_clk),
@@ -426,8 +419,8 @@ module otn_core
         .client_byte   (stripe_byte[t]),
         .odu1_in_frame (odu1_in_frame[t]),
         .opu_event     (opu_event[C]),
-        .slip_valid    (odu1_slip_valid),
-        .slip_value    (odu1_slip_value),
+        .slip_valid    (odu1_slip[C]),
+        .slip_value    (odu1_slip_value[C]),
         .wr_valid      (wr_valid[t]),
         .wr_word       (wr_word[t])
       );
@@ -566,23 +559,25 @@ module otn_core
   logic [15:0] limit_trigger;
 
   chan_history history (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .reg_valid    (reg_valid & hist_select),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (hist_reg_ack),
-    .reg_rdata    (hist_reg_rdata),
-    .port_mode_10g(port_mode_10g),
-    .odtu_event   (odtu_event),
-    .opu_event    (opu_event),
-    .frame_mark   (frame_mark),
-    .chan_run     (chan_run),
-    .slip_valid   (slip_valid),
-    .slip_value   (slip_value),
-    .slip_trigger (slip_trigger),
-    .limit_trigger(limit_trigger)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .reg_valid       (reg_valid & hist_select),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (hist_reg_ack),
+    .reg_rdata       (hist_reg_rdata),
+    .port_mode_10g   (port_mode_10g),
+    .odtu_event      (odtu_event),
+    .opu_event       (opu_event),
+    .frame_mark      (frame_mark),
+    .chan_run        (chan_run),
+    .odu1_slip       (odu1_slip),
+    .odu1_slip_value (odu1_slip_value),
+    .odu2_slip       (odu2_slip),
+    .odu2_slip_value (odu2_slip_value),
+    .slip_trigger    (slip_trigger),
+    .limit_trigger   (limit_trigger)
   );
 
   // trace

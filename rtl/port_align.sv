@@ -315,45 +315,73 @@ module port_align #(
     if (evaluate) odu_word <= pair[63 - 8 * offset_next -: 32];
 
   // slip reference
-  // Word index and byte offset of the frame as the last acquisition placed
-  // it, advanced with every word. A loss of frame keeps it, so a regain at
-  // another byte position is a slip.
-  localparam int FRAME_BYTES = 4 * COLUMNS;
+  // A byte count from the frame start of the last acquisition, less its fas
+  // offset, advanced by four bytes a word and folded into half a frame either
+  // way. A loss of frame keeps it. At a regain of frame the new fas offset is
+  // added in the same adder, which gives the slip. The value of the latest
+  // counted slip is held until the next one.
+  localparam int FRAME_BYTES    = 4 * COLUMNS;
+  localparam int REFERENCE_BITS = $clog2(FRAME_BYTES);
 
-  logic [11:0] reference_index;
-  logic [1:0]  reference_offset;
-  logic        reference_valid;
-  logic        regained;
-  logic [15:0] slip_distance;
-  logic [15:0] slip_bytes;
+  typedef logic signed [REFERENCE_BITS-1:0] reference_t;
 
-  assign regained      = aligned && evaluate && frame_state == VERIFY && frame_next == FRAMED;
-  assign slip_distance = {2'b00, reference_index, 2'b00} + 16'(fas_offset) - 16'(reference_offset);
-  assign slip_bytes    = $signed(slip_distance) >= $signed(16'(2 * COLUMNS)) ?
-                         slip_distance - 16'(FRAME_BYTES) : slip_distance;
+  localparam reference_t HALF_FRAME  = reference_t'(2 * COLUMNS);
+  localparam reference_t LESS_FRAME  = reference_t'(-FRAME_BYTES);
+  localparam reference_t WORD_BYTES  = reference_t'(4);
+
+  reference_t reference;
+  reference_t reference_step;
+  reference_t reference_sum;
+  logic       reference_valid;
+  logic       regained;
+  logic       wrap;
+  logic       fold;
+  logic       counted;
+  reference_t slip_bytes;
+
+  assign regained = aligned && evaluate && frame_state == VERIFY && frame_next == FRAMED;
+  assign wrap     = reference >= HALF_FRAME - WORD_BYTES;
+
+  always_comb
+    case (fas_offset)
+      2'd0:    fold = 1'b0;
+      2'd1:    fold = reference >= HALF_FRAME - reference_t'(1);
+      2'd2:    fold = reference >= HALF_FRAME - reference_t'(2);
+      default: fold = reference >= HALF_FRAME - reference_t'(3);
+    endcase
+
+  // the frame length is a multiple of four, so the offset needs no carry
+  always_comb
+    if (regained)
+      reference_step = fold ? LESS_FRAME | reference_t'(fas_offset) : reference_t'(fas_offset);
+    else
+      reference_step = wrap ? LESS_FRAME + WORD_BYTES : WORD_BYTES;
+
+  assign reference_sum = reference + reference_step;
+  assign counted       = regained && reference_valid && !reference_drop && reference_sum != '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      reference_index  <= '0;
-      reference_offset <= '0;
-      reference_valid  <= 1'b0;
-      slip_valid       <= 1'b0;
-      slip_value       <= '0;
+      reference       <= '0;
+      reference_valid <= 1'b0;
+      slip_valid      <= 1'b0;
+      slip_bytes      <= '0;
     end else begin
-      slip_valid <= regained && reference_valid && !reference_drop && slip_bytes != '0;
-      if (regained)
-        slip_value <= slip_bytes;
+      slip_valid <= counted;
+      if (counted)
+        slip_bytes <= reference_sum;
 
       if (regained) begin
-        reference_index  <= 12'd1;
-        reference_offset <= fas_offset;
-        reference_valid  <= !reference_drop;
+        reference       <= WORD_BYTES - reference_t'(fas_offset);
+        reference_valid <= !reference_drop;
       end else begin
         if (evaluate)
-          reference_index <= reference_index == 12'(COLUMNS - 1) ? 12'd0 : reference_index + 12'd1;
+          reference <= reference_sum;
         if (reference_drop || !aligned)
           reference_valid <= 1'b0;
       end
     end
+
+  assign slip_value = 16'(slip_bytes);
 
 endmodule
