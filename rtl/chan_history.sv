@@ -50,8 +50,9 @@ module chan_history
   // steps 0 to 11 repeat: a slip word at step 0, the host at steps 3, 7 and
   // 11, accumulators at the other eight. four runs of the steps visit all 32
   // accumulators, so each is visited exactly every 48 cycles.
-  logic [3:0] step;
-  logic [4:0] source;
+  logic [3:0]         step;
+  logic [4:0]         source;
+  logic [SOURCES-1:0] source_ring;
   logic [3:0] slip_index;
   logic       first_round;
   logic       host_slot;
@@ -68,12 +69,15 @@ module chan_history
     if (!rst_n) begin
       step        <= '0;
       source      <= '0;
+      source_ring <= SOURCES'(1);
       slip_index  <= '0;
       first_round <= 1'b1;
     end else begin
       step <= step == 4'd11 ? 4'd0 : step + 4'd1;
-      if (source_slot)
-        source <= source + 5'd1;
+      if (source_slot) begin
+        source      <= source + 5'd1;
+        source_ring <= {source_ring[SOURCES-2:0], source_ring[SOURCES-1]};
+      end
       if (source_slot && source == 5'd31)
         first_round <= 1'b0;
       if (slip_slot)
@@ -89,6 +93,7 @@ module chan_history
   logic       effect_write;
   logic       effect_mapped;
   logic [5:0] effect_word;
+  logic [15:0] effect_select;
   logic [16:0] effect_data;
   logic       bin_access;
 
@@ -107,6 +112,7 @@ module chan_history
       effect_write  <= 1'b0;
       effect_mapped <= 1'b0;
       effect_word   <= '0;
+      effect_select <= '0;
       effect_data   <= '0;
     end else begin
       effect  <= request_taken;
@@ -120,6 +126,7 @@ module chan_history
         effect_write  <= reg_write;
         effect_mapped <= reg_addr[11:8] == 4'h3 && reg_addr[1:0] == 2'b00;
         effect_word   <= reg_addr[7:2];
+        effect_select <= 16'(1) << reg_addr[5:2];
         effect_data   <= reg_wdata[16:0];
       end
     end
@@ -262,21 +269,18 @@ module chan_history
     end
 
   // justification events
-  logic [SOURCES-1:0][1:0] event_action;
-  logic [SOURCES-1:0]      take;
+  // an event of a level that keeps no history in the port's mode is not taken
+  logic [SOURCES-1:0][1:0] arriving;
 
   always_comb
     for (int c = 0; c < NCHAN; c++) begin
-      event_action[2*c]     = odtu_event[c].action;
-      event_action[2*c + 1] = opu_event[c].action;
-      take[2*c]             = odtu_event[c].valid && odtu_event[c].action != JUST_NONE &&
-                              (!port_mode_10g[c / 4] || c % 4 == 0);
-      take[2*c + 1]         = opu_event[c].valid && opu_event[c].action != JUST_NONE &&
-                              !port_mode_10g[c / 4];
+      arriving[2*c]     = odtu_event[c].valid && (!port_mode_10g[c / 4] || c % 4 == 0) ?
+                          odtu_event[c].action : JUST_NONE;
+      arriving[2*c + 1] = opu_event[c].valid && !port_mode_10g[c / 4] ? opu_event[c].action : JUST_NONE;
     end
 
   // pending events
-  // one event waits per source. an event that was waiting when its port's
+  // One event waits per source. An event that was waiting when its port's
   // interval ended is marked closing, and the visit that writes the bin adds
   // it to the bin instead of the new interval. lost remembers an event that
   // found the slot full, for the overrun count of the next visit.
@@ -286,24 +290,22 @@ module chan_history
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_source
     logic visit;
-    logic full;
+    logic open;
 
-    assign visit = source_slot && source == 5'(s);
-    assign full  = pending[s] != JUST_NONE;
+    assign visit = source_slot && source_ring[s];
+    assign open  = visit || pending[s] == JUST_NONE;
 
+    // closing is left set on an empty slot, where it does nothing
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         pending[s] <= JUST_NONE;
         closing[s] <= 1'b0;
         lost[s]    <= 1'b0;
       end else begin
-        if (visit || !full) begin
-          pending[s] <= take[s] ? event_action[s] : JUST_NONE;
-          closing[s] <= take[s] && end_now[s / 8];
-        end else begin
-          closing[s] <= closing[s] || end_now[s / 8];
-        end
-        lost[s] <= !visit && (lost[s] || (take[s] && full));
+        if (open)
+          pending[s] <= arriving[s];
+        closing[s] <= end_now[s / 8] || (closing[s] && !open);
+        lost[s]    <= !visit && (lost[s] || (!open && arriving[s] != JUST_NONE));
       end
   end
 
@@ -327,18 +329,20 @@ module chan_history
 
     assign odu2_here     = odu2_slip[c / 4] && (!port_mode_10g[c / 4] || c % 4 == 0);
     assign slip_event[c] = odu1_slip[c] || odu2_here;
-    assign cleared       = slip_clear && effect_chan == 4'(c);
+    assign cleared       = slip_clear && effect_select[c];
     assign carry_now     = slip_event[c] && slip_low[c] == 2'd3;
     assign carry_taken   = slip_slot && slip_index == 4'(c);
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
-        level[c]       <= 1'b0;
+        level[c]        <= 1'b0;
+        slip_trigger[c] <= 1'b0;
         slip_low[c]    <= '0;
         slip_carry[c]  <= 1'b0;
         slip_stored[c] <= 1'b0;
         carry_lost[c]  <= 1'b0;
       end else begin
+        slip_trigger[c] <= slip_event[c];
         if (slip_event[c])
           level[c] <= odu2_here;
         if (cleared) begin
@@ -358,8 +362,6 @@ module chan_history
           slip_stored[c] <= 1'b1;
       end
   end
-
-  assign slip_trigger = slip_event;
 
   // count ram read
   logic [3:0]  word_chan;
@@ -384,6 +386,20 @@ module chan_history
   logic       fetch_cancel;
   logic       word_stored;
   logic       word_carry;
+  logic [1:0] visited_action;
+  logic       visited_closing;
+  logic       visited_lost;
+
+  always_comb begin
+    visited_action  = JUST_NONE;
+    visited_closing = 1'b0;
+    visited_lost    = 1'b0;
+    for (int s = 0; s < SOURCES; s++) begin
+      visited_action  |= {2{source_ring[s]}} & pending[s];
+      visited_closing |= source_ring[s] && closing[s];
+      visited_lost    |= source_ring[s] && lost[s];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -407,12 +423,12 @@ module chan_history
       fetch_end     <= end_visit;
       fetch_last    <= end_visit && end_visits[visit_port] == 3'd7;
       fetch_index   <= source_slot ? source : {1'b0, slip_index};
-      fetch_action  <= pending[source];
-      fetch_closing <= closing[source];
+      fetch_action  <= visited_action;
+      fetch_closing <= visited_closing;
       fetch_active  <= !port_mode_10g[visit_port] || source[2:0] == 3'd0;
       fetch_mode    <= port_mode_10g[visit_port];
       fetch_first   <= first_round;
-      fetch_lost    <= source_slot ? lost[source] : slip_slot && carry_lost[slip_index];
+      fetch_lost    <= source_slot ? visited_lost : slip_slot && carry_lost[slip_index];
       fetch_cancel  <= slip_clear && effect_chan == slip_index;
       word_stored   <= slip_stored[word_chan];
       word_carry    <= slip_carry[word_chan];
@@ -596,45 +612,87 @@ module chan_history
     end
 
   // read data
-  logic [SLIP_BITS-1:0] odu1_value;
-  logic [SLIP_BITS-1:0] odu2_value;
+  // the word selects are decoded when the request is taken
+  logic       read_interval;
+  logic       read_bin_addr;
+  logic       read_bin_data;
+  logic       read_bin_flag;
+  logic [3:0] read_port;
+  logic [2:0] read_low;
+  logic [2:0] read_high;
+  logic       read_overrun;
+  logic       read_count;
+  logic       read_last;
+  logic       read_mapped;
+  logic [5:0] read_word;
+
+  assign read_mapped = !reg_write && reg_addr[11:8] == 4'h3 && reg_addr[1:0] == 2'b00;
+  assign read_word   = reg_addr[7:2];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_interval <= 1'b0;
+      read_bin_addr <= 1'b0;
+      read_bin_data <= 1'b0;
+      read_bin_flag <= 1'b0;
+      read_port     <= '0;
+      read_low      <= '0;
+      read_high     <= '0;
+      read_overrun  <= 1'b0;
+      read_count    <= 1'b0;
+      read_last     <= 1'b0;
+    end else if (request_taken) begin
+      read_interval <= read_mapped && read_word == WORD_INTERVAL;
+      read_bin_addr <= read_mapped && read_word == WORD_BIN_ADDR;
+      read_bin_data <= read_mapped && read_word == WORD_BIN_DATA;
+      read_bin_flag <= read_mapped && read_word == WORD_BIN_FLAG;
+      for (int p = 0; p < NPORT; p++)
+        read_port[p] <= read_mapped && read_word == 6'h0C + 6'(p);
+      for (int k = 0; k < 3; k++) begin
+        read_low[k]  <= read_mapped && read_word == 6'h10 + 6'(2 * k);
+        read_high[k] <= read_mapped && read_word == 6'h11 + 6'(2 * k);
+      end
+      read_overrun <= read_mapped && read_word == WORD_OVERRUN;
+      read_count   <= read_mapped && read_word[5:4] == 2'b10;
+      read_last    <= read_mapped && read_word[5:4] == 2'b11;
+    end
+
   logic [SLIP_BITS-1:0] slip_value;
+  logic                 slip_level;
+  logic [16:0]          limit_value;
   logic [31:0]          read_value;
 
-  assign odu1_value = odu1_slip_value[effect_chan][SLIP_BITS-1:0];
-  assign odu2_value = odu2_slip_value[effect_chan[3:2]][SLIP_BITS-1:0];
-  assign slip_value = level[effect_chan] ? odu2_value : odu1_value;
+  always_comb begin
+    slip_value = '0;
+    for (int c = 0; c < NCHAN; c++)
+      slip_value |= {SLIP_BITS{effect_select[c] && !level[c]}} & odu1_slip_value[c][SLIP_BITS-1:0];
+    for (int p = 0; p < NPORT; p++)
+      slip_value |= {SLIP_BITS{(effect_select[4*p +: 4] & level[4*p +: 4]) != '0}} &
+                     odu2_slip_value[p][SLIP_BITS-1:0];
+  end
+
+  assign slip_level = (effect_select & level) != '0;
 
   always_comb begin
-    read_value = '0;
-    if (effect_mapped)
-      case (effect_word[5:4])
-        2'b00:
-          case (effect_word[3:0])
-            4'h8:    read_value = 32'(interval_length);
-            4'h9:    read_value = 32'(bin_addr);
-            4'hA:    read_value = bin_word[31:0];
-            4'hB:    read_value = {7'd0, shadow_addr, 15'd0, shadow_flag};
-            4'hC:    read_value = {frames[0], intervals[0]};
-            4'hD:    read_value = {frames[1], intervals[1]};
-            4'hE:    read_value = {frames[2], intervals[2]};
-            4'hF:    read_value = {frames[3], intervals[3]};
-            default: read_value = '0;
-          endcase
-        2'b01:
-          if (limit_access)
-            read_value = 32'($signed(effect_word[0] ? limit_high[limit_set] : limit_low[limit_set]));
-          else if (effect_word[3:0] == WORD_OVERRUN[3:0])
-            read_value = overruns;
-        2'b10:   read_value = {slip_high, answer_low};
-        default: read_value = {15'd0, level[effect_chan], {(16 - SLIP_BITS){slip_value[SLIP_BITS-1]}},
-                               slip_value};
-      endcase
+    limit_value = '0;
+    for (int k = 0; k < 3; k++)
+      limit_value |= {17{read_low[k]}} & limit_low[k] | {17{read_high[k]}} & limit_high[k];
+    read_value = {32{read_interval}} & 32'(interval_length) |
+                 {32{read_bin_addr}} & 32'(bin_addr) |
+                 {32{read_bin_data}} & bin_word[31:0] |
+                 {32{read_bin_flag}} & {7'd0, shadow_addr, 15'd0, shadow_flag} |
+                 32'($signed(limit_value)) |
+                 {32{read_overrun}} & overruns |
+                 {32{read_count}} & {slip_high, answer_low} |
+                 {32{read_last}} & {15'd0, slip_level, {(16 - SLIP_BITS){slip_value[SLIP_BITS-1]}},
+                                    slip_value};
+    for (int p = 0; p < NPORT; p++)
+      read_value |= {32{read_port[p]}} & {frames[p], intervals[p]};
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) reg_rdata <= '0;
-    else        reg_rdata <= respond && !effect_write ? read_value : '0;
+    else        reg_rdata <= respond ? read_value : '0;
 
   // event fields that only the counters and the trace use, and spare bits
   logic unused;
