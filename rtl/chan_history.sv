@@ -57,11 +57,13 @@ module chan_history
   logic       first_round;
   logic       host_slot;
   logic       bin_slot;
+  logic       limit_slot;
   logic       slip_slot;
   logic       source_slot;
 
   assign host_slot   = step[1:0] == 2'd3;
   assign bin_slot    = step[1:0] == 2'd1;
+  assign limit_slot  = step[1:0] == 2'd0;
   assign slip_slot   = step == 4'd0;
   assign source_slot = !host_slot && !slip_slot;
 
@@ -97,11 +99,13 @@ module chan_history
   logic [16:0] effect_data;
   logic       bin_access;
 
-  // bin reads are served at steps 1, 5 and 9, where no bin is ever written,
-  // so the bin ram never reads a word in the cycle it is written
+  // Bin reads are served at steps 1, 5 and 9, where no bin is ever written,
+  // so the bin ram never reads a word in the cycle it is written. Limits are
+  // served at steps 0, 4 and 8 and read at 1, 5 and 9, where no bin is
+  // compared, because the check and the read share one limit select.
   assign bin_access    = effect_word == WORD_BIN_DATA;
   assign request_taken = reg_valid && !queued && !respond && !reg_ack;
-  assign serve         = queued && (bin_access ? bin_slot : host_slot);
+  assign serve         = queued && (bin_access ? bin_slot : limit_access ? limit_slot : host_slot);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -132,6 +136,7 @@ module chan_history
     end
 
   // decode
+  logic       read_limit;
   logic       write_strobe;
   logic       limit_access;
   logic [1:0] limit_set;
@@ -538,6 +543,7 @@ module chan_history
 
   // limit check
   logic signed [16:0] net;
+  logic [1:0]         limit_pick;
   logic signed [16:0] low;
   logic signed [16:0] high;
   logic               outside;
@@ -545,8 +551,9 @@ module chan_history
   logic [3:0]         store_chan;
 
   assign net        = $signed({1'b0, store_sum[15:0]}) - $signed({1'b0, store_sum[31:16]});
-  assign low        = $signed(limit_low[store_limit]);
-  assign high       = $signed(limit_high[store_limit]);
+  assign limit_pick = read_limit && respond ? limit_set : store_limit;
+  assign low        = $signed(limit_low[limit_pick]);
+  assign high       = $signed(limit_high[limit_pick]);
   assign outside    = store_compare && (net < low || net > high);
   assign store_chan = store_index[4:1];
 
@@ -618,8 +625,6 @@ module chan_history
   logic       read_bin_data;
   logic       read_bin_flag;
   logic [3:0] read_port;
-  logic [2:0] read_low;
-  logic [2:0] read_high;
   logic       read_overrun;
   logic       read_count;
   logic       read_last;
@@ -636,8 +641,7 @@ module chan_history
       read_bin_data <= 1'b0;
       read_bin_flag <= 1'b0;
       read_port     <= '0;
-      read_low      <= '0;
-      read_high     <= '0;
+      read_limit    <= 1'b0;
       read_overrun  <= 1'b0;
       read_count    <= 1'b0;
       read_last     <= 1'b0;
@@ -648,10 +652,7 @@ module chan_history
       read_bin_flag <= read_mapped && read_word == WORD_BIN_FLAG;
       for (int p = 0; p < NPORT; p++)
         read_port[p] <= read_mapped && read_word == 6'h0C + 6'(p);
-      for (int k = 0; k < 3; k++) begin
-        read_low[k]  <= read_mapped && read_word == 6'h10 + 6'(2 * k);
-        read_high[k] <= read_mapped && read_word == 6'h11 + 6'(2 * k);
-      end
+      read_limit    <= read_mapped && read_word[5:3] == 3'b010 && read_word[2:1] != 2'b11;
       read_overrun <= read_mapped && read_word == WORD_OVERRUN;
       read_count   <= read_mapped && read_word[5:4] == 2'b10;
       read_last    <= read_mapped && read_word[5:4] == 2'b11;
@@ -659,7 +660,6 @@ module chan_history
 
   logic [SLIP_BITS-1:0] slip_value;
   logic                 slip_level;
-  logic [16:0]          limit_value;
   logic [31:0]          read_value;
 
   always_comb begin
@@ -674,14 +674,11 @@ module chan_history
   assign slip_level = (effect_select & level) != '0;
 
   always_comb begin
-    limit_value = '0;
-    for (int k = 0; k < 3; k++)
-      limit_value |= {17{read_low[k]}} & limit_low[k] | {17{read_high[k]}} & limit_high[k];
     read_value = {32{read_interval}} & 32'(interval_length) |
                  {32{read_bin_addr}} & 32'(bin_addr) |
                  {32{read_bin_data}} & bin_word[31:0] |
                  {32{read_bin_flag}} & {7'd0, shadow_addr, 15'd0, shadow_flag} |
-                 32'($signed(limit_value)) |
+                 {32{read_limit}} & 32'(effect_word[0] ? high : low) |
                  {32{read_overrun}} & overruns |
                  {32{read_count}} & {slip_high, answer_low} |
                  {32{read_last}} & {15'd0, slip_level, {(16 - SLIP_BITS){slip_value[SLIP_BITS-1]}},
