@@ -227,7 +227,6 @@ module chan_history
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       intervals  <= '0;
-      frames     <= '0;
       wrapped    <= '0;
       ending     <= '0;
       end_open   <= '0;
@@ -236,15 +235,12 @@ module chan_history
       for (int p = 0; p < NPORT; p++) begin
         if (advance[p]) begin
           intervals[p] <= intervals[p] + 16'd1;
-          frames[p]    <= '0;
           ending[p]    <= 1'b0;
           if (intervals[p][3:0] == 4'd15)
             wrapped[p] <= 1'b1;
         end else if (end_now[p]) begin
           ending[p]   <= 1'b1;
           end_open[p] <= 1'b1;
-        end else if (frame_mark[p] && !ending[p]) begin
-          frames[p] <= frames[p] + 16'd1;
         end
         if (end_visit && visit_port == 2'(p)) begin
           end_visits[p] <= end_visits[p] + 3'd1;
@@ -253,6 +249,17 @@ module chan_history
         end
       end
     end
+
+  // frame counts
+  // The reset and the interval end clear them in one synchronous clear. An
+  // asynchronous reset would take the only set/reset input of the flip-flops
+  // and leave the clear a LUT per bit. The overrun count is built the same way.
+  always_ff @(posedge clk)
+    for (int p = 0; p < NPORT; p++)
+      if (!rst_n || advance[p])
+        frames[p] <= '0;
+      else if (frame_mark[p] && !ending[p] && !end_now[p])
+        frames[p] <= frames[p] + 16'd1;
 
   // not-in-run flags
   logic [15:0] not_run;
@@ -574,17 +581,18 @@ module chan_history
 
   // overruns, one per visit that found a loss, counted a cycle late
   logic        overrun_new;
+  logic        overrun_clear;
   logic [31:0] overruns;
 
+  assign overrun_clear = !rst_n || (write_strobe && effect_word == WORD_OVERRUN);
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      overrun_new <= 1'b0;
-      overruns    <= '0;
-    end else begin
-      overrun_new <= fetch_lost;
-      overruns    <= (write_strobe && effect_word == WORD_OVERRUN ? 32'd0 : overruns) +
-                     32'(overrun_new);
-    end
+    if (!rst_n) overrun_new <= 1'b0;
+    else        overrun_new <= fetch_lost;
+
+  always_ff @(posedge clk)
+    if (overrun_clear) overruns <= 32'(overrun_new && rst_n);
+    else               overruns <= overruns + 32'(overrun_new);
 
   // bin reads
   // a bin that no interval end has written since the core reset reads as zero
