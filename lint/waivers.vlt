@@ -10,6 +10,3 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/core_regs.sv" -match "*'extra_event'*"
 
 // the line-receive reset also feeds the core-side status synchronizer as data
 lint_off -rule SYNCASYNCNET -file "*rtl/port_rx.sv" -match "*'otn_core.g_port*.receive.rx_rst_n'*"
-
-// the history unit clears its frame and overrun counts with the core reset as a synchronous clear
-lint_off -rule SYNCASYNCNET -file "*rtl/otn_core.sv" -match "*'otn_core.core_rst_n'*"

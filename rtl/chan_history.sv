@@ -251,12 +251,20 @@ module chan_history
     end
 
   // frame counts
-  // The reset and the interval end clear them in one synchronous clear. An
-  // asynchronous reset would take the only set/reset input of the flip-flops
-  // and leave the clear a LUT per bit. The overrun count is built the same way.
+  // The interval end clears them through the flip-flops' own set/reset input,
+  // which an asynchronous reset would take, and the reset reaches them as the
+  // same synchronous clear through restart. A mark in the first cycle after
+  // the reset is not counted, and otn_core gives none in the first six. The
+  // overrun count is built the same way.
+  logic restart;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) restart <= 1'b1;
+    else        restart <= 1'b0;
+
   always_ff @(posedge clk)
     for (int p = 0; p < NPORT; p++)
-      if (!rst_n || advance[p])
+      if (restart || advance[p])
         frames[p] <= '0;
       else if (frame_mark[p] && !ending[p] && !end_now[p])
         frames[p] <= frames[p] + 16'd1;
@@ -584,14 +592,14 @@ module chan_history
   logic        overrun_clear;
   logic [31:0] overruns;
 
-  assign overrun_clear = !rst_n || (write_strobe && effect_word == WORD_OVERRUN);
+  assign overrun_clear = restart || (write_strobe && effect_word == WORD_OVERRUN);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) overrun_new <= 1'b0;
     else        overrun_new <= fetch_lost;
 
   always_ff @(posedge clk)
-    if (overrun_clear) overruns <= 32'(overrun_new && rst_n);
+    if (overrun_clear) overruns <= 32'(overrun_new);
     else               overruns <= overruns + 32'(overrun_new);
 
   // bin reads
