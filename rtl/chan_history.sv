@@ -32,7 +32,7 @@ module chan_history
   localparam logic [16:0] LIMIT_LOW_RESET  = 17'h10001;
   localparam logic [16:0] LIMIT_HIGH_RESET = 17'h0FFFF;
 
-  // Slip values are folded into half a frame, at most 7648 bytes either way,
+  // slip values are folded into half a frame, at most 7648 bytes either way,
   // so only bits 13:0 are selected and bit 13 is extended.
   localparam int SLIP_BITS = 14;
 
@@ -99,8 +99,8 @@ module chan_history
   logic [16:0] effect_data;
   logic       bin_access;
 
-  // Bin reads are served at steps 1, 5 and 9, where no bin is ever written,
-  // so the bin ram never reads a word in the cycle it is written. Limits are
+  // bin reads are served at steps 1, 5 and 9, where no bin is ever written,
+  // so the bin ram never reads a word in the cycle it is written. limits are
   // served at steps 0, 4 and 8 and read at 1, 5 and 9, where no bin is
   // compared, because the check and the read share one limit select.
   assign bin_access    = effect_word == WORD_BIN_DATA;
@@ -155,7 +155,7 @@ module chan_history
 
   // configuration
   // HIST_INTERVAL is written with the edge that takes the request, a cycle
-  // ahead of the other registers. A frame mark in the cycle in which the write
+  // ahead of the other registers. a frame mark in the cycle in which the write
   // takes effect is then compared with the new length.
   logic [15:0]      interval_length;
   logic [8:0]       bin_addr;
@@ -251,10 +251,10 @@ module chan_history
     end
 
   // frame counts
-  // The interval end clears them through the flip-flops' own set/reset input,
+  // the interval end clears them through the flip-flops' own set/reset input,
   // which an asynchronous reset would take, and the reset reaches them as the
   // same synchronous clear through restart. A mark in the first cycle after
-  // the reset is not counted, and otn_core gives none in the first six. The
+  // the reset is not counted, and otn_core gives none in the first six. the
   // overrun count is built the same way.
   logic restart;
 
@@ -300,7 +300,7 @@ module chan_history
     end
 
   // pending events
-  // One event waits per source. An event that was waiting when its port's
+  // one event waits per source. an event that was waiting when its port's
   // interval ended is marked closing, and the visit that writes the bin adds
   // it to the bin instead of the new interval. lost remembers an event that
   // found the slot full, for the overrun count of the next visit.
@@ -330,7 +330,7 @@ module chan_history
   end
 
   // slips
-  // An odu2 slip counts on every channel of its port in tributary mode and on
+  // an odu2 slip counts on every channel of its port in tributary mode and on
   // channel 4p in 10g mode. level says which framer holds the latest slip.
   // the two low bits of each slip count are kept here and the rest in the
   // count ram, which takes a carry at the slip visit every 192 cycles.
@@ -455,8 +455,8 @@ module chan_history
     end
 
   // accumulate, saturating at 65535
-  // The first run after the reset and an inactive source discard the ram word
-  // after the adder rather than before it, where the mask costs no extra cells.
+  // the first run after the reset and an inactive source discard the ram word
+  // after the adder rather than before it, where the saturation select takes it.
   logic [1:0]  add_pos;
   logic        add_neg;
   logic        add_now;
