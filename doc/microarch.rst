@@ -122,22 +122,23 @@ and ``port_align``.
      output logic              fas_error,      // pulse per frame with an errored FAS, in frame
      output logic              align_lost,     // pulse
      output logic              slip_valid,     // pulse, first cycle of in_frame
-     output logic [15:0]       slip_value,     // bytes, two's complement
+     output logic [15:0]       slip_value,     // latest counted slip, bytes, two's complement
      output logic [3:0][9:0]   deskew_fill     // core_clk view, for assertions and status
    );
 
-``port_align`` keeps a slip reference, the word index and byte offset at
-which the last acquisition placed the ODU2 frame. The index advances with
-every word that the framer examines, and loss of frame leaves it running.
-When the framer goes from verify to framed with a valid reference, the
-reference is compared with the new frame position. A difference other than
-zero, folded into -2(16+P) to 2(16+P)-1 bytes, is given on ``slip_value``
-with a ``slip_valid`` pulse in the first cycle in which ``in_frame`` is
-high. A positive value means that bytes were added to the stream, so the
-frame came late. The reference then takes the new position. It is made
-invalid by ``reference_drop`` and by a loss of alignment, which also
-follows a loss of lane lock or a line-receive reset, and an acquisition
-without a valid reference sets it without a slip.
+``port_align`` keeps a slip reference, a byte count from the frame start
+that the last acquisition found, less the FAS offset of that acquisition.
+It advances by four with every word that the framer examines, stays folded
+into -2(16+P) to 2(16+P)-1 bytes, and loss of frame leaves it running.
+When the framer goes from verify to framed with a valid reference, the new
+FAS offset is added in the same adder, and the folded sum is the slip. A
+slip other than zero is counted, with a ``slip_valid`` pulse in the first
+cycle in which ``in_frame`` is high, and ``slip_value`` holds it until the
+next counted slip. A positive value means that bytes were added to the
+stream, so the frame came late. The reference then restarts at the new
+position. It is made invalid by ``reference_drop`` and by a loss of
+alignment, which also follows a loss of lane lock or a line-receive reset,
+and an acquisition without a valid reference sets it without a slip.
 
 ``port_oh`` (one per port) holds the multiframe counter, the PSI and
 overhead store, and a four-byte ``jc_engine``.
@@ -216,7 +217,7 @@ its byte passes, and the decision is settled with JC3.
      output logic              odu1_in_frame,  // high in 10G mode
      output otn_pkg::jc_event_t opu_event,
      output logic              slip_valid,     // pulse, first cycle of odu1_in_frame
-     output logic [15:0]       slip_value,     // bytes, two's complement
+     output logic [15:0]       slip_value,     // latest counted slip, bytes, two's complement
      output logic              wr_valid,       // packed client words
      output logic [31:0]       wr_word         // first byte in bits 31:24
    );
@@ -226,10 +227,11 @@ frame of 4(16+P) bytes. It counts while ``clear`` is high as well, so a
 channel restart and a loss of ODU1 frame keep it. When the framer enters
 the locked state with a valid reference, the position that the reference
 predicts for the last FAS byte is compared with position 5, where the
-framer places it. A difference other than zero is folded and reported as
-in ``port_align``, with the ``slip_valid`` pulse in the first cycle in
-which ``odu1_in_frame`` is high. The reference then takes the framer's
-position. ``reference_drop`` makes it invalid.
+framer places it. A difference other than zero is counted as in
+``port_align``, with the ``slip_valid`` pulse in the first cycle in which
+``odu1_in_frame`` is high, and ``slip_value`` holds it until the next
+counted slip. The reference then takes the framer's position.
+``reference_drop`` makes it invalid.
 
 ``port_stripe`` (one per port) deals the compacted 10G client bytes to the
 four channels, byte ``n`` to channel ``4p + (n mod 4)``. ``clear`` restarts
@@ -388,8 +390,8 @@ History inputs
 
 ``otn_core`` gives ``chan_history`` the justification events of both
 levels, one frame mark per port, the run state of each channel
-(``chan_run[c]`` is high while channel ``c`` is in run) and one slip input
-per channel.
+(``chan_run[c]`` is high while channel ``c`` is in run), the ODU1 slips of
+the channels and the ODU2 slips of the ports.
 
 The frame mark of port ``p`` is a one-cycle pulse 6 ``core_clk`` cycles
 after a word with index 0 leaves ``port_rx`` while ``in_frame`` is high. A
@@ -426,14 +428,12 @@ at t0+9 or later. Any delay from 5 to 8 cycles keeps the rule. The delay of
 first event of frame N+1 at least 3 cycles after it.
 
 The ODU1 slip of channel ``c`` comes from its ``chan_demap`` and the ODU2
-slip of port ``p`` from its ``port_rx``. A slip of channel ``c`` is its
-ODU1 slip or the ODU2 slip of its port, which is carried by all four
-channels in tributary mode and by channel ``4p`` alone in 10G mode. An
-ODU2 slip wins when both come in one cycle, and bit 16 of ``slip_value``
-is set for it. Both framers register the slip in the cycle in which they
-enter the locked or framed state and the merge has no register, so
-``slip_valid`` reaches ``chan_history`` in the first cycle in which
-``odu1_in_frame`` or ``in_frame`` is high.
+slip of port ``p`` from its ``port_rx``, each as a pulse and the held value
+of the latest counted slip, without any logic in ``otn_core``. Both framers
+register the pulse in the cycle in which they enter the locked or framed
+state, so it reaches ``chan_history`` in the first cycle in which
+``odu1_in_frame`` or ``in_frame`` is high. ``chan_history`` carries an ODU2
+slip to the channels of the port.
 
 .. list-table:: Slip references and what drops them
    :header-rows: 1
@@ -491,8 +491,10 @@ justification history per channel and level behind the register bus at
      input  jc_event_t [15:0]     opu_event,      // OPU1 level
      input  logic [3:0]           frame_mark,     // ODU2 frame boundary per port
      input  logic [15:0]          chan_run,
-     input  logic [15:0]          slip_valid,
-     input  logic [15:0][16:0]    slip_value,     // bit 16 ODU2 slip, 15:0 bytes
+     input  logic [15:0]          odu1_slip,        // pulse, ODU1 slip of channel c counted
+     input  logic [15:0][15:0]    odu1_slip_value,  // held by chan_demap
+     input  logic [3:0]           odu2_slip,        // pulse, ODU2 slip of port p counted
+     input  logic [3:0][15:0]     odu2_slip_value,  // held by port_align
      output logic [15:0]          slip_trigger,
      output logic [15:0]          limit_trigger
    );
@@ -503,8 +505,9 @@ Storage
 The unit has two block RAMs (``mem_sdp``, 512 x 36). The count RAM holds
 the accumulators of the interval under way and the upper bits of the slip
 counters. The bin RAM holds the 512 bins and is addressed exactly as
-``HIST_BIN_ADDR``. Limits, interval counts, ``LAST_SLIP`` and the two low
-bits of every slip counter are flip-flops.
+``HIST_BIN_ADDR``. Limits, interval counts and the two low bits of every
+slip counter are flip-flops. ``LAST_SLIP`` is read from the values that the
+framers hold.
 
 .. list-table:: RAM layouts
    :header-rows: 1
@@ -542,8 +545,9 @@ step and writes it back two steps later. Steps 3, 7 and 11 are the host
 slot of the count RAM, one in four. The eight accumulator steps of a run
 visit the eight sources of one port in order, so four runs visit all 32
 accumulators and every accumulator is visited exactly once in 48 cycles.
-Step 0 visits one slip word, so every slip word is visited once in 192
-cycles.
+A one-hot ring of the 32 sources advances with the accumulator steps and
+selects the visited source. Step 0 visits one slip word, so every slip
+word is visited once in 192 cycles.
 
 .. list-table:: Sequencer schedule
    :header-rows: 1
@@ -585,13 +589,19 @@ that holds the action of its latest event until its next visit. A decision
 with action ``JUST_NONE`` is not taken, and neither is an event of a level
 that keeps no history in the port's mode. The visit adds the pending bytes
 to the accumulator, saturating each field at 65535, and empties the slot.
-An event that finds the slot full is dropped and counted in
-``HIST_OVERRUN``. An event waits at most 48 cycles for its visit, and a
+An event that finds the slot full is dropped, and a lost flag of the
+source is set. The next visit of the source clears the flag and adds one
+to ``HIST_OVERRUN`` if it was set, so a visit counts once however many
+events it lost. An event waits at most 48 cycles for its visit, and a
 visit frees the slot for an event in its own cycle, so counts are exact
 while the events of one source are at least 48 cycles apart. The smallest
 frame of 64 payload columns gives 80.
 
-A frame mark that completes the interval of port ``p`` sets the port's end
+A frame mark completes the interval of port ``p`` when the frame count of
+the interval reaches ``HIST_INTERVAL`` less one (0 acts as 1).
+``HIST_INTERVAL`` is written at the edge that takes the request, one cycle
+ahead of the other registers, so a mark in the cycle in which the write
+takes effect is compared with the new length. The mark sets the port's end
 flag and marks every pending event of the port as closing, together with an
 event that arrives in the cycle of the mark. Events after the mark are not
 closing. The first visit of each of the port's eight sources after the mark
@@ -619,8 +629,11 @@ Limits
 
 Each end visit compares the net justification of its bin (positive minus
 negative bytes, 17 bits signed) with the limits of its level in the store
-stage. In tributary mode the server level uses ``HIST_ODTU_*`` and the OPU1
-level ``HIST_OPU1_*``. In 10G mode the server level of channel ``4p`` uses
+stage. The compare and the register read of a limit share one select of the
+limit set. Store stages fall on steps 3, 4, 6, 7, 8, 10, 11 and 0, and a
+limit read takes its data at step 1, 5 or 9, so the two never meet. In
+tributary mode the server level uses ``HIST_ODTU_*`` and the OPU1 level
+``HIST_OPU1_*``. In 10G mode the server level of channel ``4p`` uses
 ``HIST_OPU2_*`` and the other bins are not compared. A channel whose bin is
 outside at either level fires ``limit_trigger`` with the last bin of the
 port, unless the channel was not in run during the interval. Each bin is
@@ -629,14 +642,24 @@ compared with the limits in force when it is written.
 Slip counters
 ~~~~~~~~~~~~~
 
-``slip_trigger[c]`` is ``slip_valid[c]`` delayed by one cycle, and
-``LAST_SLIP[c]`` takes ``slip_value[c]`` in the same cycle. The two low
-bits of each ``SLIP_COUNT`` count in flip-flops, and a carry out of them
-waits for the slip word's visit, which adds it to the upper 30 bits in the
-count RAM. A carry that finds the previous carry still waiting is counted
-in ``HIST_OVERRUN``. A carry comes at most every four slips and is taken
-within 192 cycles, so slip counts are exact while slips of one channel are
-at least 48 cycles apart.
+A slip of channel ``c`` is its ODU1 slip or the ODU2 slip of its port,
+which counts on all four channels of the port in tributary mode and on
+channel ``4p`` alone in 10G mode, by ``port_mode_10g`` in the cycle of the
+pulse. An ODU1 and an ODU2 slip of one channel in one cycle count once.
+``slip_trigger[c]`` is the slip delayed by one cycle. A level bit per
+channel is set by an ODU2 slip of the channel and cleared by an ODU1 slip,
+the ODU2 slip winning in one cycle. ``LAST_SLIP[c]`` reads the level bit
+in bit 16 and the value held by the framer that it names in bits 15:0. The
+framers fold every value into half a frame, at most 7,648 bytes either
+way, so bits 13:0 are selected and bit 13 is extended into bits 15:14.
+
+The two low bits of each ``SLIP_COUNT`` count in flip-flops, and a carry
+out of them waits for the slip word's visit, which adds it to the upper 30
+bits in the count RAM. A carry that finds the previous carry still waiting
+is lost and sets a flag of the channel, which the next slip visit counts
+once in ``HIST_OVERRUN``. A carry comes at most every four slips and is
+taken within 192 cycles, so slip counts are exact while slips of one
+channel are at least 48 cycles apart.
 
 A write of ``SLIP_COUNT[c]`` sets the low bits to the slip of that cycle,
 drops a waiting carry and marks the RAM word empty. A slip visit that meets
@@ -647,37 +670,49 @@ Register access
 
 The unit takes a request when it is idle and acts on a write in the next
 cycle, so a write takes effect two cycles after the request is taken. The
-access then waits for its slot, at steps 1, 5 and 9 for ``HIST_BIN_DATA``
-and at steps 3, 7 and 11 for every other address, and ``reg_ack`` follows
-two cycles after the slot. ``reg_ack`` therefore comes 3 to 6 cycles after
-the request is taken. Reads of flip-flop registers take the value of the
-cycle after the slot.
+access then waits for its slot, at steps 1, 5 and 9 for ``HIST_BIN_DATA``,
+at steps 0, 4 and 8 for the limits and at steps 3, 7 and 11 for every other
+address, and ``reg_ack`` follows two cycles after the slot. ``reg_ack``
+therefore comes 3 to 6 cycles after the request is taken. The word selects
+of a read are decoded when the request is taken. Reads of flip-flop
+registers take the value of the cycle after the slot.
 
 A read of ``HIST_BIN_DATA`` reads the bin at ``HIST_BIN_ADDR`` in its slot,
-copies the flag and the address into the shadow read at ``HIST_BIN_FLAG``
-and advances the address. A read of ``SLIP_COUNT`` reads the upper bits in
-its slot and adds a waiting carry.
+and in the next cycle copies the flag and the address into the shadow read
+at ``HIST_BIN_FLAG`` and advances the address. A read of ``SLIP_COUNT``
+reads the upper bits in its slot and adds a waiting carry.
 
 Reset
 ~~~~~
 
-The core reset clears every flip-flop, but not the RAMs. The first run of
-32 accumulator visits after the reset takes every accumulator as zero, and a slip
-word counts as zero until a visit has written it after the reset or a
-clear. A bin counts as zero until an interval end has written it, which the
-bin's port shows by its interval count: bin ``b`` of port ``p`` has been
-written once ``HIST_INTERVALS[15:0]`` of the port has passed ``b`` since the
-reset. So every bin, counter and accumulator reads zero from the first
-cycle after the reset, and no RAM is swept.
+The core reset clears every flip-flop, but not the RAMs. The frame counts
+and ``HIST_OVERRUN`` have no asynchronous reset, because it would take the
+only set/reset input of their flip-flops and leave the clear at the
+interval end or at the register write a LUT per bit. They are cleared
+through that input by a restart flag as well, which the core reset sets and
+the first cycle after it clears. The core reset holds for several
+``core_clk`` edges, so both read zero from the first cycle after it. A
+frame mark in that first cycle is not counted, and ``otn_core`` gives none
+in the first six. The first run of 32 accumulator visits after the reset
+takes every accumulator as zero, and a slip word counts as zero until a
+visit has written it after the reset or a clear. A bin counts as zero until
+an interval end has written it, which the bin's port shows by its interval
+count: bin ``b`` of port ``p`` has been written once
+``HIST_INTERVALS[15:0]`` of the port has passed ``b`` since the reset. So
+every bin, counter and accumulator reads zero from the first cycle after
+the reset, and no RAM is swept.
 
 Resources
 ~~~~~~~~~
 
-Out of context at 67 MHz (run of commit 59274dd) the unit uses 2230 LUT4
-and carry halves, 1146 flip-flops and the two DP16KD, and reaches
-98.6 MHz. Of the flip-flops, 272 hold ``LAST_SLIP`` and 145 are added by
-synthesis to give both RAMs the read-first behaviour of the ``mem_sdp``
-FPGA view, which the unit does not need.
+With the hierarchy kept (``make utilization``, run of commit c55aef2) the
+unit uses 1,923 LUT4 and carry halves and 821 flip-flops besides the two
+DP16KD. The largest parts are the 32 pending slots with their lost and
+closing flags (about 440 LUT4), the register read data (about 800, of
+which the selection of ``LAST_SLIP`` takes about 240) and the interval
+counters and compares of the four ports. Out of context synthesis flattens
+the unit and adds 145 flip-flops that give both RAMs the read-first
+behaviour of the ``mem_sdp`` FPGA view, which the unit does not need.
 
 Trace unit
 ----------

@@ -55,3 +55,16 @@ counter as the predicted position less that of the last FAS byte, folded
 into half a frame either way, makes it the slip value at the regain, and
 the subtractors go. The worst path of da41151 is still the column counter
 into the vote and `opu_event`.
+
+The framer revision of 6dabe9f takes the slip register only on a counted
+slip, so it holds the latest counted value. The same command on 99fc8ee,
+whose `chan_demap` is that of 6dabe9f:
+
+| RTL | `clk` MHz | LUT4 and carry halves | Flip-flops |
+|---|---:|---:|---:|
+| da41151 | 178.6 | 239 | 187 |
+| 99fc8ee, slip held from a counted slip | 167.1 | 237 | 187 |
+
+The worst path is still the column counter into the vote and `opu_event`
+(5.99 ns of 14.93).
+

@@ -74,3 +74,20 @@ deskew buffer (9.31 ns of 14.93 in 63a9297). The worst `line_clk` path is
 the write pointer of a deskew buffer into its Gray register (3.52 ns of
 3.74), a path that the change does not touch, so the drop from 295.2 to
 284.3 MHz is placement.
+
+In 6dabe9f the reference became one byte count, folded as in `chan_demap`,
+to which the new FAS offset is added in the same adder at a regain. The
+subtractor and the fold after it are gone, and `slip_value` holds the
+latest counted slip. The same command on 99fc8ee, whose `port_rx` is that
+of 6dabe9f:
+
+| RTL | `core_clk` MHz | `line_clk` MHz | LUT4 and carry halves | Flip-flops |
+|---|---:|---:|---:|---:|
+| 63a9297 | 107.4 | 284.3 | 1907 | 1850 |
+| 99fc8ee | 98.4 | 295.1 | 1826 | 1848 |
+
+The worst `core_clk` path now runs from the FAS match of the frame search
+window through the framer state into the enable of `slip_value`, 10.16 ns
+of 14.93 in 12 cells, 7.32 ns of it routing. nextpnr reported 220.1 MHz
+for `line_clk` after placement and 295.1 MHz after routing.
+

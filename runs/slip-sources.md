@@ -90,3 +90,45 @@ Not checked here: a true slip at the top level and the frame marks against
 the events of a running port, which only the derivation in the
 microarchitecture covers. Those are left to the top-level cases of the
 history change.
+
+## Slip ports without a merge (6dabe9f)
+
+The per-channel merge of the 17-bit slip value in `otn_core` and the
+`LAST_SLIP` flip-flops of `chan_history` were dropped to save area. Each
+framer now holds the value of its latest counted slip, `chan_demap` and
+`port_align` report their slips to `chan_history` on separate ports, and
+`chan_history` carries an ODU2 slip to the channels of its port and keeps
+one level bit per channel that says which framer holds the latest slip.
+The ODU2 reference of `port_align` became a folded byte count like that of
+`chan_demap`, with the new FAS offset added in the same adder at a regain.
+
+| Bench | Result on 99fc8ee, framers and trace as in c55aef2 |
+|---|---|
+| `make demap-test` | 92 of 92 |
+| `make rx-test`, `tb_port_rx` | every slip check passes, among them +5, -2, +2C read as -2C and 2C-1 |
+| `make trace-smoke` | 43 of 43 |
+| `make trace-test` | 24 checks in each view |
+
+The unit testbench of `chan_history` does not build against the new ports
+and was not run. A copy of it outside the repository, which drives every
+slip as an ODU1 slip with a held 14-bit value, passed 28 of its 29 checks in
+both views on the RTL of c55aef2. `interval_write` passes there, and `overrun_count` fails
+because `HIST_OVERRUN` now counts visits, not lost events:
+
+```
+FAIL overrun_count: cycle 573722, 16 OPU1 events of channel 9 lost, HIST_OVERRUN counted 4
+```
+
+A directed bench outside the repository checked the fan-out of an ODU2 slip
+to the four channels of a tributary port and to channel 8 alone of a 10G
+port, the level bit through `LAST_SLIP`, an ODU1 and an ODU2 slip of one
+channel in one cycle counted once, and `slip_trigger`. A copy that carries
+the ODU2 slip to every channel also in 10G mode failed two of its checks:
+
+```
+FAIL 10g odu2 slip not on channel 9: 3a4 reads 00000001, expected 00000000
+FAIL 10g last slip of channel 9: 3e4 reads 00010100, expected 00000000
+```
+
+No top-level case was run on the new ports.
+

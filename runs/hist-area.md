@@ -1,0 +1,86 @@
+# Area of the slip and history change
+
+The requirements let the change grow the image by less than 5% over
+release 1.0 (43,901 LUT4 and carry halves and 33,749 flip-flops in the
+release run of d6d46c8), so the bound is 46,096 LUT4 and carry halves and
+35,436 flip-flops. With the unit testbench and the top-level cases merged
+(6cebbc7) the change stood at 47,459 and 35,520. The largest items were
+`chan_history` itself (2,118 LUT4, 1,001 flip-flops), the merge of the
+17-bit slip values per channel in `otn_core` and the subtractor of the
+ODU2 slip in `port_align`.
+
+```
+make utilization
+```
+
+Tools: yosys 0.69, `-nowidelut`, 3808 payload columns, totals of the run
+with the hierarchy kept. `flow/utilization.py` now charges `chan_history`
+to the class of the performance counters.
+
+## Steps
+
+The slip ports were revised first (6dabe9f). Each framer holds the value
+of its latest counted slip, `otn_core` no longer merges slips, and
+`chan_history` carries an ODU2 slip to its channels and reads `LAST_SLIP`
+from the held values through a level bit per channel, which drops the 272
+`LAST_SLIP` flip-flops. The ODU2 reference of `port_align` became a folded
+byte count like that of `chan_demap`. The same commit counts `HIST_OVERRUN`
+once per visit that found a loss, which removes the 48-input sum, and
+writes `HIST_INTERVAL` at the edge that takes the request, so a frame mark
+in the cycle of the write is compared with the new length. The read data
+of the three register slaves is combined by OR.
+
+Inside `chan_history` the sources are then visited through a one-hot ring
+and the read data became an and-or of selects decoded when the request is
+taken (4d29815). The limit check and limit reads share one select (003b39c).
+The frame and overrun counts clear through the flip-flops' own set/reset
+input (99fc8ee), which saved 93 LUT4 in the unit. That commit used the core
+reset as data in the clear, and the mfs step of abc9 then aborted on the
+flat design, so `make synth` gave 47,846 instead of about 46,300:
+
+```
+ABC: + &mfs
+ABC: yosys-abc: /.in/yosys/abc/src/misc/util/abc_global.h:312: int abc::Abc_LitIsCompl(int): Assertion `Lit >= 0' failed.
+```
+
+A flat synthesis of 003b39c did not abort, and c55aef2 replaces the core
+reset by a restart flag, after which `make synth` runs through abc9 again.
+
+| Run | Total LUT | Total FF | `chan_history` | `port_align` (4) | `chan_demap` (16) | `otn_core` |
+|---|---:|---:|---:|---:|---:|---:|
+| 6cebbc7, before | 47,459 | 35,520 | 2,118 / 1,001 | 2,613 / 1,412 | 3,536 / 2,992 | 790 / 211 |
+| 4d29815, slip ports, ring, read selects | 46,885 | 35,336 | 2,062 / 825 | 2,445 / 1,404 | 3,536 / 2,992 | 482 / 211 |
+| 99fc8ee, shared limit select, synchronous clears | 46,798 | 35,331 | 1,932 / 820 | 2,445 / 1,404 | 3,536 / 2,992 | 482 / 211 |
+| c55aef2, restart flag | 46,788 | 35,332 | 1,923 / 821 | 2,445 / 1,404 | 3,536 / 2,992 | 482 / 211 |
+
+Cells are LUT4 and carry halves / flip-flops. `make synth` of c55aef2
+(flat) gives 35,386 LUT4, 5,419 CCU2C (46,224 LUT4 and carry halves),
+35,731 flip-flops, 113 DP16KD and 32 MULT18X18D, and passes its check.
+
+## Result
+
+The flip-flops meet the bound with 104 to spare. The LUT4 count is still
+692 above 46,096 (the flat run of the same sources gives 46,224, 128
+above). What is left of the change over release 1.0 is mainly
+`chan_history` (about 1,930), the ODU1 references of sixteen `chan_demap`
+(41 LUT4 each, 656 in all) and the ODU2 references of `port_align`. In
+`chan_history` the 32 pending slots with their closing and lost flags take
+about 440 LUT4, and the register read data about 800, of which the
+selection of `LAST_SLIP` from twenty held 14-bit values takes about 240.
+The remaining candidates each save tens of LUT4 at most: the upper interval
+counts and `HIST_OVERRUN` in the count RAM, one comparator shared by the
+four interval ends, and the slip word flags replaced by a sweep. None of
+them closes the gap, which would need the history unit at about 1,200.
+
+## Not checked
+
+- In the run with the hierarchy kept, the mfs step of abc9 still aborts on
+  three of the four `port_align` modules (also in 4d29815 and 99fc8ee), so
+  their figures are without that step and somewhat high. The flat runs of
+  c55aef2 do not abort.
+- The unit testbench of `chan_history` does not build against the new
+  ports. A copy outside the repository passed 28 of 29 checks (see the
+  record of the slip sources), and `overrun_count` fails there because the
+  count is now one per visit.
+- No top-level case and no place and route of the whole design were run on
+  these commits.
