@@ -605,9 +605,9 @@ unaligned addresses in that range, read as zero and ignore writes.
      - 31:0
      - RC
      - 0
-     - justification events that found the earlier event of their source
-       still pending and were lost, and slip carries that found a carry
-       waiting
+     - sequencer visits that found at least one justification event of
+       their source lost since the previous visit, and slip visits that
+       found a slip carry lost
    * - 0x380 + 4c
      - ``SLIP_COUNT``
      - 31:0
@@ -620,7 +620,8 @@ unaligned addresses in that range, read as zero and ignore writes.
      - RO
      - 0
      - the latest slip of channel ``c``: bits 15:0 its value in bytes, two's
-       complement, bit 16 set for a slip of the ODU2 frame
+       complement, bit 16 set for a slip of the ODU2 frame. The value lies
+       within half a frame either way, -7648 to 7647 at full frames
 
 The six limit registers hold 17-bit two's complement values in bits 16:0,
 and bits 31:17 read as copies of bit 16. Net justification is positive
@@ -969,8 +970,11 @@ testbench must accept both.
        zero until the unit writes them
    * - write to ``PORT_MODE``, or to a bit of ``CHAN_BMP`` of a port in
        tributary mode, that changes a bit, at any point of a frame
-     - the affected channels go to down two cycles after the write takes
-       effect, for at least one cycle, and acquire again in the new mode.
+     - the affected channels go to down one cycle after a ``PORT_MODE``
+       write takes effect and two cycles after a ``CHAN_BMP`` write, for at
+       least one cycle, and acquire again in the new mode. No channel of the
+       port leaves down in the cycle in which a ``PORT_MODE`` write takes
+       effect.
        The overhead unit takes a new port mode at the next ODU2 frame
        start, and a tributary channel searches for its ODU1 frame again, so
        no byte of the frame in progress enters the restarted channel. A justification decision of

@@ -399,9 +399,11 @@ module otn_core
         end
 
       assign follow  = port_mode_10g[p] & (t != 0);
-      assign chan_up = port_mode_10g[p]
+      // the new mode reaches the branch select and odu1_in_frame a cycle
+      // before the holds, so the write cycle itself is held here
+      assign chan_up = ~port_mode_changed[p] & (port_mode_10g[p]
                      ? port_ok & ~mode_hold & ~|mapping_hold
-                     : port_ok & mf_locked & odu1_in_frame[t] & ~change_hold;
+                     : port_ok & mf_locked & odu1_in_frame[t] & ~change_hold);
 
       assign odu1_drop   = ~(port_ok & mf_locked) | port_mode_changed[p] | chan_bmp_changed[C];
       assign chan_run[C] = state[C] == CH_RUN;
