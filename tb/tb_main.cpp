@@ -6105,9 +6105,9 @@ int tb_slip_probe(const char* kind, const char* path) {
 void tb_slip_regain(int framer) {
   if (tb::SlipWatch* slips = tb::harness->slips()) slips->regain(framer, tb::harness->core_cycle());
 }
-void tb_slip_event(int channel, int value) {
+void tb_slip_event(int channel, int value, int age) {
   if (tb::SlipWatch* slips = tb::harness->slips())
-    slips->device_slip(channel, static_cast<uint32_t>(value), tb::harness->core_cycle());
+    slips->device_slip(channel, static_cast<uint32_t>(value), tb::harness->core_cycle() - static_cast<uint64_t>(age));
 }
 void tb_slip_trigger(int channels) {
   if (tb::SlipWatch* slips = tb::harness->slips())

@@ -2,7 +2,7 @@
 
 import "DPI-C" function int  tb_slip_probe(input string kind, input string path);
 import "DPI-C" function void tb_slip_regain(input int framer);
-import "DPI-C" function void tb_slip_event(input int channel, input int value);
+import "DPI-C" function void tb_slip_event(input int channel, input int value, input int age);
 import "DPI-C" function void tb_slip_trigger(input int channels);
 import "DPI-C" function void tb_slip_command(input int source);
 
@@ -43,20 +43,38 @@ module tb_odu1_frame_probe (
 
 endmodule
 
+// slips per channel after the fan-out of odu2 slips.
+// The framers hold a slip value only from the cycle after its pulse, so each
+// slip is reported a cycle late and dated back to its pulse.
 module tb_history_probe (
   input logic              clk,
   input logic              rst_n,
-  input logic [15:0]       slip_valid,
-  input logic [15:0][16:0] slip_value,
+  input logic [3:0]        port_mode_10g,
+  input logic [15:0]       odu1_slip,
+  input logic [15:0][15:0] odu1_slip_value,
+  input logic [3:0]        odu2_slip,
+  input logic [3:0][15:0]  odu2_slip_value,
   input logic [15:0]       slip_trigger
 );
 
-  always_ff @(posedge clk)
+  logic [15:0] odu2_here;
+  logic [15:0] slipped;
+  logic [15:0] slipped_odu2;
+
+  always_comb
+    for (int c = 0; c < 16; c++)
+      odu2_here[c] = odu2_slip[c / 4] && (!port_mode_10g[c / 4] || c % 4 == 0);
+
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int c = 0; c < 16; c++)
-        if (slip_valid[c]) tb_slip_event(c, int'(slip_value[c]));
+        if (slipped[c])
+          tb_slip_event(c, slipped_odu2[c] ? int'({1'b1, odu2_slip_value[c / 4]}) : int'({1'b0, odu1_slip_value[c]}), 1);
       if (slip_trigger != '0) tb_slip_trigger(int'(slip_trigger));
     end
+    slipped      <= rst_n ? odu1_slip | odu2_here : '0;
+    slipped_odu2 <= odu2_here;
+  end
 
 endmodule
 
