@@ -53,8 +53,8 @@ const char* const CHECKS[] = {
     "reset_clears",   "register_rw",    "unmapped",      "count_actions", "interval_length",
     "ring_wrap",      "mark_boundary",  "ports_together", "mode_10g",     "not_in_run",
     "saturation",     "bin_read",       "bin_read_live", "interval_write", "limit_trigger",
-    "slip_trigger",   "slip_count",     "slip_clear_race", "last_slip",   "spacing_exact",
-    "overrun",        "overrun_count",  "random",        "testbench"};
+    "slip_trigger",   "slip_count",     "slip_clear_race", "last_slip",   "last_slip_follower",
+    "spacing_exact",  "overrun",        "overrun_count", "random",        "testbench"};
 
 uint64_t sim_cycle = 0;
 long failures = 0;
@@ -100,6 +100,9 @@ int32_t sign17(uint32_t value) {
 
 unsigned port_of(int channel) { return unsigned(channel) / 4; }
 
+// a value as a framer folds it, within 14 bits and sign-extended to 16
+int32_t slip_bytes(std::mt19937_64& rng) { return int32_t(rng() % 16384) - 8192; }
+
 // stimulus of one cycle
 
 struct Event {
@@ -122,13 +125,30 @@ struct Inputs {
   uint8_t mark = 0;
   uint8_t mode = 0;
   uint16_t run = 0xFFFF;
-  uint16_t slip = 0;
-  uint32_t slip_value[16] = {};
+  uint16_t odu1 = 0;
+  uint8_t odu2 = 0;
+  int32_t odu1_value[16] = {};
+  int32_t odu2_value[4] = {};
   Event odtu[16];
   Event opu[16];
 
   Event& event(int source) { return source < 16 ? odtu[source] : opu[source - 16]; }
   const Event& event(int source) const { return source < 16 ? odtu[source] : opu[source - 16]; }
+
+  // an odu2 slip counts on every channel of a tributary port and on channel 4p of a 10G port
+  bool odu2_at(int c) const { return (odu2 >> port_of(c) & 1) && (!(mode >> port_of(c) & 1) || c % 4 == 0); }
+  bool slip_at(int c) const { return (odu1 >> c & 1) || odu2_at(c); }
+  uint32_t slip_value(int c) const {
+    return odu2_at(c) ? 0x10000u | (uint32_t(odu2_value[port_of(c)]) & 0xFFFF) : uint32_t(odu1_value[c]) & 0xFFFF;
+  }
+  void slip1(int c, int32_t value) {
+    odu1 |= uint16_t(1u << c);
+    odu1_value[c] = value;
+  }
+  void slip2(int p, int32_t value) {
+    odu2 |= uint8_t(1u << p);
+    odu2_value[p] = value;
+  }
 };
 
 Event make_event(std::mt19937_64& rng, const int weights[4]) {
@@ -230,6 +250,7 @@ class Model {
       slips[c].clear();
       slip_clear_[c] = n;
     }
+    for (auto& pulses : odu2_pulses_) pulses.clear();
     fast_cycles_.clear();
     overrun_clear_ = n;
     ends.clear();
@@ -243,10 +264,12 @@ class Model {
 
     // slips
     for (int c = 0; c < 16; c++) {
-      if (!(in.slip >> c & 1)) continue;
+      if (!in.slip_at(c)) continue;
       bool fast = note_source(32 + c, n);
-      slips[c].push_back({n, in.slip_value[c] & 0x1FFFF, fast});
+      slips[c].push_back({n, in.slip_value(c), fast});
     }
+    for (int p = 0; p < 4; p++)
+      if (in.odu2 >> p & 1) odu2_pulses_[p].push_back(n);
 
     // justification events
     for (int source = 0; source < 32; source++) {
@@ -424,6 +447,19 @@ class Model {
       if (cycle + SPACING >= overrun_clear_ && cycle < a) bound++;
     return bound;
   }
+  // The latest slip of a follower channel of a 10G port came from the odu2
+  // framer before the mode change, and that framer has since counted a slip
+  // of channel 4p alone, so its held value is no longer the channel's own.
+  bool follower(int c, uint64_t a) const {
+    if (c % 4 == 0) return false;
+    const Slip* latest = nullptr;
+    for (const Slip& slip : slips[c])
+      if (slip.cycle < a) latest = &slip;
+    if (latest == nullptr || !(latest->value & 0x10000)) return false;
+    for (uint64_t pulse : odu2_pulses_[port_of(c)])
+      if (pulse > latest->cycle && pulse < a) return true;
+    return false;
+  }
   uint64_t slips_since_clear(int c) const {
     uint64_t count = 0;
     for (const Slip& slip : slips[c]) count += slip.cycle >= slip_clear_[c];
@@ -449,6 +485,7 @@ class Model {
   Accumulator acc_[16][2];
   uint64_t last_event_[48] = {};
   uint64_t slip_clear_[16] = {};
+  std::vector<uint64_t> odu2_pulses_[4];
   std::vector<uint64_t> fast_cycles_;
   uint64_t overrun_clear_ = 0;
 
@@ -545,12 +582,13 @@ struct Traffic {
   int slip_min = SPACING, slip_max = SPACING;
   uint32_t sources = 0xFFFFFFFF;
   uint16_t slip_channels = 0xFFFF;
+  uint8_t slip_ports = 0xF;
   int weights[4] = {1, 1, 1, 1};
   double run_drop = 0.0;
   int run_hold = 1;
   bool quiet[4] = {};
   uint64_t next_mark[4] = {};
-  uint64_t next_event[48] = {};
+  uint64_t next_event[52] = {};
   int run_left[16] = {};
 
   int between(std::mt19937_64& rng, int low, int high) { return low + int(rng() % uint64_t(high - low + 1)); }
@@ -559,7 +597,7 @@ struct Traffic {
   void start(uint64_t n, std::mt19937_64& rng) {
     for (int p = 0; p < 4; p++) next_mark[p] = std::max(next_mark[p], n + between(rng, 1, mark_max));
     if (aligned) next_mark[0] = std::max({next_mark[0], next_mark[1], next_mark[2], next_mark[3]});
-    for (int i = 0; i < 48; i++)
+    for (int i = 0; i < 52; i++)
       next_event[i] = std::max(next_event[i], n + between(rng, 1, i < 32 ? gap_max : slip_max));
   }
 
@@ -585,13 +623,27 @@ struct Traffic {
         in.event(i) = make_event(rng, weights);
         next_event[i] = n + between(rng, gap_min, gap_max);
       }
-    if (slips)
+    // an odu2 slip waits until every channel of its port is free, and now and
+    // then meets an odu1 slip of one of them in its cycle
+    if (slips) {
+      for (int p = 0; p < 4; p++) {
+        bool free = (slip_ports >> p & 1) && n >= next_event[48 + p];
+        for (int k = 0; k < 4; k++) free = free && n >= next_event[32 + 4 * p + k];
+        if (!free) continue;
+        in.slip2(p, slip_bytes(rng));
+        next_event[48 + p] = n + between(rng, slip_min, slip_max);
+        for (int k = 0; k < 4; k++) {
+          int c = 4 * p + k;
+          next_event[32 + c] = n + between(rng, slip_min, slip_max);
+          if (!(in.mode >> p & 1) && (slip_channels >> c & 1) && rng() % 6 == 0) in.slip1(c, slip_bytes(rng));
+        }
+      }
       for (int c = 0; c < 16; c++) {
-        if (!(slip_channels >> c & 1) || n < next_event[32 + c]) continue;
-        in.slip |= 1 << c;
-        in.slip_value[c] = uint32_t(rng()) & 0x1FFFF;
+        if (!(slip_channels >> c & 1) || n < next_event[32 + c] || (in.mode >> port_of(c) & 1)) continue;
+        in.slip1(c, slip_bytes(rng));
         next_event[32 + c] = n + between(rng, slip_min, slip_max);
       }
+    }
     if (run_drop > 0)
       for (int c = 0; c < 16; c++) {
         if (run_left[c] == 0 && std::uniform_real_distribution<double>(0, 1)(rng) < run_drop)
@@ -717,7 +769,11 @@ class Bench {
     if (a.timed_out) return 0;
     std::string expected;
     bool ok = model.read(addr, a.result, a.taken_at, a.ack_at, expected);
-    check(name, ok, strf("0x%03x reads 0x%08x, expected %s%s", addr, a.result, expected.c_str(), context.c_str()));
+    std::string check_name = name;
+    if (addr >= LAST_SLIP && addr < LAST_SLIP + 64 && !(addr & 3) &&
+        model.follower(int(addr - LAST_SLIP) / 4, a.ack_at))
+      check_name = "last_slip_follower";
+    check(check_name, ok, strf("0x%03x reads 0x%08x, expected %s%s", addr, a.result, expected.c_str(), context.c_str()));
     return a.result;
   }
 
@@ -807,6 +863,8 @@ class Bench {
   Access access_;
   bool mode_flipped_[4] = {};
   std::deque<uint64_t> slip_pulses_[16];
+  uint16_t held1_[16] = {};
+  uint16_t held2_[4] = {};
   uint64_t rule_last_[48];
   uint64_t rule_mark_[4];
 
@@ -820,18 +878,37 @@ class Bench {
     top_->port_mode_10g = in.mode;
     top_->frame_mark = in.mark;
     top_->chan_run = in.run;
-    top_->slip_valid = in.slip;
     for (int w = 0; w < 8; w++) {
       top_->odtu_event[w] = in.odtu[2 * w].packed() | in.odtu[2 * w + 1].packed() << 16;
       top_->opu_event[w] = in.opu[2 * w].packed() | in.opu[2 * w + 1].packed() << 16;
     }
-    for (int w = 0; w < 9; w++) top_->slip_value[w] = 0;
+
+    // held slip values, which the framers may change already in the cycle of the pulse
+    uint16_t odu1 = in.rst_n ? in.odu1 : 0;
+    uint8_t odu2 = in.rst_n ? in.odu2 : 0;
+    top_->odu1_slip = odu1;
+    top_->odu2_slip = odu2;
     for (int c = 0; c < 16; c++) {
-      uint32_t value = (in.slip >> c & 1) ? in.slip_value[c] & 0x1FFFF : 0;
-      for (int b = 0; b < 17; b++) {
-        unsigned bit = 17 * c + b;
-        if (value >> b & 1) top_->slip_value[bit / 32] |= 1u << (bit % 32);
+      uint16_t now_value = held1_[c];
+      if (odu1 >> c & 1) {
+        held1_[c] = uint16_t(in.odu1_value[c]);
+        if (rng() % 2) now_value = held1_[c];
       }
+      if (c % 2 == 0) top_->odu1_slip_value[c / 2] = now_value;
+      else top_->odu1_slip_value[c / 2] |= uint32_t(now_value) << 16;
+    }
+    top_->odu2_slip_value = 0;
+    for (int p = 0; p < 4; p++) {
+      uint16_t now_value = held2_[p];
+      if (odu2 >> p & 1) {
+        held2_[p] = uint16_t(in.odu2_value[p]);
+        if (rng() % 2) now_value = held2_[p];
+      }
+      top_->odu2_slip_value |= uint64_t(now_value) << (16 * p);
+    }
+    if (!in.rst_n) {
+      std::fill(std::begin(held1_), std::end(held1_), 0);
+      std::fill(std::begin(held2_), std::end(held2_), 0);
     }
   }
 
@@ -845,8 +922,11 @@ class Bench {
               strf("frame marks of port %d %" PRIu64 " cycles apart", p, now - rule_mark_[p]));
       rule_mark_[p] = now;
     }
+    for (int c = 0; c < 16; c++)
+      check("testbench", !((in.odu1 >> c & 1) && (in.mode >> port_of(c) & 1)),
+            strf("odu1 slip of channel %d in 10G mode", c));
     for (int i = 0; i < 48; i++) {
-      bool fired = i < 32 ? in.event(i).valid : (in.slip >> (i - 32) & 1);
+      bool fired = i < 32 ? in.event(i).valid : in.slip_at(i - 32);
       if (!fired) continue;
       if (i < 32) {
         const Event& e = in.event(i);
@@ -1034,7 +1114,7 @@ void Bench::test_first_cycle() {
     read(c % 2 ? LAST_SLIP + 4 * c : SLIP_COUNT + 4 * c, "reset_first_cycle");
   }
 
-  // a write waiting through the reset acts on a mark two cycles after it, events of the first cycle count
+  // a write waiting through the reset acts on marks one and two cycles after it, events of the first cycle count
   settle();
   for (int round = 0; round < 2; round++) {
     write(HIST_INTERVAL, 7);
@@ -1049,12 +1129,14 @@ void Bench::test_first_cycle() {
           in.odtu[c] = action_event(c % 3 == 0 ? POS2 : NEG);
           in.opu[c] = action_event(c % 2 == 0 ? POS : NEG);
         }
-        in.slip |= 1 << c;
-        in.slip_value[c] = 0x10000u * (c & 1) + 0x100u * c + 7;
+        in.slip1(c, 0x100 * c + 7 - 4096);
       }
+      in.slip2(1, -77);
+      in.slip2(3, 4321);
       in.run &= ~(1u << 9);
     });
-    at(release + 2, [](Inputs& in) { in.mark = 0xD; });
+    at(release + 1, [](Inputs& in) { in.mark = 0x1; });
+    at(release + 2, [](Inputs& in) { in.mark = 0xC; });
     write(HIST_INTERVAL, round == 0 ? 1 : 0);
     check("reset_first_cycle", last.taken_at == release, "write waiting through the reset not taken at once");
     run(SPACING);
@@ -1088,7 +1170,7 @@ void Bench::test_reset_traffic() {
     read(HIST_BIN_DATA, "reset_clears");
     if (round == 1) {
       fast_allowed = true;
-      for (int i = 0; i < 10; i++) at(now + i + 1, [](Inputs& in) { in.slip |= 0x8; });
+      for (int i = 0; i < 10; i++) at(now + i + 1, [i](Inputs& in) { in.slip1(3, i - 5); });
       run(20);
       fast_allowed = false;
     }
@@ -1169,10 +1251,7 @@ void Bench::test_unmapped() {
   run(2000);
   settle();
   for (int c = 0; c < 16; c++)
-    at(now + 1 + c, [c](Inputs& in) {
-      in.slip |= 1 << c;
-      in.slip_value[c] = 0x1F000u + 0x111u * c;
-    });
+    at(now + 1 + c, [c](Inputs& in) { in.slip1(c, 0x111 * c - 8192); });
   run(40);
   const int32_t limits[6] = {-7, 9, -5, 6, -4, 3};
   write_limits(limits);
@@ -1314,7 +1393,8 @@ void Bench::test_spacing_exact() {
     traffic.marks = traffic.events = traffic.slips = true;
     traffic.aligned = true;
     traffic.next_mark[0] = first;
-    for (int i = 0; i < 48; i++) traffic.next_event[i] = first + (i < 32 ? phase : 20);
+    for (int i = 0; i < 52; i++) traffic.next_event[i] = first + (i < 32 ? phase : 20);
+    traffic.slip_ports = phase == 40 ? 0 : 0xF;
     traffic.weights[NONE] = 0;
     for (int i = 0; i < 600; i++) {
       switch (rng() % 4) {
@@ -1620,15 +1700,12 @@ void Bench::test_slips() {
   // a slip two cycles before to two cycles after the clear takes effect
   for (int offset = -2; offset <= 2; offset++)
     for (int c = 0; c < 16; c++) {
-      at(now + 1, [c](Inputs& in) {
-        in.slip |= 1 << c;
-        in.slip_value[c] = 0x0FFF0u + uint32_t(c);
-      });
+      at(now + 1, [c](Inputs& in) { in.slip1(c, c - 16); });
       run(SPACING + 1);
       uint64_t start = now;
       at(start + WRITE_CYCLE + uint64_t(offset), [c, offset](Inputs& in) {
-        in.slip |= 1 << c;
-        in.slip_value[c] = uint32_t(0x10000 * (c & 1) + 0x40 * (offset + 2) + c);
+        if (c & 1) in.slip2(int(port_of(c)), 0x40 * (offset + 2) + c);
+        else in.slip1(c, 0x40 * (offset + 2) + c);
       });
       write(SLIP_COUNT + 4 * c, uint32_t(rng()));
       check("testbench", last.taken_at == start, "clear not taken at once");
@@ -1636,6 +1713,38 @@ void Bench::test_slips() {
       read(SLIP_COUNT + 4 * c, "slip_clear_race");
       read(LAST_SLIP + 4 * c, "slip_clear_race");
     }
+
+  // fan-out of odu2 slips by mode, both levels in one cycle, the level bit and the value range
+  fresh();
+  mode_level = 0x4;
+  run(10);
+  at(now + 1, [](Inputs& in) {
+    in.slip2(0, -8192);
+    in.slip1(1, 55);
+    in.slip2(2, 8191);
+  });
+  at(now + 100, [](Inputs& in) {
+    in.slip1(0, 8191);
+    in.slip1(2, -1);
+  });
+  at(now + 200, [](Inputs& in) { in.slip2(2, -300); });
+  run(300);
+  for (int c = 0; c < 12; c++) {
+    read(SLIP_COUNT + 4 * c, "slip_count");
+    read(LAST_SLIP + 4 * c, "last_slip");
+  }
+
+  // followers of a port that went to 10G mode after an odu2 slip
+  at(now + 1, [](Inputs& in) { in.slip2(1, 1234); });
+  run(100);
+  mode_level = 0x6;
+  run(10);
+  at(now + 1, [](Inputs& in) { in.slip2(1, -4321); });
+  run(100);
+  for (int c = 4; c < 8; c++) {
+    read(SLIP_COUNT + 4 * c, "slip_count");
+    read(LAST_SLIP + 4 * c, "last_slip");
+  }
 }
 
 // a source faster than the spacing loses events only with HIST_OVERRUN counting
@@ -1649,6 +1758,7 @@ void Bench::test_overrun() {
   traffic.slip_max = 300;
   traffic.sources = ~((1u << 5) | (1u << (16 + 9)));
   traffic.slip_channels = uint16_t(~(1u << 12));
+  traffic.slip_ports = uint8_t(~(1u << 3));
   traffic.start(now, rng);
   run(1000);
   traffic.marks = false;
@@ -1664,10 +1774,7 @@ void Bench::test_overrun() {
     for (int i = 0; i < 20 && burst == 1; i++)
       at(first + 8 * uint64_t(i), [](Inputs& in) { in.opu[9] = action_event(NEG); });
     for (int i = 0; i < 30 && burst == 2; i++)
-      at(first + 2 * uint64_t(i), [i](Inputs& in) {
-        in.slip |= 1 << 12;
-        in.slip_value[12] = uint32_t(i);
-      });
+      at(first + 2 * uint64_t(i), [i](Inputs& in) { in.slip1(12, i); });
     run(SPACING + 400);
     overruns[burst] = read(HIST_OVERRUN, "overrun");
     check("overrun", overruns[burst] >= 1, strf("HIST_OVERRUN reads 0 after burst %d", burst));
@@ -1691,11 +1798,20 @@ void Bench::test_overrun() {
     if (bin == 5 * 32) server = value;
     if (bin == 9 * 32 + 16) opu1 = value;
   }
+
+  // one count per visit that found a loss: at least the losses over the most one
+  // visit can find, at most one per visit that the burst reaches
   int64_t lost[3] = {(80 - int64_t(server & 0xFFFF)) / 2, 20 - int64_t(opu1 >> 16), 30 - int64_t(slip_count)};
   const char* what[3] = {"server events of channel 5", "OPU1 events of channel 9", "slips of channel 12"};
-  for (int burst = 0; burst < 3; burst++)
-    check("overrun_count", lost[burst] <= int64_t(overruns[burst]),
-          strf("%" PRId64 " %s lost, HIST_OVERRUN counted %u", lost[burst], what[burst], overruns[burst]));
+  const int64_t per_visit[3] = {48, 6, 96};
+  const int64_t visits[3] = {40 / 48 + 2, 153 / 48 + 2, 59 / 192 + 2};
+  for (int burst = 0; burst < 3; burst++) {
+    int64_t least = (lost[burst] + per_visit[burst] - 1) / per_visit[burst];
+    check("testbench", lost[burst] > 0, strf("no %s lost", what[burst]));
+    check("overrun_count", int64_t(overruns[burst]) >= least && int64_t(overruns[burst]) <= visits[burst],
+          strf("%" PRId64 " %s lost, HIST_OVERRUN counted %u, expected %" PRId64 " to %" PRId64, lost[burst],
+               what[burst], overruns[burst], least, visits[burst]));
+  }
   read_registers("overrun");
 }
 
@@ -1723,6 +1839,7 @@ void Bench::test_random(uint64_t cycles) {
       at(n + 70, [this, p](Inputs& in) {
         mode_level ^= uint8_t(1 << p);
         in.mode = mode_level;
+        in.odu1 &= uint16_t(~(0xFu << (4 * p)));
         mode_flipped_[p] = true;
       });
     }
