@@ -884,11 +884,14 @@ never stretch its visits. Each of the 32 accumulators (two levels of each
 channel) is visited every 48 cycles and holds one pending justification,
 so its counts are exact while justifications of one source are at least
 48 cycles apart. An event that finds the earlier one of its source still
-pending is lost and counted in ``HIST_OVERRUN``. A slip counter keeps its
-two low bits in flip-flops and adds a carry to its word in the block RAM,
-which is visited every 192 cycles. One carry can wait, so slip counts are
-exact while slips of one channel are at least 48 cycles apart, and a
-second carry that finds one waiting is counted in ``HIST_OVERRUN``. An
+pending is lost. A slip counter keeps its two low bits in flip-flops and
+adds a carry to its word in the block RAM, which is visited every 192
+cycles. One carry can wait, so slip counts are exact while slips of one
+channel are at least 48 cycles apart, and a second carry that finds one
+waiting is lost. ``HIST_OVERRUN`` counts the visits that found at least one
+loss of their source since the previous visit, one count per visit however
+many events or carries were lost. It is therefore not zero after a loss,
+but it is not the number of lost events. An
 interval end is written at the first visit of each accumulator after the
 end. The bins of a port are therefore written within 56 cycles of the start
 of the frame that ends the interval, before the next frame start of the

@@ -58,8 +58,8 @@ Structure
        ``jc_engine``)
    * - ``tb/tb_slip.sv``
      - probes bound to ``port_rx`` and ``chan_demap`` (regain of frame),
-       ``chan_history`` (slips and slip triggers) and ``trace_ctrl``
-       (trigger command)
+       ``chan_history`` (ODU1 and ODU2 slip ports and slip triggers) and
+       ``trace_ctrl`` (trigger command)
    * - ``tb/tb_limits.cpp``
      - core register names for the ``expect_register`` step
    * - ``tb/tb_row_miss.cpp``
@@ -406,6 +406,17 @@ the reference predicts less the position that the framer finds, folded
 into [-2C, 2C) with C = 16 + P, is a slip if it is not zero. An ODU2 slip
 goes to every channel of a tributary port and to channel ``4p`` of a 10G
 port.
+
+The probe on ``chan_history`` takes the slip pulses of the framers at the
+unit's ports and carries an ODU2 slip to the channels of its port by
+``port_mode_10g`` in the cycle of the pulse, with the ODU2 slip winning over
+an ODU1 slip of the same channel. A framer holds the value of its slip only
+from the cycle after the pulse, so the probe reads it there and reports the
+slip with the cycle of the pulse. Each slip so found must match the model's
+next slip of the channel, and ``slip_trigger`` must pulse for it within two
+cycles. A unit that carries an ODU2 slip to the wrong channels is therefore
+caught by the trigger check and by the ``SLIP_COUNT`` and ``LAST_SLIP``
+reads, not by the comparison with the model.
 
 The device drops its references at events that the model does not see in
 its byte stream, so the harness drops the model's at the steps that cause
@@ -1789,7 +1800,7 @@ Every row is listed here.
      - ``slip_odu2``
      - an ODU2 slip is reported with the wrong sign
    * - ``odu2_slip_not_fanned``
-     - ``otn_core.sv``
+     - ``chan_history.sv``
      - ``slip_odu2``
      - an ODU2 slip of a tributary port counts on channel ``4p`` alone
    * - ``odu1_slip_sign``
@@ -2406,7 +2417,8 @@ stimulus and the initial values.
        compared with the new ``HIST_INTERVAL`` and counted after a clear
    * - read of ``SLIP_COUNT`` or ``LAST_SLIP``
      - includes every slip before the request is taken and none from the
-       acknowledge cycle on
+       acknowledge cycle on. ``LAST_SLIP`` is the latest slip counted on the
+       channel, with bit 16 set for an ODU2 slip
    * - interval end
      - the eight bins are written, ``HIST_INTERVALS`` advances and the limit
        trigger pulses within 64 cycles of the mark
@@ -2429,6 +2441,15 @@ the same counts. The stimulus keeps the guarantees of ``otn_core``: the
 marks of one port and the events of one source are at least 80 cycles
 apart, except in the overrun case, and no event comes in a mark cycle of
 its port. Mode changes fall in an interval in which the port has no events.
+
+Slips come as ODU1 slips of single channels of tributary ports and as ODU2
+slips of ports. An ODU2 slip is given only when every channel of its port
+has had no slip for 80 cycles, and now and then an ODU1 slip of one of them
+comes in the same cycle. The bench holds the value of each framer's latest
+slip as ``chan_demap`` and ``port_align`` do, within -8192 to 8191 and
+sign-extended to 16 bits. In the cycle of the pulse it drives the old or
+the new value at random, from the next cycle the new one, and the core
+reset clears them.
 A mark that meets a ``HIST_INTERVAL`` write is judged by ``interval_write``
 alone. The other cases move such a write by a cycle, because a unit that
 takes the other length counts one interval more or less from then on and
@@ -2451,8 +2472,8 @@ fails if the stimulus breaks a rule, or if the limit case gives fewer than
    * - ``reset_first_cycle``
      - a read of each register waiting through a reset in mid-traffic is
        taken in the first cycle after it and returns the reset value. A
-       waiting ``HIST_INTERVAL`` write acts on a mark two cycles after the
-       reset, and events, slips and a low ``chan_run`` of the first cycle
+       waiting ``HIST_INTERVAL`` write acts on marks one and two cycles after
+       the reset, and events, slips and a low ``chan_run`` of the first cycle
        count
    * - ``reset_clears``
      - after resets in mid-traffic every bin, counter and accumulator
@@ -2478,9 +2499,10 @@ fails if the stimulus breaks a rule, or if the limit case gives fewer than
    * - ``ports_together``
      - marks of all four ports in one cycle, intervals of one frame
    * - ``spacing_exact``
-     - all 48 sources in one cycle every 80 cycles, at 40, 1 and 79 cycles
-       after the marks, with the host reading all the time. Counts exact and
-       ``HIST_OVERRUN`` zero
+     - all 32 justification sources and a slip of every channel in one
+       cycle every 80 cycles, at 40, 1 and 79 cycles after the marks, with
+       the host reading all the time. The slips are ODU1 slips at 40 and
+       mostly ODU2 slips at 1 and 79. Counts exact and ``HIST_OVERRUN`` zero
    * - ``mode_10g``
      - ports in 10G mode keep only the server level of channel ``4p``, with
        events on every source, and a change of mode
@@ -2510,7 +2532,17 @@ fails if the stimulus breaks a rule, or if the limit case gives fewer than
    * - ``slip_trigger``
      - every trigger pulse of the whole run within 2 cycles of its slip
    * - ``slip_count``, ``last_slip``
-     - counts and values under random slips, reads and clears
+     - counts and values under random slips, reads and clears. An ODU2
+       slip on the four channels of a tributary port and on channel ``4p``
+       alone of a 10G port, an ODU1 and an ODU2 slip of one channel in one
+       cycle counted once as ODU2, a later ODU1 slip clearing bit 16, and
+       the values -8192 and 8191
+   * - ``last_slip_follower``
+     - ``LAST_SLIP`` of channels ``4p+1`` to ``4p+3`` of a 10G port whose
+       latest slip is an ODU2 slip taken in tributary mode, read after a
+       later ODU2 slip of the port that counts on channel ``4p`` alone. It
+       must still return the channel's own latest slip. Every read of this
+       kind in any case is judged here
    * - ``slip_clear_race``
      - a slip from two cycles before to two cycles after the clearing
        write, on every channel. ``LAST_SLIP`` keeps its value
@@ -2521,9 +2553,10 @@ fails if the stimulus breaks a rule, or if the limit case gives fewer than
        cycles apart. ``HIST_OVERRUN`` is not zero after each, a write clears
        it, and every other source stays exact
    * - ``overrun_count``
-     - the events lost in each burst are no more than ``HIST_OVERRUN``
-       counted for it, so every lost event is counted as in
-       ``COUNTER_OVERRUN``
+     - ``HIST_OVERRUN`` counts one per visit that found a loss. For each
+       burst it must be at least the lost events divided by the most that
+       one visit can find (48 server events, 6 OPU1 events, 96 slips) and
+       at most the visits that the burst can reach (2, 5 and 2)
    * - ``random``
      - 1,500,000 cycles of random marks, events, slips, run states, mode
        changes, limits, interval lengths, clears, resets and reads
@@ -2535,8 +2568,9 @@ after it, saturation, the sign of the net, the compared level and limits in
 10G mode, triggers for an interval not in run, a flag read apart from its
 data, bins and accumulators that a reset leaves, uncounted overruns, the
 run state of the ending cycle, the slip that meets a clear, ``LAST_SLIP``
-cleared with the count, the first cycle after a reset, the host slot and
-the byte offset. The bench runs once on the unchanged RTL, and every row
+cleared with the count, the fan-out of an ODU2 slip in either mode, the
+level bit, several counts per visit in ``HIST_OVERRUN``, the first cycle
+after a reset, the host slot and the byte offset of a read. The bench runs once on the unchanged RTL, and every row
 takes that log. A planted run takes ``--stop-on`` with the checks of its
 row and ends once each of them has failed.
 
