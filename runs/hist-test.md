@@ -117,3 +117,67 @@ on the unchanged RTL, nor for `testbench`, which guards the stimulus.
   Verilator, so a read of the silicon macro's undefined word would pass.
   The RTL of 59274dd serves bin reads only in steps in which it writes no
   bin, which was read in the RTL and not shown by a run.
+
+## Revised slip ports
+
+The area revision (6dabe9f to c55aef2) gave `chan_history` an ODU1 slip
+pulse per channel and an ODU2 pulse per port, each with the value held by
+its framer, and made `HIST_OVERRUN` count visits instead of lost events.
+The bench (4187730) now drives both kinds of slip, holds the values as the
+framers do and carries an ODU2 slip to the channels of its port in the
+model. `LAST_SLIP` is judged as the latest slip counted on the channel, and
+`overrun_count` as one count per visit that found a loss, between the lost
+events divided by the most one visit can find and the number of visits the
+burst reaches. The RTL is that of b1940a0.
+
+| Bench | RTL | Checks passing | Failing |
+|---|---|---:|---|
+| old bench, old ports | 59274dd | 27 of 29 | `interval_write`, `overrun_count` |
+| revised bench | b1940a0 | 29 of 30 | `last_slip_follower` |
+
+`interval_write` and `overrun_count` pass in both views. The new check
+`last_slip_follower` fails three times in each view, on the directed case
+only, because the random run gave no such read:
+
+```
+FAIL last_slip_follower: cycle 565678, 0x3d4 reads 0x0001ef1f, expected 0x000104d2
+```
+
+Port 1 took an ODU2 slip of 1234 bytes in tributary mode, went to 10G mode
+and took an ODU2 slip of -4321 bytes, which counts on channel 4 alone.
+`LAST_SLIP` of channels 5 to 7 then reads -4321, because the unit reads the
+value held by the port's ODU2 framer through the channel's level bit. The
+interface reference gives the latest slip of the channel, 1234. The RTL was
+not changed here, and the check stays in and fails.
+
+`make hist-test` took 50 to 58 s with both views, and it is the only
+target of `make -k -j8 ci` on 127365e that failed. The first run of the
+planted faults caught 21 of 22. `late_wakeup` delays the first request after
+a reset by a cycle, and the unit now writes `HIST_INTERVAL` at the edge
+that takes the request, so the delayed write still reached the mark two
+cycles after the reset. The reset case now also marks port 0 one cycle
+after the reset, and the row is caught again:
+
+```
+caught late_wakeup: FAIL reset_first_cycle: cycle 15794, 0x330 reads 0x00000001, expected 0x00000002
+caught odu2_fanned_in_10g: FAIL slip_count: cycle 565398, 0x3a4 reads 0x00000002, expected 0x00000000
+caught overrun_per_loss: FAIL overrun_count: cycle 574730, 38 server events of channel 5 lost, HIST_OVERRUN counted 6, expected 1 to 2
+22 of 22 planted faults caught
+```
+
+| Run | Rows | Caught | Wall time |
+|---|---:|---:|---:|
+| eleven rows re-pointed, four new | 22 | 21 (`late_wakeup` missed) | 196 s |
+| reset case with a mark one cycle after the reset | 22 | 22 | 144 s |
+
+The re-pointed rows plant the same faults in the new code. `last_slip_cleared`
+adds a flag that zeroes the `LAST_SLIP` read after a clear, since the unit
+no longer keeps a copy to clear. `unaligned_decode` now drops the byte
+offset of reads alone. The four new rows carry an ODU2 slip of a tributary
+port to channel `4p` alone, carry one of a 10G port to every channel, keep
+the level bit over an ODU1 slip and count three per visit in `HIST_OVERRUN`.
+
+Not checked: a frame mark in the first cycle after a reset, which the unit
+does not count (read in the RTL, whose comment relies on `otn_core` giving
+none in the first six cycles). The bench gives one there, but the interval
+of one frame that follows hides the difference.

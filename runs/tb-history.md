@@ -55,3 +55,43 @@ The seven rows of `tests/cases/tb_plants.tsv` on `chan_history.sv` ran with `mak
 `hist_length_equal` is added to the CI rows. `make model-test` passed 23 self-tests and `make model-faults` caught 25 of 25 in 3 min 12 s, the `carrier` row included.
 
 Not run: the full table of `make tb-plant`, `make tb-plant-ci` as a target, the full-frame cases, coverage and the netlist smoke test.
+
+## Area revision (ee3b4f3)
+
+The seven history cases pass in both views on the RTL of b1940a0, 8.0 to
+24.0 s each, with no change to `tb/tb_history.sv`, whose probes use only
+ports of `port_align` and `chan_history`. Three rows on `chan_history.sv`
+named lines that the revision rewrote, and now plant the same faults in the
+new code. `hist_end_window_earlier` marks an event closing while the port's
+bins are written, `hist_ring_of_eight` drops bit 3 of the bin index and
+`hist_length_equal` ends an interval only at equality. All three were
+caught with `make tb-plant-one`:
+
+```
+CAUGHT  hist_end_window_earlier by hist_corners_dense: history bin 014 (channel 0 OPU1 level, bin 4) reads +1 -0 flag 0 between core cycles 61066 and 61070, the model gives interval 36 +0 -0 flag
+CAUGHT  hist_length_equal by hist_interval_write: port 0: HIST_INTERVALS reads 000f000a (request at core cycle 37372, acknowledge at 37376), the frame marks give 00010012
+CAUGHT  hist_ring_of_eight by hist_corners_random: history bin 040 (channel 2 server level, bin 0) reads +0 -0 flag 0 between core cycles 26934 and 26938, the model gives interval 0 +0 -1 fla
+```
+
+The case `trace_lost_records` failed in both views on its minimum of 100
+lost records. Since b1940a0 no channel passes through prefill in the cycle
+of a `PORT_MODE` write, so its eight writes lose 69 records instead of 197.
+Every loss is still counted in `TRACE_LOST` with `TRACE_STATUS` bit 6 set,
+and the case now needs 50.
+
+```
+      t=1051.338 us: TRACE_LOST 69, status 00000054; records missing from the trace: 69 older than 256 cycles before the stop, 16 younger
+```
+
+`make -k -j8 ci` on 127365e took 16 min 39 s, and every target passed
+except `hist-test`, which fails on `last_slip_follower` as the record of the
+unit testbench gives. `tb-ci` passed 174 of 174 runs (87 cases, both views)
+in 675 s while the other targets ran, `tb-plant-ci` caught 17 of 17,
+`hist-faults` 22 of 22 and the drawn faults 3 of 3. `make synth` gave
+35,434 LUT4, 5,416 CCU2C, 35,731 flip-flops, 113 DP16KD and 32 MULT18X18D
+and passed its check. The first `tb-ci` on these sources, before the
+change of `trace_lost_records`, passed 172 of 174 in 279 s on an idle
+machine.
+
+Not run: the full table of `make tb-plant`, the full-frame cases and the
+FPGA view of the planted rows.

@@ -71,3 +71,44 @@ of them also causes in this harness, so a fault that removes only one of
 them would pass. Slips of exactly -2C or +2C - 1 bytes, an ODTU12 slip of -2
 or 3 bytes, full frames, coverage and the planted-fault rows in the FPGA
 view were not run.
+
+## Revised slip ports (46892a5)
+
+After the area revision `chan_history` has no per-channel slip input, and
+`tb/tb_slip.sv` no longer built (`Can't find definition of variable:
+'slip_valid'` at the bind to `chan_history`). The probe now takes the
+ODU1 and ODU2 slip pulses at the unit's ports, carries an ODU2 slip to the
+channels of its port by `port_mode_10g` as the specification does, and
+reads the held framer value a cycle after the pulse, because the framers
+guarantee it only from then. Each slip keeps the cycle of its pulse, so the
+two-cycle bound on `slip_trigger` and the source 6 lag are measured as
+before. The fan-out of the unit itself is judged by the trigger check and
+the register reads.
+
+All six slip cases pass in both views (8.5 to 31.5 s each), and the slips
+found agree with the earlier runs:
+
+```
+      t=1208.528 us: channel 4: ODU2 slip of 7 bytes
+      t=1539.588 us: channel 8: ODU2 slip of -300 bytes
+```
+
+Four rows named code that moved. `odu2_slip_not_fanned` now plants the
+fan-out in `chan_history`, `odu2_slip_sign` the held value of `port_align`,
+`odu1_kept_odu2_loss` the reworded drop in `otn_core`, and
+`last_slip_cleared` zeroes the `LAST_SLIP` read after a clear through an
+added flag, because the unit keeps no copy of the value. The first run of
+that row ended as stale, since the `\n` in its expression was expanded by
+the shell's `echo` and split the row. Its expression now has none.
+
+| Row | Case | First failure (ee3b4f3, silicon view) |
+|---|---|---|
+| `odu1_kept_odu2_loss` | `slip_odu2` | channel 6: ODU1 slip of 304 bytes at chan_history, the model found none |
+| `odu2_slip_sign` | `slip_odu2` | channel 4: ODU2 slip of -7 bytes at chan_history, the model found an ODU2 slip of 7 bytes |
+| `odu2_slip_not_fanned` | `slip_odu2` | channel 5: no slip_trigger within 2 cycles of the slip at core cycle 60425 |
+| `last_slip_cleared` | `slip_count_clear` | channel 9: LAST_SLIP reads 00000, the last slip at chan_history was 0ffff |
+
+Not checked at the top level: `LAST_SLIP` of a follower channel of a 10G
+port after a mode change, which the unit testbench finds wrong
+(`last_slip_follower`), and an ODU1 and an ODU2 slip of one channel in one
+cycle.
