@@ -342,13 +342,12 @@ module port_align #(
   assign regained = aligned && evaluate && frame_state == VERIFY && frame_next == FRAMED;
   assign wrap     = reference >= HALF_FRAME - WORD_BYTES;
 
-  always_comb
-    case (fas_offset)
-      2'd0:    fold = 1'b0;
-      2'd1:    fold = reference >= HALF_FRAME - reference_t'(1);
-      2'd2:    fold = reference >= HALF_FRAME - reference_t'(2);
-      default: fold = reference >= HALF_FRAME - reference_t'(3);
-    endcase
+  // the reference never reaches half a frame, so a regain folds only within
+  // the last word before it, where the two low bits tell the byte
+  logic [1:0] wrap_byte;
+
+  assign wrap_byte = 2'(reference - (HALF_FRAME - WORD_BYTES));
+  assign fold      = wrap && 3'(wrap_byte) + 3'(fas_offset) >= 3'd4;
 
   // the frame length is a multiple of four, so the offset needs no carry
   always_comb
