@@ -36,10 +36,12 @@ module chan_history
   // so only bits 13:0 are selected and bit 13 is extended.
   localparam int SLIP_BITS = 14;
 
-  // count ram layout: accumulator of channel c and level l at 2c + l, upper
-  // slip count of channel c at SLIP_WORDS + c
-  localparam int SOURCES    = 2 * NCHAN;
-  localparam int SLIP_WORDS = 32;
+  // count ram layout: accumulator of channel c and level l at 2c + l, then
+  // from COUNT_WORDS the upper bits of the slip count of each channel, of
+  // HIST_OVERRUN and of the interval count of each port
+  localparam int SOURCES     = 2 * NCHAN;
+  localparam int COUNT_WORDS = 32;
+  localparam int SPARE_WORDS = 1 + NPORT;
 
   // limit sets
   localparam logic [1:0] LIMIT_ODTU = 2'd0;
@@ -97,7 +99,9 @@ module chan_history
   logic [5:0] effect_word;
   logic [15:0] effect_select;
   logic [16:0] effect_data;
+  logic [4:0] host_word;
   logic       bin_access;
+  logic       defer;
 
   // bin reads are served at steps 1, 5 and 9, where no bin is ever written,
   // so the bin ram never reads a word in the cycle it is written. limits are
@@ -105,7 +109,7 @@ module chan_history
   // compared, because the check and the read share one limit select.
   assign bin_access    = effect_word == WORD_BIN_DATA;
   assign request_taken = reg_valid && !queued && !respond && !reg_ack;
-  assign serve         = queued && (bin_access ? bin_slot : limit_access ? limit_slot : host_slot);
+  assign serve         = queued && (bin_access ? bin_slot : limit_access ? limit_slot : host_slot && !defer);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -118,6 +122,7 @@ module chan_history
       effect_word   <= '0;
       effect_select <= '0;
       effect_data   <= '0;
+      host_word     <= '0;
     end else begin
       effect  <= request_taken;
       respond <= serve;
@@ -132,6 +137,10 @@ module chan_history
         effect_word   <= reg_addr[7:2];
         effect_select <= 16'(1) << reg_addr[5:2];
         effect_data   <= reg_wdata[16:0];
+        case (reg_addr[7:6])
+          2'b10:   host_word <= {1'b0, reg_addr[5:2]};
+          default: host_word <= reg_addr[6] ? 5'd16 : 5'd17 + 5'(reg_addr[3:2]);
+        endcase
       end
     end
 
@@ -200,7 +209,8 @@ module chan_history
   // ending is set by the mark that ends an interval and cleared when its last
   // bin is written. end_open covers the eight visits that write the bins,
   // which are the first eight visits of the port's sources after the mark.
-  logic [3:0][15:0] intervals;
+  logic [3:0][3:0]  intervals;
+  logic [3:0]       interval_carry;
   logic [3:0][15:0] frames;
   logic [3:0]       wrapped;
   logic [3:0]       ending;
@@ -234,9 +244,9 @@ module chan_history
     end else begin
       for (int p = 0; p < NPORT; p++) begin
         if (advance[p]) begin
-          intervals[p] <= intervals[p] + 16'd1;
+          intervals[p] <= intervals[p] + 4'd1;
           ending[p]    <= 1'b0;
-          if (intervals[p][3:0] == 4'd15)
+          if (intervals[p] == 4'd15)
             wrapped[p] <= 1'b1;
         end else if (end_now[p]) begin
           ending[p]   <= 1'b1;
@@ -378,18 +388,88 @@ module chan_history
         // the word marked empty, so the stale count written is never used
         if (cleared)
           slip_stored[c] <= 1'b0;
-        else if (store_slip && !store_cancel && store_index[3:0] == 4'(c))
+        else if (store_slip && !store_cancel && store_index == 5'(c))
           slip_stored[c] <= 1'b1;
       end
   end
 
+  // overrun and interval carries
+  // a host slot that no access takes carries the upper bits of HIST_OVERRUN
+  // or of an interval count into the count ram, overrun first. an access
+  // taken in the cycle before a slot that follows a served one waits for the
+  // next slot when a carry is due, which keeps its ack within 7 cycles. so a
+  // carry waits 8 cycles at most, and four low bits give one in 16 at most.
+  logic                   overrun_new;
+  logic                   overrun_clear;
+  logic [3:0]             overrun_low;
+  logic                   overrun_carry;
+  logic [SPARE_WORDS-1:0] spare_carry;
+  logic [SPARE_WORDS-1:0] spare_stored;
+  logic                   spare_slot;
+  logic                   spare_take;
+  logic [2:0]             spare_word;
+
+  logic host_queued;
+  logic host_served;
+
+  assign spare_carry = {interval_carry, overrun_carry};
+  assign host_queued = queued && !bin_access && !limit_access;
+  assign defer       = effect && host_served && spare_carry != '0;
+  assign spare_slot  = host_slot && (!host_queued || defer);
+  assign spare_take  = spare_slot && spare_carry != '0;
+
+  always_comb begin
+    spare_word = '0;
+    for (int w = SPARE_WORDS - 1; w >= 0; w--)
+      if (spare_carry[w])
+        spare_word = 3'(w);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      overrun_carry  <= 1'b0;
+      interval_carry <= '0;
+      spare_stored   <= '0;
+      host_served    <= 1'b0;
+    end else begin
+      if (host_slot)
+        host_served <= host_queued && !defer;
+      if (overrun_clear)
+        overrun_carry <= 1'b0;
+      else if (overrun_new && overrun_low == 4'd15)
+        overrun_carry <= 1'b1;
+      else if (spare_take && spare_word == 3'd0)
+        overrun_carry <= 1'b0;
+      for (int p = 0; p < NPORT; p++)
+        if (advance[p] && intervals[p] == 4'd15)
+          interval_carry[p] <= 1'b1;
+        else if (spare_take && spare_word == 3'(p + 1))
+          interval_carry[p] <= 1'b0;
+      for (int w = 0; w < SPARE_WORDS; w++)
+        if (w == 0 && overrun_clear)
+          spare_stored[w] <= 1'b0;
+        else if (store_slip && !store_cancel && store_index == 5'(NCHAN + w))
+          spare_stored[w] <= 1'b1;
+    end
+
   // count ram read
-  logic [3:0]  word_chan;
+  logic [4:0]  word_index;
   logic [8:0]  count_read_addr;
   logic [35:0] count_read_data;
+  logic        count_clear;
+  logic [4:0]  clear_index;
 
-  assign word_chan       = host_slot ? effect_chan : slip_index;
-  assign count_read_addr = source_slot ? 9'(source) : 9'(SLIP_WORDS) + 9'(word_chan);
+  always_comb
+    if (!host_slot)
+      word_index = {1'b0, slip_index};
+    else if (spare_take)
+      word_index = 5'(NCHAN) + 5'(spare_word);
+    else
+      word_index = host_word;
+
+  assign count_read_addr = source_slot ? 9'(source) : 9'(COUNT_WORDS) + 9'(word_index);
+  assign count_clear     = slip_clear || (write_strobe && effect_word == WORD_OVERRUN);
+  assign clear_index     = slip_clear ? {1'b0, effect_chan} : 5'(NCHAN);
 
   // fetch stage
   logic       fetch_source;
@@ -439,19 +519,19 @@ module chan_history
       word_carry    <= 1'b0;
     end else begin
       fetch_source  <= source_slot;
-      fetch_slip    <= slip_slot;
+      fetch_slip    <= slip_slot || spare_take;
       fetch_end     <= end_visit;
       fetch_last    <= end_visit && end_visits[visit_port] == 3'd7;
-      fetch_index   <= source_slot ? source : {1'b0, slip_index};
+      fetch_index   <= source_slot ? source : word_index;
       fetch_action  <= visited_action;
       fetch_closing <= visited_closing;
       fetch_active  <= !port_mode_10g[visit_port] || source[2:0] == 3'd0;
       fetch_mode    <= port_mode_10g[visit_port];
       fetch_first   <= first_round;
       fetch_lost    <= source_slot ? visited_lost : slip_slot && carry_lost[slip_index];
-      fetch_cancel  <= slip_clear && effect_chan == slip_index;
-      word_stored   <= slip_stored[word_chan];
-      word_carry    <= slip_carry[word_chan];
+      fetch_cancel  <= count_clear && clear_index == word_index;
+      word_stored   <= word_index[4] ? spare_stored[word_index[2:0]] : slip_stored[word_index[3:0]];
+      word_carry    <= !word_index[4] && slip_carry[word_index[3:0]];
     end
 
   // accumulate, saturating at 65535
@@ -488,7 +568,14 @@ module chan_history
       sum_neg = raw_neg[16] ? 16'hFFFF : raw_neg[15:0];
     end
 
-  assign slip_high = (word_stored ? count_read_data[29:0] : 30'd0) + 30'(word_carry);
+  // the ram holds bits 31:4 of HIST_OVERRUN and 15:4 of an interval count
+  // from bit 2, so that all counts read bits 31:4 from one place. their carry
+  // is taken at the visit, or read as it stands for the host.
+  logic spare_read_carry;
+  logic spare_add;
+
+  assign spare_add = fetch_slip && fetch_index[4] || spare_read_carry;
+  assign slip_high = (word_stored ? count_read_data[29:0] : 30'd0) + {27'd0, spare_add, 1'b0, word_carry};
 
   // store stage
   always_ff @(posedge clk or negedge rst_n)
@@ -522,7 +609,7 @@ module chan_history
         store_limit <= LIMIT_OPU2;
       else
         store_limit <= fetch_index[0] ? LIMIT_OPU1 : LIMIT_ODTU;
-      store_cancel  <= fetch_cancel || (slip_clear && effect_chan == fetch_index[3:0]);
+      store_cancel  <= fetch_cancel || (count_clear && clear_index == fetch_index);
     end
 
   // an end visit leaves the event of the new interval, if any, in the accumulator
@@ -530,7 +617,7 @@ module chan_history
   logic [8:0]  count_write_addr;
 
   assign count_write_data = store_end ? {15'd0, store_add_neg, 14'd0, store_add_pos} : store_sum;
-  assign count_write_addr = store_slip ? 9'(SLIP_WORDS) + 9'(store_index[3:0]) : 9'(store_index);
+  assign count_write_addr = store_slip ? 9'(COUNT_WORDS) + 9'(store_index) : 9'(store_index);
 
   mem_sdp #(.WIDTH(36), .ADDR_WIDTH(9)) count_ram (
     .wr_clk  (clk),
@@ -588,10 +675,6 @@ module chan_history
                          !closing_not_run[c];
 
   // overruns, one per visit that found a loss, counted a cycle late
-  logic        overrun_new;
-  logic        overrun_clear;
-  logic [31:0] overruns;
-
   assign overrun_clear = restart || (write_strobe && effect_word == WORD_OVERRUN);
 
   always_ff @(posedge clk or negedge rst_n)
@@ -599,8 +682,8 @@ module chan_history
     else        overrun_new <= fetch_lost;
 
   always_ff @(posedge clk)
-    if (overrun_clear) overruns <= 32'(overrun_new);
-    else               overruns <= overruns + 32'(overrun_new);
+    if (overrun_clear) overrun_low <= 4'(overrun_new);
+    else               overrun_low <= overrun_low + 4'(overrun_new);
 
   // bin reads
   // a bin that no interval end has written since the core reset reads as zero
@@ -689,18 +772,20 @@ module chan_history
 
   assign slip_level = (effect_select & level) != '0;
 
+  assign spare_read_carry = respond && (read_overrun && overrun_carry || (read_port & interval_carry) != '0);
+
   always_comb begin
     read_value = {32{read_interval}} & 32'(interval_length) |
                  {32{read_bin_addr}} & 32'(bin_addr) |
                  {32{read_bin_data}} & bin_word[31:0] |
                  {32{read_bin_flag}} & {7'd0, shadow_addr, 15'd0, shadow_flag} |
                  {32{read_limit}} & 32'(effect_word[0] ? high : low) |
-                 {32{read_overrun}} & overruns |
+                 {32{read_overrun}} & {slip_high[29:2], overrun_low} |
                  {32{read_count}} & {slip_high, answer_low} |
                  {32{read_last}} & {15'd0, slip_level, {(16 - SLIP_BITS){slip_value[SLIP_BITS-1]}},
                                     slip_value};
     for (int p = 0; p < NPORT; p++)
-      read_value |= {32{read_port[p]}} & {frames[p], intervals[p]};
+      read_value |= {32{read_port[p]}} & {frames[p], slip_high[13:2], intervals[p]};
   end
 
   always_ff @(posedge clk or negedge rst_n)
