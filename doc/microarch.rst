@@ -131,8 +131,10 @@ that the last acquisition found, less the FAS offset of that acquisition.
 It advances by four with every word that the framer examines, stays folded
 into -2(16+P) to 2(16+P)-1 bytes, and loss of frame leaves it running.
 When the framer goes from verify to framed with a valid reference, the new
-FAS offset is added in the same adder, and the folded sum is the slip. A
-slip other than zero is counted, with a ``slip_valid`` pulse in the first
+FAS offset is added in the same adder, and the folded sum is the slip. The
+reference never reaches half a frame, so the sum needs folding only when
+the reference lies in the last word below half a frame. The two low bits of
+the reference and the offset then decide it. A slip other than zero is counted, with a ``slip_valid`` pulse in the first
 cycle in which ``in_frame`` is high, and ``slip_value`` holds it until the
 next counted slip. A positive value means that bytes were added to the
 stream, so the frame came late. The reference then restarts at the new
@@ -504,10 +506,11 @@ Storage
 
 The unit has two block RAMs (``mem_sdp``, 512 x 36). The count RAM holds
 the accumulators of the interval under way and the upper bits of the slip
-counters. The bin RAM holds the 512 bins and is addressed exactly as
-``HIST_BIN_ADDR``. Limits, interval counts and the two low bits of every
-slip counter are flip-flops. ``LAST_SLIP`` is read from the values that the
-framers hold.
+counters, of ``HIST_OVERRUN`` and of the interval counts. The bin RAM holds
+the 512 bins and is addressed exactly as ``HIST_BIN_ADDR``. Limits, frame
+counts, the four low bits of every interval count and of ``HIST_OVERRUN``
+and the two low bits of every slip counter are flip-flops. ``LAST_SLIP`` is
+read from the values that the framers hold.
 
 .. list-table:: RAM layouts
    :header-rows: 1
@@ -526,7 +529,15 @@ framers hold.
      - 29:0
      - bits 31:2 of ``SLIP_COUNT`` of channel ``c``
    * - count
-     - 48 to 511
+     - 48
+     - 29:2
+     - bits 31:4 of ``HIST_OVERRUN``
+   * - count
+     - ``49 + p``
+     - 13:2
+     - bits 15:4 of ``HIST_INTERVALS`` of port ``p``
+   * - count
+     - 53 to 511
      -
      - not used
    * - bin
@@ -535,6 +546,8 @@ framers hold.
      - positive bytes, negative bytes and not-in-run flag of bin ``b``
 
 Bits 35:32 of the count RAM and 35:33 of the bin RAM are written as zero.
+Words 48 to 52 are written from bit 2, so every count reads its bits 31:4
+or 15:4 from the same bits of one adder.
 
 Sequencer
 ~~~~~~~~~
@@ -569,13 +582,16 @@ word is visited once in 192 cycles.
      - slip word of step 0
      - none
    * - 3, 7, 11
-     - slip word of the register access
+     - word of the register access, or a carry word
      - accumulator of step 1, 5 or 9
      - bin of step 1, 5 or 9
    * - 4, 6, 8, 10
      - accumulator
      - accumulator of step 2, 4, 6 or 8
      - bin of step 2, 4, 6 or 8
+
+The count RAM is written at steps 1, 5 and 9 only by a carry visit, two
+steps after a host slot that no register access took.
 
 A bin is written only by an end visit (below). The bin RAM is never read in
 a cycle in which it is written, and no count RAM word is read in the cycle
@@ -665,6 +681,29 @@ A write of ``SLIP_COUNT[c]`` sets the low bits to the slip of that cycle,
 drops a waiting carry and marks the RAM word empty. A slip visit that meets
 the clear between its read and its write leaves the word marked empty.
 
+Overrun and interval counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``HIST_OVERRUN`` and the interval count of each port keep four low bits in
+flip-flops and the rest in the count RAM, like the slip counters. A carry
+out of the low bits waits for a carry visit, which takes a host slot that
+no register access takes and adds the carry to the word. The overrun carry
+goes first. The bus master leaves the cycle after an acknowledge idle, so
+at least every other host slot is free. A request taken in the cycle after
+an acknowledge, which the master never makes, gives up its slot to a
+waiting carry and is served four cycles later, with ``reg_ack`` 7 cycles
+after it was taken. A carry therefore waits 8 cycles at most, while the
+overrun count rises by at most one per cycle and carries at most every 16.
+An interval carry comes once in 16 intervals.
+
+A read of either register adds the waiting carry to the RAM word as it
+stands in the cycle after the slot, together with the low bits and the
+frame count of that cycle. Nothing else writes the word between the slot
+and that cycle, so both fields of ``HIST_INTERVALS`` change together. A
+write of ``HIST_OVERRUN`` clears the low bits, drops the carry and marks the
+word empty, and a carry visit that meets it between its read and its write
+leaves the word empty, as for the slip counters.
+
 Register access
 ~~~~~~~~~~~~~~~
 
@@ -673,20 +712,22 @@ cycle, so a write takes effect two cycles after the request is taken. The
 access then waits for its slot, at steps 1, 5 and 9 for ``HIST_BIN_DATA``,
 at steps 0, 4 and 8 for the limits and at steps 3, 7 and 11 for every other
 address, and ``reg_ack`` follows two cycles after the slot. ``reg_ack``
-therefore comes 3 to 6 cycles after the request is taken. The word selects
-of a read are decoded when the request is taken. Reads of flip-flop
-registers take the value of the cycle after the slot.
+therefore comes 3 to 6 cycles after the request is taken, or 7 cycles for
+a request that gives up its slot to a carry. The word selects of a read
+are decoded when the request is taken. Reads of flip-flop registers take
+the value of the cycle after the slot.
 
 A read of ``HIST_BIN_DATA`` reads the bin at ``HIST_BIN_ADDR`` in its slot,
 and in the next cycle copies the flag and the address into the shadow read
-at ``HIST_BIN_FLAG`` and advances the address. A read of ``SLIP_COUNT``
-reads the upper bits in its slot and adds a waiting carry.
+at ``HIST_BIN_FLAG`` and advances the address. A read of ``SLIP_COUNT``,
+``HIST_OVERRUN`` or ``HIST_INTERVALS`` reads the upper bits in its slot and
+adds a waiting carry.
 
 Reset
 ~~~~~
 
 The core reset clears every flip-flop, but not the RAMs. The frame counts
-and ``HIST_OVERRUN`` have no asynchronous reset, because it would take the
+and the low bits of ``HIST_OVERRUN`` have no asynchronous reset, because it would take the
 only set/reset input of their flip-flops and leave the clear at the
 interval end or at the register write a LUT per bit. They are cleared
 through that input by a restart flag as well, which the core reset sets and
@@ -694,8 +735,9 @@ the first cycle after it clears. The core reset holds for several
 ``core_clk`` edges, so both read zero from the first cycle after it. A
 frame mark in that first cycle is not counted, and ``otn_core`` gives none
 in the first six. The first run of 32 accumulator visits after the reset
-takes every accumulator as zero, and a slip word counts as zero until a
-visit has written it after the reset or a clear. A bin counts as zero until
+takes every accumulator as zero, and a word of a slip, overrun or interval
+count counts as zero until a visit has written it after the reset or a
+clear. A bin counts as zero until
 an interval end has written it, which the bin's port shows by its interval
 count: bin ``b`` of port ``p`` has been written once
 ``HIST_INTERVALS[15:0]`` of the port has passed ``b`` since the reset. So
@@ -705,13 +747,13 @@ the reset, and no RAM is swept.
 Resources
 ~~~~~~~~~
 
-With the hierarchy kept (``make utilization``, run of commit c55aef2) the
-unit uses 1,923 LUT4 and carry halves and 821 flip-flops besides the two
-DP16KD. The largest parts are the 32 pending slots with their lost and
-closing flags (about 440 LUT4), the register read data (about 800, of
-which the selection of ``LAST_SLIP`` takes about 240) and the interval
-counters and compares of the four ports. Out of context synthesis flattens
-the unit and adds 145 flip-flops that give both RAMs the read-first
+With the hierarchy kept (``make utilization``, run of commit 38bbba3) the
+unit uses 1,841 LUT4 and carry halves and 761 flip-flops besides the two
+DP16KD. The largest parts are the register read data, of which the
+selection of ``LAST_SLIP`` takes about 240 LUT4, the pending slots with
+their visits (about 300), the limit check (about 140) and the frame
+compares of the four ports (about 100). Out of context synthesis flattens
+the unit and adds 144 flip-flops that give both RAMs the read-first
 behaviour of the ``mem_sdp`` FPGA view, which the unit does not need.
 
 Trace unit
