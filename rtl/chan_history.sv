@@ -218,11 +218,10 @@ module chan_history
   logic [3:0][2:0]  end_visits;
   logic [3:0]       end_now;
   logic [3:0]       advance;
-  logic [15:0]      last_frame;
+  logic [3:0][16:0] frames_next;
   logic [1:0]       visit_port;
   logic             end_visit;
 
-  assign last_frame = interval_length == 16'd0 ? 16'd0 : interval_length - 16'd1;
   assign visit_port = source[4:3];
   assign end_visit  = source_slot && end_open[visit_port];
 
@@ -230,7 +229,8 @@ module chan_history
   // marks of one port are 80 cycles apart or more, and an end takes 51 at most
   always_comb
     for (int p = 0; p < NPORT; p++) begin
-      end_now[p] = frame_mark[p] && !ending[p] && frames[p] >= last_frame;
+      frames_next[p] = 17'(frames[p]) + 17'd1;
+      end_now[p]     = frame_mark[p] && !ending[p] && frames_next[p] >= 17'(interval_length);
       advance[p] = store_last && store_index[4:3] == 2'(p);
     end
 
@@ -277,7 +277,7 @@ module chan_history
       if (restart || advance[p])
         frames[p] <= '0;
       else if (frame_mark[p] && !ending[p] && !end_now[p])
-        frames[p] <= frames[p] + 16'd1;
+        frames[p] <= frames_next[p][15:0];
 
   // not-in-run flags
   logic [15:0] not_run;
