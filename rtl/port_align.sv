@@ -340,7 +340,9 @@ module port_align #(
   reference_t slip_bytes;
 
   assign regained = aligned && evaluate && frame_state == VERIFY && frame_next == FRAMED;
-  assign wrap     = reference >= HALF_FRAME - WORD_BYTES;
+  // written as a strict compare, with which the mfs step of abc9 does not
+  // abort on this module in the synthesis with the hierarchy kept
+  assign wrap     = reference > HALF_FRAME - WORD_BYTES - reference_t'(1);
 
   // the reference never reaches half a frame, so a regain folds only within
   // the last word before it, where the two low bits tell the byte
