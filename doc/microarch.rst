@@ -747,12 +747,12 @@ the reset, and no RAM is swept.
 Resources
 ~~~~~~~~~
 
-With the hierarchy kept (``make utilization``, run of commit 38bbba3) the
-unit uses 1,841 LUT4 and carry halves and 761 flip-flops besides the two
+With the hierarchy kept (``make utilization``, run of commit 142c3b1) the
+unit uses 1,821 LUT4 and carry halves and 761 flip-flops besides the two
 DP16KD. The largest parts are the register read data, of which the
 selection of ``LAST_SLIP`` takes about 240 LUT4, the pending slots with
 their visits (about 300), the limit check (about 140) and the frame
-compares of the four ports (about 100). Out of context synthesis flattens
+compares of the four ports (about 75). Out of context synthesis flattens
 the unit and adds 144 flip-flops that give both RAMs the read-first
 behaviour of the ``mem_sdp`` FPGA view, which the unit does not need.
 

@@ -92,9 +92,11 @@ trimming the logic around them. A host slot of the count RAM that no access
 takes now serves as a carry visit. `HIST_OVERRUN` and the interval count of
 each port keep four low bits in flip-flops and the rest in words 48 to 52
 of the count RAM, and they are read through the adder of the slip counters,
-so their upper bits add no inputs to the read data (38bbba3). In
-`port_align` a regain decides the fold from the two low bits of the
-reference, because the reference never reaches half a frame (5fd6be2).
+so their upper bits add no inputs to the read data (38bbba3). The interval
+end then compares the incremented frame count with `HIST_INTERVAL`, which
+drops the decrement of the length (9b2a1f5). In `port_align` a regain
+decides the fold from the two low bits of the reference, because the
+reference never reaches half a frame (5fd6be2).
 
 The other candidates were measured on the unit alone, with yosys and the
 hierarchy kept as in `make utilization`, and were dropped.
@@ -107,6 +109,7 @@ hierarchy kept as in `make utilization`, and were dropped.
 | one server-level pending slot per port with a channel index | 1,919 | 793 |
 | upper overrun and interval counts in the count RAM (38bbba3) | 1,853 | 761 |
 | 38bbba3 with read selects high only in the cycle after the slot | 1,863 | 761 |
+| incremented frame count in the interval end (9b2a1f5) | 1,826 | 761 |
 
 Selecting `LAST_SLIP` at the slip visit costs as much as selecting it at
 the read, and the copy adds a multiplexer on the RAM write data. The shared
@@ -122,47 +125,56 @@ free read slot for them. Their read terms cost about 33 and 12 LUT4.
 | c55aef2, before | 46,788 | 35,332 | 1,923 / 821 | 2,445 / 1,404 |
 | 5fd6be2, fold of the ODU2 reference | 46,717 | 35,332 | 1,916 / 821 | 2,388 / 1,404 |
 | 38bbba3, counts in the count RAM | 46,614 | 35,272 | 1,841 / 761 | 2,388 / 1,404 |
+| 142c3b1, frame compare, strict compare in `port_align` | 46,586 | 35,272 | 1,821 / 761 | 2,375 / 1,404 |
 
-The flat run of 38bbba3 gives 46,105 LUT4 and carry halves and 35,670
-flip-flops. With the hierarchy kept the mfs step of abc9 still aborts on
-one `port_align` module, now that of port 0, which gives 615 against 591
-for the other three:
+The flat runs give 46,105 (38bbba3) and 46,072 (142c3b1) LUT4 and carry
+halves, both with 35,670 flip-flops. After 5fd6be2 the mfs step of abc9
+still aborted on one `port_align` module in the run with the hierarchy
+kept, that of port 0, which gave 615 against 591 for the other three:
 
 ```
 Extracted 1705 AND gates and 5458 wires from module `port_align$fpga_top.core.g_port[0].receive.align' ...
 ABC: yosys-abc: /.in/yosys/abc/src/misc/util/abc_global.h:312: int abc::Abc_LitIsCompl(int): Assertion `Lit >= 0' failed.
 ```
 
-A variant that tests for a zero slip on the reference before the adder ran
-without an abort in a synthesis of the whole design with the hierarchy
-kept, but gave 599 per module, so it was not kept.
+The abort depends on the netlist in ways that could not be traced, so
+three variants of the same logic were synthesized with the whole design
+and the hierarchy kept. A test for a zero slip on the reference before the
+adder ran without an abort but gave 599 per module. Swapping the operands
+of the adder aborted again. The wrap written as a strict compare ran
+through on all four modules with 593 to 596, and 142c3b1 keeps it. Neither
+run of 142c3b1 aborts, but any later change to the design can bring the
+abort back.
 
 ### Result
 
-With the hierarchy kept the LUT4 count is 518 above the bound (46,614
-against 46,096), and the flip-flops are 164 below it. The flat run is 9
-above. Removing parts of the unit one at a time shows where the rest of
+With the hierarchy kept the LUT4 count is 490 above the bound (46,586
+against 46,096), and the flip-flops are 164 below it. The flat run is 24
+below. Removing parts of b1940a0 one at a time shows where the rest of
 `chan_history` lies: the selection of `LAST_SLIP` from the framers' values
 (238 LUT4), the pending slots with their visits (about 300), the limit
-check (138) and the frame compares of the four ports (100). Each of them
+check (138) and the frame compares of the four ports (100, about 75
+since 9b2a1f5). Each of them
 serves a register or a timing bound of the interface, and none can move
 into the RAMs, whose read slots are all in use. The bound would need the
-unit at about 1,320, or savings outside it, such as the ODU1 references of
+unit at about 1,330, or savings outside it, such as the ODU1 references of
 the sixteen `chan_demap` (656).
 
 ### Not checked
 
 - `make hist-test` was not run, because the unit testbench does not yet
   build against the revised ports. A copy adapted outside the repository
-  passed 28 of 31 checks on 38bbba3 in both views, the same as on b1940a0.
+  passed 28 of 31 checks on 38bbba3 in both views and on 9b2a1f5 in the
+  silicon view, the same as on b1940a0.
   The three failures are `overrun_count`, which still expects one count
   per lost event.
 - A lockstep bench outside the repository compared 38bbba3 with b1940a0
   cycle by cycle (six seeds of the silicon view and three of the FPGA view,
   about 530,000 cycles and 16,000 reads of counts of 16 or more each) and
-  found no difference. With a master that asks again in the cycle after the
+  found no difference, and so did five seeds of 9b2a1f5. With a master that asks again in the cycle after the
   ack, which changes the ack timing, the final counts agreed. Each of four
   planted faults failed it (a wrong word for `HIST_INTERVALS`, an overrun
   carry never taken, a clear that leaves the word marked written, and no
-  deferred request with the fast master).
+  deferred request with the fast master), and so did a strict compare in
+  the interval end of 9b2a1f5.
 - No top-level case and no place and route of the whole design were run.

@@ -1,6 +1,6 @@
 # chan_history out of context
 
-The slip and history unit closes at 101.8 MHz against the 67 MHz target,
+The slip and history unit closes at 98.1 MHz against the 67 MHz target,
 which is a third over the 50 MHz core clock.
 
 ```
@@ -11,15 +11,15 @@ Tools: yosys 0.69, nextpnr-ecp5 0.11.1, LFE5U-85F CABGA756 speed 8, seed 1.
 
 | Clock | Target MHz | Achieved MHz | Margin | Result |
 |---|---:|---:|---:|---|
-| clk | 67.0 | 101.8 | +52.0% | pass |
+| clk | 67.0 | 98.1 | +46.4% | pass |
 
-| Resource | 5154d30 | 59274dd | c55aef2 | 38bbba3 |
-|---|---:|---:|---:|---:|
-| LUT4 and carry halves | 2421 | 2230 | 2056 | 1967 |
-| flip-flops | 1261 | 1146 | 966 | 905 |
-| EBR | 2 | 2 | 2 | 2 |
-| MULT18X18D | 0 | 0 | 0 | 0 |
-| Achieved MHz | 97.0 | 98.6 | 91.9 | 101.8 |
+| Resource | 5154d30 | 59274dd | c55aef2 | 38bbba3 | 9b2a1f5 |
+|---|---:|---:|---:|---:|---:|
+| LUT4 and carry halves | 2421 | 2230 | 2056 | 1967 | 1925 |
+| flip-flops | 1261 | 1146 | 966 | 905 | 905 |
+| EBR | 2 | 2 | 2 | 2 | 2 |
+| MULT18X18D | 0 | 0 | 0 | 0 | 0 |
+| Achieved MHz | 97.0 | 98.6 | 91.9 | 101.8 | 98.1 |
 
 The first version forwarded a bin written in the cycle of a host read,
 registered the limit check in a stage of its own and summed the overrun
@@ -42,18 +42,18 @@ the core reset as data, gave 2047 and 965 at 91.8 MHz.
 
 Commit 38bbba3 keeps four low bits of `HIST_OVERRUN` and of each interval
 count in flip-flops and the rest in the count RAM, where host slots that no
-access takes add the carries. Out of context it adds 144 read-first
-flip-flops, and with the hierarchy kept (`make utilization`) the unit is
-1,841 LUT4 and carry halves and 761 flip-flops.
+access takes add the carries. In 9b2a1f5 the interval end compares the
+incremented frame count with `HIST_INTERVAL`, which drops the decrement of
+the length. Out of context both add 144 read-first flip-flops.
 
 The worst path still runs from the count RAM read port through the count
-adder and the read data to `reg_rdata`, 9.82 ns, of which 6.19 ns is logic
+adder and the read data to `reg_rdata`, 10.19 ns, of which 6.03 ns is logic
 and 4.10 ns of that the DP16KD clock-to-output.
 
 ```
-Info:   clk-to-q  4.10  4.10 Source count_ram.storage.0.0.DOA1
-Info:      setup  0.00  9.82 Source reg_rdata_TRELLIS_FF_Q_22.DI
-Info: 6.19 ns logic, 3.63 ns routing
+Info:   clk-to-q  4.10  4.10 Source count_ram.storage.0.0.DOA9
+Info:      setup  0.00  10.19 Source reg_rdata_TRELLIS_FF_Q.DI
+Info: 6.03 ns logic, 4.16 ns routing
 ```
 
 The unit is still above the share of the 5% growth that the change can
