@@ -621,7 +621,8 @@ unaligned addresses in that range, read as zero and ignore writes.
      - 0
      - the latest slip of channel ``c``: bits 15:0 its value in bytes, two's
        complement, bit 16 set for a slip of the ODU2 frame. The value lies
-       within half a frame either way, -7648 to 7647 at full frames
+       within half a frame either way, -7648 to 7647 at full frames. With
+       bit 16 set the value is that of the latest ODU2 slip of the port
 
 The six limit registers hold 17-bit two's complement values in bits 16:0,
 and bits 31:17 read as copies of bit 16. Net justification is positive
