@@ -256,9 +256,10 @@ test records.
      - Each level has its own signed low and high limits, and only the
        levels that carry justification in the channel's mode are compared.
        The specification gives the range of each level for ±20 ppm.
-     - top-level case at the ±20 ppm corners with limits set from the
-       specification's ranges and no trigger, then a client offset outside
-       the limits that triggers within the stated lag
+     - top-level ``hist_limits`` (limits from the specification's ranges
+       at the ±20 ppm corners with no trigger, a client offset outside them
+       that fires source 7 within the stated lag, and windows without zero
+       at the levels a mode does not compare with no trigger)
    * - DR28
      - The 512 bins of 33 bits filled the one 512 x 36 block RAM of the
        history, leaving no room for 64 accumulators and 16 slip counters.
@@ -272,8 +273,10 @@ test records.
        12 cycles, and visits each accumulator every 48 cycles. The counter
        scan of ``core_regs`` is unchanged, and the specification derives
        the spacing rule of every counter.
-     - the short-frame top-level cases, with ``COUNTER_OVERRUN`` and
-       ``HIST_OVERRUN`` read as zero after every run
+     - every short-frame top-level case, with ``COUNTER_OVERRUN`` and
+       ``HIST_OVERRUN`` read as zero at its end (``hist_corners_dense``
+       with dense justification among them), and the spacing checks of the
+       ``chan_history`` unit testbench
    * - DR29
      - A bin takes two reads. At an interval of one frame of 64 payload
        columns the ring advances every 2 us, while a request of 16 reads
@@ -282,8 +285,8 @@ test records.
      - minor
      - A read of ``HIST_BIN_DATA`` copies the whole bin into a shadow, and
        ``HIST_INTERVALS`` gives the bin index of each port.
-     - top-level case that reads bins while the ring advances at an
-       interval of one frame and checks every bin whole against the model
+     - top-level ``hist_ring_advance`` (bins read while the ring advances
+       at an interval of one frame, every bin whole against the model)
    * - DR30
      - A slip is found 5 to 7 ODU1 frames after its cause, up to 137,000
        raw words, and an interval trigger up to 6.4 s after its cause. With
