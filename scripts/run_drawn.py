@@ -18,32 +18,33 @@ from draw_faults import fault_class, read_table  # noqa: E402
 SMOKE = ["trib_amp_nominal", "tenG_amp_plus20"]
 RTL_CHECKS = {
     "rtl/lane_rx.sv": ["stalls_skew", "lane_lock_loss", "rx-test"],
-    "rtl/port_align.sv": ["stalls_skew", "lane_lock_loss", "fas_errors", "rx-test"],
-    "rtl/port_rx.sv": ["stalls_skew", "rx_reset_running", "rx-test"],
+    "rtl/port_align.sv": ["stalls_skew", "lane_lock_loss", "fas_errors", "slip_odu2", "rx-test"],
+    "rtl/port_rx.sv": ["stalls_skew", "rx_reset_running", "slip_odu2", "rx-test"],
     "rtl/clk_monitor.sv": ["clock_stop_restart", "clock_offsets_no_false_loss", "rx-test"],
     "rtl/rst_ctrl.sv": ["core_reset_running", "tx_reset_running", "rx_reset_running", "rx-test"],
     "rtl/jc_engine.sv": ["dense_trib_amp", "jc_one_copy", "tenG_amp_plus20", "unit-test", "demap-test"],
-    "rtl/port_oh.sv": ["dense_trib_amp", "tenG_amp_plus20", "mfas_errors_dense", "demap-test"],
-    "rtl/chan_demap.sv": ["dense_trib_amp", "trib_bmp", "demap-test"],
+    "rtl/port_oh.sv": ["dense_trib_amp", "tenG_amp_plus20", "mfas_errors_dense", "tenG_bmp_late", "demap-test"],
+    "rtl/chan_demap.sv": ["dense_trib_amp", "trib_bmp", "slip_odtu", "demap-test"],
     "rtl/port_stripe.sv": ["tenG_amp_plus20", "tenG_bmp", "demap-test"],
     "rtl/chan_buffer.sv": ["trib_amp_nominal", "clock_stop_restart", "tenG_amp_plus20", "unit-test", "buffer-test"],
     "rtl/dpll.sv": ["trib_amp_nominal", "tenG_amp_plus20", "unit-test", "buffer-test"],
     "rtl/lane_tx.sv": ["trib_amp_nominal", "tenG_amp_plus20", "tx_reset_running", "buffer-test"],
     "rtl/port_tx.sv": ["trib_amp_nominal", "tenG_amp_plus20", "tx_reset_running", "buffer-test"],
     "rtl/core_regs.sv": ["trib_amp_nominal", "config_write_no_change", "bmp_change_running", "regs-test"],
-    "rtl/otn_core.sv": SMOKE + ["core_reset_running", "clock_stop_restart"],
+    "rtl/otn_core.sv": SMOKE + ["core_reset_running", "clock_stop_restart", "slip_odu2", "hist_not_in_run"],
     "rtl/otn_pkg.sv": SMOKE + ["trib_bmp"],
+    "rtl/chan_history.sv": ["hist_corners_dense", "hist_limits", "slip_count_clear", "hist-test"],
     "rtl/sdram_ctrl.sv": ["trib_amp_nominal", "sdram-test", "sdram-unit-test"],
-    "rtl/trace_ctrl.sv": ["trib_amp_nominal", "trace-test", "trace-smoke"],
+    "rtl/trace_ctrl.sv": ["trib_amp_nominal", "slip_odtu", "hist_limits", "trace_lost_records", "trace-test", "trace-smoke"],
     "rtl/trace_raw.sv": ["trib_amp_nominal", "trace-test", "trace-smoke"],
     "rtl/trace_store.sv": ["trib_amp_nominal", "trace-test", "trace-smoke"],
-    "rtl/trace_top.sv": ["trib_amp_nominal", "trace-test", "trace-smoke"],
+    "rtl/trace_top.sv": ["trib_amp_nominal", "slip_raw_capture", "trace-test", "trace-smoke"],
 }
 MGMT_FILES = ["eth_rx", "eth_tx", "mdio_master", "mgmt_engine", "mgmt_reset", "mgmt_top", "mgmt_trace", "reg_bridge"]
 RTL_CHECKS.update({f"rtl/{name}.sv": ["trib_amp_nominal", "mgmt-test"] for name in MGMT_FILES})
 PRIMS_CHECKS = SMOKE + ["rx_reset_running", "tx_reset_running"]
 UNIT_TARGETS = {"rx-test", "regs-test", "demap-test", "buffer-test", "unit-test", "sdram-test", "sdram-unit-test",
-                "trace-test", "trace-smoke", "mgmt-test"}
+                "trace-test", "trace-smoke", "mgmt-test", "hist-test"}
 
 CASE_TIMEOUT = 120
 UNIT_TIMEOUT = 900
