@@ -2418,7 +2418,8 @@ stimulus and the initial values.
    * - read of ``SLIP_COUNT`` or ``LAST_SLIP``
      - includes every slip before the request is taken and none from the
        acknowledge cycle on. ``LAST_SLIP`` is the latest slip counted on the
-       channel, with bit 16 set for an ODU2 slip
+       channel. If that was an ODU2 slip, bit 16 is set and the value is that
+       of the latest ODU2 slip of the port
    * - interval end
      - the eight bins are written, ``HIST_INTERVALS`` advances and the limit
        trigger pulses within 64 cycles of the mark
@@ -2541,8 +2542,8 @@ fails if the stimulus breaks a rule, or if the limit case gives fewer than
      - ``LAST_SLIP`` of channels ``4p+1`` to ``4p+3`` of a 10G port whose
        latest slip is an ODU2 slip taken in tributary mode, read after a
        later ODU2 slip of the port that counts on channel ``4p`` alone. It
-       must still return the channel's own latest slip. Every read of this
-       kind in any case is judged here
+       must return the value of that later slip with bit 16 set. Every read
+       of this kind in any case is judged here
    * - ``slip_clear_race``
      - a slip from two cycles before to two cycles after the clearing
        write, on every channel. ``LAST_SLIP`` keeps its value

@@ -250,7 +250,7 @@ class Model {
       slips[c].clear();
       slip_clear_[c] = n;
     }
-    for (auto& pulses : odu2_pulses_) pulses.clear();
+    for (auto& port : odu2_slips_) port.clear();
     fast_cycles_.clear();
     overrun_clear_ = n;
     ends.clear();
@@ -269,7 +269,7 @@ class Model {
       slips[c].push_back({n, in.slip_value(c), fast});
     }
     for (int p = 0; p < 4; p++)
-      if (in.odu2 >> p & 1) odu2_pulses_[p].push_back(n);
+      if (in.odu2 >> p & 1) odu2_slips_[p].push_back({n, 0x10000u | (uint32_t(in.odu2_value[p]) & 0xFFFF), false});
 
     // justification events
     for (int source = 0; source < 32; source++) {
@@ -449,15 +449,15 @@ class Model {
   }
   // The latest slip of a follower channel of a 10G port came from the odu2
   // framer before the mode change, and that framer has since counted a slip
-  // of channel 4p alone, so its held value is no longer the channel's own.
+  // of channel 4p alone. The follower then reads the value of that later slip.
   bool follower(int c, uint64_t a) const {
     if (c % 4 == 0) return false;
     const Slip* latest = nullptr;
     for (const Slip& slip : slips[c])
       if (slip.cycle < a) latest = &slip;
     if (latest == nullptr || !(latest->value & 0x10000)) return false;
-    for (uint64_t pulse : odu2_pulses_[port_of(c)])
-      if (pulse > latest->cycle && pulse < a) return true;
+    for (const Slip& slip : odu2_slips_[port_of(c)])
+      if (slip.cycle > latest->cycle && slip.cycle < a) return true;
     return false;
   }
   uint64_t slips_since_clear(int c) const {
@@ -485,7 +485,7 @@ class Model {
   Accumulator acc_[16][2];
   uint64_t last_event_[48] = {};
   uint64_t slip_clear_[16] = {};
-  std::vector<uint64_t> odu2_pulses_[4];
+  std::vector<Slip> odu2_slips_[4];
   std::vector<uint64_t> fast_cycles_;
   uint64_t overrun_clear_ = 0;
 
@@ -550,23 +550,39 @@ class Model {
     return value >= low && value <= high;
   }
 
+  // LAST_SLIP after the slips before cycle t. With bit 16 set it reads the
+  // latest odu2 slip of the port, which may not have counted on this channel.
+  uint32_t last_slip_at(int c, uint64_t t) const {
+    uint32_t value = 0;
+    for (const Slip& slip : slips[c])
+      if (slip.cycle < t) value = slip.value;
+    if (value & 0x10000)
+      for (const Slip& slip : odu2_slips_[port_of(c)])
+        if (slip.cycle < t) value = slip.value;
+    return value;
+  }
+
   bool read_last_slip(int c, uint32_t value, uint64_t s, uint64_t a, std::string& expected) {
-    std::vector<uint32_t> allowed;
+    const auto& port = odu2_slips_[port_of(c)];
+    std::vector<uint32_t> allowed{last_slip_at(c, s)};
     bool lossy = false;
-    uint32_t before = 0;
     for (const Slip& slip : slips[c]) {
       lossy |= slip.fast;
-      if (slip.cycle < s) before = slip.value;
+      if (slip.cycle >= s && slip.cycle < a) allowed.push_back(last_slip_at(c, slip.cycle + 1));
     }
-    allowed.push_back(before);
-    for (const Slip& slip : slips[c])
-      if ((slip.cycle >= s && slip.cycle < a) || lossy) allowed.push_back(slip.value);
+    for (const Slip& slip : port)
+      if (slip.cycle >= s && slip.cycle < a) allowed.push_back(last_slip_at(c, slip.cycle + 1));
+    if (lossy) {
+      for (const Slip& slip : slips[c]) allowed.push_back(slip.value);
+      for (const Slip& slip : port) allowed.push_back(slip.value);
+    }
     bool ok = false;
     expected.clear();
     for (size_t i = 0; i < allowed.size() && i < 4; i++) expected += (i ? " or " : "") + strf("0x%08x", allowed[i]);
     for (uint32_t v : allowed) ok |= v == value;
     return ok;
   }
+
 };
 
 // stimulus generator
