@@ -1,5 +1,36 @@
 # Utilization per unit class
 
+## Frame-slip and justification-history change
+
+`make utilization` on commit 5d4e563, which holds `chan_history`, the slip
+references of the ODU1 and ODU2 framers, trigger sources 6 and 7 and the
+10G mapping restart, with the third area attempt of `runs/hist-area.md`
+(26 min on a loaded machine, every broken copy caught).
+
+| Resource | Release 1.0 (d6d46c8) | 5d4e563 | Growth | Limit (5%) |
+|---|---:|---:|---:|---:|
+| LUT4 and carry halves | 43,901 | 46,586 | +6.1% | 46,096 |
+| flip-flops | 33,749 | 35,272 | +4.5% | 35,436 |
+| DP16KD | 111 | 113 | +2 | 116 |
+| MULT18X18D | 32 | 32 | 0 | 32 |
+
+The flat run of the same sources gives 46,072 LUT4 and carry halves and
+35,670 flip-flops. The LUT figure misses the limit of the requirements by
+490, after three attempts (`runs/hist-area.md`), and stays open.
+
+| Module | Release 1.0 LUT / FF | 5d4e563 LUT / FF |
+|---|---:|---:|
+| `chan_history` | (new) | 1,821 / 761 |
+| `chan_demap`, 16 | 2,880 / 2,512 | 3,536 / 2,992 |
+| `port_align`, 4 | 2,287 / 1,284 | 2,375 / 1,404 |
+| `otn_core` | 432 / 175 | 486 / 211 |
+| `trace_ctrl` | 3,908 / 3,929 | 3,916 / 3,933 |
+
+The release 1.0 column of the module table is that of the run on
+83a283a, whose RTL differs from release 1.0 only in the two-stage record
+select of the trace control (43,981 LUT4 and carry halves, 33,867
+flip-flops in all).
+
 ## Release 1.0
 
 `make utilization` in the release run of d6d46c8 (`runs/release-run.md`) gave
