@@ -18,7 +18,7 @@ The flat run of the same sources gives 46,072 LUT4 and carry halves and
 35,670 flip-flops. The LUT figure misses the limit of the requirements by
 490, after three attempts (`runs/hist-area.md`), and stays open.
 
-| Module | Release 1.0 LUT / FF | 5d4e563 LUT / FF |
+| Module | 83a283a LUT / FF | 5d4e563 LUT / FF |
 |---|---:|---:|
 | `chan_history` | (new) | 1,821 / 761 |
 | `chan_demap`, 16 | 2,880 / 2,512 | 3,536 / 2,992 |
@@ -26,7 +26,7 @@ The flat run of the same sources gives 46,072 LUT4 and carry halves and
 | `otn_core` | 432 / 175 | 486 / 211 |
 | `trace_ctrl` | 3,908 / 3,929 | 3,916 / 3,933 |
 
-The release 1.0 column of the module table is that of the run on
+The first column of the module table is that of the run on
 83a283a, whose RTL differs from release 1.0 only in the two-stage record
 select of the trace control (43,981 LUT4 and carry halves, 33,867
 flip-flops in all).
