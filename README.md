@@ -88,18 +88,28 @@ names another commit. The RTL of release 1.0 last changed in 05e40f7
 (zero fill of a raw capture gap), and its flow in 5fb0d92 (the flip-flop
 of every kept wire) and d6d46c8 (the Debian packages of the release runs).
 
-After release 1.0, commit c1d774f (merged in c4fb35c) makes the trace
-control select its record in two registered stages, to clear the routing
-congestion that stops seed 3. CI passes on it, and its only full-size
-figures are those of a trial of seeds 1 and 3 (see "Open"). The other
-commits after d6d46c8 change only the run records, the documents and this
-README.
+After release 1.0, main adds the per-tributary frame-slip and
+justification-history counters with trace trigger sources 6 and 7: the unit
+`chan_history`, slip references in the ODU1 and ODU2 framers and the
+registers at 0x320 to 0x3FF (`doc/spec.rst`, section "Frame slips and
+justification history", and `doc/interface.rst`). With them come the
+two-stage record select of the trace control (c1d774f), a 10G mapping change
+that restarts the port at the frame start at which the new mapping is taken,
+and a `PORT_MODE` write that holds the port's channels in down in its own
+cycle. The RTL of main last changed in 5d4e563 (the interface text of
+`LAST_SLIP`; the RTL itself in 142c3b1). CI, the unit tests, line coverage,
+utilization, the out-of-context timing of every changed unit and the drawn
+rows of the changed files ran on it. Place and route, the full-frame cases,
+the full-length raw capture, the netlist smoke test, the four-state run,
+the whole planted-fault tables, Murphi and the bitstream have not run on
+it, so their rows below give release 1.0.
 
 Release 1.0 meets every sign-off item of the requirements that a run can
-show. Open are seed 3 of the four place and route seeds, which does not
-finish routing within the limit of a seed run (the requirements ask for
-the committed seed and one other, and seeds 1, 2 and 4 meet every clock),
-and a test of the bitstream on a board, for which there is no board.
+show. Open are seed 3 of the four place and route seeds on release 1.0,
+the growth of the image by the counter change (6.1% in LUT4 and carry
+halves against the 5% that the requirements allow), the closure of the
+changed image and a release of it, and a test of the bitstream on a board,
+for which there is no board.
 
 ### Met
 
@@ -108,6 +118,11 @@ and a test of the bitstream on a board, for which there is no board.
 | release 1.0, `make results` from a clean checkout | exit 0 after 1 h 55 min on 15 cores, every run below in one make, rumur installed by the run itself | `runs/release-run.md` |
 | CI (`.ci/run` from a clean clone, empty HOME) | passes inside the release run of d6d46c8, and alone in 15 min 40 s on 5de5e03 (the two-stage record select) | `runs/release-run.md` |
 | top-level testbench, short frames | 68 cases in both views, 136 of 136 runs pass, every register access over RGMII | `runs/tb-ci.md`, `runs/release-run.md` |
+| top-level testbench, short frames, main | 87 cases in both views, 174 of 174 runs pass on @TBCOMMIT@, with six slip cases, seven history cases and six cases of the open points of release 1.0 (lost trace records, the upper DPLL clamp, a marker row without lane 0, the trigger word of a raw capture, a late 10G mapping change) | `runs/tb-slip.md`, `runs/tb-history.md`, `runs/tb-after-release.md` |
+| frame slips | ODTU12 slips of −1, +1 and +2 bytes counted once with the model's value, the other fifteen channels bit-exact, source 6 within 2 cycles of the regain (bound 4); no slip after an ODU2 frame loss, a double MFAS error, a line-receive reset, a clock stop, lane errors, a mode or mapping change or the core reset; an ODU2 shift counted on four channels in tributary mode and on channel 4p in 10G mode; a raw capture stopped by a slip holds the corrupted JC copies | `runs/tb-slip.md` |
+| justification history | every bin against the model at the ±20 ppm corners with dense and random justification in both modes (1,024 bins per case), the 16-bin wrap, the not-in-run flag, bins read whole while the ring advances at one frame, interval writes, the core reset; limits from the specification's ranges give no trigger and an offset outside fires source 7 23 to 57 cycles after the frame start (bound 64); `COUNTER_OVERRUN` and `HIST_OVERRUN` zero after every case | `runs/tb-history.md` |
+| `chan_history` unit testbench | 30 checks in both views against a model of the interface reference, 22 planted faults caught | `runs/hist-test.md` |
+| growth of the image by the counter change, flip-flops and memories | 35,272 flip-flops (+4.5%, limit 35,436), 113 DP16KD (limit 116), 32 MULT18X18D (unchanged), commit 5d4e563 | `runs/utilization.md` |
 | sixteen 2.5G and four 10G clients bit-exact at every ±20 ppm corner with dense and random justification | `dense_trib_amp`, `tenG_amp_plus20`, `tenG_amp_minus20`, `random_trib_amp` (+2 then 0, 0 then +2 and −1 then +2 seen) | `runs/tb-ci.md` |
 | line errors | ODU1, ODU2 and MFAS loss and recovery, missing and wrong lane markers, swapped lanes, lanes beyond the deskew range, sparse header errors, each with its alarms and counters and every other port bit-exact | `runs/tb-frame-dpll.md`, `runs/tb-lane-errors.md` |
 | DPLL limits | integrator saturation at both limits and the clamp of the frequency word, every word compared with the model | `runs/tb-frame-dpll.md` |
@@ -140,6 +155,9 @@ and a test of the bitstream on a board, for which there is no board.
 |---|---|---|
 | all four seeds | seed 3 stops at the 90-minute limit of a seed run with 185,706 of 201,643 arcs in the router's queue; three attempts to route it (router2, a placement region for the trace control, no time limit) did not give a routed design that meets every clock (see known issues) | `runs/pnr-seeds.md` |
 | release with the two-stage record select of c1d774f | seeds 3 and 1 of a trial met every clock with no hold violation and every crossing bound, in 20.2 and 62.1 min; trace unit tests, the 11 trace, raw and SDRAM cases in both views, CI, coverage (2,901 of 2,930 lines, 99.0%) and the three top-level plant rows in `trace_ctrl` pass; seeds 2 and 4 and the other runs of `make results` have not run on it | `runs/pnr-seeds.md` |
+| growth of the image by the counter change under 5% | 46,586 LUT4 and carry halves (hierarchy kept) against the limit of 46,096, +6.1% over release 1.0 (flat run 46,072); three attempts, of which the third moved counts into block RAM, reached this figure (see known issues) | `runs/hist-area.md`, `runs/utilization.md` |
+| closure of the changed image and release 1.1 | place and route, crossings, full-frame cases, full-length raw capture with the trigger word check, netlist smoke, four-state run, the whole planted-fault tables and the bitstream have not run on the RTL of main | |
+| `trace_top` out of context on `sdram_clk` on main | 124.3 MHz against 133 since the two-stage record select of c1d774f (133.1 on release 1.0); the path from the owed-word count of `trace_store` into its write data register, which neither change touched | `runs/ooc-trace_top.md` |
 | bitstream loaded on a board | not done, no board | |
 
 ## Known issues
@@ -203,23 +221,12 @@ and a test of the bitstream on a board, for which there is no board.
   moment its pulse generator is armed until the pulse has ended. Those
   lines are classed unreachable from the pins; the management unit
   testbench drives them (`trace_busy`).
-- In 10G mode a change of `CHAN_BMP` bit 4p restarts the port's channels at
-  once, but `port_oh` takes the new mapping at the next ODU2 frame start,
-  so the rest of that frame enters the prefilling elastic FIFO under the
-  old mapping, one byte wrong if the line already sends the new mapping and
-  the frame justifies. `tenG_bmp_late` provokes it and fails in both views,
-  so `make tb-ci` and `make ci` fail, until the restart at the frame start
-  of commit 63a9297 is merged. With that change copied into this tree the
-  case passes (`runs/tb-after-release.md`).
-- A `PORT_MODE` write that makes a port 10G lets a channel that is in down
-  enter prefill for one cycle before the mode change takes it down, because
-  `otn_core` sees the new mode one cycle before `mode_hold`. The FIFO is
-  flushed again at once, but the three state changes in three cycles
-  overfill the channel's record slot (`runs/tb-after-release.md`).
-- The counters are exact only while the events of one source are at least
-  91 `core_clk` cycles apart, and trace records only while the events of one
-  source are at least 260 cycles apart. Faster events are counted in
-  `COUNTER_OVERRUN` and `TRACE_LOST`. `trace_lost_records` checks
+- The counters of `core_regs` keep `COUNTER_OVERRUN` at zero only while
+  the events of one source are at least 91 `core_clk` cycles apart (75
+  through the management bridge), the counters of `chan_history` only while
+  they are at least 48 cycles apart, and trace records only while the
+  events of one source are at least 260 cycles apart. Faster events are
+  counted in `COUNTER_OVERRUN`, `HIST_OVERRUN` and `TRACE_LOST`. `trace_lost_records` checks
   `TRACE_LOST` exactly against the records missing from the trace, but the
   end of a capture is taken as at most 64 cycles after the stop command's
   acknowledge, which was not measured.
@@ -275,16 +282,52 @@ and a test of the bitstream on a board, for which there is no board.
   use `fork`, `join_any`, `disable fork` or `continue` in timed loops, and
   `x[$urandom_range(n)] ^= 1` draws its index twice. The unit benches avoid
   all three.
-- The unit testbench of `chan_history` fails two of its 29 checks on the
-  unit of 59274dd, so `make hist-test` and CI fail (`runs/hist-test.md`).
-  A frame mark sampled by the edge that writes `HIST_INTERVAL` is compared
-  with the old length, although the interface reference gives the new
-  length to the frame start that meets the write, and the same unit counts
-  a slip of that cycle after a `SLIP_COUNT` clear (`interval_write`). A
-  lost slip carry drops four slips and adds one to `HIST_OVERRUN`, so the
-  register undercounts lost slips (`overrun_count`). Only slips closer than
-  80 cycles, which no framer gives, can lose one.
 - The 64-cycle bound within which the history testbench expects the bins
   and `HIST_INTERVALS` of an interval end is its own reading. The interface
   reference bounds only the limit trigger.
+- The counter change grows the image by 6.1% in LUT4 and carry halves
+  (46,586 against 43,901 in release 1.0, hierarchy kept, commit 5d4e563),
+  above the 5% of the requirements, while flip-flops (+4.5%), block RAMs
+  and multipliers stay inside it. Three attempts reached this figure: the
+  first design (47,616), slip values held in the framers with no merge in
+  `otn_core`, a one-hot visit ring and decoded read selects (46,788), and
+  the upper bits of `HIST_OVERRUN` and of the interval counts in the count
+  RAM with a cheaper fold in `port_align` (46,586). What remains is the
+  history unit (1,821), whose `LAST_SLIP` selection from twenty held values
+  (about 240), pending slots (about 300) and limit check (about 140) serve
+  registers and bounds of the interface, and the ODU1 references of the
+  sixteen `chan_demap` (656). The count RAM has no free read slot for more
+  (`runs/hist-area.md`).
+- abc9's mfs step aborted on some `port_align` modules in the synthesis with
+  the hierarchy kept (assertion `Lit >= 0` of ABC), which leaves those
+  modules unoptimized by that step. A strict compare in the ODU2 reference
+  avoids it on 142c3b1, but a later change can bring it back; the synthesis
+  log shows it as a warning only.
+- `LAST_SLIP` of a channel whose latest slip was an ODU2 slip gives the
+  latest ODU2 slip of its port, because the framers hold one ODU2 value per
+  port. After a change to 10G mode, channels 4p+1 to 4p+3 therefore show an
+  ODU2 slip that only channel 4p counted. `HIST_OVERRUN` counts visits of
+  the sequencer that found a loss, not lost events.
+- The slip lags, the trigger delays and the post-trigger counts of the
+  specification were measured at 240 payload columns only. A raw capture
+  can hold a whole history interval only up to 3,439 frames at full frames,
+  so at the default `HIST_INTERVAL` of 10,000 frames it keeps about the
+  last third of the interval before a source 7 trigger. The limits derived
+  for ±20 ppm add a margin of 5 bytes for the mapper's backlog, which holds
+  for the reference model's mapper; a mapper with a larger backlog needs
+  wider limits. The first interval after a core reset holds one frame fewer
+  than `HIST_INTERVAL`, as the specification states.
+- Weak points of the slip and history cases: the harness rebuilds the line
+  at a mode change and a clock stop and a line-receive reset also drop lane
+  alignment, so a fault that removes only the clock, reset or mode-change
+  drop of a reference passes at the top level (the unit tests of the
+  framers check each drop); a shift meant to fall inside a disturbance is
+  written just before it and relies on the device reading the line about
+  five frames after the model builds it; the top-level slip probe fans an
+  ODU2 slip out itself, so a wrong fan-out is caught by `slip_trigger` and
+  the register reads rather than by the model comparison; history intervals
+  across a loss of ODU2 frame, count saturation and the 16-bit wrap of
+  `HIST_INTERVALS` are not reached at the top level; at 240 columns the net
+  justification of a short interval is mostly the mapper's backlog, so the
+  limit trigger is shown with a client at +900 ppm.
 - The bitstream has not been loaded on a board.
