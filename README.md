@@ -138,7 +138,7 @@ for which there is no board.
 | crossing bounds in the routed design | seeds 1, 2 and 4 report exactly the 29 clock pairs of the clock plan, every worst path inside its bound or ending on a reset synchronizer clear, and all 86 Gray pointers and held fields inside their bounds (nearest the deskew write pointer, 1.37 to 1.45 of 5 ns; widest the trace command, 4.43 to 4.76 of 10 ns), with 0.3 ns of primary clock skew per side assumed; the spacings inside one clock are proved or asserted | `runs/release-run.md`, `runs/cdc-skew.md` |
 | bitstream | `make bitstream` packs seed 1 (1,297,998 bytes) | `runs/release-run.md` |
 | ECP5 cell models and pin-level simulation of `fpga_top` | 72 cell checks, bit order and latency of the DDR cells as in the Lattice models; a tributary and a 10G case bit-exact from the line pins to the client pins, every SDRAM pin one register behind the core; 8 of 8 cell and 5 of 5 pin faults caught | `runs/pin-sim.md`, `runs/ddr-cells.md` |
-| unit testbenches | management 103 of 103, SDRAM model and controller, trace unit 24 checks in both views and 37 smoke checks, `jc_engine` and `chan_buffer`, line receive, registers 42 checks, model 22 self-tests, with their planted faults | `runs/*-test*.md`, `runs/release-run.md` |
+| unit testbenches | release 1.0: management 103 of 103, SDRAM model and controller, trace unit 24 checks in both views and 37 smoke checks, `jc_engine` and `chan_buffer`, line receive, registers 42 checks, model 22 self-tests, with their planted faults; main adds slip checks to the line receive and demapper benches (demapper 92 checks, 11 of 11 faults), 43 trace smoke checks and 28 model self-tests | `runs/*-test*.md`, `runs/release-run.md` |
 | reference model long run, 4 s at full frames, 14 cases | 14 cases, 0 failed, 554 s of compute; acquisition 5.32 ms, fill within 7 words of center (limit 512) | `runs/model-longrun.md` |
 | management protocol, Murphi | passes at 2,469 states and with three sessions at 104,633, every variant with a rule removed fails | `runs/murphi.md` |
 | gate-level smoke test of `otn_core` | `dense_trib_amp` and `tenG_amp_plus20` pass on the synthesized netlist with 102 checkers bound | `runs/netlist-smoke.md` |
