@@ -2570,7 +2570,7 @@ after it, saturation, the sign of the net, the compared level and limits in
 data, bins and accumulators that a reset leaves, uncounted overruns, the
 run state of the ending cycle, the slip that meets a clear, ``LAST_SLIP``
 cleared with the count, the fan-out of an ODU2 slip in either mode, the
-level bit, several counts per visit in ``HIST_OVERRUN``, the first cycle
+level bit and its loss on a change to 10G mode, several counts per visit in ``HIST_OVERRUN``, the first cycle
 after a reset, the host slot and the byte offset of a read. The bench runs once on the unchanged RTL, and every row
 takes that log. A planted run takes ``--stop-on`` with the checks of its
 row and ends once each of them has failed.
