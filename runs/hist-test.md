@@ -181,3 +181,45 @@ Not checked: a frame mark in the first cycle after a reset, which the unit
 does not count (read in the RTL, whose comment relies on `otn_core` giving
 none in the first six cycles). The bench gives one there, but the interval
 of one frame that follows hides the difference.
+
+## LAST_SLIP of a follower, third area attempt
+
+`last_slip_follower` found a difference between the RTL and the interface
+reference. From b1940a0 on, channels `4p+1` to `4p+3` of a port that went
+to 10G mode after an ODU2 slip keep their level bit, so after a later ODU2
+slip of channel `4p` alone they read that slip's value (-4321) with bit 16
+set. The interface reference then gave the latest slip of the channel
+(1234). It was made precise in 5d4e563: with bit 16 set, `LAST_SLIP` gives
+the value of the latest ODU2 slip of the port. The RTL was not changed.
+
+The model of the bench now reads an ODU2 slip through the port's latest
+ODU2 slip (6b5de3c). `last_slip_follower` still judges exactly the reads
+of channels `4p+1` to `4p+3` whose latest slip is an ODU2 slip followed by
+a later ODU2 slip of the port, and it now expects that later value with
+bit 16 set. It passes on the RTL of 59f517c. A new planted fault,
+`follower_level_dropped`, clears the level bit of those channels while
+their port is in 10G mode and fails it:
+
+```
+caught follower_level_dropped: FAIL last_slip_follower: cycle 565678, 0x3d4 reads 0x00000000, expected 0x0001ef1f
+```
+
+The merge of 59f517c moved the lines of two rows, which now plant the same
+faults in the new code. `slow_host_slot` keeps the carry deferral of the
+host slot, and `overrun_per_loss` adds three to the four low bits of
+`HIST_OVERRUN` that stay in flip-flops. The patterns of `last_slip_cleared`
+and `level_kept` span several lines and still occur once, unchanged.
+
+| Run | RTL | Checks passing | Plants caught |
+|---|---|---:|---:|
+| revised bench | b1940a0 | 29 of 30 (`last_slip_follower`) | 22 of 22 |
+| model after 5d4e563, two rows re-pointed, one new | 59f517c (87b84d8) | 30 of 30 | 23 of 23 |
+
+`make hist-test` took 76 s with both builds on a lightly loaded machine,
+each view running about 4.7 million cycles. `make -j8 hist-faults` took
+90 s for the 23 rows with the clean log of the CI run in place, and
+`make -j8 ci` on 87b84d8 passed both targets too.
+
+Not changed: the slip probe of the top-level testbench still compares
+`LAST_SLIP` with the latest slip counted on the channel, so a case that
+reads a follower after such a slip would fail there. No CI case does.

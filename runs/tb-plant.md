@@ -133,3 +133,29 @@ Two rows were changed before the run of 9 of 9. A first row that let the four 10
 `mfas_no_flywheel` and `monitor_fast_toggle` are caught by a failed acquisition (the multiframe never locks, the clock is never present), not by a misrouted justification or a false loss in running traffic.
 
 `dpll_lock_early` and `holdover_not_in_prefill` were added with the DPLL lock comparison, the holdover check and the case `dpll_lock`. The harness of commit 4b36eb3, built on a copy of the RTL with both faults, passed `dpll_lock` (without its `check_overhead` step and the two new totals, which that harness does not know), `trib_amp_nominal`, `clock_stop_restart`, `rx_reset_running` and `lane_lock_loss`. The holdover fault keeps bit 4 right in down and in run, which is all that `expect_holdover` and the end reads look at. With the new harness a simulator with `dpll_lock_early` passed the other 24 CI cases, because none of them keeps a channel in run for 63 samples, and in `dpll_lock` only the comparison at each sample fails, since the end reads find the model and the RTL both locked.
+
+## Slip, history and open-point rows on commit 87b84d8
+
+The merge of the third area attempt (59f517c) replaced the frame compare of
+`chan_history` by a compare of the incremented count with `HIST_INTERVAL`,
+so the pattern of `hist_length_equal` no longer matched. The row now turns
+that compare into an equality with the length, 0 taken as 1, which is the
+same fault as before. Every other row still matches and plants its fault
+unchanged. The 22 rows of the slip, history and open-point cases then ran
+with `make tb-plant TB_PLANTS=<those rows> TB_PLANT_JOBS=3` in the silicon
+view, in 31 min of wall time beside a CI run (load average near 30 on 15
+cores), and all were caught.
+
+```
+CAUGHT  hist_length_equal by hist_interval_write: port 0: HIST_INTERVALS reads 000f000a (request at core cycle 37372, acknowledge at 37376), the frame marks give 00010012
+CAUGHT  last_slip_cleared by slip_count_clear: channel 9: LAST_SLIP reads 00000, the last slip at chan_history was 0ffff
+CAUGHT  odu2_slip_not_fanned by slip_odu2: channel 5: no slip_trigger within 2 cycles of the slip at core cycle 60425
+--- 22 of 22 planted faults caught
+```
+
+| Run | Rows | Caught | Wall time |
+|---|---:|---:|---:|
+| slip, history and open-point rows | 22 | 22 | 31 min |
+| `make tb-plant-ci` inside `make -j8 ci` | 17 | 17 | part of 33.7 min |
+
+The other 64 rows of the table were not run on this commit.
