@@ -627,6 +627,9 @@ slip is counted at its own channel. An ODU2 slip is counted at all four
 channels of the port in tributary mode, because every tributary moves with
 the ODU2, and at channel ``4p`` alone in 10G mode. If an ODU1 slip and an
 ODU2 slip of one channel come in the same cycle, only the ODU2 slip is
+counted. The ODU2 value is kept once per port, so ``LAST_SLIP`` of a channel
+whose latest slip was an ODU2 slip gives the latest ODU2 slip of the port,
+which after a change to 10G mode can be one that only channel ``4p``
 counted.
 
 A reference is valid only while every byte of its stream has been counted,

@@ -325,7 +325,10 @@ for which there is no board.
   written just before it and relies on the device reading the line about
   five frames after the model builds it; the top-level slip probe fans an
   ODU2 slip out itself, so a wrong fan-out is caught by `slip_trigger` and
-  the register reads rather than by the model comparison; history intervals
+  the register reads rather than by the model comparison, and it compares
+  `LAST_SLIP` with the channel's own latest slip, so a case that read a
+  follower channel after a 10G ODU2 slip would fail there (no case does;
+  the unit testbench checks that rule); history intervals
   across a loss of ODU2 frame, count saturation and the 16-bit wrap of
   `HIST_INTERVALS` are not reached at the top level; at 240 columns the net
   justification of a short interval is mostly the mapper's backlog, so the
