@@ -91,8 +91,9 @@ of every kept wire) and d6d46c8 (the Debian packages of the release runs).
 After release 1.0, main adds the per-tributary frame-slip and
 justification-history counters with trace trigger sources 6 and 7: the unit
 `chan_history`, slip references in the ODU1 and ODU2 framers and the
-registers at 0x320 to 0x3FF (`doc/spec.rst`, section "Frame slips and
-justification history", and `doc/interface.rst`). With them come the
+registers at 0x320 to 0x3FF (specification, section "Frame slips and
+justification history", and interface reference, section "Slip and
+history registers"). With them come the
 two-stage record select of the trace control (c1d774f), a 10G mapping change
 that restarts the port at the frame start at which the new mapping is taken,
 and a `PORT_MODE` write that holds the port's channels in down in its own
