@@ -1,5 +1,54 @@
 # Drawn faults
 
+## Rows of the slip and history change
+
+`scripts/draw_faults.py --rtl 8 --rtl-files ...` drew d033 to d040 with
+seed 916305546 from the files that the change added or edited
+(`chan_history`, `chan_demap`, `port_align`, `port_rx`, `port_oh`,
+`otn_core`, `trace_ctrl`, `trace_top`) at 5d4e563, and the rows were
+committed in d29cb28 before they ran. The option `--rtl-files` is new and
+fails on a file that is not RTL of the tree.
+
+The first run stopped early. `run_drawn.py` had no checks for
+`chan_history`, so its rows fell back to the smoke cases, and the table
+check of CI failed on them:
+
+```
+run_drawn: FAIL d035: rtl/chan_history.sv has no checks
+```
+
+Commit efe0021 gives `chan_history` its history and slip cases and
+`hist-test`, and adds the slip, history and mapping cases to the checks of
+the other changed files. The eight rows then ran with `--baseline --jobs 4`
+on a copy of hist-drawn e95f51b (RTL of 5d4e563), every baseline passing:
+
+| Row | File and line | Operator | Result |
+|---|---|---|---|
+| d033 | `trace_ctrl.sv:216` | drop_term | caught by lint (`fired` unused) |
+| d034 | `port_oh.sv:270` | tie_signal | not caught, equivalent (below) |
+| d035 | `chan_history.sv:83` | tie_signal | caught by `hist_corners_dense`, `hist_limits`, `hist-test` |
+| d036 | `trace_ctrl.sv:502` | drop_term | caught by `trace_lost_records`, `trace-test`, `trace-smoke` |
+| d037 | `trace_ctrl.sv:288` | tie_signal | not caught |
+| d038 | `otn_core.sv:497` | constant_step | caught by `tenG_amp_plus20` and two more cases |
+| d039 | `chan_history.sv:561` | tie_signal | caught by `hist_corners_dense`, `hist_limits` |
+| d040 | `chan_history.sv:567` | constant_step | caught by `hist-test` and lint |
+
+```
+run_drawn: 8 rows in 1278 s, 6 caught, 2 not caught
+```
+
+d034 sets the reset value of `client_bytes` in `port_oh` to ones. It is
+equivalent, because `client_count` is zero in reset and in the first cycle
+after it, so no lane byte is marked valid while the reset value stands,
+and the next cycle loads the register from the engine. The table marks it
+so, and d041 was drawn in its place with seed 1718255214 (@D041@).
+
+d037 sets the reset value of the trace status field `gap_addr` to ones.
+It is not equivalent: a read of `TRACE_STATUS` within the 16 cycles after
+a core reset, before the first status snapshot arrives, would copy the
+ones into the shadow that `TRACE_GAP_ADDR` returns. No case reads the trace
+status that early, so the row stays in the table as a miss of the tests.
+
 ## Every row in one run, and the table check
 
 `make drawn-all` ran as one target for the first time in the release run
