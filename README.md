@@ -122,6 +122,7 @@ for which there is no board.
 | top-level testbench, short frames, main | 87 cases in both views, 174 of 174 runs pass on @TBCOMMIT@, with six slip cases, seven history cases and six cases of the open points of release 1.0 (lost trace records, the upper DPLL clamp, a marker row without lane 0, the trigger word of a raw capture, a late 10G mapping change) | `runs/tb-slip.md`, `runs/tb-history.md`, `runs/tb-after-release.md` |
 | frame slips | ODTU12 slips of −1, +1 and +2 bytes counted once with the model's value, the other fifteen channels bit-exact, source 6 within 2 cycles of the regain (bound 4); no slip after an ODU2 frame loss, a double MFAS error, a line-receive reset, a clock stop, lane errors, a mode or mapping change or the core reset; an ODU2 shift counted on four channels in tributary mode and on channel 4p in 10G mode; a raw capture stopped by a slip holds the corrupted JC copies | `runs/tb-slip.md` |
 | justification history | every bin against the model at the ±20 ppm corners with dense and random justification in both modes (1,024 bins per case), the 16-bin wrap, the not-in-run flag, bins read whole while the ring advances at one frame, interval writes, the core reset; limits from the specification's ranges give no trigger and an offset outside fires source 7 23 to 57 cycles after the frame start (bound 64); `COUNTER_OVERRUN` and `HIST_OVERRUN` zero after every case | `runs/tb-history.md` |
+| planted and drawn faults of the counter change | the 22 top-level rows added for the slip, history and open-point cases all caught (31 min, 87b84d8), CI's 17 rows caught; 23 of 23 `chan_history` unit plants; drawn rows d033 to d041 from the changed files: 7 caught, d034 equivalent, d037 not caught (see known issues) | `runs/tb-plant.md`, `runs/hist-test.md`, `runs/drawn-faults.md` |
 | `chan_history` unit testbench | 30 checks in both views against a model of the interface reference, 22 planted faults caught | `runs/hist-test.md` |
 | growth of the image by the counter change, flip-flops and memories | 35,272 flip-flops (+4.5%, limit 35,436), 113 DP16KD (limit 116), 32 MULT18X18D (unchanged), commit 5d4e563 | `runs/utilization.md` |
 | sixteen 2.5G and four 10G clients bit-exact at every ±20 ppm corner with dense and random justification | `dense_trib_amp`, `tenG_amp_plus20`, `tenG_amp_minus20`, `random_trib_amp` (+2 then 0, 0 then +2 and −1 then +2 seen) | `runs/tb-ci.md` |
@@ -334,4 +335,9 @@ for which there is no board.
   `HIST_INTERVALS` are not reached at the top level; at 240 columns the net
   justification of a short interval is mostly the mapper's backlog, so the
   limit trigger is shown with a client at +900 ppm.
+- Drawn row d037 (the reset value of the trace status field `gap_addr`
+  set to ones) is not caught: only a read of `TRACE_STATUS` within the 16
+  cycles after a core reset, before the first status snapshot, would copy
+  the ones into the shadow of `TRACE_GAP_ADDR`, and no case reads the trace
+  status that early (`runs/drawn-faults.md`).
 - The bitstream has not been loaded on a board.
