@@ -41,7 +41,14 @@ d034 sets the reset value of `client_bytes` in `port_oh` to ones. It is
 equivalent, because `client_count` is zero in reset and in the first cycle
 after it, so no lane byte is marked valid while the reset value stands,
 and the next cycle loads the register from the engine. The table marks it
-so, and d041 was drawn in its place with seed 1718255214 (@D041@).
+so, and d041 was drawn in its place with seed 1718255214 and committed
+before it ran. It ties the source index of a taken trigger to zero, and
+its run on the same tree caught it:
+
+```
+d041 caught         rtl/trace_ctrl.sv:264 tie_signal (564 s): slip_odtu: TRACE_STATUS 00000016 gives trigger source 0, expected 6, ...
+run_drawn: 1 rows in 565 s, 1 caught
+```
 
 d037 sets the reset value of the trace status field `gap_addr` to ones.
 It is not equivalent: a read of `TRACE_STATUS` within the 16 cycles after

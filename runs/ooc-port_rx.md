@@ -91,3 +91,10 @@ window through the framer state into the enable of `slip_value`, 10.16 ns
 of 14.93 in 12 cells, 7.32 ns of it routing. nextpnr reported 220.1 MHz
 for `line_clk` after placement and 295.1 MHz after routing.
 
+The ODU2 reference of `port_align` changed twice more (5fd6be2, 142c3b1),
+so the same command ran again on the tree of 3b4c972, whose RTL is that of
+142c3b1. No hold violation was reported.
+
+| RTL | `core_clk` MHz | `line_clk` MHz | LUT4 and carry halves | Flip-flops |
+|---|---:|---:|---:|---:|
+| 142c3b1 | 109.7 | 310.1 | 1830 | 1848 |
