@@ -136,6 +136,7 @@ for which there is no board.
 | planted faults in the top-level testbench | all 64 rows caught in one run; CI runs 16 of them | `runs/tb-plant.md`, `runs/release-run.md` |
 | drawn planted faults | all 31 rows in one run, 26 caught and the 5 marked equivalent not caught; CI checks that every row still applies and runs three | `runs/drawn-faults.md`, `runs/release-run.md` |
 | line and toggle coverage | 2,877 of 2,906 RTL lines (99.0%, target 90%), 88.2% of toggles, 148 of 148 runs, every missed line classified | `runs/coverage.md`, `runs/release-run.md` |
+| line and toggle coverage, main | 3,292 of 3,323 RTL lines (99.1%), 89.7% of toggles, 186 of 186 runs, every missed line classified, tree 3b4c972 | `runs/coverage.md` |
 | place and route, four seeds, no allow-fail | seeds 1, 2 and 4 meet every clock with no hold violation: `core_clk` 63.7 to 66.0 MHz (50), line clocks 227.3 to 303.5 (200), `tx_clk` 138.5 to 146.5 (100), `sdram_clk_int` 116.5 to 124.8 (100), `eth_rxc` 145.5 to 167.2 (125), `eth_tx_clk` 132.4 to 155.1 (125), in 24 to 34 min each; seed 3 stopped at the 90-minute limit (see open items) | `runs/pnr-seeds.md`, `runs/release-run.md` |
 | crossing bounds in the routed design | seeds 1, 2 and 4 report exactly the 29 clock pairs of the clock plan, every worst path inside its bound or ending on a reset synchronizer clear, and all 86 Gray pointers and held fields inside their bounds (nearest the deskew write pointer, 1.37 to 1.45 of 5 ns; widest the trace command, 4.43 to 4.76 of 10 ns), with 0.3 ns of primary clock skew per side assumed; the spacings inside one clock are proved or asserted | `runs/release-run.md`, `runs/cdc-skew.md` |
 | bitstream | `make bitstream` packs seed 1 (1,297,998 bytes) | `runs/release-run.md` |
@@ -245,7 +246,9 @@ for which there is no board.
   raw FIFO that never fills, a reset reply that finds the transmit queue
   full), 5 not counted by Verilator, and 2 missing tests in `trace_ctrl`.
   On 170c700 the two missing tests are covered and 27 of 2,930 lines stay
-  unhit (`runs/coverage.md`). Verilator gives no FSM coverage and counts a
+  unhit. On 3b4c972, with the counter change, 31 of 3,323 lines stay unhit
+  (99.1% hit), 13 unreachable, 13 error paths not provoked (among them the
+  carry of `HIST_OVERRUN` past 15) and 5 not counted (`runs/coverage.md`). Verilator gives no FSM coverage and counts a
   line as hit when any instance hits it, or when a combinational block
   meets it once with the random values of the first cycle.
 - Weak or assumed points of the top-level cases: the DPLL limit cases stop

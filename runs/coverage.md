@@ -1,5 +1,32 @@
 # Line and toggle coverage of the top-level testbench
 
+## Slip and history change, commit 3b4c972
+
+`make -j12 coverage` on the tree of 3b4c972 (RTL of 142c3b1, 93 cases with
+the slip, history and open-point cases) ran 186 runs in 1,182 s, and all
+passed. The first attempt, on 5d4e563, stopped in the report, because the
+probes of `tb/tb_slip.sv` and `tb/tb_history.sv` were instrumented:
+
+```
+FAIL build/coverage/ci.dat:73435: point outside the rtl in tb/tb_history.sv
+```
+
+`tests/coverage/coverage.vlt` now leaves both probe files out. The second
+run then stopped on four unclassified lines of `chan_history`, the carry of
+`HIST_OVERRUN` from its four low bits into the count RAM, which needs
+sixteen visits that found a lost event. They are classed
+error-not-provoked, and the report on the same data then passes:
+
+```
+| chan_history | 336/340 (98.8%) | 336/340 (98.8%) | 4097/4820 (85.0%) | 4153/4820 (86.2%) |
+| total | 3292/3323 (99.1%) | 3292/3323 (99.1%) | 64152/71504 (89.7%) | 64354/71552 (89.9%) |
+Branch arms (if, else and ?: arms): CI 1139/1158 (98.4%), CI and full 1139/1158 (98.4%).
+| unclassified | 0 | 0 |
+```
+
+Of the 31 lines that stay unhit, 13 are unreachable, 13 error paths not
+provoked and 5 not counted by Verilator, none a missing test.
+
 ## Cases after release 1.0, commit 170c700
 
 `make -j8 coverage COVERAGE_JOBS=2` on the tree of 170c700 (the two-stage
