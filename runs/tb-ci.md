@@ -1,5 +1,19 @@
 # Top-level testbench, short frames
 
+## Counter change, CI of 62eeb55
+
+`.ci/run` on a clean clone of 62eeb55 with an empty HOME exited 0 after
+1,378 s, with the coverage run and the drawn rows beside it on the same
+machine (load average about 24 on 15 cores). The 87 CI cases, among them
+six slip cases, seven history cases and six cases of the open points of
+release 1.0, passed in both views:
+
+```
+--- 174 of 174 runs passed, 0 failed, 608 s, summary in build/tb/summary-p240.txt
+--- 17 of 17 planted faults caught
+run_drawn: 3 rows in 147 s, 3 caught
+```
+
 ## Release 1.0
 
 `make tb-ci` in the release run of d6d46c8 (`runs/release-run.md`) passed
