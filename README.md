@@ -117,7 +117,7 @@ for which there is no board.
 | Item | Figure | Record |
 |---|---|---|
 | release 1.0, `make results` from a clean checkout | exit 0 after 1 h 55 min on 15 cores, every run below in one make, rumur installed by the run itself | `runs/release-run.md` |
-| CI (`.ci/run` from a clean clone, empty HOME) | passes inside the release run of d6d46c8, and alone in 15 min 40 s on 5de5e03 (the two-stage record select); on main with the counter change in 23 min (1,378 s, 62eeb55) beside the coverage run | `runs/release-run.md`, `runs/tb-ci.md` |
+| CI (`.ci/run` from a clean clone, empty HOME) | passes inside the release run of d6d46c8, and alone in 15 min 40 s on 5de5e03 (the two-stage record select); on main with the counter change alone in 19 min 55 s (1,195 s, 927f3c1) | `runs/release-run.md`, `runs/tb-ci.md` |
 | top-level testbench, short frames | 68 cases in both views, 136 of 136 runs pass, every register access over RGMII | `runs/tb-ci.md`, `runs/release-run.md` |
 | top-level testbench, short frames, main | 87 cases in both views, 174 of 174 runs pass on 62eeb55, with six slip cases, seven history cases and six cases of the open points of release 1.0 (lost trace records, the upper DPLL clamp, a marker row without lane 0, the trigger word of a raw capture, a late 10G mapping change) | `runs/tb-slip.md`, `runs/tb-history.md`, `runs/tb-after-release.md` |
 | frame slips | ODTU12 slips of −1, +1 and +2 bytes counted once with the model's value, the other fifteen channels bit-exact, source 6 within 2 cycles of the regain (bound 4); no slip after an ODU2 frame loss, a double MFAS error, a line-receive reset, a clock stop, lane errors, a mode or mapping change or the core reset; an ODU2 shift counted on four channels in tributary mode and on channel 4p in 10G mode; a raw capture stopped by a slip holds the corrupted JC copies | `runs/tb-slip.md` |

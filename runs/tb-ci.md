@@ -1,5 +1,12 @@
 # Top-level testbench, short frames
 
+## Counter change, CI of 927f3c1
+
+`.ci/run` on a clean clone of 927f3c1 (62eeb55 with more run records) with
+an empty HOME and nothing else running exited 0 after 1,195 s (19 min
+55 s), with 174 of 174 runs in 537 s, 23 of 23 `chan_history` plants, 17
+of 17 top-level CI plants and the three CI drawn rows caught.
+
 ## Counter change, CI of 62eeb55
 
 `.ci/run` on a clean clone of 62eeb55 with an empty HOME exited 0 after
