@@ -504,15 +504,40 @@ Every ODDRX2F and the divider must start on the same edge clock cycle, or a
 ``core_clk``, because ``tx_clk`` stops during it, and drives the edge clock
 cells of ``fpga_top`` directly.
 
-======== ====== ================ ================= ===============================
-Step     Cycles ``tx_eclk_stop`` ``tx_gear_reset`` Effect
-======== ====== ================ ================= ===============================
-stop     4      high             low               ECLKSYNCB stops ``tx_eclk``
-gear     4      high             high              CLKDIVF and every ODDRX2F reset
-settle   4      high             low               reset released, clock stopped
-start    8      low              low               edge clock and ``tx_clk`` run
-run             low              low               ``tx_clk`` reset released
-======== ====== ================ ================= ===============================
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - ``tx_eclk_stop``
+     - ``tx_gear_reset``
+     - Effect
+   * - stop
+     - until 4 cycles after the stretched request ends (23 after power-on,
+       26 or 27 after a ``DOMAIN_RESET`` pulse)
+     - high
+     - low
+     - ECLKSYNCB stops ``tx_eclk``
+   * - gear
+     - 4
+     - high
+     - high
+     - CLKDIVF and every ODDRX2F reset
+   * - settle
+     - 4
+     - high
+     - low
+     - reset released, clock stopped
+   * - start
+     - 8
+     - low
+     - low
+     - edge clock and ``tx_clk`` run
+   * - run
+     -
+     - low
+     - low
+     - ``tx_clk`` reset released
 
 The cycles are ``core_clk`` cycles. The sequence runs after power-on and after every transmit reset request.
 ``tx_eclk_stop`` drives the STOP input of the one ECLKSYNCB, and

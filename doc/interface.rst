@@ -126,13 +126,15 @@ cells, edge clocks, divider and PLLs around it.
      - ``eth_tx_clk``
      - PHY reset, low in reset
    * - ``odtu_event``, ``opu_event``
-     - 16 x 15
+     - 16 x 16
      - out
      - ``core_clk``
      - justification event of each channel at the ODTU12 (or OPU2) and OPU1
-       level: valid, voted code, action, disagreeing copies, invalid flag
-       and MFAS. The trace unit takes them inside the core, and the ports
-       serve observation only
+       level: valid (bit 15), voted code (14:13), action (12:11),
+       disagreeing copies (10:9), invalid flag (8) and MFAS (7:0). The
+       action is 0 none, 1 negative, 2 positive or 3 double positive. The
+       trace unit takes them inside the core, and the ports serve
+       observation only
 
 Device pins
 -----------
@@ -664,7 +666,7 @@ zero and ignore writes.
      - WO
      - 0
      - bit 0 start, bit 1 trigger, bit 2 stop. Bits written together act
-       in that order
+       in that order. Reads 0
    * - 0x408
      - ``TRACE_CHAN_MASK``
      - RW
@@ -877,6 +879,8 @@ core.
      - 0
      - sticky: bit 0 bad FCS seen, 1 frame dropped, 2 reply dropped
 
+Addresses 0x838 to 0x8FF read as zero and ignore writes.
+
 .. list-table:: ``DOMAIN_RESET`` bits
    :header-rows: 1
 
@@ -922,13 +926,14 @@ testbench must accept both.
      - executed in that order, and the later value stands. Each write has
        its own effect, so two writes of ``PORT_MODE`` that each change a bit
        restart the channels twice
-   * - write to a register marked RW followed by a read of it in one
+   * - write to a register marked RW followed by a read of it in the next
        request, in any unit
      - the read returns the written value in the register's fields. The
        exceptions are ``MDIO_CMD`` written while a frame is under way (see
        below) and ``PHY_CTRL``, whose bit 0 shows the PHY reset, which
        starts only after the reply
-   * - write of ``OH_ADDR`` followed by a read of ``OH_DATA`` in one request
+   * - write of ``OH_ADDR`` followed by a read of ``OH_DATA`` in the next
+       request
      - the read returns the byte at the new address
    * - write that clears a counter in the same cycle as its increment, in
        any unit
@@ -1343,8 +1348,9 @@ channels' way down and back.
    * - 1
      - 31:0
      - kind 1: level (bit 31, 0 for ODTU12 or OPU2, 1 for OPU1), voted code
-       (25:24), action (21:20), disagreeing copies (17:16), invalid (12),
-       MFAS (7:0). Kind 2: state (29:28), locked (27), holdover (26),
+       (25:24), action (21:20, 0 none, 1 negative, 2 positive, 3 double
+       positive), disagreeing copies (17:16), invalid (12), MFAS (7:0).
+       Kind 2: state (29:28), locked (27), holdover (26),
        fill (11:0). Kind 3: old state (5:4), new state (1:0)
    * - 2
      - 31:0

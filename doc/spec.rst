@@ -218,7 +218,9 @@ counted as a disagreement.
 
 Every decision gives one event with the voted code, the resulting action
 (none, negative, positive or double positive), the disagreement count, the
-invalid flag and the MFAS of the frame. Events drive the stuff counters and
+invalid flag and the MFAS of the frame (at the ODTU12 and OPU2 level the
+multiframe counter, at the OPU1 level the MFAS byte received in the ODU1
+frame). Events drive the stuff counters and
 the trace.
 
 Lane format
@@ -290,8 +292,9 @@ In 10G mode client byte ``n`` goes to lane ``n mod 4`` of the port, so lane
 
 Every block of every client lane starts in the same ``tx_clk`` cycle. A lane
 sends a marker before every 1024th word that it takes from its bridge, data
-or fill. In 10G mode the four lanes of the port take their words in the same
-block, so their markers and data stay in step. The sixteen lanes are sent
+or fill. Fill blocks sent while the bridge is in reset are not counted. In
+10G mode the four lanes of the port take their words in the same block, so
+their markers and data stay in step. The sixteen lanes are sent
 with one forwarded clock of 200 MHz, edge aligned with the data.
 
 A client lane sends a data block for each client word, a fill block for each
@@ -424,7 +427,8 @@ DPLL
 
 The DPLL of a channel in run samples the elastic FIFO fill every 4096
 ``core_clk`` cycles (81.92 us) and computes the frequency word ``f`` of the
-read NCO. All values are integers. ``>>>`` is an arithmetic shift that
+read NCO. The samples of a run fall in its 4096th cycle and every 4096
+cycles after. All values are integers. ``>>>`` is an arithmetic shift that
 rounds toward minus infinity.
 
 .. code-block:: text
@@ -444,7 +448,8 @@ On entry to run, ``f`` and ``avg`` are set to the holdover word ``h`` and
 ``acc`` to ``(h - f_nominal) << 8``, saturated. ``h`` is ``avg`` as frozen on
 leaving run, or ``f_nominal`` if the channel has never run since reset. From
 the first cycle after reset the NCO runs at ``f_nominal`` and the frequency
-word shows it. A change of ``f_nominal`` reaches the NCO in the next cycle,
+word shows it. For a channel that has not run since reset, a change of
+``f_nominal`` reaches the NCO in the next cycle,
 and every sample taken two or more cycles after a change of ``f_nominal``,
 ``kp`` or ``ki`` uses the new value. In
 down and prefill the NCO runs at ``h`` and each carry puts one fill word in
@@ -751,9 +756,9 @@ At the end of an interval the positive and negative counts of each channel
 and level of the port are written into the bin ``HIST_INTERVALS[3:0]`` of
 that channel and level, in a ring of 16 bins, together with a not-in-run
 flag. The counts restart from zero, and ``HIST_INTERVALS`` advances once
-the last of the port's eight bins has been written. Events that arrive
-after the frame start that ends an interval count in the next interval,
-also while the bins of the ended one are still being written. The flag is
+the last of the port's eight bins has been written. Events whose JC3 copy
+came in a later frame count in the next interval, also while the bins of
+the ended one are still being written. The flag is
 set when the channel was not in run in any cycle of the interval. Bins
 written while the port is in 10G mode hold zero counts at the levels that
 the table marks zero, and events of those levels are ignored.
@@ -1518,7 +1523,9 @@ complete its reply is queued and kept, and the pulse generator is armed
 with the collected bits. The generator waits until the reply has left the
 transmit MAC, at the end of the inter-frame gap that follows it, and then
 drives each selected reset request high for exactly 16 ``eth_tx_clk``
-cycles (128 ns) and starts the PHY reset pulse if it was asked for. If the
+cycles (128 ns) and starts the PHY reset pulse if it was asked for. The
+pulses and the PHY reset start in the twelfth idle ``eth_tx_clk`` cycle
+after the reply at the pins. If the
 reply was dropped for a full transmit queue, or the management domain
 enters reset before the reply has left, the pulses follow at once. The
 engine takes no frame from the receive buffer from the moment the generator
