@@ -59,6 +59,7 @@ module otn_core
   // clock monitors and resets
   logic [3:0] clock_present;
   logic       core_rst_n;
+  logic [22:0] core_leaf_rst_n;
   logic [3:0] rx_rst_n;
   logic       tx_rst_n;
   logic       sdram_rst_n;
@@ -81,7 +82,14 @@ module otn_core
     );
   end
 
-  rst_ctrl resets (
+  // copies of the core reset, one per channel, per port, and for the
+  // registers, the history unit and the trace unit
+  localparam int LEAF_PORT    = 16;
+  localparam int LEAF_REGS    = 20;
+  localparam int LEAF_HISTORY = 21;
+  localparam int LEAF_TRACE   = 22;
+
+  rst_ctrl #(.CORE_LEAVES(23)) resets (
     .por_n         (por_n),
     .core_clk      (core_clk),
     .line_clk      (rx_clk),
@@ -97,6 +105,7 @@ module otn_core
     .eth_tx_reset_req(eth_tx_reset_req),
     .clock_present (clock_present),
     .core_rst_n    (core_rst_n),
+    .core_leaf_rst_n(core_leaf_rst_n),
     .rx_rst_n      (rx_rst_n),
     .tx_rst_n      (tx_rst_n),
     .sdram_rst_n   (sdram_rst_n),
@@ -164,7 +173,7 @@ module otn_core
 
   core_regs registers (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_leaf_rst_n[LEAF_REGS]),
     .reg_valid        (reg_valid & ~trace_select & ~hist_select),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -234,6 +243,9 @@ module otn_core
   localparam int MARK_DELAY = 6;
 
   for (genvar p = 0; p < 4; p++) begin : g_port
+    logic port_rst_n;
+
+    assign port_rst_n = core_leaf_rst_n[LEAF_PORT + p];
     logic [3:0]      lane_lock;
     logic            aligned;
     logic            in_frame;
@@ -273,7 +285,7 @@ module otn_core
       .rx_rst_n      (rx_rst_n[p]),
       .line_nibble   (line_nibble[p]),
       .core_clk      (core_clk),
-      .core_rst_n    (core_rst_n),
+      .core_rst_n    (port_rst_n),
       .reference_drop(odu2_drop),
       .lane_lock     (lane_lock),
       .aligned       (aligned),
@@ -290,7 +302,7 @@ module otn_core
 
     port_oh #(.PAYLOAD_COLUMNS(PAYLOAD_COLUMNS)) overhead (
       .clk          (core_clk),
-      .rst_n        (core_rst_n),
+      .rst_n        (port_rst_n),
       .mode_10g     (port_mode_10g[p]),
       .bmp_10g      (chan_bmp[4*p]),
       .odu_valid    (odu_valid),
@@ -317,7 +329,7 @@ module otn_core
 
     port_stripe stripe (
       .clk         (core_clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (port_rst_n),
       .clear       (demap_clear[4*p] | pack_hold),
       .client_count(client_count),
       .client_bytes(client_bytes),
@@ -328,8 +340,8 @@ module otn_core
     // port status and alarms
     assign port_ok = clock_present[p] & ~rx_in_reset[p] & (&lane_lock) & aligned & in_frame;
 
-    always_ff @(posedge core_clk or negedge core_rst_n)
-      if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge port_rst_n)
+      if (!port_rst_n) begin
         in_frame_last <= 1'b0;
         present_last  <= 1'b0;
         mode_hold     <= 1'b0;
@@ -349,14 +361,18 @@ module otn_core
     assign clock_lost_event[p] = present_last & ~clock_present[p];
 
     // ODU2 frame count for the trace records
-    always_ff @(posedge core_clk or negedge core_rst_n)
-      if (!core_rst_n)                       frame_count[p] <= '0;
-      else if (odu_valid && odu_index == '0) frame_count[p] <= frame_count[p] + 24'd1;
+    logic [23:0] frames;
+
+    always_ff @(posedge core_clk or negedge port_rst_n)
+      if (!port_rst_n)                       frames <= '0;
+      else if (odu_valid && odu_index == '0) frames <= frames + 24'd1;
+
+    assign frame_count[p] = frames;
 
     // history frame marks, only between frames in frame
-    always_ff @(posedge core_clk or negedge core_rst_n)
-      if (!core_rst_n) mark_delay <= '0;
-      else             mark_delay <= {mark_delay[MARK_DELAY-2:0], odu_valid && odu_index == '0 && in_frame};
+    always_ff @(posedge core_clk or negedge port_rst_n)
+      if (!port_rst_n) mark_delay <= '0;
+      else            mark_delay <= {mark_delay[MARK_DELAY-2:0], odu_valid && odu_index == '0 && in_frame};
 
     assign frame_mark[p] = mark_delay[MARK_DELAY-1];
 
@@ -366,6 +382,10 @@ module otn_core
     // channels
     for (genvar t = 0; t < 4; t++) begin : g_chan
       localparam int C = 4 * p + t;
+
+      logic chan_rst_n;
+
+      assign chan_rst_n = core_leaf_rst_n[C];
 
       logic chan_up;
       logic change_hold;
@@ -389,8 +409,8 @@ module otn_core
       // restarts at the frame start at which port_oh takes the new mapping,
       // and stays down for two cycles so that no client byte of the old
       // mapping is left in the stripe or the packers.
-      always_ff @(posedge core_clk or negedge core_rst_n)
-        if (!core_rst_n) begin
+      always_ff @(posedge core_clk or negedge chan_rst_n)
+        if (!chan_rst_n) begin
           change_hold <= 1'b0;
           state_last  <= CH_DOWN;
         end else begin
@@ -410,7 +430,7 @@ module otn_core
 
       chan_demap #(.PAYLOAD_COLUMNS(PAYLOAD_COLUMNS)) demap (
         .clk           (core_clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (chan_rst_n),
         .clear         (demap_clear[C] | change_hold | pack_hold),
         .reference_drop(odu1_drop),
         .mode_10g      (port_mode_10g[p]),
@@ -440,7 +460,7 @@ module otn_core
 
       chan_buffer buffer (
         .clk         (core_clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (chan_rst_n),
         .chan_up     (chan_up),
         .follow      (follow),
         .lead_state  (lead_state),
@@ -492,7 +512,7 @@ module otn_core
 
     port_tx transmit (
       .core_clk   (core_clk),
-      .core_rst_n (core_rst_n),
+      .core_rst_n (port_rst_n),
       .mode_10g   (port_mode_10g[p]),
       .br_flush   (br_flush[4*p +: 4]),
       .br_wr_en   (br_wr_en),
@@ -562,7 +582,7 @@ module otn_core
 
   chan_history history (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_leaf_rst_n[LEAF_HISTORY]),
     .reg_valid       (reg_valid & hist_select),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -603,7 +623,7 @@ module otn_core
 
   trace_top #(.TRACE_ADDR_WIDTH(TRACE_ADDR_WIDTH)) trace (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (core_leaf_rst_n[LEAF_TRACE]),
     .reg_valid       (reg_valid & trace_select),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),

@@ -1,4 +1,6 @@
-module rst_ctrl (
+module rst_ctrl #(
+  parameter int CORE_LEAVES = 1
+) (
   input  logic        por_n,
   input  logic        core_clk,
   input  logic [3:0]  line_clk,
@@ -14,6 +16,7 @@ module rst_ctrl (
   input  logic        eth_tx_reset_req,
   input  logic [3:0]  clock_present,
   output logic        core_rst_n,
+  output logic [CORE_LEAVES-1:0] core_leaf_rst_n,
   output logic [3:0]  rx_rst_n,
   output logic        tx_rst_n,
   output logic        sdram_rst_n,
@@ -95,11 +98,19 @@ module rst_ctrl (
       rx_off   <= hold[4:1] | ~clock_present;
     end
 
-  reset_sync core_reset (
+  // The core reset reaches about 15,000 registers. Each unit group gets a
+  // last stage of its own, placed among its loads, so no single net crosses
+  // the device through the densest blocks.
+  logic [CORE_LEAVES:0] core_copies_n;
+
+  reset_fanout #(.COUNT(CORE_LEAVES + 1)) core_reset (
     .clk   (core_clk),
     .arst_n(por_n & ~core_off),
-    .rst_n (core_rst_n)
+    .rst_n (core_copies_n)
   );
+
+  assign core_rst_n      = core_copies_n[0];
+  assign core_leaf_rst_n = core_copies_n[CORE_LEAVES:1];
 
   for (genvar p = 0; p < 4; p++) begin : g_rx_reset
     reset_sync rx_reset (
