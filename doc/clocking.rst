@@ -109,10 +109,10 @@ SCLK_CENTERED mode on every data input matches the clock insertion delay.
 IDDRX1F gives two bits per 200 MHz cycle. Q0 holds the bit taken on the
 rising edge, which is the earlier one. A four-bit register in ``fpga_top``
 shifts in one pair per cycle and forms a sliding window, bit 3 earliest, and
-``lane_rx`` takes the window on the cycles in which ``line_phase[p]`` is high.
-The line-receive domain is therefore 100 MHz in the silicon view but is
-timed at 200 MHz in the prototype, because its registers run on the
-undivided clock with a half-rate enable.
+``lane_rx`` takes the window at every rising edge at which ``line_phase[p]``
+falls, so it sees each pair once. The line-receive domain is therefore
+100 MHz in the silicon view but is timed at 200 MHz in the prototype,
+because its registers run on the undivided clock with a half-rate enable.
 
 SDRAM and RGMII I/O
 -------------------

@@ -29,14 +29,15 @@ cells, edge clocks, divider and PLLs around it.
      - 4 x 4 x 4
      - in
      - ``line_clk[p]``
-     - four bits of each lane of each port, bit 3 first in time, valid in
-       the cycles where ``line_phase[p]`` is high
+     - four bits of each lane of each port, bit 3 first in time, taken once
+       per cycle of ``line_phase[p]`` as given below
    * - ``line_phase``
      - 4
      - out
      - ``line_clk[p]``
-     - half-rate phase of each port. In the FPGA view it is the enable of
-       the 100 MHz line-receive logic, in the silicon view the divided clock
+     - half-rate phase of each port, low in power-on reset and inverted by
+       every rising edge of ``line_clk[p]``. In the silicon view it is the
+       divided clock of the line-receive logic
    * - ``core_clk``
      - 1
      - in
@@ -133,6 +134,18 @@ cells, edge clocks, divider and PLLs around it.
        level: valid, voted code, action, disagreeing copies, invalid flag
        and MFAS. The trace unit takes them inside the core, and the ports
        serve observation only
+
+Each port takes one nibble per cycle of ``line_phase[p]``, at a rising edge
+of ``line_clk[p]`` that depends on the view. The FPGA view takes it at the
+edge before which ``line_phase[p]`` is high, that is the edge at which
+``line_phase[p]`` falls. The silicon view takes it at the rising edge of
+the divided clock, which follows the edge at which ``line_phase[p]`` rises by
+the delay of the divider and its clock tree. A source that presents a new
+nibble after every rising edge before which ``line_phase[p]`` is high gives
+the core one nibble per divided cycle in both views. In the silicon view
+that nibble is stable for one ``line_clk`` cycle before and one after the
+edge at which it is taken, which is the setup and hold window of the line
+interface.
 
 Device pins
 -----------

@@ -22,8 +22,8 @@ selects their FPGA view. Nothing else in the RTL depends on the view.
      - model of a two-clock SRAM macro
      - inferred block RAM (DP16KD)
    * - ``clk_div2``
-     - divided clock, enable tied high
-     - input clock passed through with a half-rate enable
+     - divided clock, which is also the phase output, enable tied high
+     - input clock passed through, half-rate phase as the enable
    * - ``clk_gate``
      - latch-based clock gate
      - clock passed through, enable carried by the registers
@@ -31,10 +31,15 @@ selects their FPGA view. Nothing else in the RTL depends on the view.
 Clocking and the line-receive enable
 ------------------------------------
 
-In the FPGA view each port's line-receive logic runs on the 200 MHz
-forwarded clock ``line_clk[p]`` and acts only on cycles where
-``line_phase[p]`` is high. ``line_nibble[p][l]`` is a sliding window of the
-last four bits received, so the four bits sampled on consecutive enabled
+``clk_div2`` toggles one phase register on every rising edge of
+``line_clk[p]``, and ``otn_core`` drives ``line_phase[p]`` from it in both
+views. In the FPGA view each port's line-receive logic runs on the 200 MHz
+forwarded clock and acts only on cycles where the phase is high, so it takes
+``line_nibble[p]`` at the edges at which ``line_phase[p]`` falls. In the
+silicon view the phase register is the divided clock, the enable is tied
+high, and the logic takes the nibble at the edges at which ``line_phase[p]``
+rises. ``line_nibble[p][l]`` of the FPGA top level is a sliding window of
+the last four bits received, so the four bits taken on consecutive enabled
 cycles are consecutive. Bit 3 is the earliest.
 
 Shared primitives
@@ -60,7 +65,7 @@ Core top level
      input  logic                   por_n,          // async, power-on and pll lock
      input  logic [3:0]             line_clk,       // forwarded line clocks
      input  logic [3:0][3:0][3:0]   line_nibble,    // [port][lane][bit]
-     output logic [3:0]             line_phase,     // divider enable per port
+     output logic [3:0]             line_phase,     // divider phase per port
      input  logic                   core_clk,       // 50 MHz
      input  logic                   tx_clk,         // 100 MHz
      output logic [16:0][3:0]       tx_nibble,      // lane 16 is the forwarded clock
@@ -87,10 +92,10 @@ Core top level
      output otn_pkg::jc_event_t [15:0] opu_event
    );
 
-Every output is a register on its own clock, except ``line_phase``, which
-is the divider enable. ``PHY_RESET_CYCLES`` sets the length of the PHY
-reset, and ``TRACE_ADDR_WIDTH`` the trace buffer of ``2^TRACE_ADDR_WIDTH``
-words (8 to 24). Only simulation changes either. Inside the core the
+Every output is a register on its own clock. ``line_phase[p]`` is the
+divider's phase register on ``line_clk[p]``. ``PHY_RESET_CYCLES`` sets the
+length of the PHY reset, and ``TRACE_ADDR_WIDTH`` the trace buffer of
+``2^TRACE_ADDR_WIDTH`` words (8 to 24). Only simulation changes either. Inside the core the
 management unit's register bridge drives the register bus. Address bits
 11:10 equal to 01 route a request to ``trace_top``, addresses 0x320 to
 0x3FF go to ``chan_history``, and every other address goes to

@@ -50,11 +50,10 @@ module otn_core
       .clk_in (line_clk[p]),
       .rst_n  (por_n),
       .clk_out(rx_clk[p]),
-      .clk_en (rx_en[p])
+      .clk_en (rx_en[p]),
+      .phase  (line_phase[p])
     );
   end
-
-  assign line_phase = rx_en;
 
   // clock monitors and resets
   logic [3:0] clock_present;
