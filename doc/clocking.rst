@@ -368,11 +368,16 @@ From                 To                   Bound Crossings
        ``reset_sync``
    * - ``eth_tx_clk`` to ``sdram_clk``, ``eth_rx_clk`` and itself
      - SDRAM, Ethernet receive and management reset requests
-     - ``reset_sync`` of the domain, asynchronous assert
+     - ``reset_sync`` of the domain, asynchronous assert. The SDRAM and
+       management resets then pass two more stages, so they assert at an
+       edge of their own clock
    * - either side of a FIFO or handshake to the other, except the
        register bridge
      - side resets
-     - AND of both resets into a ``reset_sync`` on each side
+     - ``reset_join`` on each side, the other side's reset caught by a
+       ``reset_sync`` and passed through two stages. The receive buffer and
+       the trace-read crossing take the AND of both resets into a
+       ``reset_sync`` on each side
 
 Every signal that crosses leaves its domain from a register. The one
 exception is the management reset that gates ``trace_rd_valid``, which acts

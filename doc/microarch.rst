@@ -45,14 +45,30 @@ cycles are consecutive. Bit 3 is the earliest.
 Shared primitives
 -----------------
 
-``sync_bit``, ``reset_sync`` and ``cdc_fifo`` are in ``rtl/prims``.
-``cdc_fifo`` has registered read data one cycle after ``rd_en``. A reset on
-either side resets both, and neither side accepts a transfer while in reset.
-Each side converts the other's Gray pointer in two register stages after
-the two synchronizer stages, so it sees that pointer four cycles late. The
-write fill and ready are registered as well, so ready drops two words short
-of full. Both delays only make the write side see more words and the read
-side fewer.
+``sync_bit``, ``reset_sync``, ``reset_join`` and ``cdc_fifo`` are in
+``rtl/prims``.
+
+``reset_join`` makes the reset of one side of a crossing from that side's
+own reset and the other side's reset. The own reset asserts the output at
+once. The other reset is caught by a ``reset_sync``, which keeps it while
+the local clock is stopped, and passes two more stages, so it asserts the
+output at the second local edge after it asserts. No local register
+therefore sees it between edges, and a register that it does not clear
+never takes a value that it is clearing. The output is released at the
+second local edge after the own reset ends and at the fourth after the
+other reset ends, whichever is later.
+
+``cdc_fifo`` has registered read data one cycle after ``rd_en``. Each side
+is reset through a ``reset_join``, so a reset on either side resets both,
+each side restarts only after both resets have ended, and neither side
+accepts a transfer while in reset. Each side converts the other's Gray
+pointer in two register stages after the two synchronizer stages, so it
+sees that pointer four cycles late. A reset of the other side therefore
+reaches a side before the cleared pointer does, and ``rd_in_reset`` rises
+in the same cycle in which ``rd_fill`` and ``rd_valid`` fall. The write fill
+and ready are registered as well, so ready drops two words short of full.
+Both delays only make the write side see more words and the read side
+fewer.
 
 Core top level
 --------------

@@ -563,18 +563,31 @@ and the trace capture record
 (the stop, trigger and gap addresses, the word count, the next write
 address and the capture flags).
 
-A reset asserts asynchronously and is released on the domain's own clock.
-A reset request of any length is taken. It clears a reset synchronizer on
+Power-on asserts every reset asynchronously, and every reset is released on
+its domain's own clock. A reset request of any length is taken. A core,
+line-receive or transmit request clears a reset synchronizer on
 ``core_clk`` asynchronously, whose output is synchronized again and then
 stretched to 16 cycles, so a pulse shorter than one ``core_clk`` cycle still
 gives a full reset. The management unit makes every request, as a pulse of
-fixed length after the reply to the write that set it.
-The SDRAM and Ethernet requests go straight to the asynchronous input of
-the reset synchronizer of their domain, which is then in reset while the
-128 ns pulse lasts and for two cycles of its own clock after it.
-Each dual-clock FIFO enters reset on both sides when either side's reset
-asserts and restarts each side only after both resets have ended. While a
-side is in reset it shows not ready and accepts no transfer.
+fixed length after the reply to the write that set it. The Ethernet receive
+request goes straight to the asynchronous input of the reset synchronizer of
+its domain, which is then in reset while the 128 ns pulse lasts and for two
+cycles of its own clock after it. The SDRAM and management requests are
+caught the same way and pass two more stages, so their domains enter reset
+at the second edge of their own clock after the request and leave it at the
+fourth edge after its end. Both domains hold registers that only power-on
+resets, the capture record and the kept reply, and these never see the
+reset between clock edges.
+
+Each dual-clock FIFO and handshake enters reset on both sides when either
+side's reset asserts and restarts each side only after both resets have
+ended. The deskew buffers, lane bridges, raw and event FIFOs and the trace
+handshakes take the reset of their own side at once and the reset of the
+other side at the second edge of their own clock after it asserts, so the
+emptied FIFO and the reset reach the logic behind a side in the same
+cycle. A side then restarts at the fourth edge of its clock after the other
+side's reset ends at the earliest. While a side is in reset it shows not
+ready and accepts no transfer.
 
 A transmit reset stops the output edge clock, resets the right-side divider
 and every output gearbox, and restarts the edge clock before the ``tx_clk``
@@ -1319,14 +1332,14 @@ PRECHARGE ALL and AUTO REFRESH. A command in progress is never interrupted,
 so the threshold leaves room for the longest one. That is 256 words behind
 a precharge, an activate and a bus turnaround, with a precharge and tRP
 before the refresh itself, 3 tRC + 2 (``CAS_LATENCY`` + 2) + 8 cycles beside
-the words. It also leaves room for a domain reset of up to 1 us (101 cycles
-at the fast limit), the two-cycle release of the reset, and the restart up
-to the first refresh, 109 cycles in all, because the refresh timer does not
-run in reset. The threshold is therefore
+the words. It also leaves room for a domain reset request of up to 1 us
+(101 cycles at the fast limit), the four edges from its end to the release
+of the reset, and the restart up to the first refresh, 111 cycles in all,
+because the refresh timer does not run in reset. The threshold is therefore
 
-779 - (256 + 21 + 10 + 8 + 109) = 779 - 404 = 375 cycles,
+779 - (256 + 21 + 10 + 8 + 111) = 779 - 406 = 373 cycles,
 
-and refreshes come between 375 and 779 cycles apart after initialization,
+and refreshes come between 373 and 779 cycles apart after initialization,
 also across a domain reset, at least 8,214 in every 64 ms.
 
 Warm restart
@@ -1344,12 +1357,11 @@ first command after the reset needs no wait.
 
 The command, address and DQ enable registers load command inhibit, address
 zero and DQ released on the first ``sdram_clk`` edge of a reset and hold
-them while the reset lasts. A reset that asserts inside the setup window of
-that edge can still leave one cycle with a command that mixes the last
-command and inhibit, and the device contents are then not guaranteed. At
-power-on ``sdram_clk`` runs while the reset is held, so the pins carry
-inhibit from the first edge. A loss of PLL lock is part of the power-on
-reset and runs the full initialization.
+them while the reset lasts. A domain reset asserts just after a clock edge,
+so that first edge sees it whole and the pins never mix the last command
+and inhibit. At power-on ``sdram_clk`` runs while the reset is held, so the
+pins carry inhibit from the first edge. A loss of PLL lock is part of the
+power-on reset and runs the full initialization.
 
 Usable rate
 ^^^^^^^^^^^
@@ -1370,9 +1382,9 @@ Usable rate
 
 A sequential capture in 256-word commands costs 258 cycles for the first
 half of a row and 261 for the second, which opens an idle bank, so 512 words
-take 519 cycles (98.7%). A refresh adds at most 11 cycles once every 375, so
-at least 95.8% of the cycles carry a word. With every command a row miss the
-figure is 256/264 x (1 - 11/375) = 94.1%.
+take 519 cycles (98.7%). A refresh adds at most 11 cycles once every 373, so
+at least 95.7% of the cycles carry a word. With every command a row miss the
+figure is 256/264 x (1 - 11/373) = 94.1%.
 
 .. list-table:: Write rate against the requirement
    :header-rows: 1

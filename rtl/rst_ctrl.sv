@@ -164,12 +164,30 @@ module rst_ctrl (
     .rst_n (tx_rst_n)
   );
 
-  // sdram and management domains, straight from their requests
+  // sdram and management domains, from their requests
+  // Both domains hold registers that only power-on clears, the capture record
+  // and the kept reply, and these take data from registers that the domain
+  // reset clears. A request is therefore caught asynchronously and passes two
+  // more stages, so the reset asserts at an edge of the domain's own clock.
+  // Power-on still acts at once. The receive clock comes from the PHY and can
+  // stop, and its domain has no such registers, so it keeps the direct path.
+  logic sdram_caught_n;
+  logic eth_tx_caught_n;
+
+  (* async_reg = "true" *) logic [1:0] sdram_stages;
+  (* async_reg = "true" *) logic [1:0] eth_tx_stages;
+
   reset_sync sdram_reset (
     .clk   (sdram_clk),
     .arst_n(por_n & ~sdram_reset_req),
-    .rst_n (sdram_rst_n)
+    .rst_n (sdram_caught_n)
   );
+
+  always_ff @(posedge sdram_clk or negedge por_n)
+    if (!por_n) sdram_stages <= '1;
+    else        sdram_stages <= {sdram_stages[0], ~sdram_caught_n};
+
+  assign sdram_rst_n = ~sdram_stages[1];
 
   reset_sync eth_rx_reset (
     .clk   (eth_rx_clk),
@@ -180,7 +198,13 @@ module rst_ctrl (
   reset_sync eth_tx_reset (
     .clk   (eth_tx_clk),
     .arst_n(por_n & ~eth_tx_reset_req),
-    .rst_n (eth_tx_rst_n)
+    .rst_n (eth_tx_caught_n)
   );
+
+  always_ff @(posedge eth_tx_clk or negedge por_n)
+    if (!por_n) eth_tx_stages <= '1;
+    else        eth_tx_stages <= {eth_tx_stages[0], ~eth_tx_caught_n};
+
+  assign eth_tx_rst_n = ~eth_tx_stages[1];
 
 endmodule

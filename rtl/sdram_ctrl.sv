@@ -80,11 +80,12 @@ module sdram_ctrl #(
   // A due refresh waits for the command in progress, at most 256 words behind
   // a precharge, an activate and a bus turnaround, and then for its own
   // precharge. The slack allows tRC for each row operation and 8 cycles more.
-  // A domain reset of up to 1 us, its release synchronizer and the restart
-  // up to the first refresh are also taken from the interval, because the
-  // restart after such a reset refreshes at once instead of waiting.
+  // A domain reset request of up to 1 us, the four edges from its end to the
+  // release of the reset and the restart up to the first refresh are also
+  // taken from the interval, because the restart after such a reset
+  // refreshes at once instead of waiting.
   localparam int DOMAIN_RESET_NS   = 1000;
-  localparam int RESTART_CYCLES    = cycles(DOMAIN_RESET_NS) + 2 + 2 + T_RP + 1;
+  localparam int RESTART_CYCLES    = cycles(DOMAIN_RESET_NS) + 4 + 2 + T_RP + 1;
   localparam int REFRESH_SLACK     = 256 + 3 * T_RC + 2 * READ_TO_WRITE + 8 + RESTART_CYCLES;
   localparam int REFRESH_THRESHOLD = REFRESH_CYCLES - REFRESH_SLACK;
 

@@ -1,6 +1,6 @@
-// dual-clock fifo with gray pointers. a reset on either side resets both
-// sides at once, and each side restarts on its own clock only after both
-// resets have ended. neither side accepts a transfer while in reset.
+// dual-clock fifo with gray pointers. each side takes its own reset at once
+// and the other side's reset two edges after catching it, and restarts only
+// after both resets have ended. neither side accepts a transfer in reset.
 module cdc_fifo #(
   parameter int WIDTH      = 36,
   parameter int ADDR_WIDTH = 9
@@ -23,14 +23,11 @@ module cdc_fifo #(
   output logic                  rd_in_reset
 );
 
-  logic both_rst_n;
   logic wr_side_rst_n;
   logic rd_side_rst_n;
 
-  assign both_rst_n = wr_rst_n & rd_rst_n;
-
-  reset_sync wr_reset (.clk(wr_clk), .arst_n(both_rst_n), .rst_n(wr_side_rst_n));
-  reset_sync rd_reset (.clk(rd_clk), .arst_n(both_rst_n), .rst_n(rd_side_rst_n));
+  reset_join wr_reset (.clk(wr_clk), .local_rst_n(wr_rst_n), .remote_rst_n(rd_rst_n), .rst_n(wr_side_rst_n));
+  reset_join rd_reset (.clk(rd_clk), .local_rst_n(rd_rst_n), .remote_rst_n(wr_rst_n), .rst_n(rd_side_rst_n));
 
   assign wr_in_reset = ~wr_side_rst_n;
   assign rd_in_reset = ~rd_side_rst_n;

@@ -138,11 +138,16 @@ module tb_rst_ctrl;
     always @(posedge rx_rst_n[p]) rx_rise_at[p] = $realtime;
   end
 
-  // the sdram and management resets follow their requests directly. the
-  // edge count restarts when a request ends and must be two at the release.
+  // the receive reset follows its request directly. the sdram and management
+  // resets assert on the second edge of their own clock after the request. the
+  // edge count restarts when a request ends and must be two at the release of
+  // the receive reset and four at the release of the other two.
   int      direct_falls[3];
   int      direct_edges[3];
   int      direct_release_edge[3];
+  int      direct_since_request[3];
+  int      direct_assert_edge[3];
+  bit      direct_fall_on_edge[3];
   realtime direct_edge_at[3];
   realtime direct_request_at[3];
   realtime direct_fall_at[3];
@@ -151,12 +156,18 @@ module tb_rst_ctrl;
     always @(posedge direct_clk[d]) begin
       direct_edge_at[d] = $realtime;
       direct_edges[d]++;
+      direct_since_request[d]++;
     end
-    always @(posedge direct_req[d]) direct_request_at[d] = $realtime;
+    always @(posedge direct_req[d]) begin
+      direct_request_at[d]    = $realtime;
+      direct_since_request[d] = 0;
+    end
     always @(negedge direct_req[d]) direct_edges[d] = 0;
     always @(negedge direct_rst_n[d]) begin
       direct_falls[d]++;
-      direct_fall_at[d] = $realtime;
+      direct_fall_at[d]     = $realtime;
+      direct_assert_edge[d]  = direct_since_request[d];
+      direct_fall_on_edge[d] = direct_edge_at[d] == $realtime;
     end
     always @(posedge direct_rst_n[d]) begin
       direct_release_edge[d] = direct_edges[d];
@@ -294,8 +305,10 @@ module tb_rst_ctrl;
     end
   endtask
 
-  // an sdram or management reset asserted with its request and released on
-  // the second edge of its own clock after the request ends
+  // the receive reset asserted with its request and released on the second
+  // edge of its own clock after the request ends. the sdram and management
+  // resets asserted on the second edge after the request and released on the
+  // fourth edge after it ends.
   task automatic direct_request(int d, realtime length, realtime phase);
     string name;
     name = $sformatf("%s reset request of %0.1f ns", direct_name(d), length);
@@ -306,13 +319,23 @@ module tb_rst_ctrl;
     #(length);
     direct_req[d] = 1'b0;
     wait_core(10);
-    check({name, " asserts the reset at once"},
-          direct_falls[d] == 1 && direct_fall_at[d] == direct_request_at[d],
-          $sformatf("%0d falls, request at %0.3f ns, reset at %0.3f ns", direct_falls[d], direct_request_at[d],
-                    direct_fall_at[d]));
-    check({name, " releases on the second edge after it ends"},
-          direct_rst_n[d] && direct_release_edge[d] == 2,
-          $sformatf("released after %0d edges", direct_release_edge[d]));
+    if (d == 1) begin
+      check({name, " asserts the reset at once"},
+            direct_falls[d] == 1 && direct_fall_at[d] == direct_request_at[d],
+            $sformatf("%0d falls, request at %0.3f ns, reset at %0.3f ns", direct_falls[d], direct_request_at[d],
+                      direct_fall_at[d]));
+      check({name, " releases on the second edge after it ends"},
+            direct_rst_n[d] && direct_release_edge[d] == 2,
+            $sformatf("released after %0d edges", direct_release_edge[d]));
+    end else begin
+      check({name, " asserts the reset on the second edge after it"},
+            direct_falls[d] == 1 && direct_assert_edge[d] == 2 && direct_fall_on_edge[d],
+            $sformatf("%0d falls, %0d edges after the request, %0s a clock edge", direct_falls[d],
+                      direct_assert_edge[d], direct_fall_on_edge[d] ? "on" : "off"));
+      check({name, " releases on the fourth edge after it ends"},
+            direct_rst_n[d] && direct_release_edge[d] == 4,
+            $sformatf("released after %0d edges", direct_release_edge[d]));
+    end
     check({name, " leaves every other domain"},
           direct_fall_count() == 1 && core_falls == 0 && tx_falls == 0 && rx_falls.sum() == 0 &&
           seq.stop_rise == 0,
