@@ -822,6 +822,7 @@ with the event FIFO and the command and status handshakes between them.
      input  logic                      cmd_ready,
      input  logic                      wr_pop,
      output logic [31:0]               wr_data,
+     output logic                      wr_mask,          // with wr_data, every byte masked
      input  logic                      rd_valid,
      input  logic [31:0]               rd_data,
      input  logic                      sdram_ready,
@@ -843,12 +844,23 @@ OPU1, sample, state change), which frees the slot, and in the next cycle
 the record is formed from the four registers, of which only the granted
 one is not zero. The first word of a record is written two cycles after
 its grant, and grants stay four cycles apart. Lost records are counted
-per kind before a register and summed after it. ``trace_ctrl`` acknowledges a register access two cycles after taking it.
-Start, trigger and stop commands go to the store as a toggle with held
-fields, one command under way at a time, and a trigger that arrives while a
-start is waiting is held with it. The store returns a status snapshot the
-same way, one after another, so the snapshot is at most 16 ``core_clk``
-cycles old.
+per kind before a register and summed after it. ``trace_ctrl``
+acknowledges a register access two cycles after taking it. Start, trigger
+and stop commands go to the store as a toggle with held fields, one command
+under way at a time, and a trigger that arrives while a start is waiting is
+held with it. The store returns a status snapshot the same way, one after
+another, so the snapshot is at most 16 ``core_clk`` cycles old.
+
+Each side of the two handshakes is reset through a ``reset_join`` of the
+core and ``sdram_clk`` resets. The held fields of both have no reset on the
+sending side (the status fields only the power-on reset), so a reset of the
+sender never changes a field that the receiver may be taking. A core reset
+clears the command toggle at once and reaches the store's side two edges
+after it is caught, and the store synchronizes the toggle in three stages,
+so the cleared toggle is never taken as a command. A command whose toggle
+has already passed the stages can still be taken whole. A status toggle
+that the store's reset clears only makes ``trace_ctrl`` take the kept
+snapshot once more.
 
 The slip and limit triggers come from ``chan_history`` across the core.
 ``trace_ctrl`` masks each with ``TRACE_CHAN_MASK`` and registers the result
@@ -857,9 +869,12 @@ cycles after their strobe, one cycle later than sources 1 to 5.
 
 ``trace_raw`` packs two line-receive cycles of its port into a word while
 its capture enable is set and writes the word into its own raw FIFO
-(``cdc_fifo``, 512 x 32). It reports back whether it is active and whether
-its FIFO overflowed. Its packer and FIFO are reset from both the
-line-receive and the ``sdram_clk`` side.
+(``cdc_fifo``, 512 x 32). It reports back whether it is active, whether its
+FIFO overflowed and whether the read side of its FIFO is in reset. Its
+packer and FIFO are reset from both the line-receive and the ``sdram_clk``
+side. A line-receive reset clears the active and overflow flags on their own
+side, and the store sees them fall through the two stages of their
+synchronizers, which only the ``sdram_clk`` reset clears.
 
 ``trace_store`` decides when a capture runs, drains and stops, keeps the
 capture record, reads the selected source through a four-word queue and
@@ -867,7 +882,26 @@ issues write commands of up to 256 words that stop at every 256-word
 boundary. It also serves trace reads, split at the same boundaries. A
 write command is issued only when all its words are on hand, because
 ``wr_pop`` cannot be held off. The capture record (addresses, word count,
-next write address and capture flags) resets on ``sdram_cold_n`` alone.
+next write address and capture flags) resets on ``sdram_cold_n`` alone, and
+it takes data only from ``sdram_clk`` registers, whose reset asserts at a
+clock edge.
+
+The store counts the words that it owes to issued commands, and the words
+on hand in the source FIFO, the queue and the two registers in front of it.
+A reset of the source empties the FIFO under commands already issued. The
+store sees it as ``rd_in_reset`` of that FIFO, which rises in the cycle in
+which the FIFO empties, and blocks new commands for three cycles, until its
+registered counts hold only the words left. The held words are popped
+first. In raw mode the words owed beyond them are written as zero and the
+gap is marked. In event mode a 2-bit count of the words taken since the
+start gives the part of a record that the reset cut, and the owed words
+beyond the held ones and the held words of the cut record are popped with
+``wr_mask`` high. The masked words, and the words of the cut record that
+were written before the reset, are counted, and the stop address and the
+word count are taken back by that count when the drain ends. The zero test
+of the owed count and the busy flag of trace reads are registered, because
+the first gates the queue shift and the second every load of the capture
+record.
 
 SDRAM controller
 ----------------
@@ -892,6 +926,7 @@ one row, and moves one word per cycle.
      output logic        cmd_ready,
      output logic        wr_pop,         // takes wr_data in the same cycle
      input  logic [31:0] wr_data,        // head of the writer's queue
+     input  logic        wr_mask,        // with wr_data, 0 when left open
      output logic        rd_valid,       // exactly cmd_count words per read
      output logic [31:0] rd_data,
      output logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
@@ -911,8 +946,10 @@ a word on ``wr_data`` in each of them. Read words arrive in ``cmd_count``
 consecutive cycles with no back-pressure, so the reader must have room for
 them when it offers a read. On a row hit the first READ or WRITE leaves the
 core four cycles after the command is taken, and ``wr_pop`` is high one
-cycle before each WRITE leaves. ``rd_valid`` is high
-``CAS_LATENCY + READ_EXTRA + 1`` cycles after the READ leaves the core.
+cycle before each WRITE leaves. A word popped with ``wr_mask`` high leaves
+with all four ``sdram_dqm`` bits high, so the device keeps the word it held.
+``rd_valid`` is high ``CAS_LATENCY + READ_EXTRA + 1`` cycles after the READ
+leaves the core.
 
 In reset ``ready``, ``cmd_ready``, ``wr_pop`` and ``rd_valid`` are low,
 read words still in flight are dropped and a command in progress ends where

@@ -512,10 +512,14 @@ Reset domains
        both sides, and counters, configuration and the trace registers
        return to reset values. The register bus gives no acknowledge, and a
        register access waiting in the bridge stays on ``reg_valid`` and is
-       taken in the first ``core_clk`` cycle after the reset. A running capture stops as if by a stop command, the trace
-       commands waiting to cross are discarded and the event FIFO resets on
-       both sides. The stopped capture can still be read, and a read of
-       ``TRACE_STATUS`` brings its addresses back into the shadow.
+       taken in the first ``core_clk`` cycle after the reset. A running
+       capture stops as if by a stop command, the trace commands waiting to
+       cross are discarded and the event FIFO resets on both sides. A
+       command already on its way to the store is either carried out whole
+       or discarded. In event mode the stop address and word count end with
+       the last whole record written (section "Stop"). The stopped capture
+       can still be read, and a read of ``TRACE_STATUS`` brings its
+       addresses back into the shadow.
    * - ``rx_clk[p]``
      - power-on, line-receive reset request of port ``p``, clock monitor
      - the port's lanes lose lock and its deskew buffers reset on both
@@ -1160,18 +1164,33 @@ count and dropped otherwise. The capture is then stopped, and
 event mode a post-trigger count that is not a multiple of four ends inside
 a record.
 
+A core reset also empties the event FIFO, under write commands that the
+store may already have issued. In event mode the words that the reset
+emptied are neither written nor counted. Their places in those commands are
+written with every byte masked, so the SDRAM keeps what it held there. A
+record that the reset cut, with some of its words taken by the store and
+the rest emptied, is not written either. ``TRACE_STOP_ADDR`` is then one past
+the last whole record written and ``TRACE_WRITTEN`` counts the words up to
+it, so every word below ``TRACE_STOP_ADDR`` belongs to a record of the
+capture. If the first words of the cut record were already written when the
+reset came, up to three of them are left at and above ``TRACE_STOP_ADDR``.
+A trigger whose first post-trigger words the reset emptied keeps its
+``TRACE_TRIG_ADDR``, which can then lie above ``TRACE_STOP_ADDR``. A raw
+capture is not affected, because a core reset does not empty a raw FIFO.
+
 Raw capture gaps
 ~~~~~~~~~~~~~~~~
 
 A line-receive reset of the captured port empties its raw FIFO and packer,
 for example when the port has lost its clock for more than 110 us. The
 capture resumes with the first line-receive cycle after the reset. The store
-sees the port's source go idle while the capture runs and sets
-``TRACE_STATUS`` bit 7, and ``TRACE_GAP_ADDR`` keeps the address of the
-first gap of the capture. Every word before ``TRACE_GAP_ADDR`` was captured
+sees the read side of the port's raw FIFO enter reset while the capture runs
+or drains and sets ``TRACE_STATUS`` bit 7, and ``TRACE_GAP_ADDR`` keeps the
+address of the first gap of the capture. The two are set in the same cycle,
+so every status snapshot with bit 7 set carries the gap address. Every word before ``TRACE_GAP_ADDR`` was captured
 without a break. From ``TRACE_GAP_ADDR`` on, the words of a command that the
-reset emptied are written as zero, and then the capture continues with the
-data after the reset. Later gaps of the same capture are not located.
+reset emptied are written as zero, and then a running capture continues with
+the data after the reset. Later gaps of the same capture are not located.
 
 Trace reads
 ~~~~~~~~~~~

@@ -525,6 +525,7 @@ module otn_core
   logic        sdram_cmd_ready;
   logic        sdram_wr_pop;
   logic [31:0] sdram_wr_data;
+  logic        sdram_wr_mask;
   logic        sdram_rd_valid;
   logic [31:0] sdram_rd_data;
 
@@ -540,6 +541,7 @@ module otn_core
     .cmd_ready   (sdram_cmd_ready),
     .wr_pop      (sdram_wr_pop),
     .wr_data     (sdram_wr_data),
+    .wr_mask     (sdram_wr_mask),
     .rd_valid    (sdram_rd_valid),
     .rd_data     (sdram_rd_data),
     .sdram_cke   (sdram_cke),
@@ -636,6 +638,7 @@ module otn_core
     .cmd_ready       (sdram_cmd_ready),
     .wr_pop          (sdram_wr_pop),
     .wr_data         (sdram_wr_data),
+    .wr_mask         (sdram_wr_mask),
     .rd_valid        (sdram_rd_valid),
     .rd_data         (sdram_rd_data),
     .sdram_ready     (sdram_ready),

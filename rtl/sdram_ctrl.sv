@@ -19,6 +19,8 @@ module sdram_ctrl #(
   output logic        cmd_ready,
   output logic        wr_pop,
   input  logic [31:0] wr_data,
+  // every byte of the popped word masked, so the device keeps the old word
+  input  logic        wr_mask = 1'b0,
   output logic        rd_valid,
   output logic [31:0] rd_data,
   output logic        sdram_cke,
@@ -408,6 +410,7 @@ module sdram_ctrl #(
     end else begin
       sdram_cke <= 1'b1;
       sdram_dqm <= {4{~ready}};
+      if (issue_write && wr_mask) sdram_dqm <= '1;
       if (issue_write) sdram_dq_out <= wr_data;
     end
 

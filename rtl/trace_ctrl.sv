@@ -229,13 +229,6 @@ module trace_ctrl (
       pending_port    <= '0;
       pending_post    <= '0;
       command_request <= 1'b0;
-      command_start   <= 1'b0;
-      command_trigger <= 1'b0;
-      command_stop    <= 1'b0;
-      command_source  <= '0;
-      command_raw     <= 1'b0;
-      command_port    <= '0;
-      command_post    <= '0;
     end else begin
       if (write_start) begin
         armed <= 1'b1;
@@ -246,16 +239,8 @@ module trace_ctrl (
       if (write_stop)
         armed <= 1'b0;
 
-      if (send) begin
+      if (send)
         command_request <= ~command_request;
-        command_start   <= pending_start;
-        command_trigger <= pending_trigger;
-        command_stop    <= pending_stop;
-        command_source  <= pending_source;
-        command_raw     <= pending_raw;
-        command_port    <= pending_port;
-        command_post    <= pending_post;
-      end
 
       pending_start   <= pending_start && !send || write_start;
       pending_trigger <= pending_trigger && !send && !write_start || take_trigger;
@@ -267,6 +252,19 @@ module trace_ctrl (
         pending_port <= cfg_port;
         pending_post <= cfg_post;
       end
+    end
+
+  // The held fields have no reset. A reset that met a command under way
+  // would otherwise change them while the store may be taking them.
+  always_ff @(posedge clk)
+    if (send) begin
+      command_start   <= pending_start;
+      command_trigger <= pending_trigger;
+      command_stop    <= pending_stop;
+      command_source  <= pending_source;
+      command_raw     <= pending_raw;
+      command_port    <= pending_port;
+      command_post    <= pending_post;
     end
 
   // status crossing

@@ -11,16 +11,15 @@ module trace_raw (
   output logic [31:0] rd_data,
   output logic        rd_valid,
   output logic [9:0]  rd_fill,
+  output logic        rd_in_reset,
   output logic        active,
   output logic        overflow
 );
 
   // line-receive side resets with either domain, like the fifo it feeds
   logic rx_side_rst_n;
-  logic sdram_side_rst_n;
 
-  reset_sync rx_reset    (.clk(rx_clk),    .arst_n(rx_rst_n & sdram_rst_n), .rst_n(rx_side_rst_n));
-  reset_sync sdram_reset (.clk(sdram_clk), .arst_n(rx_rst_n & sdram_rst_n), .rst_n(sdram_side_rst_n));
+  reset_join rx_reset (.clk(rx_clk), .local_rst_n(rx_rst_n), .remote_rst_n(sdram_rst_n), .rst_n(rx_side_rst_n));
 
   logic capture_rx;
 
@@ -73,7 +72,6 @@ module trace_raw (
   logic [9:0] unused_wr_fill;
   logic       unused_wr_in_reset;
   logic       unused_rd_avail;
-  logic       unused_rd_in_reset;
 
   cdc_fifo #(.WIDTH(32), .ADDR_WIDTH(9)) fifo (
     .wr_clk     (rx_clk),
@@ -90,11 +88,13 @@ module trace_raw (
     .rd_valid   (rd_valid),
     .rd_avail   (unused_rd_avail),
     .rd_fill    (rd_fill),
-    .rd_in_reset(unused_rd_in_reset)
+    .rd_in_reset(rd_in_reset)
   );
 
   // state back to the store
-  sync_bit active_sync   (.clk(sdram_clk), .rst_n(sdram_side_rst_n), .d(rx_active),   .q(active));
-  sync_bit overflow_sync (.clk(sdram_clk), .rst_n(sdram_side_rst_n), .d(rx_overflow), .q(overflow));
+  // a line-receive reset clears the flags on their own side, and the store
+  // sees them fall only through both stages
+  sync_bit active_sync   (.clk(sdram_clk), .rst_n(sdram_rst_n), .d(rx_active),   .q(active));
+  sync_bit overflow_sync (.clk(sdram_clk), .rst_n(sdram_rst_n), .d(rx_overflow), .q(overflow));
 
 endmodule

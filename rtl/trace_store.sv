@@ -34,6 +34,7 @@ module trace_store #(
   input  logic [31:0] event_rd_data,
   input  logic        event_rd_valid,
   input  logic [9:0]  event_rd_fill,
+  input  logic        event_in_reset,
 
   // raw words per port
   output logic [3:0]       raw_capture,
@@ -43,6 +44,7 @@ module trace_store #(
   input  logic [3:0][31:0] raw_rd_data,
   input  logic [3:0]       raw_rd_valid,
   input  logic [3:0][9:0]  raw_rd_fill,
+  input  logic [3:0]       raw_in_reset,
 
   // sdram controller
   output logic        cmd_valid,
@@ -52,6 +54,7 @@ module trace_store #(
   input  logic        cmd_ready,
   input  logic        wr_pop,
   output logic [31:0] wr_data,
+  output logic        wr_mask,
   input  logic        rd_valid,
   input  logic [31:0] rd_data,
   input  logic        sdram_ready,
@@ -90,7 +93,10 @@ module trace_store #(
   logic link_up;
   logic event_active_seen;
 
-  sync_bit request_sync (.clk(clk), .rst_n(link_rst_n), .d(command_request), .q(request_seen));
+  // A core reset clears the request toggle and reaches link_rst_n through two
+  // stages after it is caught. The third stage here keeps the cleared toggle
+  // from being taken as a command before link_rst_n has cleared the ack.
+  sync_bit #(.STAGES(3)) request_sync (.clk(clk), .rst_n(link_rst_n), .d(command_request), .q(request_seen));
   reset_sync link_watch (.clk(clk), .arst_n(link_rst_n), .rst_n(link_up));
   sync_bit event_sync   (.clk(clk), .rst_n(link_rst_n), .d(event_active),    .q(event_active_seen));
 
@@ -126,6 +132,10 @@ module trace_store #(
   logic [23:0]  gap_base;
   logic [11:0]  gap_back;
   logic [23:0]  gap_addr;
+  logic         source_reset;
+  logic         event_cut;
+  logic [1:0]   record_word;
+  logic [10:0]  rewind;
 
   // datapath
   logic        source_active;
@@ -134,6 +144,8 @@ module trace_store #(
   logic [31:0] source_data;
   logic        source_rd_en;
   logic [10:0] owed;
+  logic [10:0] owed_next;
+  logic        owed_zero;
   logic [10:0] on_hand;
   logic [10:0] unclaimed;
 
@@ -242,6 +254,12 @@ module trace_store #(
         write_addr <= (write_addr + 24'(issue_count)) & ADDR_MASK;
         written    <= written_sum[32] ? 32'hFFFF_FFFF : written_sum[31:0];
       end
+
+      // words of an event capture that a core reset took back
+      if (state == DRAIN && drained) begin
+        write_addr <= (write_addr - 24'(rewind)) & ADDR_MASK;
+        written    <= written - 32'(rewind);
+      end
       if (settle[0] && write_addr == '0 && state != STOPPED && written != '0)
         wrapped <= 1'b1;
 
@@ -255,20 +273,21 @@ module trace_store #(
         overflowed <= 1'b1;
 
       // gap in a raw capture
-      // the port's active flag drops at once when its line reset asserts. the
-      // words before the gap are those already committed to commands and the
-      // ones held here, so the gap starts after them
+      // the words before the gap are those already committed to commands and
+      // the ones held here, so the gap starts after them. the flag is set
+      // with the address, so no status snapshot shows one without the other
       gap_found <= 1'b0;
       if (state == RUN && raw_mode && raw_active[port])
         raw_seen <= 1'b1;
-      if (state == RUN && raw_mode && raw_seen && !raw_active[port] && !gap && !take_start) begin
-        gap       <= 1'b1;
+      if (source_lost && raw_mode && raw_seen && !gap && !gap_found) begin
         gap_found <= 1'b1;
         gap_base  <= write_addr;
         gap_back  <= 12'(owed) - 12'(skid_count) - 12'(source_valid);
       end
-      if (gap_found)
+      if (gap_found) begin
+        gap       <= 1'b1;
         gap_addr <= (gap_base - {{12{gap_back[11]}}, gap_back}) & ADDR_MASK;
+      end
     end
 
   // sources
@@ -315,41 +334,72 @@ module trace_store #(
   logic [2:0]            skid_after_pop;
 
   assign source_rd_en   = skid_count + 3'(source_fresh) + 3'(source_valid) < 3'(SKID);
-  assign discard_pop    = state == DRAIN && dropping && owed == '0 && skid_count != '0;
+  assign discard_pop    = state == DRAIN && dropping && owed_zero && skid_count != '0;
   assign skid_pop       = (wr_pop && !zero_fill || discard_pop) && skid_count != '0;
   assign skid_after_pop = skid_count - 3'(skid_pop);
   assign wr_data        = skid_count != '0 && !zero_fill ? skid[0] : '0;
 
-  // A source reset empties the FIFO under commands already issued. The words
-  // held here go first, then the words owed beyond them are written as zero,
-  // so the data after the reset lands behind the emptied commands. The counts
-  // are taken in the cycle after the loss, when no command can issue, and
-  // owed less held does not change with a pop of a held word.
-  logic        active_before;
+  // A source reset empties the FIFO under commands already issued. The held
+  // words go first, then the words owed beyond them, written as zero in raw
+  // mode so that the data after the reset lands behind the emptied commands.
+  // In event mode the capture ends, and those words and the held words of
+  // the record that the reset cut are masked. The stop address and word
+  // count are then taken back by the masked words and by the words of that
+  // record already written. The counts are taken in the cycle after the
+  // loss, when no command can issue, and owed less held does not change with
+  // a pop of a held word.
+  logic        reset_before;
   logic        lost_seen;
   logic [10:0] held_now;
   logic        pop_held;
   logic        pop_empty;
+  logic [1:0]  cut_written;
 
-  // the flag also falls at the end of every capture, but only after the
-  // capture enable has been low for several cycles
-  assign source_lost = raw_mode && raw_capture[port] && active_before && !raw_active[port];
-  assign zero_fill   = before_left == '0 && zeros_left != '0;
-  assign held_now    = 11'(skid_count) + 11'(source_valid);
-  assign pop_held    = wr_pop && skid_count != '0;
-  assign pop_empty   = wr_pop && skid_count == '0 && owed != '0;
+  // the fifo read side resets at an edge of this clock, so its words and
+  // fill are gone in the first cycle of source_reset, and in the cycle after
+  // it no word lands in the queue
+  assign source_reset = raw_mode ? raw_in_reset[port] : event_in_reset;
+  assign source_lost  = state != STOPPED && source_reset && !reset_before;
+  assign zero_fill    = before_left == '0 && zeros_left != '0;
+  assign held_now     = 11'(skid_count);
+  assign pop_held     = wr_pop && skid_count != '0;
+  assign pop_empty    = wr_pop && skid_count == '0 && !owed_zero;
+  assign wr_mask      = !raw_mode && (skid_count == '0 || event_cut && skid_count <= {1'b0, record_word});
+  assign cut_written  = lost_seen && !raw_mode && skid_count < {1'b0, record_word} ? record_word - skid_count[1:0] : '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      active_before <= 1'b0;
-      lost_seen     <= 1'b0;
-      before_left   <= '0;
-      zeros_left    <= '0;
+      event_cut   <= 1'b0;
+      record_word <= '0;
+      rewind      <= '0;
     end else begin
-      active_before <= raw_mode && raw_active[port];
-      lost_seen     <= source_lost;
+      if (take_start)
+        event_cut <= 1'b0;
+      else if (source_lost && !raw_mode)
+        event_cut <= 1'b1;
+
+      if (take_start)
+        record_word <= '0;
+      else if (source_valid)
+        record_word <= record_word + 2'd1;
+
+      if (take_start)
+        rewind <= '0;
+      else
+        rewind <= rewind + 11'(wr_pop && wr_mask) + 11'(cut_written);
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      reset_before <= 1'b1;
+      lost_seen    <= 1'b0;
+      before_left  <= '0;
+      zeros_left   <= '0;
+    end else begin
+      reset_before <= source_reset;
+      lost_seen    <= source_lost;
       if (lost_seen) begin
-        before_left <= 3'(skid_count) + 3'(source_valid) - 3'(pop_held);
+        before_left <= skid_count - 3'(pop_held);
         zeros_left  <= owed > held_now ? owed - held_now - 11'(pop_empty) : '0;
       end else if (wr_pop) begin
         if (before_left != '0)     before_left <= before_left - 3'd1;
@@ -375,9 +425,17 @@ module trace_store #(
   // source reset can take words already claimed
   assign on_hand = 11'(source_fill) + 11'(source_fresh) + 11'(source_valid) + 11'(skid_count);
 
+  // the zero test is registered, because it gates the shift of the queue
+  assign owed_next = owed + (issue_write ? 11'(issue_count) : 11'd0) - 11'(wr_pop && !owed_zero);
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) owed <= '0;
-    else owed <= owed + (issue_write ? 11'(issue_count) : 11'd0) - 11'(wr_pop && owed != '0);
+    if (!rst_n) begin
+      owed      <= '0;
+      owed_zero <= 1'b1;
+    end else begin
+      owed      <= owed_next;
+      owed_zero <= owed_next == '0;
+    end
 
   // a snapshot of both counts first, then the difference
   logic [10:0] on_hand_held;
@@ -394,7 +452,7 @@ module trace_store #(
       unclaimed    <= on_hand_held > owed_held ? on_hand_held - owed_held : '0;
     end
 
-  assign drained = quiet_count == 4'(QUIET) && !source_active && unclaimed == '0 && owed == '0 &&
+  assign drained = quiet_count == 4'(QUIET) && !source_active && unclaimed == '0 && owed_zero &&
                    skid_count == '0 && !cmd_valid && settle == '0 && !issue_ready;
 
   // write commands
@@ -441,7 +499,6 @@ module trace_store #(
   logic        read_settled;
   logic        issue_read;
 
-  assign read_busy  = read_left != '0 || read_expected != '0;
   assign read_take  = trace_rd_valid && !trace_rd_ack && !read_busy;
   assign read_room  = 9'(CHUNK) - {1'b0, read_addr[7:0]};
   assign issue_read = !cmd_valid && read_left != '0 && read_settled;
@@ -459,6 +516,14 @@ module trace_store #(
       read_count   <= read_left < read_room ? read_left : read_room;
       read_settled <= !(read_take && !read_refused) && !issue_read;
     end
+
+  // busy is registered, because it gates a start and so every load of the
+  // capture record. no word of a read is still to come once none is
+  // expected, so the expected count alone decides it
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) read_busy <= 1'b0;
+    else        read_busy <= read_take && !read_refused ||
+                             read_expected != '0 && !(rd_valid && read_expected == 9'd1);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -514,17 +579,25 @@ module trace_store #(
 
   sync_bit status_sync (.clk(clk), .rst_n(link_rst_n), .d(status_ack), .q(ack_seen));
 
+  // the held fields keep their value through a link reset, so the core side
+  // never takes a snapshot that the reset is clearing
+  logic status_send;
+
+  assign status_send = ack_seen == status_toggle;
+
   always_ff @(posedge clk or negedge link_rst_n)
-    if (!link_rst_n) begin
-      status_toggle    <= 1'b0;
+    if (!link_rst_n)      status_toggle <= 1'b0;
+    else if (status_send) status_toggle <= ~status_toggle;
+
+  always_ff @(posedge clk or negedge cold_n)
+    if (!cold_n) begin
       status_flags     <= '0;
       status_source    <= '0;
       status_stop_addr <= '0;
       status_trig_addr <= '0;
       status_written   <= '0;
       status_gap_addr  <= '0;
-    end else if (ack_seen == status_toggle) begin
-      status_toggle    <= ~status_toggle;
+    end else if (status_send) begin
       status_flags     <= {gap, overflowed, sdram_ready, wrapped, started && state == STOPPED,
                            triggered, state != STOPPED};
       status_source    <= trigger_source;

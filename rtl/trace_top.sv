@@ -42,6 +42,7 @@ module trace_top #(
   input  logic                        cmd_ready,
   input  logic                        wr_pop,
   output logic [31:0]                 wr_data,
+  output logic                        wr_mask,
   input  logic                        rd_valid,
   input  logic [31:0]                 rd_data,
   input  logic                        sdram_ready,
@@ -59,8 +60,8 @@ module trace_top #(
   logic core_link_rst_n;
   logic sdram_link_rst_n;
 
-  reset_sync core_link  (.clk(core_clk),  .arst_n(core_rst_n & sdram_rst_n), .rst_n(core_link_rst_n));
-  reset_sync sdram_link (.clk(sdram_clk), .arst_n(core_rst_n & sdram_rst_n), .rst_n(sdram_link_rst_n));
+  reset_join core_link  (.clk(core_clk),  .local_rst_n(core_rst_n),  .remote_rst_n(sdram_rst_n), .rst_n(core_link_rst_n));
+  reset_join sdram_link (.clk(sdram_clk), .local_rst_n(sdram_rst_n), .remote_rst_n(core_rst_n),  .rst_n(sdram_link_rst_n));
 
   logic        command_request;
   logic        command_ack;
@@ -142,7 +143,7 @@ module trace_top #(
   logic unused_event_wr_ready;
   logic unused_event_wr_in_reset;
   logic unused_event_rd_avail;
-  logic unused_event_rd_in_reset;
+  logic event_rd_in_reset;
 
   cdc_fifo #(.WIDTH(32), .ADDR_WIDTH(9)) event_fifo (
     .wr_clk     (core_clk),
@@ -159,7 +160,7 @@ module trace_top #(
     .rd_valid   (event_rd_valid),
     .rd_avail   (unused_event_rd_avail),
     .rd_fill    (event_rd_fill),
-    .rd_in_reset(unused_event_rd_in_reset)
+    .rd_in_reset(event_rd_in_reset)
   );
 
   // raw words of each port to sdram_clk
@@ -170,6 +171,7 @@ module trace_top #(
   logic [3:0][31:0] raw_rd_data;
   logic [3:0]       raw_rd_valid;
   logic [3:0][9:0]  raw_rd_fill;
+  logic [3:0]       raw_rd_in_reset;
 
   for (genvar p = 0; p < 4; p++) begin : g_raw
     trace_raw raw (
@@ -184,6 +186,7 @@ module trace_top #(
       .rd_data     (raw_rd_data[p]),
       .rd_valid    (raw_rd_valid[p]),
       .rd_fill     (raw_rd_fill[p]),
+      .rd_in_reset (raw_rd_in_reset[p]),
       .active      (raw_active[p]),
       .overflow    (raw_overflow[p])
     );
@@ -217,6 +220,7 @@ module trace_top #(
     .event_rd_data    (event_rd_data),
     .event_rd_valid   (event_rd_valid),
     .event_rd_fill    (event_rd_fill),
+    .event_in_reset   (event_rd_in_reset),
     .raw_capture      (raw_capture),
     .raw_active       (raw_active),
     .raw_overflow     (raw_overflow),
@@ -224,6 +228,7 @@ module trace_top #(
     .raw_rd_data      (raw_rd_data),
     .raw_rd_valid     (raw_rd_valid),
     .raw_rd_fill      (raw_rd_fill),
+    .raw_in_reset     (raw_rd_in_reset),
     .cmd_valid        (cmd_valid),
     .cmd_write        (cmd_write),
     .cmd_addr         (cmd_addr),
@@ -231,6 +236,7 @@ module trace_top #(
     .cmd_ready        (cmd_ready),
     .wr_pop           (wr_pop),
     .wr_data          (wr_data),
+    .wr_mask          (wr_mask),
     .rd_valid         (rd_valid),
     .rd_data          (rd_data),
     .sdram_ready      (sdram_ready),

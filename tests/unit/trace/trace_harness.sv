@@ -57,6 +57,7 @@ module trace_harness (
   logic [8:0]  cmd_count;
   logic        wr_pop, rd_valid;
   logic [31:0] wr_data, rd_data;
+  logic        wr_mask;
 
   trace_top trace (
     .core_clk, .core_rst_n,
@@ -69,7 +70,7 @@ module trace_harness (
     .rx_clk, .rx_en, .rx_rst_n, .rx_raw,
     .sdram_clk, .sdram_rst_n, .sdram_cold_n,
     .cmd_valid, .cmd_write, .cmd_addr, .cmd_count, .cmd_ready,
-    .wr_pop, .wr_data, .rd_valid, .rd_data, .sdram_ready,
+    .wr_pop, .wr_data, .wr_mask, .rd_valid, .rd_data, .sdram_ready,
     .trace_rd_valid, .trace_rd_addr, .trace_rd_count, .trace_rd_ack, .trace_rd_busy,
     .trace_data_valid, .trace_data
   );
@@ -77,7 +78,7 @@ module trace_harness (
   sdram_ctrl sdram (
     .clk (sdram_clk), .rst_n (sdram_rst_n), .cold_n (sdram_cold_n), .ready (sdram_ready),
     .cmd_valid, .cmd_write, .cmd_addr, .cmd_count, .cmd_ready,
-    .wr_pop, .wr_data, .rd_valid, .rd_data,
+    .wr_pop, .wr_data, .wr_mask, .rd_valid, .rd_data,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
   );

@@ -56,6 +56,7 @@ module trace_tb;
   logic        cmd_ready = 1'b0;
   logic        wr_pop = 1'b0;
   logic [31:0] wr_data;
+  logic        wr_mask;
   logic        rd_valid = 1'b0;
   logic [31:0] rd_data = '0;
   logic        sdram_ready = 1'b0;
