@@ -109,10 +109,10 @@ SCLK_CENTERED mode on every data input matches the clock insertion delay.
 IDDRX1F gives two bits per 200 MHz cycle. Q0 holds the bit taken on the
 rising edge, which is the earlier one. A four-bit register in ``fpga_top``
 shifts in one pair per cycle and forms a sliding window, bit 3 earliest, and
-``lane_rx`` takes the window on the cycles in which ``line_phase[p]`` is high.
-The line-receive domain is therefore 100 MHz in the silicon view but is
-timed at 200 MHz in the prototype, because its registers run on the
-undivided clock with a half-rate enable.
+``lane_rx`` takes the window at every rising edge at which ``line_phase[p]``
+falls, so it sees each pair once. The line-receive domain is therefore
+100 MHz in the silicon view but is timed at 200 MHz in the prototype,
+because its registers run on the undivided clock with a half-rate enable.
 
 SDRAM and RGMII I/O
 -------------------
@@ -368,11 +368,16 @@ From                 To                   Bound Crossings
        ``reset_sync``
    * - ``eth_tx_clk`` to ``sdram_clk``, ``eth_rx_clk`` and itself
      - SDRAM, Ethernet receive and management reset requests
-     - ``reset_sync`` of the domain, asynchronous assert
+     - ``reset_sync`` of the domain, asynchronous assert. The SDRAM and
+       management resets then pass two more stages, so they assert at an
+       edge of their own clock
    * - either side of a FIFO or handshake to the other, except the
        register bridge
      - side resets
-     - AND of both resets into a ``reset_sync`` on each side
+     - ``reset_join`` on each side, the other side's reset caught by a
+       ``reset_sync`` and passed through two stages. The receive buffer and
+       the trace-read crossing take the AND of both resets into a
+       ``reset_sync`` on each side
 
 Every signal that crosses leaves its domain from a register. The one
 exception is the management reset that gates ``trace_rd_valid``, which acts

@@ -22,8 +22,8 @@ selects their FPGA view. Nothing else in the RTL depends on the view.
      - model of a two-clock SRAM macro
      - inferred block RAM (DP16KD)
    * - ``clk_div2``
-     - divided clock, enable tied high
-     - input clock passed through with a half-rate enable
+     - divided clock, which is also the phase output, enable tied high
+     - input clock passed through, half-rate phase as the enable
    * - ``clk_gate``
      - latch-based clock gate
      - clock passed through, enable carried by the registers
@@ -31,23 +31,44 @@ selects their FPGA view. Nothing else in the RTL depends on the view.
 Clocking and the line-receive enable
 ------------------------------------
 
-In the FPGA view each port's line-receive logic runs on the 200 MHz
-forwarded clock ``line_clk[p]`` and acts only on cycles where
-``line_phase[p]`` is high. ``line_nibble[p][l]`` is a sliding window of the
-last four bits received, so the four bits sampled on consecutive enabled
+``clk_div2`` toggles one phase register on every rising edge of
+``line_clk[p]``, and ``otn_core`` drives ``line_phase[p]`` from it in both
+views. In the FPGA view each port's line-receive logic runs on the 200 MHz
+forwarded clock and acts only on cycles where the phase is high, so it takes
+``line_nibble[p]`` at the edges at which ``line_phase[p]`` falls. In the
+silicon view the phase register is the divided clock, the enable is tied
+high, and the logic takes the nibble at the edges at which ``line_phase[p]``
+rises. ``line_nibble[p][l]`` of the FPGA top level is a sliding window of
+the last four bits received, so the four bits taken on consecutive enabled
 cycles are consecutive. Bit 3 is the earliest.
 
 Shared primitives
 -----------------
 
-``sync_bit``, ``reset_sync`` and ``cdc_fifo`` are in ``rtl/prims``.
-``cdc_fifo`` has registered read data one cycle after ``rd_en``. A reset on
-either side resets both, and neither side accepts a transfer while in reset.
-Each side converts the other's Gray pointer in two register stages after
-the two synchronizer stages, so it sees that pointer four cycles late. The
-write fill and ready are registered as well, so ready drops two words short
-of full. Both delays only make the write side see more words and the read
-side fewer.
+``sync_bit``, ``reset_sync``, ``reset_join`` and ``cdc_fifo`` are in
+``rtl/prims``.
+
+``reset_join`` makes the reset of one side of a crossing from that side's
+own reset and the other side's reset. The own reset asserts the output at
+once. The other reset is caught by a ``reset_sync``, which keeps it while
+the local clock is stopped, and passes two more stages, so it asserts the
+output at the second local edge after it asserts. No local register
+therefore sees it between edges, and a register that it does not clear
+never takes a value that it is clearing. The output is released at the
+second local edge after the own reset ends and at the fourth after the
+other reset ends, whichever is later.
+
+``cdc_fifo`` has registered read data one cycle after ``rd_en``. Each side
+is reset through a ``reset_join``, so a reset on either side resets both,
+each side restarts only after both resets have ended, and neither side
+accepts a transfer while in reset. Each side converts the other's Gray
+pointer in two register stages after the two synchronizer stages, so it
+sees that pointer four cycles late. A reset of the other side therefore
+reaches a side before the cleared pointer does, and ``rd_in_reset`` rises
+in the same cycle in which ``rd_fill`` and ``rd_valid`` fall. The write fill
+and ready are registered as well, so ready drops two words short of full.
+Both delays only make the write side see more words and the read side
+fewer.
 
 Core top level
 --------------
@@ -60,7 +81,7 @@ Core top level
      input  logic                   por_n,          // async, power-on and pll lock
      input  logic [3:0]             line_clk,       // forwarded line clocks
      input  logic [3:0][3:0][3:0]   line_nibble,    // [port][lane][bit]
-     output logic [3:0]             line_phase,     // divider enable per port
+     output logic [3:0]             line_phase,     // divider phase per port
      input  logic                   core_clk,       // 50 MHz
      input  logic                   tx_clk,         // 100 MHz
      output logic [16:0][3:0]       tx_nibble,      // lane 16 is the forwarded clock
@@ -87,10 +108,10 @@ Core top level
      output otn_pkg::jc_event_t [15:0] opu_event
    );
 
-Every output is a register on its own clock, except ``line_phase``, which
-is the divider enable. ``PHY_RESET_CYCLES`` sets the length of the PHY
-reset, and ``TRACE_ADDR_WIDTH`` the trace buffer of ``2^TRACE_ADDR_WIDTH``
-words (8 to 24). Only simulation changes either. Inside the core the
+Every output is a register on its own clock. ``line_phase[p]`` is the
+divider's phase register on ``line_clk[p]``. ``PHY_RESET_CYCLES`` sets the
+length of the PHY reset, and ``TRACE_ADDR_WIDTH`` the trace buffer of
+``2^TRACE_ADDR_WIDTH`` words (8 to 24). Only simulation changes either. Inside the core the
 management unit's register bridge drives the register bus. Address bits
 11:10 equal to 01 route a request to ``trace_top``, addresses 0x320 to
 0x3FF go to ``chan_history``, and every other address goes to
@@ -801,6 +822,7 @@ with the event FIFO and the command and status handshakes between them.
      input  logic                      cmd_ready,
      input  logic                      wr_pop,
      output logic [31:0]               wr_data,
+     output logic                      wr_mask,          // with wr_data, every byte masked
      input  logic                      rd_valid,
      input  logic [31:0]               rd_data,
      input  logic                      sdram_ready,
@@ -822,12 +844,23 @@ OPU1, sample, state change), which frees the slot, and in the next cycle
 the record is formed from the four registers, of which only the granted
 one is not zero. The first word of a record is written two cycles after
 its grant, and grants stay four cycles apart. Lost records are counted
-per kind before a register and summed after it. ``trace_ctrl`` acknowledges a register access two cycles after taking it.
-Start, trigger and stop commands go to the store as a toggle with held
-fields, one command under way at a time, and a trigger that arrives while a
-start is waiting is held with it. The store returns a status snapshot the
-same way, one after another, so the snapshot is at most 16 ``core_clk``
-cycles old.
+per kind before a register and summed after it. ``trace_ctrl``
+acknowledges a register access two cycles after taking it. Start, trigger
+and stop commands go to the store as a toggle with held fields, one command
+under way at a time, and a trigger that arrives while a start is waiting is
+held with it. The store returns a status snapshot the same way, one after
+another, so the snapshot is at most 16 ``core_clk`` cycles old.
+
+Each side of the two handshakes is reset through a ``reset_join`` of the
+core and ``sdram_clk`` resets. The held fields of both have no reset on the
+sending side (the status fields only the power-on reset), so a reset of the
+sender never changes a field that the receiver may be taking. A core reset
+clears the command toggle at once and reaches the store's side two edges
+after it is caught, and the store synchronizes the toggle in three stages,
+so the cleared toggle is never taken as a command. A command whose toggle
+has already passed the stages can still be taken whole. A status toggle
+that the store's reset clears only makes ``trace_ctrl`` take the kept
+snapshot once more.
 
 The slip and limit triggers come from ``chan_history`` across the core.
 ``trace_ctrl`` masks each with ``TRACE_CHAN_MASK`` and registers the result
@@ -836,9 +869,12 @@ cycles after their strobe, one cycle later than sources 1 to 5.
 
 ``trace_raw`` packs two line-receive cycles of its port into a word while
 its capture enable is set and writes the word into its own raw FIFO
-(``cdc_fifo``, 512 x 32). It reports back whether it is active and whether
-its FIFO overflowed. Its packer and FIFO are reset from both the
-line-receive and the ``sdram_clk`` side.
+(``cdc_fifo``, 512 x 32). It reports back whether it is active, whether its
+FIFO overflowed and whether the read side of its FIFO is in reset. Its
+packer and FIFO are reset from both the line-receive and the ``sdram_clk``
+side. A line-receive reset clears the active and overflow flags on their own
+side, and the store sees them fall through the two stages of their
+synchronizers, which only the ``sdram_clk`` reset clears.
 
 ``trace_store`` decides when a capture runs, drains and stops, keeps the
 capture record, reads the selected source through a four-word queue and
@@ -846,7 +882,26 @@ issues write commands of up to 256 words that stop at every 256-word
 boundary. It also serves trace reads, split at the same boundaries. A
 write command is issued only when all its words are on hand, because
 ``wr_pop`` cannot be held off. The capture record (addresses, word count,
-next write address and capture flags) resets on ``sdram_cold_n`` alone.
+next write address and capture flags) resets on ``sdram_cold_n`` alone, and
+it takes data only from ``sdram_clk`` registers, whose reset asserts at a
+clock edge.
+
+The store counts the words that it owes to issued commands, and the words
+on hand in the source FIFO, the queue and the two registers in front of it.
+A reset of the source empties the FIFO under commands already issued. The
+store sees it as ``rd_in_reset`` of that FIFO, which rises in the cycle in
+which the FIFO empties, and blocks new commands for three cycles, until its
+registered counts hold only the words left. The held words are popped
+first. In raw mode the words owed beyond them are written as zero and the
+gap is marked. In event mode a 2-bit count of the words taken since the
+start gives the part of a record that the reset cut, and the owed words
+beyond the held ones and the held words of the cut record are popped with
+``wr_mask`` high. The masked words, and the words of the cut record that
+were written before the reset, are counted, and the stop address and the
+word count are taken back by that count when the drain ends. The zero test
+of the owed count and the busy flag of trace reads are registered, because
+the first gates the queue shift and the second every load of the capture
+record.
 
 SDRAM controller
 ----------------
@@ -871,6 +926,7 @@ one row, and moves one word per cycle.
      output logic        cmd_ready,
      output logic        wr_pop,         // takes wr_data in the same cycle
      input  logic [31:0] wr_data,        // head of the writer's queue
+     input  logic        wr_mask,        // with wr_data, 0 when left open
      output logic        rd_valid,       // exactly cmd_count words per read
      output logic [31:0] rd_data,
      output logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
@@ -890,8 +946,10 @@ a word on ``wr_data`` in each of them. Read words arrive in ``cmd_count``
 consecutive cycles with no back-pressure, so the reader must have room for
 them when it offers a read. On a row hit the first READ or WRITE leaves the
 core four cycles after the command is taken, and ``wr_pop`` is high one
-cycle before each WRITE leaves. ``rd_valid`` is high
-``CAS_LATENCY + READ_EXTRA + 1`` cycles after the READ leaves the core.
+cycle before each WRITE leaves. A word popped with ``wr_mask`` high leaves
+with all four ``sdram_dqm`` bits high, so the device keeps the word it held.
+``rd_valid`` is high ``CAS_LATENCY + READ_EXTRA + 1`` cycles after the READ
+leaves the core.
 
 In reset ``ready``, ``cmd_ready``, ``wr_pop`` and ``rd_valid`` are low,
 read words still in flight are dropped and a command in progress ends where

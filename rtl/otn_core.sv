@@ -50,11 +50,10 @@ module otn_core
       .clk_in (line_clk[p]),
       .rst_n  (por_n),
       .clk_out(rx_clk[p]),
-      .clk_en (rx_en[p])
+      .clk_en (rx_en[p]),
+      .phase  (line_phase[p])
     );
   end
-
-  assign line_phase = rx_en;
 
   // clock monitors and resets
   logic [3:0] clock_present;
@@ -546,6 +545,7 @@ module otn_core
   logic        sdram_cmd_ready;
   logic        sdram_wr_pop;
   logic [31:0] sdram_wr_data;
+  logic        sdram_wr_mask;
   logic        sdram_rd_valid;
   logic [31:0] sdram_rd_data;
 
@@ -561,6 +561,7 @@ module otn_core
     .cmd_ready   (sdram_cmd_ready),
     .wr_pop      (sdram_wr_pop),
     .wr_data     (sdram_wr_data),
+    .wr_mask     (sdram_wr_mask),
     .rd_valid    (sdram_rd_valid),
     .rd_data     (sdram_rd_data),
     .sdram_cke   (sdram_cke),
@@ -657,6 +658,7 @@ module otn_core
     .cmd_ready       (sdram_cmd_ready),
     .wr_pop          (sdram_wr_pop),
     .wr_data         (sdram_wr_data),
+    .wr_mask         (sdram_wr_mask),
     .rd_valid        (sdram_rd_valid),
     .rd_data         (sdram_rd_data),
     .sdram_ready     (sdram_ready),

@@ -19,6 +19,8 @@ module sdram_ctrl #(
   output logic        cmd_ready,
   output logic        wr_pop,
   input  logic [31:0] wr_data,
+  // every byte of the popped word masked, so the device keeps the old word
+  input  logic        wr_mask = 1'b0,
   output logic        rd_valid,
   output logic [31:0] rd_data,
   output logic        sdram_cke,
@@ -80,11 +82,12 @@ module sdram_ctrl #(
   // A due refresh waits for the command in progress, at most 256 words behind
   // a precharge, an activate and a bus turnaround, and then for its own
   // precharge. The slack allows tRC for each row operation and 8 cycles more.
-  // A domain reset of up to 1 us, its release synchronizer and the restart
-  // up to the first refresh are also taken from the interval, because the
-  // restart after such a reset refreshes at once instead of waiting.
+  // A domain reset request of up to 1 us, the four edges from its end to the
+  // release of the reset and the restart up to the first refresh are also
+  // taken from the interval, because the restart after such a reset
+  // refreshes at once instead of waiting.
   localparam int DOMAIN_RESET_NS   = 1000;
-  localparam int RESTART_CYCLES    = cycles(DOMAIN_RESET_NS) + 2 + 2 + T_RP + 1;
+  localparam int RESTART_CYCLES    = cycles(DOMAIN_RESET_NS) + 4 + 2 + T_RP + 1;
   localparam int REFRESH_SLACK     = 256 + 3 * T_RC + 2 * READ_TO_WRITE + 8 + RESTART_CYCLES;
   localparam int REFRESH_THRESHOLD = REFRESH_CYCLES - REFRESH_SLACK;
 
@@ -407,6 +410,7 @@ module sdram_ctrl #(
     end else begin
       sdram_cke <= 1'b1;
       sdram_dqm <= {4{~ready}};
+      if (issue_write && wr_mask) sdram_dqm <= '1;
       if (issue_write) sdram_dq_out <= wr_data;
     end
 
