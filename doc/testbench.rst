@@ -9,7 +9,8 @@ prototype adds only vendor I/O cells, edge clocks, the divider and PLLs, for
 which the project has no behavioral models. The core ports are the logic
 side of those cells, so the harness plays their part directly. It builds
 each line window from two bits per 200 MHz edge as the pair of IDDRX1F
-outputs does, reads the client nibbles that the ODDRX2F gearboxes would
+outputs does, or with the phase source four bits at a time where
+``line_phase`` asks for them, reads the client nibbles that the ODDRX2F gearboxes would
 send, and stops ``tx_clk`` while ``tx_eclk_stop`` is high. On the
 management port it plays the PHY and the host, one RGMII byte per
 ``eth_rx_clk`` and ``eth_tx_clk`` cycle, and on the SDRAM port the SDRAM
@@ -254,6 +255,13 @@ Comparisons
        the case.
    * - clock presence
      - No clock may be declared lost while it runs.
+   * - line phase
+     - With ``line_source phase``, ``line_phase[p]`` is sampled just before
+       every rising edge of ``line_clk[p]`` from the power-on release. From
+       the fifth edge on it must differ from the sample before, so it
+       alternates at half rate. The first repeat of each port fails the
+       case, and at the end every running port must have been sampled at
+       1,004 edges or more without a repeat
    * - raw capture start
      - The first word of a raw image that did not wrap must come from a
        line edge at or after the acknowledge of its start command, so no
@@ -394,6 +402,22 @@ cycle of the write must be in the new mapping, must belong to the first
 such frame, and must carry the MFAS of the first frame that the line sends
 in the new mapping. Every decision of an earlier frame must be in the old
 mapping. Each change that passes counts one in the total ``takeovers``.
+
+Line phase
+~~~~~~~~~~
+
+``line_nibble[p]`` is valid in the cycles where ``line_phase[p]`` is high,
+and ``line_phase`` is the divided clock in the silicon view and the
+half-rate enable in the FPGA view. The default window source hides the
+phase, because a receiver that samples at either edge of the pair finds
+four fresh bits. The phase source instead presents the next four bits of
+each lane (bit 3 earliest) after each rising edge of ``line_clk[p]`` at
+which ``line_phase[p]``, sampled just before the edge, was high, and holds
+them at the other edges. The model's lanes then keep their bit rate only
+while the phase alternates. A phase stuck high presents a new nibble at
+every edge, twice the rate that the receiver takes, so the lanes never
+lock, and the line phase check above fails at the first repeat. No bits are
+taken while the divider is in the power-on reset.
 
 Frame slips
 ~~~~~~~~~~~
@@ -690,6 +714,10 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
    * - ``clock core|tx|sdram|eth_rx|eth_tx ppm X ...``
      - offset of ``core_clk``, ``tx_clk``, ``sdram_clk``, ``eth_rx_clk``
        or ``eth_tx_clk``
+   * - ``line_source window|phase``
+     - how the line nibbles are presented (see Line phase below).
+       ``window``, the default, shifts two bits into each lane's nibble at
+       every rising edge of ``line_clk``
    * - ``skew PORT S0 S1 S2 S3``
      - idle blocks ahead of each lane, below 128
    * - ``bit_delay PORT B0 B1 B2 B3``
@@ -1176,6 +1204,10 @@ harness takes the same width as ``TB_TRACE_ADDR_WIDTH``.
      - BMP clients beside AMP clients in each port mode
    * - ``mixed_modes``
      - tributary and 10G ports side by side with mixed mappings
+   * - ``line_phase_source``
+     - the phase source on two tributary and two 10G ports with bit offsets
+       of both parities, every client bit-exact and every port aligned
+       without a loss
    * - ``jc_one_copy``
      - one corrupted JC copy at a time at both levels, rotating over the
        copies, with no decision changed

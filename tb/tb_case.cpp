@@ -474,6 +474,10 @@ Case load_case(const std::string& path, int payload_columns) {
         stall.count = static_cast<int>(parse_int(need(opt, "count")));
         if (stall.blocks <= 0 || stall.blocks >= otn::kSkewLimit) throw std::invalid_argument("stall is 1 to 127 blocks");
         spec.stalls.push_back(stall);
+      } else if (key == "line_source") {
+        if (words.size() != 2 || (words[1] != "window" && words[1] != "phase"))
+          throw std::invalid_argument("line_source takes window or phase");
+        spec.phase_source = words[1] == "phase";
       } else if (key == "min_bytes") {
         spec.min_bytes = static_cast<uint64_t>(parse_int(words.at(1)));
       } else if (key == "min_events") {

@@ -39,6 +39,7 @@ struct Case {
   uint32_t ki = 4504;
   std::array<bool, otn::kPorts> active{true, true, true, true};  // ports whose line clock runs
   std::vector<Stall> stalls;
+  bool phase_source = false;  // line nibbles advance only where line_phase was high
   std::vector<Step> steps;
   uint64_t min_bytes = 8192;  // per 2.5G client, four times this for a 10G client
   uint64_t min_events = 8;    // per justification engine in use

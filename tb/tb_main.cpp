@@ -158,6 +158,7 @@ constexpr uint64_t kModeFlushCycles = 200;  // tx_clk cycles from a mode write t
 constexpr double kLateWrite = 4.5e-6;
 constexpr uint64_t kSampleMargin = 8;       // core cycles around a register read where a DPLL sample may land either way
 constexpr double kDelayErrors = 20e-6;      // random bits on a port while its lane offsets change
+constexpr uint64_t kPhaseStartEdges = 4;    // line_clk edges after power-on before line_phase must alternate
 
 // overhead store of port_oh: PSI by multiframe count, then 16 bytes per row
 constexpr uint32_t kOhRowBase = 0x100;
@@ -188,6 +189,9 @@ struct LineClock {
   int64_t next = 0;
   int64_t errors_until = 0;
   uint8_t window[otn::kLanes] = {};
+  bool phase_last = false;
+  uint64_t phase_samples = 0;
+  uint64_t phase_repeats = 0;
 
   int64_t rising(uint64_t n) const { return to_fs(port->edge_time(n)) + shift; }
   int64_t falling(uint64_t n) const { return (rising(n) + rising(n + 1)) / 2; }
@@ -337,6 +341,7 @@ class Harness {
   // clocks and edges
   void schedule_line(int port);
   void line_edge(int port);
+  void line_phase_sample(int port, bool phase);
   void core_edge();
   void tx_edge();
   void sdram_edge();
@@ -1289,6 +1294,7 @@ void Harness::schedule_line(int port) {
 
 void Harness::line_edge(int port) {
   LineClock& line = line_[static_cast<size_t>(port)];
+  bool phase = ((dut_->line_phase >> port) & 1) != 0;
   line.level = !line.level;
   uint8_t mask = static_cast<uint8_t>(1u << port);
   dut_->line_clk = static_cast<uint8_t>(line.level ? (dut_->line_clk | mask) : (dut_->line_clk & ~mask));
@@ -1300,24 +1306,48 @@ void Harness::line_edge(int port) {
       raw_log_.push(static_cast<uint16_t>((value & 0xF) << 12 | (value & 0xF0) << 4 | (value & 0xF00) >> 4 |
                                           (value & 0xF000) >> 12));
     }
+    if (spec_.phase_source && dut_->por_n) line_phase_sample(port, phase);
 
-    // the window changes after the edge, as an iddr output would
-    uint8_t bits[otn::kLanes];
-    line.port->next_bits(bits);
-    ++line.edge;
-    uint64_t nibbles = dut_->line_nibble;
-    for (int l = 0; l < otn::kLanes; ++l) {
-      uint8_t in = bits[l] & 3;
-      if (!line.stallers.empty()) in = line.stallers[static_cast<size_t>(l)].next(in);
-      if (now_ < line.errors_until) in = static_cast<uint8_t>(random_() & 3);
-      line.window[l] = static_cast<uint8_t>(((line.window[l] << 2) | in) & 0xF);
-      int shift = 16 * port + 4 * l;
-      nibbles = (nibbles & ~(0xFULL << shift)) | (static_cast<uint64_t>(line.window[l]) << shift);
+    // The window changes after the edge, as an iddr output would. The phase
+    // source takes four bits of each lane where line_phase was high before
+    // the edge and holds them otherwise, so a stuck phase overruns the lanes.
+    int takes = !spec_.phase_source ? 1 : phase ? 2 : 0;
+    for (int take = 0; take < takes; ++take) {
+      uint8_t bits[otn::kLanes];
+      line.port->next_bits(bits);
+      for (int l = 0; l < otn::kLanes; ++l) {
+        uint8_t in = bits[l] & 3;
+        if (!line.stallers.empty()) in = line.stallers[static_cast<size_t>(l)].next(in);
+        if (now_ < line.errors_until) in = static_cast<uint8_t>(random_() & 3);
+        line.window[l] = static_cast<uint8_t>(((line.window[l] << 2) | in) & 0xF);
+      }
     }
-    dut_->line_nibble = nibbles;
-    ++line_nibbles_;
+    ++line.edge;
+    if (takes != 0) {
+      uint64_t nibbles = dut_->line_nibble;
+      for (int l = 0; l < otn::kLanes; ++l) {
+        int shift = 16 * port + 4 * l;
+        nibbles = (nibbles & ~(0xFULL << shift)) | (static_cast<uint64_t>(line.window[l]) << shift);
+      }
+      dut_->line_nibble = nibbles;
+      ++line_nibbles_;
+    }
   }
   schedule_line(port);
+}
+
+// line_phase just before a rising edge of line_clk, which must alternate once
+// the divider has left the power-on reset
+void Harness::line_phase_sample(int port, bool phase) {
+  LineClock& line = line_[static_cast<size_t>(port)];
+  if (line.phase_samples >= kPhaseStartEdges && phase == line.phase_last) {
+    if (line.phase_repeats == 0)
+      Report::get().fail("port %d: line_phase %d before two rising edges of line_clk in a row (edge %llu)", port,
+                         phase ? 1 : 0, static_cast<unsigned long long>(line.edge));
+    ++line.phase_repeats;
+  }
+  line.phase_last = phase;
+  ++line.phase_samples;
 }
 
 void Harness::core_edge() {
@@ -4877,6 +4907,22 @@ void Harness::finish_checks() {
   if (trace_started_ && trace_raw_ && trace_words_checked_ == 0)
     Report::get().fail("a raw capture ran and no word of it was compared");
   if (core_hold_ != 0) Report::get().fail("core_clock_hold armed and no core reset followed");
+
+  // line phase
+  for (int p = 0; p < otn::kPorts && spec_.phase_source; ++p) {
+    const LineClock& line = line_[static_cast<size_t>(p)];
+    if (!spec_.active[static_cast<size_t>(p)]) continue;
+    Report::get().note("port %d: line_phase sampled before %llu rising edges of line_clk, %llu repeats", p,
+                       static_cast<unsigned long long>(line.phase_samples),
+                       static_cast<unsigned long long>(line.phase_repeats));
+    if (line.phase_repeats != 0)
+      Report::get().fail("port %d: line_phase repeated before %llu of %llu rising edges of line_clk", p,
+                         static_cast<unsigned long long>(line.phase_repeats),
+                         static_cast<unsigned long long>(line.phase_samples));
+    if (line.phase_samples < kPhaseStartEdges + 1000)
+      Report::get().fail("port %d: line_phase sampled before only %llu rising edges of line_clk", p,
+                         static_cast<unsigned long long>(line.phase_samples));
+  }
 
   for (int p = 0; p < otn::kPorts; ++p)
     if (takeover_[static_cast<size_t>(p)].armed)
