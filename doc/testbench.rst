@@ -179,6 +179,24 @@ Comparisons
        SDRAM ready and the word count of the kept capture, and the words
        that reached the SDRAM are read back and compared with the SDRAM
        and the line data.
+   * - event trace cut by a core reset
+     - ``trace_check core_reset`` reads the trace status after a core reset
+       that came while an event capture ran. The capture must be stopped
+       with the SDRAM ready, without a trigger, wrap, overflow or gap, with
+       ``TRACE_STOP_ADDR`` on a record boundary and ``TRACE_WRITTEN`` equal
+       to it, and the SDRAM must have received exactly that many words since
+       the start command. Every word below the stop address is read over the
+       management port and must equal the SDRAM. From word 0 the words must
+       be whole records of kind 1 to 3 of masked channels, each carrying an
+       ODU2 frame count that its port held between the start command and the
+       reset, and they are compared with the harness's records as for
+       ``trace_check events``. The store writes the records in the order
+       that the arbiter sends them, so the reset can take only the last
+       ones sent. A record that the harness saw at least 256 cycles after
+       the start command and more than 256 cycles before the newest record
+       written must therefore be in the trace. A kind may be missing
+       altogether, and ``TRACE_LOST`` is not compared, because the reset
+       clears it.
    * - SDRAM
      - The SDRAM model checks every command against the timing of a 512
        Mbit x32 SDR device (IS42S32160F, grade -7) at 100 MHz, including
@@ -779,6 +797,9 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
        in run, then clear counters and alarms, failing after ``TIME``
    * - ``run TIME``
      - simulate for ``TIME``
+   * - ``run random MIN MAX``
+     - simulate for a time drawn from the case's seed between ``MIN`` and
+       ``MAX``
    * - ``reset core|tx|sdram|eth_rx|eth_tx``, ``reset rx LIST``
      - write the domain bits of ``DOMAIN_RESET`` and make the accesses
        around the reset given under domain resets
@@ -827,15 +848,18 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
        then reads ``SCRATCH`` and the port's ``PORT_STATUS``
    * - ``mgmt NAME``
      - one of the management checks in the table below
-   * - ``trace_start event``, ``trace_start raw PORT [post N]``
-     - write ``TRACE_CTRL`` (and ``TRACE_POST_COUNT``) and the start
-       command, and start collecting what the check will compare
+   * - ``trace_start event [post N] [mask M]``, ``trace_start raw PORT
+       [post N] [mask M]``
+     - write ``TRACE_CTRL`` (and ``TRACE_POST_COUNT`` and
+       ``TRACE_CHAN_MASK``) and the start command, and start collecting what
+       the check will compare
    * - ``trace_cmd trigger|stop``
      - write the trigger or stop command
    * - ``trace_wait TIME``
      - poll ``TRACE_STATUS`` every 20 us until the capture has stopped
-   * - ``trace_check events|raw``
-     - unload the trace and compare it as given under comparisons
+   * - ``trace_check events|raw|core_reset``
+     - unload the trace and compare it as given under comparisons. The
+       total ``core_reset_captures`` counts the ``core_reset`` checks
    * - ``trace_busy``
      - a trace read while capture runs must be refused with a busy status
        and carry no data, and 50 us later the capture must still run with
@@ -1294,9 +1318,19 @@ harness takes the same width as ``TB_TRACE_ADDR_WIDTH``.
      - ``sdram_clk`` domain reset alone in mid-traffic and mid-capture, a
        trace read in the first cycle after it, the capture that the reset
        ended read back bit-exact, and a new capture bit-exact after it
+   * - ``trace_core_reset``
+     - three event captures of all sixteen channels on two tributary and two
+       10G ports, each cut by a core reset 30 to 150 us after it shows
+       running, at a point drawn from the seed, and checked as given under
+       comparisons. At 240 columns the records fill a 256-word command about
+       every 18 us, so each cut capture holds several commands
    * - ``full_trib_dense``, ``full_tenG_dense``
      - full frames, sixteen 2.5G or four 10G clients at the corners with
        dense justification
+   * - ``full_trace_core_reset``
+     - ``trace_core_reset`` at full frames with two captures. The records
+       come at about 1 Mword/s, so no 256-word command is complete at the
+       reset, and what the trace holds is written in the stop sequence
    * - ``full_clock_stop``
      - full frames, one port's clock stopped for 1.5 ms in mid-traffic,
        fill within 1 ms, holdover, the other ports compared throughout, and

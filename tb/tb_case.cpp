@@ -153,8 +153,13 @@ void check_step(const Step& step) {
     if (a[0] != "acquired") throw std::invalid_argument("only 'wait acquired TIME' is known");
     parse_time(a[1]);
   } else if (step.verb == "run") {
-    count(1);
-    parse_time(a[0]);
+    if (a.size() == 3 && a[0] == "random") {
+      double low = parse_time(a[1]);
+      if (low < 0 || parse_time(a[2]) < low) throw std::invalid_argument("run random MIN MAX needs MIN <= MAX");
+    } else {
+      count(1);
+      parse_time(a[0]);
+    }
   } else if (step.verb == "stop_clock" || step.verb == "start_clock" || step.verb == "expect_holdover" ||
              step.verb == "check_overhead") {
     count(1);
@@ -195,8 +200,10 @@ void check_step(const Step& step) {
     }
     auto opt = options(a, first);
     for (const auto& item : opt)
-      if (item.first != "post") throw std::invalid_argument("unknown trace_start option " + item.first);
+      if (item.first != "post" && item.first != "mask") throw std::invalid_argument("unknown trace_start option " + item.first);
     if (opt.count("post")) parse_int(opt["post"]);
+    if (opt.count("mask") && (parse_int(opt["mask"]) < 0 || parse_int(opt["mask"]) > 0xFFFF))
+      throw std::invalid_argument("trace mask is 16 bits");
   } else if (step.verb == "trace_cmd") {
     count(1);
     if (a[0] != "trigger" && a[0] != "stop") throw std::invalid_argument("trace_cmd is trigger or stop");
@@ -205,8 +212,8 @@ void check_step(const Step& step) {
     parse_time(a[0]);
   } else if (step.verb == "trace_check") {
     count(1);
-    if (a[0] != "events" && a[0] != "raw" && a[0] != "gaps" && a[0] != "gap")
-      throw std::invalid_argument("trace_check is events, raw, gaps or gap");
+    if (a[0] != "events" && a[0] != "raw" && a[0] != "gaps" && a[0] != "gap" && a[0] != "core_reset")
+      throw std::invalid_argument("trace_check is events, raw, gaps, gap or core_reset");
   } else if (step.verb == "trace_busy" || step.verb == "trace_start_stop") {
     count(0);
   } else if (step.verb == "trace_status") {

@@ -16,7 +16,7 @@ import "DPI-C" function void tb_resets(input int core_rst_n, input int rx_rst_n,
 import "DPI-C" function void tb_bridge(input int core_rst_n, input int valid, input int write, input int addr,
                                        input int wdata, input int ack, input int rdata);
 import "DPI-C" function void tb_trace_frame(input int channel, input int state, input int locked, input int holdover,
-                                            input int fill, input int freq);
+                                            input int fill, input int freq, input int frame);
 import "DPI-C" function void tb_trace_request(input int sdram_rst_n, input int valid, input int ack,
                                               input int busy);
 import "DPI-C" function void tb_jc_decision(input int id, input int mode, input int mfas);
@@ -331,7 +331,7 @@ module tb_trace_probe (
       for (int c = 0; c < 16; c++)
         if (frame_count[c / 4] != frame_last[c / 4])
           tb_trace_frame(c, int'(chan_state[c]), int'(dpll_locked[c]), int'(holdover[c]), int'(chan_fill[c]),
-                         int'(chan_freq[c]));
+                         int'(chan_freq[c]), int'(frame_count[c / 4]));
     frame_last <= core_rst_n ? frame_count : '0;
   end
 

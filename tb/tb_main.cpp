@@ -158,6 +158,7 @@ constexpr uint64_t kModeFlushCycles = 200;  // tx_clk cycles from a mode write t
 constexpr double kLateWrite = 4.5e-6;
 constexpr uint64_t kSampleMargin = 8;       // core cycles around a register read where a DPLL sample may land either way
 constexpr double kDelayErrors = 20e-6;      // random bits on a port while its lane offsets change
+constexpr uint64_t kRecordWait = 256;        // longest wait of a record in its slot, with margin
 constexpr uint64_t kPhaseStartEdges = 4;    // line_clk edges after power-on before line_phase must alternate
 
 // overhead store of port_oh: PSI by multiframe count, then 16 bytes per row
@@ -327,7 +328,7 @@ class Harness {
   void dpll_sample(int id, int fill, uint32_t freq, int locked, uint32_t f_nominal, uint32_t kp, uint32_t ki);
   void bridge_drop(int id);
   void trace_sample(int id, int state, int locked, int holdover, int fill, uint32_t freq);
-  void trace_frame(int channel, int state, int locked, int holdover, int fill, uint32_t freq);
+  void trace_frame(int channel, int state, int locked, int holdover, int fill, uint32_t freq, uint32_t frame);
   void resets(int core_rst_n, int rx_rst_n, int tx_rst_n, int sdram_rst_n, int eth_rx_rst_n, int eth_tx_rst_n,
               int clock_present);
   void bridge(int rst_n, int valid, int write, uint32_t addr, uint32_t wdata, int ack, uint32_t rdata);
@@ -455,6 +456,8 @@ class Harness {
   void trace_status_step(const std::vector<std::string>& flags, int line);
   void trace_start_stop();
   void trace_check_gaps();
+  void trace_check_core_reset();
+  void check_core_reset_records(uint32_t stop, const std::vector<uint32_t>& words);
   void row_miss_reads(int rounds);
   void row_miss_writes(int rounds);
   void row_miss_round(int round, int rounds);
@@ -716,6 +719,15 @@ class Harness {
   }};
   uint64_t raw_image_first_edge_ = 0;
   uint64_t raw_image_end_edge_ = 0;
+
+  // event capture cut by a core reset
+  uint16_t trace_mask_ = 0xFFFF;
+  std::array<uint32_t, otn::kPorts> frame_count_{};     // at the inputs of trace_top
+  std::array<uint32_t, otn::kPorts> frame_at_start_{};
+  std::array<uint32_t, otn::kPorts> frame_at_reset_{};
+  uint64_t core_reset_cycle_ = 0;                        // last assertion
+  bool capture_at_reset_ = false;
+  uint64_t core_reset_captures_ = 0;
   uint64_t dpll_clamped_high_ = 0;
 };
 
@@ -910,10 +922,11 @@ void Harness::trace_sample(int id, int state, int locked, int holdover, int fill
   sample_record_[static_cast<size_t>(c)] = trace_expect_.size();
 }
 
-void Harness::trace_frame(int channel, int state, int locked, int holdover, int fill, uint32_t freq) {
+void Harness::trace_frame(int channel, int state, int locked, int holdover, int fill, uint32_t freq, uint32_t frame) {
   if (!dut_->por_n) return;
   if (channel % 4 == 0) {
     size_t port = static_cast<size_t>(channel / 4);
+    frame_count_[port] = frame;
     std::deque<uint64_t>& starts = frame_starts_[port];
     starts.push_back(core_cycle_);
     if (starts.size() > 8) starts.pop_front();
@@ -1100,6 +1113,11 @@ void Harness::resets(int core_rst_n, int rx_rst_n, int tx_rst_n, int sdram_rst_n
     if (!tx_rst_n_ && tx_rst_n) tx_released_ = true;
     if (core_rst_n_ && !core_rst_n) {
       ++core_resets_seen_;
+      core_reset_cycle_ = core_cycle_;
+      frame_at_reset_ = frame_count_;
+      capture_at_reset_ = trace_expect_.active();
+      trace_expect_.stop();
+      frame_count_.fill(0);
       slips_.core_reset();
       history_->core_reset();
       for (ChannelDpll& channel : dpll_) {
@@ -2080,7 +2098,16 @@ void Harness::begin_step(const Step& step) {
     step_deadline_ = now_ + to_fs(parse_time(a[1]));
     wait_phase_ = 0;
   } else if (step.verb == "run") {
-    step_deadline_ = now_ + to_fs(parse_time(a[0]));
+    double time = 0;
+    if (a[0] == "random") {
+      double low = parse_time(a[1]);
+      double high = parse_time(a[2]);
+      time = low + (high - low) * static_cast<double>(random_() % 1000001) / 1e6;
+      Report::get().note("running for %.3f us", time * 1e6);
+    } else {
+      time = parse_time(a[0]);
+    }
+    step_deadline_ = now_ + to_fs(time);
   } else if (step.verb == "stop_clock") {
     for (int p : parse_list(a[0], otn::kPorts)) {
       size_t port = static_cast<size_t>(p);
@@ -2268,6 +2295,7 @@ void Harness::begin_step(const Step& step) {
     if (a[0] == "events") trace_check_events();
     else if (a[0] == "gaps") trace_check_gaps();
     else if (a[0] == "gap") trace_check_gap();
+    else if (a[0] == "core_reset") trace_check_core_reset();
     else trace_check_raw();
   } else if (step.verb == "trace_busy") {
     step_pending_ = 0;
@@ -3407,6 +3435,10 @@ void Harness::trace_start(const std::vector<std::string>& args) {
     if (args[i] == "post") {
       trace_post_ = static_cast<uint32_t>(std::stoul(args[i + 1], nullptr, 0));
       writes.push_back({kRegTracePostCount, trace_post_});
+    } else if (args[i] == "mask") {
+      trace_mask_ = static_cast<uint16_t>(std::stoul(args[i + 1], nullptr, 0));
+      slips_.set_trace_mask(trace_mask_);
+      writes.push_back({kRegTraceChanMask, trace_mask_});
     }
   if (!trace_raw_) writes.push_back({kRegTraceLost, 0});
   mgmt_write(writes, "trace setup");
@@ -3428,6 +3460,7 @@ void Harness::trace_command(uint32_t command, const char* what) {
   access->data = command;
   access->done = [this, command](uint32_t, uint64_t, uint64_t ack) {
     if (command & kTraceStart) {
+      frame_at_start_ = frame_count_;
       trace_start_cycle_ = ack;
       trace_start_time_ = now_;
       stats_at_start_ = sdram_model_->stats();
@@ -3508,6 +3541,101 @@ void Harness::trace_check_events() {
                    });
     });
   });
+}
+
+// An event capture ended by a core reset. The store writes the records in the
+// order that the arbiter sent them, so those that the reset took from the
+// event FIFO and the slots are the last ones sent, and every record older than
+// the newest one written by more than a slot's wait must be in the trace.
+void Harness::trace_check_core_reset() {
+  if (!capture_at_reset_) {
+    Report::get().fail("trace_check core_reset: no event capture ran at the last core reset");
+    return;
+  }
+  capture_at_reset_ = false;
+  mgmt_send({eth::kOpTraceStatus, 4, {}}, "trace status after a core reset", [this](const eth::Reply& reply) {
+    if (reply.items.size() != 4) {
+      Report::get().fail("trace status reply with %zu items", reply.items.size());
+      return;
+    }
+    uint32_t status = reply.items[0];
+    uint32_t stop = reply.items[1];
+    uint32_t written = reply.items[3];
+    uint64_t landed = capture_words();
+    Report::get().note("capture cut by the core reset at cycle %llu: TRACE_STATUS %08x, TRACE_STOP_ADDR %06x, "
+                       "TRACE_WRITTEN %u, %llu words reached the SDRAM", static_cast<unsigned long long>(core_reset_cycle_),
+                       status, stop, written, static_cast<unsigned long long>(landed));
+    if ((status & 0xFBF) != (kStatusStopped | kStatusSdramReady))
+      Report::get().fail("TRACE_STATUS %08x after the core reset, expected the capture stopped without a trigger, "
+                         "wrap, overflow or gap", status);
+    if (stop % 4 != 0) Report::get().fail("TRACE_STOP_ADDR %06x is not on a record boundary", stop);
+    if (written != stop) Report::get().fail("TRACE_WRITTEN %u with TRACE_STOP_ADDR %06x and no wrap", written, stop);
+    if (landed != stop)
+      Report::get().fail("the SDRAM received %llu words since the start, TRACE_STOP_ADDR is %06x",
+                         static_cast<unsigned long long>(landed), stop);
+
+    auto words = std::make_shared<std::vector<uint32_t>>();
+    trace_unload(0, stop,
+                 [this, words](uint32_t address, const std::vector<uint32_t>& items) {
+                   for (size_t k = 0; k < items.size(); ++k) {
+                     uint32_t index = sdram_index(address + static_cast<uint32_t>(k));
+                     if (!sdram_model_->written(index) || sdram_model_->peek(index) != items[k])
+                       Report::get().fail("trace word %06zx reads %08x, the SDRAM holds %08x%s",
+                                          address + k, items[k], sdram_model_->peek(index),
+                                          sdram_model_->written(index) ? "" : " and was never written");
+                   }
+                   words->insert(words->end(), items.begin(), items.end());
+                 },
+                 [this, words, stop]() { check_core_reset_records(stop, *words); });
+  });
+}
+
+void Harness::check_core_reset_records(uint32_t stop, const std::vector<uint32_t>& words) {
+  uint64_t foreign = 0;
+  size_t first_foreign = 0;
+  for (size_t i = 0; i + 3 < words.size(); i += 4) {
+    uint32_t kind = words[i] >> 28;
+    if ((kind < 1 || kind > 3) && foreign++ == 0) first_foreign = i;
+  }
+  if (foreign != 0)
+    Report::get().note("%llu of %zu records below TRACE_STOP_ADDR %06x have a kind outside 1 to 3, the first at word "
+                       "%06zx", static_cast<unsigned long long>(foreign), words.size() / 4, stop, first_foreign);
+
+  // frame counts between the start command and the reset
+  uint64_t outside = 0;
+  for (size_t i = 0; i + 3 < words.size(); i += 4) {
+    uint32_t kind = words[i] >> 28;
+    if (kind < 1 || kind > 3) continue;
+    size_t port = static_cast<size_t>((words[i] >> 26) & 3);
+    uint32_t frame = words[i] & 0xFFFFFF;
+    uint32_t low = frame_at_start_[port] & 0xFFFFFF;
+    uint32_t high = frame_at_reset_[port] & 0xFFFFFF;
+    if (frame >= low && frame <= high) continue;
+    if (++outside <= 5)
+      Report::get().fail("trace record %zu gives ODU2 frame %u of port %zu, which counted %u to %u during the capture",
+                         i / 4, frame, port, low, high);
+  }
+
+  TraceMissing missing;
+  uint64_t matched = trace_expect_.compare(words, core_reset_cycle_, trace_mask_, &missing, true);
+  trace_records_ += matched;
+  uint64_t early = 0;
+  uint64_t first = 0;
+  // events just after the start command may come before the capture began
+  for (uint64_t cycle : missing.cycles)
+    if (cycle >= trace_start_cycle_ + kRecordWait && cycle + kRecordWait < missing.newest && early++ == 0)
+      first = cycle;
+  if (early != 0)
+    Report::get().fail("%llu records seen by the harness are missing from the trace and more than %llu cycles older "
+                       "than the newest record written (cycle %llu), the first from cycle %llu",
+                       static_cast<unsigned long long>(early), static_cast<unsigned long long>(kRecordWait),
+                       static_cast<unsigned long long>(missing.newest), static_cast<unsigned long long>(first));
+  Report::get().note("%u words, %llu records matched, the newest from %llu cycles before the reset, %zu records "
+                     "that the harness saw up to 64 cycles after the reset missing", stop,
+                     static_cast<unsigned long long>(matched),
+                     static_cast<unsigned long long>(core_reset_cycle_ - std::min(core_reset_cycle_, missing.newest)),
+                     missing.cycles.size());
+  ++core_reset_captures_;
 }
 
 // Every event of the capture gives a record or a count in TRACE_LOST, except
@@ -4862,6 +4990,7 @@ uint64_t Harness::total(const std::string& name) const {
   if (name == "trace_wraps") return trace_wraps_;
   if (name == "trace_gaps") return trace_gaps_;
   if (name == "trace_gap_zeros") return trace_gap_zeros_;
+  if (name == "core_reset_captures") return core_reset_captures_;
   if (name == "row_misses_read") return row_misses_.reads();
   if (name == "row_misses_write") return row_misses_.writes();
   if (name == "takeovers") return takeovers_;
@@ -6129,8 +6258,9 @@ void tb_bridge(int core_rst_n, int valid, int write, int addr, int wdata, int ac
   tb::harness->bridge(core_rst_n, valid, write, static_cast<uint32_t>(addr), static_cast<uint32_t>(wdata), ack,
                       static_cast<uint32_t>(rdata));
 }
-void tb_trace_frame(int channel, int state, int locked, int holdover, int fill, int freq) {
-  tb::harness->trace_frame(channel, state, locked, holdover, fill, static_cast<uint32_t>(freq));
+void tb_trace_frame(int channel, int state, int locked, int holdover, int fill, int freq, int frame) {
+  tb::harness->trace_frame(channel, state, locked, holdover, fill, static_cast<uint32_t>(freq),
+                           static_cast<uint32_t>(frame));
 }
 void tb_jc_decision(int id, int mode, int mfas) { tb::harness->jc_decision(id, mode, mfas); }
 void tb_trace_request(int sdram_rst_n, int valid, int ack, int busy) {

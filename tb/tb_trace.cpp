@@ -53,7 +53,7 @@ std::string describe(const uint32_t* word) {
 // record of the list that the trace skips is lost or was still waiting in its
 // slot when the capture ended, and the caller accounts for it.
 uint64_t TraceExpect::compare(const std::vector<uint32_t>& words, uint64_t stop_cycle, uint16_t channel_mask,
-                              TraceMissing* missing) {
+                              TraceMissing* missing, bool cut) {
   std::array<std::vector<Unloaded>, 4> unloaded;
   std::array<std::vector<ExpectedRecord>, 5> expected;
   uint64_t matched = 0;
@@ -110,6 +110,11 @@ uint64_t TraceExpect::compare(const std::vector<uint32_t>& words, uint64_t stop_
       return a.word[1] < b.word[1];
     });
     if (have.empty()) {
+      if (cut) {
+        for (const ExpectedRecord& record : expected[static_cast<size_t>(kind)])
+          if (record.cycle < stop_cycle + kCaptureEnd) missing->cycles.push_back(record.cycle);
+        continue;
+      }
       if (!expected[static_cast<size_t>(kind)].empty())
         Report::get().fail("no %s record in the trace, the harness saw %zu", kKindNames[kind],
                            expected[static_cast<size_t>(kind)].size());
@@ -180,6 +185,7 @@ uint64_t TraceExpect::compare(const std::vector<uint32_t>& words, uint64_t stop_
     auto skipped = [&](const ExpectedRecord& record) {
       if (record.cycle >= stop_cycle + kCaptureEnd) return;
       ++gaps;
+      missing->cycles.push_back(record.cycle);
       if (record.cycle + kSlotWait < stop_cycle) ++missing->before_stop;
       else ++missing->at_stop;
     };
@@ -189,6 +195,7 @@ uint64_t TraceExpect::compare(const std::vector<uint32_t>& words, uint64_t stop_
       size_t k = j < want.size() ? next_match(have[i], want, j, freq_after, delta) : SIZE_MAX;
       if (k != SIZE_MAX) {
         for (; j < k; ++j) skipped(want[j]);
+        missing->newest = std::max(missing->newest, want[k].cycle);
         ++j;
         ++matched;
         continue;

@@ -21,6 +21,8 @@ struct ExpectedRecord {
 struct TraceMissing {
   uint64_t before_stop = 0;  // at least 256 cycles older than the stop command
   uint64_t at_stop = 0;      // younger, up to 64 cycles after it
+  std::vector<uint64_t> cycles;  // of every record counted above
+  uint64_t newest = 0;           // cycle of the newest record matched
 };
 
 // event records collected while a capture runs, compared with the unloaded image
@@ -40,9 +42,11 @@ class TraceExpect {
     if (index < records_.size()) records_[index].freq_after = freq;
   }
 
-  // words are the records in the order written; returns the records matched
+  // words are the records in the order written; returns the records matched.
+  // In a capture cut short a kind can be missing altogether, and its records
+  // then count as missing instead of failing.
   uint64_t compare(const std::vector<uint32_t>& words, uint64_t stop_cycle, uint16_t channel_mask,
-                   TraceMissing* missing);
+                   TraceMissing* missing, bool cut = false);
 
  private:
   std::vector<ExpectedRecord> records_;
