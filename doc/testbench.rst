@@ -184,8 +184,9 @@ Comparisons
        that came while an event capture ran. The capture must be stopped
        with the SDRAM ready, without a trigger, wrap, overflow or gap, with
        ``TRACE_STOP_ADDR`` on a record boundary and ``TRACE_WRITTEN`` equal
-       to it, and the SDRAM must have received exactly that many words since
-       the start command. Every word below the stop address is read over the
+       to it, and the SDRAM must have received that many words since the
+       start command, or up to three more, the first words of a record that
+       the reset cut. Every word below the stop address is read over the
        management port and must equal the SDRAM. From word 0 the words must
        be whole records of kind 1 to 3 of masked channels, each carrying an
        ODU2 frame count that its port held between the start command and the

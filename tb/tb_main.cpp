@@ -3570,7 +3570,8 @@ void Harness::trace_check_core_reset() {
                          "wrap, overflow or gap", status);
     if (stop % 4 != 0) Report::get().fail("TRACE_STOP_ADDR %06x is not on a record boundary", stop);
     if (written != stop) Report::get().fail("TRACE_WRITTEN %u with TRACE_STOP_ADDR %06x and no wrap", written, stop);
-    if (landed != stop)
+    // the first words of a record that the reset cut can lie above the stop
+    if (landed < stop || landed > stop + 3)
       Report::get().fail("the SDRAM received %llu words since the start, TRACE_STOP_ADDR is %06x",
                          static_cast<unsigned long long>(landed), stop);
 
