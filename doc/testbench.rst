@@ -9,7 +9,8 @@ prototype adds only vendor I/O cells, edge clocks, the divider and PLLs, for
 which the project has no behavioral models. The core ports are the logic
 side of those cells, so the harness plays their part directly. It builds
 each line window from two bits per 200 MHz edge as the pair of IDDRX1F
-outputs does, reads the client nibbles that the ODDRX2F gearboxes would
+outputs does, or with the phase source four bits at a time where
+``line_phase`` asks for them, reads the client nibbles that the ODDRX2F gearboxes would
 send, and stops ``tx_clk`` while ``tx_eclk_stop`` is high. On the
 management port it plays the PHY and the host, one RGMII byte per
 ``eth_rx_clk`` and ``eth_tx_clk`` cycle, and on the SDRAM port the SDRAM
@@ -178,6 +179,25 @@ Comparisons
        SDRAM ready and the word count of the kept capture, and the words
        that reached the SDRAM are read back and compared with the SDRAM
        and the line data.
+   * - event trace cut by a core reset
+     - ``trace_check core_reset`` reads the trace status after a core reset
+       that came while an event capture ran. The capture must be stopped
+       with the SDRAM ready, without a trigger, wrap, overflow or gap, with
+       ``TRACE_STOP_ADDR`` on a record boundary and ``TRACE_WRITTEN`` equal
+       to it, and the SDRAM must have received that many words since the
+       start command, or up to three more, the first words of a record that
+       the reset cut. Every word below the stop address is read over the
+       management port and must equal the SDRAM. From word 0 the words must
+       be whole records of kind 1 to 3 of masked channels, each carrying an
+       ODU2 frame count that its port held between the start command and the
+       reset, and they are compared with the harness's records as for
+       ``trace_check events``. The store writes the records in the order
+       that the arbiter sends them, so the reset can take only the last
+       ones sent. A record that the harness saw at least 256 cycles after
+       the start command and more than 256 cycles before the newest record
+       written must therefore be in the trace. A kind may be missing
+       altogether, and ``TRACE_LOST`` is not compared, because the reset
+       clears it.
    * - SDRAM
      - The SDRAM model checks every command against the timing of a 512
        Mbit x32 SDR device (IS42S32160F, grade -7) at 100 MHz, including
@@ -254,6 +274,13 @@ Comparisons
        the case.
    * - clock presence
      - No clock may be declared lost while it runs.
+   * - line phase
+     - With ``line_source phase``, ``line_phase[p]`` is sampled just before
+       every rising edge of ``line_clk[p]`` from the power-on release. From
+       the fifth edge on it must differ from the sample before, so it
+       alternates at half rate. The first repeat of each port fails the
+       case, and at the end every running port must have been sampled at
+       1,004 edges or more without a repeat
    * - raw capture start
      - The first word of a raw image that did not wrap must come from a
        line edge at or after the acknowledge of its start command, so no
@@ -394,6 +421,22 @@ cycle of the write must be in the new mapping, must belong to the first
 such frame, and must carry the MFAS of the first frame that the line sends
 in the new mapping. Every decision of an earlier frame must be in the old
 mapping. Each change that passes counts one in the total ``takeovers``.
+
+Line phase
+~~~~~~~~~~
+
+``line_nibble[p]`` is valid in the cycles where ``line_phase[p]`` is high,
+and ``line_phase`` is the divided clock in the silicon view and the
+half-rate enable in the FPGA view. The default window source hides the
+phase, because a receiver that samples at either edge of the pair finds
+four fresh bits. The phase source instead presents the next four bits of
+each lane (bit 3 earliest) after each rising edge of ``line_clk[p]`` at
+which ``line_phase[p]``, sampled just before the edge, was high, and holds
+them at the other edges. The model's lanes then keep their bit rate only
+while the phase alternates. A phase stuck high presents a new nibble at
+every edge, twice the rate that the receiver takes, so the lanes never
+lock, and the line phase check above fails at the first repeat. No bits are
+taken while the divider is in the power-on reset.
 
 Frame slips
 ~~~~~~~~~~~
@@ -690,6 +733,10 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
    * - ``clock core|tx|sdram|eth_rx|eth_tx ppm X ...``
      - offset of ``core_clk``, ``tx_clk``, ``sdram_clk``, ``eth_rx_clk``
        or ``eth_tx_clk``
+   * - ``line_source window|phase``
+     - how the line nibbles are presented (see Line phase below).
+       ``window``, the default, shifts two bits into each lane's nibble at
+       every rising edge of ``line_clk``
    * - ``skew PORT S0 S1 S2 S3``
      - idle blocks ahead of each lane, below 128
    * - ``bit_delay PORT B0 B1 B2 B3``
@@ -751,6 +798,9 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
        in run, then clear counters and alarms, failing after ``TIME``
    * - ``run TIME``
      - simulate for ``TIME``
+   * - ``run random MIN MAX``
+     - simulate for a time drawn from the case's seed between ``MIN`` and
+       ``MAX``
    * - ``reset core|tx|sdram|eth_rx|eth_tx``, ``reset rx LIST``
      - write the domain bits of ``DOMAIN_RESET`` and make the accesses
        around the reset given under domain resets
@@ -799,15 +849,18 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
        then reads ``SCRATCH`` and the port's ``PORT_STATUS``
    * - ``mgmt NAME``
      - one of the management checks in the table below
-   * - ``trace_start event``, ``trace_start raw PORT [post N]``
-     - write ``TRACE_CTRL`` (and ``TRACE_POST_COUNT``) and the start
-       command, and start collecting what the check will compare
+   * - ``trace_start event [post N] [mask M]``, ``trace_start raw PORT
+       [post N] [mask M]``
+     - write ``TRACE_CTRL`` (and ``TRACE_POST_COUNT`` and
+       ``TRACE_CHAN_MASK``) and the start command, and start collecting what
+       the check will compare
    * - ``trace_cmd trigger|stop``
      - write the trigger or stop command
    * - ``trace_wait TIME``
      - poll ``TRACE_STATUS`` every 20 us until the capture has stopped
-   * - ``trace_check events|raw``
-     - unload the trace and compare it as given under comparisons
+   * - ``trace_check events|raw|core_reset``
+     - unload the trace and compare it as given under comparisons. The
+       total ``core_reset_captures`` counts the ``core_reset`` checks
    * - ``trace_busy``
      - a trace read while capture runs must be refused with a busy status
        and carry no data, and 50 us later the capture must still run with
@@ -1176,6 +1229,10 @@ harness takes the same width as ``TB_TRACE_ADDR_WIDTH``.
      - BMP clients beside AMP clients in each port mode
    * - ``mixed_modes``
      - tributary and 10G ports side by side with mixed mappings
+   * - ``line_phase_source``
+     - the phase source on two tributary and two 10G ports with bit offsets
+       of both parities, every client bit-exact and every port aligned
+       without a loss
    * - ``jc_one_copy``
      - one corrupted JC copy at a time at both levels, rotating over the
        copies, with no decision changed
@@ -1262,9 +1319,19 @@ harness takes the same width as ``TB_TRACE_ADDR_WIDTH``.
      - ``sdram_clk`` domain reset alone in mid-traffic and mid-capture, a
        trace read in the first cycle after it, the capture that the reset
        ended read back bit-exact, and a new capture bit-exact after it
+   * - ``trace_core_reset``
+     - three event captures of all sixteen channels on two tributary and two
+       10G ports, each cut by a core reset 30 to 150 us after it shows
+       running, at a point drawn from the seed, and checked as given under
+       comparisons. At 240 columns the records fill a 256-word command about
+       every 18 us, so each cut capture holds several commands
    * - ``full_trib_dense``, ``full_tenG_dense``
      - full frames, sixteen 2.5G or four 10G clients at the corners with
        dense justification
+   * - ``full_trace_core_reset``
+     - ``trace_core_reset`` at full frames with two captures. The records
+       come at about 1 Mword/s, so no 256-word command is complete at the
+       reset, and what the trace holds is written in the stop sequence
    * - ``full_clock_stop``
      - full frames, one port's clock stopped for 1.5 ms in mid-traffic,
        fill within 1 ms, holdover, the other ports compared throughout, and
