@@ -11,18 +11,19 @@ module reset_fanout #(
 
   (* async_reg = "true" *) logic first;
 
-  // kept apart, or synthesis merges the copies into one flip-flop
-  (* async_reg = "true", keep *) logic [COUNT-1:0] held;
-
   always_ff @(posedge clk or negedge arst_n)
-    if (!arst_n) begin
-      first <= 1'b1;
-      held  <= '1;
-    end else begin
-      first <= 1'b0;
-      held  <= {COUNT{first}};
-    end
+    if (!arst_n) first <= 1'b1;
+    else         first <= 1'b0;
 
-  assign rst_n = ~held;
+  // one register per copy, kept apart, or synthesis merges them into one
+  for (genvar i = 0; i < COUNT; i++) begin : g_copy
+    (* async_reg = "true", keep *) logic held;
+
+    always_ff @(posedge clk or negedge arst_n)
+      if (!arst_n) held <= 1'b1;
+      else         held <= first;
+
+    assign rst_n[i] = ~held;
+  end
 
 endmodule
