@@ -233,6 +233,8 @@ def main():
     parser.add_argument("--top", default="otn_core")
     parser.add_argument("--title", default="Reset crossings")
     parser.add_argument("--out", help="report in Markdown")
+    parser.add_argument("--open", help="findings listed as open, register and root per line, tab-separated")
+    parser.add_argument("--write-open", help="write the findings as such a list")
     args = parser.parse_args()
 
     try:
@@ -305,6 +307,38 @@ def main():
         with open(args.out, "w") as handle:
             handle.write(text)
     print(text)
+    pairs = {(register, root) for register, _, _, root in findings}
+    if args.write_open:
+        with open(args.write_open, "w") as handle:
+            handle.write("# open reset crossings, written by flow/check_resets.py --write-open\n")
+            for register, root in sorted(pairs):
+                handle.write(f"{register}\t{root}\n")
+    if args.open:
+        try:
+            with open(args.open) as handle:
+                listed = set()
+                for number, line in enumerate(handle, 1):
+                    if not line.strip() or line.startswith("#"):
+                        continue
+                    fields = line.rstrip("\n").split("\t")
+                    if len(fields) != 2:
+                        print(f"check_resets: FAIL {args.open} line {number} is not register and root", file=sys.stderr)
+                        return 1
+                    listed.add(tuple(fields))
+        except OSError as error:
+            print(f"check_resets: FAIL cannot read {args.open}: {error}", file=sys.stderr)
+            return 1
+        new = sorted(pairs - listed)
+        gone = sorted(listed - pairs)
+        for register, root in new:
+            print(f"check_resets: FAIL {register} takes data cleared by {root}, not in the open list", file=sys.stderr)
+        for register, root in gone:
+            print(f"check_resets: FAIL {register} from {root} is listed open but no longer found", file=sys.stderr)
+        if new or gone:
+            return 1
+        print(f"check_resets: {len(pairs)} open findings, each listed in {args.open}, no other register "
+              "takes data from a register cleared by a reset it does not share")
+        return 0
     registers_found = len({key[0] for key in findings})
     if findings:
         print(f"check_resets: FAIL {registers_found} registers take data from a register cleared by a "

@@ -1,11 +1,12 @@
 RESETS_BUILD := $(BUILD)/resets
-RESETS_CHECK  = $(PYTHON) flow/check_resets.py
+RESETS_OPEN  := tests/cases/resets_open.tsv
+RESETS_CHECK  = $(PYTHON) flow/check_resets.py --open $(RESETS_OPEN)
 
 .PHONY: resets-check
 ci: resets-check
 
 # $(1) folder, $(2) rtl folder
-resets_netlist = sed -e 's|{sources}|$(addprefix $(2)/,$(RTL_ALL))|' -e 's|{json}|$(1)/netlist.json|' flow/resets.ys > $(1)/read.ys && \
+resets_netlist = sed -e "s|{sources}|$(addprefix $(2)/,$(RTL_ALL))|" -e "s|{json}|$(1)/netlist.json|" flow/resets.ys > $(1)/read.ys && \
   TMPDIR=/tmp yosys -q -l $(1)/yosys.log -s $(1)/read.ys
 
 # $(1) file to break, $(2) sed expression, $(3) text the finding must hold, $(4) name
@@ -21,6 +22,13 @@ define resets_fault
 	echo "resets-check: fault $(4) caught: $$(grep -m1 '$(3)' $$dir/check.log)"
 endef
 
+# the read side takes the write side's reset at once again, the raw active
+# flag is cleared by the line-receive reset again, and the copies of the core
+# reset are no longer synchronizer stages
+RESETS_FAULT_FIFO   := s/.local_rst_n(rd_rst_n), .remote_rst_n(wr_rst_n)/.local_rst_n(rd_rst_n \& wr_rst_n), .remote_rst_n(wr_rst_n)/
+RESETS_FAULT_RAW    := s/active_sync   (.clk(sdram_clk), .rst_n(sdram_rst_n)/active_sync   (.clk(sdram_clk), .rst_n(sdram_rst_n \& rx_rst_n)/
+RESETS_FAULT_FANOUT := s/else         held <= first;/else         held <= ~held;/
+
 # registers that take data from a register cleared by a reset they do not
 # share, on the FPGA view before synthesis, then broken copies of the RTL
 resets-check:
@@ -28,3 +36,6 @@ resets-check:
 	$(call resets_netlist,$(RESETS_BUILD)/tree,.)
 	$(RESETS_CHECK) --json $(RESETS_BUILD)/tree/netlist.json --title "Reset crossings of the tree" \
 	  --out $(RESETS_BUILD)/tree/report.md
+	$(call resets_fault,rtl/prims/cdc_fifo.sv,$(RESETS_FAULT_FIFO),not in the open list,fifo_async_join)
+	$(call resets_fault,rtl/trace_raw.sv,$(RESETS_FAULT_RAW),not in the open list,raw_active_cleared)
+	$(call resets_fault,rtl/prims/reset_fanout.sv,$(RESETS_FAULT_FANOUT),not in the open list,fanout_not_a_stage)

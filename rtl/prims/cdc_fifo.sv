@@ -63,7 +63,7 @@ module cdc_fifo #(
 
   // write side
   logic [ADDR_WIDTH:0] wr_ptr, wr_ptr_gray;
-  logic [ADDR_WIDTH:0] rd_ptr_gray_sync [2];
+  (* async_reg = "true" *) logic [ADDR_WIDTH:0] rd_ptr_gray_sync [2];
   logic [ADDR_WIDTH:0] rd_ptr_at_wr;
   logic                do_write;
 
@@ -114,7 +114,7 @@ module cdc_fifo #(
     end
 
   // read side
-  logic [ADDR_WIDTH:0] wr_ptr_gray_sync [2];
+  (* async_reg = "true" *) logic [ADDR_WIDTH:0] wr_ptr_gray_sync [2];
   logic [ADDR_WIDTH:0] wr_ptr_at_rd;
   logic                do_read;
 
