@@ -501,6 +501,16 @@ Resets
 the management unit. The domains and the effect of each reset alone are
 set by the specification, section "Reset domains".
 
+A reset of one domain reaches the registers of another domain, and the
+registers that it does not clear, only through a synchronizer. A register
+with an asynchronous reset may take data, through logic or through
+registers without reset, only from registers whose resets it shares, or
+whose reset is asserted by a register on its own clock. The reset crossing
+check applies this rule to the netlist of the FPGA view before synthesis.
+Synchronizer stages are exempt, and memory contents are not followed. The
+findings still open are listed in the testbench reference, section
+"Reset crossing check".
+
 Transmit reset sequence
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -45,8 +45,14 @@ cycles are consecutive. Bit 3 is the earliest.
 Shared primitives
 -----------------
 
-``sync_bit``, ``reset_sync``, ``reset_join`` and ``cdc_fifo`` are in
-``rtl/prims``.
+``sync_bit``, ``reset_sync``, ``reset_fanout``, ``reset_join`` and
+``cdc_fifo`` are in ``rtl/prims``.
+
+``reset_fanout`` is a two-stage reset synchronizer whose first stage is
+shared and whose last stage is repeated once per group of loads. The core
+reset uses it with 24 copies, one for each channel, each port, the
+registers, the history unit and the trace unit, and one for the remaining
+loads. Every copy asserts with the reset and releases on the same edge.
 
 ``reset_join`` makes the reset of one side of a crossing from that side's
 own reset and the other side's reset. The own reset asserts the output at

@@ -2979,3 +2979,46 @@ it. A new row of the table needs no change to the script. It fails when:
   blocked path.
 
 A line of the LPF or the flow that it cannot read also fails the check.
+
+Reset crossing check
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/check_resets.py`` reads the netlist of the FPGA view after
+elaboration and flattening (``make resets-check``, in CI). For every
+register with an asynchronous reset it collects the reset roots: the input
+pins and the registers that drive its reset net, where a reset synchronizer
+stage, which shifts in a constant, passes on the roots of its own reset.
+It then follows the register's data, enable and synchronous reset inputs
+back through logic, and through registers without reset, to the registers
+with a reset that feed it. A source whose reset has a root that the
+register does not share is a finding, unless that root is a register on
+the register's own clock. Registers marked ``async_reg`` (synchronizer
+stages) are not checked, and memory contents are not followed.
+
+Findings that are not yet mended are listed in
+``tests/cases/resets_open.tsv``, which the check writes with
+``--write-open``. A finding not in the list, or a listed one that no longer
+occurs, fails the check, as do an unknown cell type and a netlist without
+registers. Three broken copies of the RTL must each fail it: a FIFO side
+that takes the other side's reset at once, the raw active flag cleared by
+the line-receive reset, and copies of the core reset that are not
+synchronizer stages.
+
+.. list-table:: Open findings
+   :header-rows: 1
+
+   * - Registers
+     - Source and reset not shared
+   * - trace store command, capture and read registers (59 findings)
+     - command fields of ``trace_ctrl``, cleared by the core reset, and the
+       trace read request of the management unit, cleared by the
+       management reset
+   * - ``command_ack`` and the read handshake flags of the store
+     - the same fields
+   * - management engine and item registers
+     - the trace read side of the management unit, cleared through the
+       SDRAM reset
+
+On the tree before the mends of the trace store, the raw capture and the
+crossings, the check found 148 registers (435 findings), the capture record
+of the trace store and its loss detection among them.

@@ -105,6 +105,20 @@ the full-length raw capture, the netlist smoke test, the four-state run,
 the whole planted-fault tables, Murphi and the bitstream have not run on
 it, so their rows below give release 1.0.
 
+Main then mends three faults: `line_phase` of the silicon view follows the
+divided clock (case `line_phase_source`), a core reset during an event
+capture no longer writes emptied words as records (cases
+`trace_core_reset`, `full_trace_core_reset`), and a reset of one side of a
+crossing reaches the other side through `reset_join`, so it asserts at an
+edge of the local clock. The reset crossing check (`make resets-check`, in
+CI) found 148 registers on 6394263 and 38 (73 findings) on 84fbf5f; those
+are listed open in `tests/cases/resets_open.tsv`. The core reset now has a
+last stage per channel, port and unit. On 84fbf5f all four seeds routed in
+13 to 17 min, seeds 2 and 3 meet every clock and crossing bound, and the
+committed seed 1 and seed 4 miss (`runs/reset-check.md`). The full-frame
+cases, full raw capture, netlist smoke, four-state run, plant tables and
+bitstream have not run on it.
+
 Release 1.0 meets every sign-off item of the requirements that a run can
 show. Open are seed 3 of the four place and route seeds on release 1.0,
 the growth of the image by the counter change (6.1% in LUT4 and carry
@@ -164,6 +178,18 @@ for which there is no board.
 | bitstream loaded on a board | not done, no board | |
 
 ## Known issues
+
+- The committed seed 1 misses timing on 84fbf5f (`core_clk`, `eth_tx_clk`
+  120.7 MHz, `line_clk[3]` 199.8 MHz), and seed 4 misses `line_clk[0]`.
+  Seeds 2 and 3 meet every clock.
+- 73 findings of the reset crossing check are open: the trace command and
+  status fields, the trace read handshake and the management side of the
+  trace read take data from registers cleared by a reset they do not share.
+  With `reset_join` a receiver can also see a toggle that its sender's reset
+  cleared one edge before its own copy of that reset asserts, because both
+  pass two stages.
+- A core reset can leave up to three words of a record that it cut above
+  `TRACE_STOP_ADDR`.
 
 - Seed 3 does not finish routing within the 90-minute limit of a seed
   run: on the release netlist 185,706 of its 201,643 arcs were still in
