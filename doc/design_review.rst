@@ -7,8 +7,9 @@ crossings, resources and pins. A second review of the plan added DR9 to
 DR13. A third review covered the plan of the trace, SDRAM and management
 units and added DR14 to DR25. The frame-slip and justification-history
 change that followed release 1.0 was reviewed in the same way and added
-DR26 to DR30. Every finding below held for the plan as first written. The tests named are in the testbench reference and the unit
-test records.
+DR26 to DR30. Every finding up to DR30 held for the plan as first written.
+DR31 to DR33 are faults that were found later in the RTL itself. The tests
+named are in the testbench reference and the unit test records.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +299,43 @@ test records.
      - top-level ``slip_raw_capture`` (a raw capture triggered by a slip,
        with the blocks of the corrupted JC copies found in the captured
        words)
+   * - DR31
+     - In the silicon view ``line_phase`` was the divider enable, which is
+       tied high there, so it was high at every edge of ``line_clk``. A
+       line source that follows the interface changed its nibble every
+       cycle while the core took every second one, and no lane locked.
+     - serious
+     - ``clk_div2`` gives its phase register as an output of its own, and
+       ``line_phase`` follows it in both views. The interface reference
+       gives the edge at which each view takes a nibble.
+     - top-level ``line_phase_source`` (silicon and FPGA view, a line
+       source that presents nibbles as ``line_phase`` says and a check that
+       ``line_phase`` alternates at half rate)
+   * - DR32
+     - A core reset during an event capture emptied the event FIFO while
+       the trace store still owed words to an issued write command. The
+       owed words were written as zero and counted in ``TRACE_WRITTEN``,
+       and read back as records of kind 0.
+     - serious
+     - Emptied owed words are written with DQM high, and the stop address
+       and written count go back to the end of the last whole record.
+     - top-level ``trace_core_reset`` and ``full_trace_core_reset`` (a core
+       reset at a random point of an event capture, every word below
+       ``TRACE_STOP_ADDR`` a record of kind 1 to 3 and ``TRACE_WRITTEN``
+       equal to the stop address)
+   * - DR33
+     - A reset of one domain was used as data by registers of another
+       domain, or by registers that it did not clear, without a
+       synchronizer. A line-receive reset dropped the raw capture's
+       ``active`` flag at any point of an ``sdram_clk`` cycle, and the SDRAM
+       reset request cleared the store's registers while the capture record
+       took data from them. Either could miss the gap of a raw capture or
+       tear ``TRACE_STOP_ADDR`` and ``TRACE_WRITTEN``, and only the spread of
+       routed delays decides it, so a zero-delay simulation cannot show it.
+     - serious
+     - Each side of a crossing takes the other side's reset through
+       ``reset_join`` at an edge of its own clock. The SDRAM and management
+       resets pass two stages on their own clocks, and the raw ``active``
+       flag is cleared from the ``sdram_clk`` side only.
+     - reset crossing check (``make resets-check``), which fails on three
+       broken copies of the RTL
