@@ -9,4 +9,4 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/otn_core.sv" -match "*'strobe'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core_regs.sv" -match "*'extra_event'*"
 
 // the line-receive reset also feeds the core-side status synchronizer as data
-lint_off -rule SYNCASYNCNET -file "*rtl/prims/reset_sync.sv" -match "*'otn_core.resets.__Vcellout__g_rx_reset*.rx_reset__rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/prims/sync_bit.sv" -match "*'otn_core.__Vcellinp__g_rx_reset_status*.rx_reset_seen__d'*"

@@ -209,7 +209,6 @@ module eth_tx (
       checksum_words   <= '0;
       step             <= '0;
       folding          <= 1'b0;
-      header_shift     <= '0;
       item_word        <= '0;
       item_next        <= '0;
       item_index       <= '0;
@@ -261,7 +260,6 @@ module eth_tx (
             checksum_sum <= {4'b0, checksum_sum[15:0]} + {16'b0, checksum_sum[19:16]};
           if (step == 3'd7) begin
             tx_state     <= PREAMBLE;
-            header_shift <= current_arp ? arp_header : udp_header;
             item_rd_en   <= 1'b1;
             item_rd_addr <= {current_slot, 8'd0};
             item_index   <= 9'd1;
@@ -284,7 +282,6 @@ module eth_tx (
           out_valid    <= 1'b1;
           out_data     <= 1'b1;
           out_byte     <= header_shift[8*HEADER_BYTES-1 -: 8];
-          header_shift <= header_shift << 8;
           frame_index  <= frame_index + 1'b1;
           if (frame_index == 11'(HEADER_BYTES - 1)) begin
             tx_state     <= tx_state_t'(current_count != '0 ? ITEMS : PAD);
@@ -347,6 +344,19 @@ module eth_tx (
         end
       endcase
     end
+
+  // The header register loads in the last preamble cycle and shifts in every
+  // other cycle. Its 416 selects then come from one register, not from the
+  // state decode, which they pulled away from the control logic.
+  logic header_load;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) header_load <= 1'b0;
+    else        header_load <= tx_state == PREAMBLE && counter == 4'd6;
+
+  always_ff @(posedge clk)
+    if (header_load) header_shift <= current_arp ? arp_header : udp_header;
+    else             header_shift <= header_shift << 8;
 
   // output register and frame check sequence
   logic [31:0] crc;

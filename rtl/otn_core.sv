@@ -60,6 +60,7 @@ module otn_core
   logic       core_rst_n;
   logic [22:0] core_leaf_rst_n;
   logic [3:0] rx_rst_n;
+  logic [3:0][3:0] rx_lane_rst_n;
   logic       tx_rst_n;
   logic       sdram_rst_n;
   logic       eth_rx_rst_n;
@@ -106,6 +107,7 @@ module otn_core
     .core_rst_n    (core_rst_n),
     .core_leaf_rst_n(core_leaf_rst_n),
     .rx_rst_n      (rx_rst_n),
+    .rx_lane_rst_n (rx_lane_rst_n),
     .tx_rst_n      (tx_rst_n),
     .sdram_rst_n   (sdram_rst_n),
     .eth_rx_rst_n  (eth_rx_rst_n),
@@ -281,7 +283,7 @@ module otn_core
     port_rx #(.PAYLOAD_COLUMNS(PAYLOAD_COLUMNS)) receive (
       .line_clk      (rx_clk[p]),
       .line_en       (rx_en[p]),
-      .rx_rst_n      (rx_rst_n[p]),
+      .rx_rst_n      (rx_lane_rst_n[p]),
       .line_nibble   (line_nibble[p]),
       .core_clk      (core_clk),
       .core_rst_n    (port_rst_n),

@@ -3,7 +3,7 @@ module port_rx #(
 ) (
   input  logic              line_clk,
   input  logic              line_en,
-  input  logic              rx_rst_n,
+  input  logic [3:0]        rx_rst_n,
   input  logic [3:0][3:0]   line_nibble,
   input  logic              core_clk,
   input  logic              core_rst_n,
@@ -34,7 +34,7 @@ module port_rx #(
 
     lane_rx receive (
       .clk    (line_clk),
-      .rst_n  (rx_rst_n),
+      .rst_n  (rx_rst_n[l]),
       .en     (line_en),
       .nibble (line_nibble[l]),
       .lock   (lock),
@@ -46,7 +46,7 @@ module port_rx #(
     /* verilator lint_off PINCONNECTEMPTY */
     cdc_fifo #(.WIDTH(36), .ADDR_WIDTH(9)) deskew (
       .wr_clk     (line_clk),
-      .wr_rst_n   (rx_rst_n),
+      .wr_rst_n   (rx_rst_n[l]),
       .wr_en      (wr_en),
       .wr_data    (wr_data),
       .wr_ready   (),

@@ -18,6 +18,7 @@ module rst_ctrl #(
   output logic        core_rst_n,
   output logic [CORE_LEAVES-1:0] core_leaf_rst_n,
   output logic [3:0]  rx_rst_n,
+  output logic [3:0][3:0] rx_lane_rst_n,
   output logic        tx_rst_n,
   output logic        sdram_rst_n,
   output logic        eth_rx_rst_n,
@@ -112,12 +113,18 @@ module rst_ctrl #(
   assign core_rst_n      = core_copies_n[0];
   assign core_leaf_rst_n = core_copies_n[CORE_LEAVES:1];
 
+  // every lane gets a last stage of its own, placed among its loads
   for (genvar p = 0; p < 4; p++) begin : g_rx_reset
-    reset_sync rx_reset (
+    logic [4:0] copies_n;
+
+    reset_fanout #(.COUNT(5)) rx_reset (
       .clk   (line_clk[p]),
       .arst_n(por_n & ~rx_off[p]),
-      .rst_n (rx_rst_n[p])
+      .rst_n (copies_n)
     );
+
+    assign rx_rst_n[p]      = copies_n[0];
+    assign rx_lane_rst_n[p] = copies_n[4:1];
   end
 
   // transmit reset sequence

@@ -80,7 +80,7 @@ module tb_chan_buffer_check
 endmodule
 
 module tb_port_rx_check (
-  input logic            rx_rst_n,
+  input logic [3:0]      rx_rst_n,
   input logic            core_clk,
   input logic            core_rst_n,
   input logic            aligned,
@@ -97,7 +97,7 @@ module tb_port_rx_check (
   int   waiting;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || !rx_rst_n || !aligned) begin
+    if (!core_rst_n || rx_rst_n != '1 || !aligned) begin
       if (armed) tb_window(id, 0, 0);
       armed   <= 1'b0;
       waiting <= 0;

@@ -79,21 +79,30 @@ module cdc_fifo #(
   // Fill and ready are registered to keep the subtractor and the compare off
   // the write enable at 200 MHz. Ready then misses the writes of the two
   // cycles before, so it drops two words short of full.
+  // The conversion keeps the XOR within a group and the parity of the groups
+  // above in separate registers, one LUT deep each. As one function of six
+  // inputs it was mapped as a chain four LUTs deep that missed 200 MHz.
   logic [ADDR_WIDTH:0] rd_ptr_gray_held;
   logic [GROUPS-1:0]   rd_ptr_parity;
+  logic [ADDR_WIDTH:0] rd_ptr_within;
+  logic [ADDR_WIDTH:0] rd_ptr_above;
   logic                wr_room;
+
+  assign rd_ptr_at_wr = rd_ptr_within ^ rd_ptr_above;
 
   always_ff @(posedge wr_clk or negedge wr_side_rst_n)
     if (!wr_side_rst_n) begin
       rd_ptr_gray_held <= '0;
       rd_ptr_parity    <= '0;
-      rd_ptr_at_wr     <= '0;
+      rd_ptr_within    <= '0;
+      rd_ptr_above     <= '0;
       wr_fill          <= '0;
       wr_room          <= 1'b0;
     end else begin
       rd_ptr_gray_held <= rd_ptr_gray_sync[1];
       rd_ptr_parity    <= group_parity(rd_ptr_gray_sync[1]);
-      rd_ptr_at_wr     <= gray2bin(rd_ptr_gray_held, rd_ptr_parity);
+      rd_ptr_within    <= gray2bin(rd_ptr_gray_held, '0);
+      rd_ptr_above     <= gray2bin('0, rd_ptr_parity);
       wr_fill          <= wr_ptr - rd_ptr_at_wr;
       wr_room          <= wr_fill < (ADDR_WIDTH+1)'(2**ADDR_WIDTH - 2);
     end

@@ -31,7 +31,7 @@ module tb_port_rx #(
   port_rx #(.PAYLOAD_COLUMNS(PAYLOAD_COLUMNS)) dut (
     .line_clk      (line_clk),
     .line_en       (line_en),
-    .rx_rst_n      (rx_rst_n),
+    .rx_rst_n      ({4{rx_rst_n}}),
     .line_nibble   (line_nibble),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
