@@ -23,11 +23,13 @@ define resets_fault
 endef
 
 # the read side takes the write side's reset at once again, the raw active
-# flag is cleared by the line-receive reset again, and the copies of the core
-# reset are no longer synchronizer stages
-RESETS_FAULT_FIFO   := s/.local_rst_n(rd_rst_n), .remote_rst_n(wr_rst_n)/.local_rst_n(rd_rst_n \& wr_rst_n), .remote_rst_n(wr_rst_n)/
-RESETS_FAULT_RAW    := s/active_sync   (.clk(sdram_clk), .rst_n(sdram_rst_n)/active_sync   (.clk(sdram_clk), .rst_n(sdram_rst_n \& rx_rst_n)/
-RESETS_FAULT_FANOUT := s/else         held <= first;/else         held <= ~held;/
+# flag is cleared by the line-receive reset again, the reset synchronizers
+# sample their reset as data and are no longer synchronizer stages, and the
+# held trace command fields are cleared by the core reset
+RESETS_FAULT_FIFO    := s/.local_rst_n(rd_rst_n), .remote_rst_n(wr_rst_n)/.local_rst_n(rd_rst_n \& wr_rst_n), .remote_rst_n(wr_rst_n)/
+RESETS_FAULT_RAW     := s/active_sync   (.clk(sdram_clk), .rst_n(sdram_rst_n)/active_sync   (.clk(sdram_clk), .rst_n(sdram_rst_n \& rx_rst_n)/
+RESETS_FAULT_SYNC    := s/held <= {held\[STAGES-2:0\], 1.b0};/held <= {held[STAGES-2:0], ~arst_n};/
+RESETS_FAULT_COMMAND := s/.cold_n           (core_cold_n)/.cold_n           (core_rst_n)/
 
 # registers that take data from a register cleared by a reset they do not
 # share, on the FPGA view before synthesis, then broken copies of the RTL
@@ -38,4 +40,5 @@ resets-check:
 	  --out $(RESETS_BUILD)/tree/report.md
 	$(call resets_fault,rtl/prims/cdc_fifo.sv,$(RESETS_FAULT_FIFO),not in the open list,fifo_async_join)
 	$(call resets_fault,rtl/trace_raw.sv,$(RESETS_FAULT_RAW),not in the open list,raw_active_cleared)
-	$(call resets_fault,rtl/prims/reset_fanout.sv,$(RESETS_FAULT_FANOUT),not in the open list,fanout_not_a_stage)
+	$(call resets_fault,rtl/prims/reset_sync.sv,$(RESETS_FAULT_SYNC),not in the open list,sync_not_a_stage)
+	$(call resets_fault,rtl/trace_top.sv,$(RESETS_FAULT_COMMAND),not in the open list,command_fields_core_reset)

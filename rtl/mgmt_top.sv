@@ -45,11 +45,16 @@ module mgmt_top #(
   input  logic [31:0] trace_data
 );
 
-  // power-on reset of the kept reply, the phy reset, the pulse generator and
-  // the bridge handshake
+  // power-on reset of the kept reply, the phy reset, the pulse generator,
+  // the bridge handshake and the held trace-read request
   logic por_rst_n;
 
   reset_sync power_on_reset (.clk(eth_tx_clk), .arst_n(por_n), .rst_n(por_rst_n));
+
+  // power-on reset of the held busy flag of the trace-read crossing
+  logic sdram_por_rst_n;
+
+  reset_sync sdram_power_on (.clk(sdram_clk), .arst_n(por_n), .rst_n(sdram_por_rst_n));
 
   // receive
   logic       rx_in_reset;
@@ -309,6 +314,7 @@ module mgmt_top #(
   mgmt_trace trace (
     .clk             (eth_tx_clk),
     .rst_n           (eth_tx_rst_n),
+    .cold_n          (por_rst_n),
     .start           (trace_start),
     .start_addr      (trace_addr),
     .word_count      (trace_count),
@@ -320,6 +326,7 @@ module mgmt_top #(
     .data_word       (trace_word),
     .sdram_clk       (sdram_clk),
     .sdram_rst_n     (sdram_rst_n),
+    .sdram_cold_n    (sdram_por_rst_n),
     .trace_rd_valid  (trace_rd_valid),
     .trace_rd_addr   (trace_rd_addr),
     .trace_rd_count  (trace_rd_count),

@@ -2,6 +2,7 @@ module mgmt_trace (
   // management side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        cold_n,
   input  logic        start,
   input  logic [23:0] start_addr,
   input  logic [8:0]  word_count,
@@ -15,6 +16,7 @@ module mgmt_trace (
   // sdram side
   input  logic        sdram_clk,
   input  logic        sdram_rst_n,
+  input  logic        sdram_cold_n,
   output logic        trace_rd_valid,
   output logic [23:0] trace_rd_addr,
   output logic [8:0]  trace_rd_count,
@@ -24,14 +26,13 @@ module mgmt_trace (
   input  logic [31:0] trace_data
 );
 
-  logic both_rst_n;
+  // each side takes its own reset at once and the other side's at an edge of
+  // its own clock, so no register of either side is torn by the other reset
   logic local_rst_n;
   logic remote_rst_n;
 
-  assign both_rst_n = rst_n & sdram_rst_n;
-
-  reset_sync local_reset  (.clk(clk),       .arst_n(both_rst_n), .rst_n(local_rst_n));
-  reset_sync remote_reset (.clk(sdram_clk), .arst_n(both_rst_n), .rst_n(remote_rst_n));
+  reset_join local_reset  (.clk(clk),       .local_rst_n(rst_n),       .remote_rst_n(sdram_rst_n), .rst_n(local_rst_n));
+  reset_join remote_reset (.clk(sdram_clk), .local_rst_n(sdram_rst_n), .remote_rst_n(rst_n),       .rst_n(remote_rst_n));
 
   assign in_reset = !local_rst_n;
 
@@ -46,8 +47,10 @@ module mgmt_trace (
 
   sync_bit acknowledge_sync (.clk(clk), .rst_n(local_rst_n), .d(acknowledge), .q(acknowledge_seen));
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  // The held address, count and busy flag reset at power-on alone. Cleared by
+  // a domain reset, they could change while the other side is taking them.
+  always_ff @(posedge clk or negedge cold_n)
+    if (!cold_n) begin
       held_addr  <= '0;
       held_count <= '0;
     end else if (start) begin
@@ -79,35 +82,35 @@ module mgmt_trace (
     end
 
   // sdram side
-  // valid is gated with both resets so that it is low from the first
-  // instant of either, before the synchronized reset has seen a clock
+  // Both levels return to zero in reset, which the other side takes as the
+  // end of a transfer, so a level that a reset clears is never taken as a
+  // new request or acknowledge.
   logic request_seen;
-  logic remote_valid;
-
-  assign trace_rd_valid = remote_valid && sdram_rst_n && rst_n;
 
   sync_bit request_sync (.clk(sdram_clk), .rst_n(remote_rst_n), .d(request), .q(request_seen));
 
   always_ff @(posedge sdram_clk or negedge remote_rst_n)
     if (!remote_rst_n) begin
-      remote_valid   <= 1'b0;
+      trace_rd_valid <= 1'b0;
       trace_rd_addr  <= '0;
       trace_rd_count <= '0;
       acknowledge    <= 1'b0;
-      remote_busy    <= 1'b0;
-    end else if (remote_valid) begin
+    end else if (trace_rd_valid) begin
       if (trace_rd_ack) begin
-        remote_valid   <= 1'b0;
+        trace_rd_valid <= 1'b0;
         acknowledge    <= 1'b1;
-        remote_busy    <= trace_rd_busy;
       end
     end else if (request_seen && !acknowledge) begin
-      remote_valid   <= 1'b1;
+      trace_rd_valid <= 1'b1;
       trace_rd_addr  <= held_addr;
       trace_rd_count <= held_count;
     end else if (!request_seen) begin
       acknowledge <= 1'b0;
     end
+
+  always_ff @(posedge sdram_clk or negedge sdram_cold_n)
+    if (!sdram_cold_n)                       remote_busy <= 1'b0;
+    else if (trace_rd_valid && trace_rd_ack) remote_busy <= trace_rd_busy;
 
   // data back
   // at most 256 words are outstanding against 512 places, so the write side

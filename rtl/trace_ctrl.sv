@@ -1,6 +1,7 @@
 module trace_ctrl (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        cold_n,
   input  logic                        link_rst_n,
 
   input  logic                        reg_valid,
@@ -78,8 +79,13 @@ module trace_ctrl (
   logic status_seen;
   logic capture;
 
+  // An sdram_clk reset clears the ack toggle and reaches link_rst_n two edges
+  // after it is caught. The third stage keeps the cleared toggle from being
+  // taken as an ack, which would send a waiting command into the reset.
   reset_sync link_watch (.clk(clk), .arst_n(link_rst_n), .rst_n(link_up));
-  sync_bit ack_sync     (.clk(clk), .rst_n(link_rst_n), .d(command_ack),   .q(ack_seen));
+  sync_bit #(.STAGES(3)) ack_sync (.clk(clk), .rst_n(link_rst_n), .d(command_ack), .q(ack_seen));
+  // a status toggle that the store's reset clears only makes this side take
+  // the held snapshot once more, and the link reset clears it an edge later
   sync_bit status_sync  (.clk(clk), .rst_n(link_rst_n), .d(status_toggle), .q(status_seen));
   sync_bit capture_sync (.clk(clk), .rst_n(link_rst_n), .d(event_capture), .q(capture));
 
@@ -254,10 +260,18 @@ module trace_ctrl (
       end
     end
 
-  // The held fields have no reset. A reset that met a command under way
-  // would otherwise change them while the store may be taking them.
-  always_ff @(posedge clk)
-    if (send) begin
+  // The held fields reset at power-on alone. A domain reset that met a command
+  // under way would otherwise change them while the store may be taking them.
+  always_ff @(posedge clk or negedge cold_n)
+    if (!cold_n) begin
+      command_start   <= 1'b0;
+      command_trigger <= 1'b0;
+      command_stop    <= 1'b0;
+      command_source  <= '0;
+      command_raw     <= 1'b0;
+      command_port    <= '0;
+      command_post    <= '0;
+    end else if (send) begin
       command_start   <= pending_start;
       command_trigger <= pending_trigger;
       command_stop    <= pending_stop;

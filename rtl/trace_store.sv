@@ -579,8 +579,9 @@ module trace_store #(
 
   sync_bit status_sync (.clk(clk), .rst_n(link_rst_n), .d(status_ack), .q(ack_seen));
 
-  // the held fields keep their value through a link reset, so the core side
-  // never takes a snapshot that the reset is clearing
+  // The held fields keep their value through a link reset, so the core side
+  // never takes a snapshot that the reset is clearing. An ack that the core
+  // reset clears only reloads them while the core side is in reset.
   logic status_send;
 
   assign status_send = ack_seen == status_toggle;

@@ -63,6 +63,11 @@ module trace_top #(
   reset_join core_link  (.clk(core_clk),  .local_rst_n(core_rst_n),  .remote_rst_n(sdram_rst_n), .rst_n(core_link_rst_n));
   reset_join sdram_link (.clk(sdram_clk), .local_rst_n(sdram_rst_n), .remote_rst_n(core_rst_n),  .rst_n(sdram_link_rst_n));
 
+  // power-on reset of the held command fields on core_clk
+  logic core_cold_n;
+
+  reset_sync core_cold (.clk(core_clk), .arst_n(sdram_cold_n), .rst_n(core_cold_n));
+
   logic        command_request;
   logic        command_ack;
   logic        command_start;
@@ -95,6 +100,7 @@ module trace_top #(
   trace_ctrl control (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .cold_n           (core_cold_n),
     .link_rst_n       (core_link_rst_n),
     .reg_valid        (reg_valid),
     .reg_write        (reg_write),

@@ -1,6 +1,8 @@
 // dual-clock fifo with gray pointers. each side takes its own reset at once
 // and the other side's reset two edges after catching it, and restarts only
 // after both resets have ended. neither side accepts a transfer in reset.
+// a pointer that the other side's reset clears passes four registers before
+// it reaches the fill, so this side is always in reset by then.
 module cdc_fifo #(
   parameter int WIDTH      = 36,
   parameter int ADDR_WIDTH = 9

@@ -2,6 +2,11 @@
 // other side's reset is caught asynchronously, so it is kept while this clock
 // is stopped, and then passes two stages, so it takes effect at an edge of
 // this clock and cannot tear a register that it does not clear.
+//
+// A bit that the other side's reset clears can pass a two-stage synchronizer
+// one edge before this reset asserts. A toggle must therefore pass three
+// stages, unless acting on it in that edge does no harm, and a level must
+// clear to its idle value.
 module reset_join (
   input  logic clk,
   input  logic local_rst_n,
