@@ -174,8 +174,8 @@ From                 To                   Bound Crossings
                                                 acknowledge, reset requests
 ``eth_tx_clk``       ``core_clk``         8 ns  bridge request and fields, reset requests
 ``core_clk``         ``eth_tx_clk``       8 ns  bridge acknowledge and read data
-``eth_tx_clk``       ``sdram_clk_int``    8 ns  trace-read request and fields, gate of
-                                                ``trace_rd_valid``, reset requests
+``eth_tx_clk``       ``sdram_clk_int``    8 ns  trace-read request and fields, reset
+                                                requests, side resets
 ``sdram_clk_int``    ``eth_tx_clk``       8 ns  trace-read acknowledge and busy flag,
                                                 trace data write pointer, side resets
 ``<async>``          ``eth_tx_clk``       8 ns  MDIO input
@@ -257,14 +257,14 @@ From                 To                   Bound Crossings
      - ``sync_bit``, two stages
    * - ``core_clk`` to ``sdram_clk``
      - command request toggle
-     - ``sync_bit``, two stages
+     - ``sync_bit``, three stages
    * - ``core_clk`` to ``sdram_clk``
      - command fields (start, trigger, stop, source, mode, port, post
        count)
      - held from the toggle until the acknowledge returns
    * - ``sdram_clk`` to ``core_clk``
      - command acknowledge toggle
-     - ``sync_bit``, two stages
+     - ``sync_bit``, three stages
    * - ``sdram_clk`` to ``core_clk``
      - status toggle
      - ``sync_bit``, two stages
@@ -329,9 +329,6 @@ From                 To                   Bound Crossings
      - FIFO of 512 words in block RAM, write pointer in Gray through two
        stages. No read pointer returns, because at most 256 words are
        outstanding
-   * - ``eth_tx_clk`` reset to ``sdram_clk``
-     - gate of ``trace_rd_valid``
-     - asynchronous, acts only as the management reset asserts
    * - MDIO pin to ``eth_tx_clk``
      - ``eth_mdio_in``
      - ``sync_bit``, two stages
@@ -351,16 +348,23 @@ From                 To                   Bound Crossings
      - ``por_n``
      - ``reset_sync`` in every domain
    * - ``por_n`` to ``sdram_clk``
-     - power-on reset of the SDRAM initialization flag and the capture
-       record (``sdram_cold_n``)
+     - power-on reset of the SDRAM initialization flag, the capture record
+       and the trace status fields (``sdram_cold_n``)
      - ``reset_sync``
+   * - ``por_n`` to ``sdram_clk``
+     - power-on reset of the busy flag of the trace-read acknowledge
+     - ``reset_sync`` in ``mgmt_top``
    * - ``por_n`` to ``eth_tx_clk``
-     - power-on reset of the kept reply, the PHY reset, the pulse generator
-       and the management side of the register bridge
+     - power-on reset of the kept reply, the PHY reset, the pulse generator,
+       the management side of the register bridge and the trace-read
+       address and count
      - ``reset_sync``
    * - ``por_n`` to ``core_clk``
      - power-on reset of the core side of the register bridge
      - ``reset_sync``
+   * - ``sdram_clk`` to ``core_clk``
+     - power-on reset of the trace command fields
+     - ``reset_sync`` of ``sdram_cold_n`` in ``trace_top``
    * - ``eth_tx_clk`` to ``core_clk``
      - core, line-receive and transmit reset requests
      - asynchronous clear of a ``reset_sync`` on ``core_clk``, then
@@ -375,13 +379,10 @@ From                 To                   Bound Crossings
        register bridge
      - side resets
      - ``reset_join`` on each side, the other side's reset caught by a
-       ``reset_sync`` and passed through two stages. The receive buffer and
-       the trace-read crossing take the AND of both resets into a
-       ``reset_sync`` on each side
+       ``reset_sync`` and passed through two stages. The receive buffer
+       takes the AND of both resets into a ``reset_sync`` on each side
 
-Every signal that crosses leaves its domain from a register. The one
-exception is the management reset that gates ``trace_rd_valid``, which acts
-only as that reset asserts and withdraws the request at once.
+Every signal that crosses leaves its domain from a register.
 
 The I/O registers of the SDRAM pins run on ``sdram_clk_int`` and those of
 the RGMII pins on ``eth_rx_clk`` and ``eth_tx_clk``, the clocks of the
@@ -508,8 +509,8 @@ registers without reset, only from registers whose resets it shares, or
 whose reset is asserted by a register on its own clock. The reset crossing
 check applies this rule to the netlist of the FPGA view before synthesis.
 Synchronizer stages are exempt, and memory contents are not followed. The
-findings still open are listed in the testbench reference, section
-"Reset crossing check".
+check is described in the testbench reference (section "Reset crossing
+check"), and it finds no register that breaks the rule.
 
 Transmit reset sequence
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -64,6 +64,13 @@ never takes a value that it is clearing. The output is released at the
 second local edge after the own reset ends and at the fourth after the
 other reset ends, whichever is later.
 
+The other side's reset and the bits that it clears take separate routes, so
+a cleared bit can come out of a two-stage synchronizer one local edge
+before the output asserts. A toggle is therefore synchronized in three
+stages wherever acting on it in that edge would matter, and a level
+handshake returns to its idle level in reset, which the other side takes
+as the end of a transfer.
+
 ``cdc_fifo`` has registered read data one cycle after ``rd_en``. Each side
 is reset through a ``reset_join``, so a reset on either side resets both,
 each side restarts only after both resets have ended, and neither side
@@ -858,15 +865,19 @@ held with it. The store returns a status snapshot the same way, one after
 another, so the snapshot is at most 16 ``core_clk`` cycles old.
 
 Each side of the two handshakes is reset through a ``reset_join`` of the
-core and ``sdram_clk`` resets. The held fields of both have no reset on the
-sending side (the status fields only the power-on reset), so a reset of the
-sender never changes a field that the receiver may be taking. A core reset
-clears the command toggle at once and reaches the store's side two edges
-after it is caught, and the store synchronizes the toggle in three stages,
-so the cleared toggle is never taken as a command. A command whose toggle
-has already passed the stages can still be taken whole. A status toggle
-that the store's reset clears only makes ``trace_ctrl`` take the kept
-snapshot once more.
+core and ``sdram_clk`` resets. The held fields of both reset at power-on
+alone, the command fields from a ``reset_sync`` of ``sdram_cold_n`` on
+``core_clk``, so a reset of the sender never changes a field that the
+receiver may be taking. A core reset clears the command toggle at once and
+reaches the store's side two edges after it is caught, and the store
+synchronizes the toggle in three stages, so the cleared toggle is never
+taken as a command. A command whose toggle has already passed the stages
+can still be taken whole. ``trace_ctrl`` synchronizes the command
+acknowledge in three stages as well, so an acknowledge that the store's
+reset clears never sends a waiting command. A status toggle that the
+store's reset clears only makes ``trace_ctrl`` take the kept snapshot once
+more, and a status acknowledge that the core reset clears only makes the
+store load its snapshot again while ``trace_ctrl`` is in reset.
 
 The slip and limit triggers come from ``chan_history`` across the core.
 ``trace_ctrl`` masks each with ``TRACE_CHAN_MASK`` and registers the result
@@ -1042,11 +1053,13 @@ four slots of 256 words) and the register bridge and trace-read crossing.
      input  logic [31:0] trace_data
    );
 
-Every output of ``mgmt_top`` is a register on its own clock.
-``trace_rd_valid`` is in addition gated with ``sdram_rst_n`` and
-``eth_tx_rst_n``, so it is low from the first instant of either reset,
-before any clock edge. The register bridge is reset by power-on alone, and
-``core_rst_n`` has no load in the unit.
+Every output of ``mgmt_top`` is a register on its own clock. The register
+bridge is reset by power-on alone, and ``core_rst_n`` has no load in the
+unit. Each side of the trace-read crossing is reset through a
+``reset_join`` of the ``eth_tx_clk`` and ``sdram_clk`` resets, so
+``trace_rd_valid`` falls at once with ``sdram_rst_n`` and at the second
+``sdram_clk`` edge after ``eth_tx_rst_n`` asserts. The held address and
+count and the busy flag of the acknowledge reset at power-on alone.
 
 ``eth_rx`` writes each frame into a 4096-byte block RAM on ``eth_rx_clk``
 and hands the committed end of the buffer to the management side when a

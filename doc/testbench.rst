@@ -2999,26 +2999,12 @@ Findings that are not yet mended are listed in
 ``tests/cases/resets_open.tsv``, which the check writes with
 ``--write-open``. A finding not in the list, or a listed one that no longer
 occurs, fails the check, as do an unknown cell type and a netlist without
-registers. Three broken copies of the RTL must each fail it: a FIFO side
+registers. Four broken copies of the RTL must each fail it: a FIFO side
 that takes the other side's reset at once, the raw active flag cleared by
-the line-receive reset, and copies of the core reset that are not
-synchronizer stages.
+the line-receive reset, reset synchronizer stages that sample their reset as
+data, and the held trace command fields cleared by the core reset.
 
-.. list-table:: Open findings
-   :header-rows: 1
-
-   * - Registers
-     - Source and reset not shared
-   * - trace store command, capture and read registers (59 findings)
-     - command fields of ``trace_ctrl``, cleared by the core reset, and the
-       trace read request of the management unit, cleared by the
-       management reset
-   * - ``command_ack`` and the read handshake flags of the store
-     - the same fields
-   * - management engine and item registers
-     - the trace read side of the management unit, cleared through the
-       SDRAM reset
-
-On the tree before the mends of the trace store, the raw capture and the
-crossings, the check found 148 registers (435 findings), the capture record
-of the trace store and its loss detection among them.
+The list is empty, because the check finds nothing on the tree. Of the
+37,597 register bits of the netlist, 2,073 are synchronizer stages and
+6,688 have no asynchronous reset, so 28,836 are checked, against 92
+distinct sets of reset roots.
