@@ -134,3 +134,35 @@ memtest-input-faults: $(MEMTEST_BUILD)/sdram-cl3/Vsdram_ctrl $(MEMTEST_BUILD)/tr
 	  if grep -q "^FAIL $$3:" $$log; then echo "caught $$2: $$(grep -m1 "^FAIL $$3:" $$log)"; \
 	  else echo "FAIL input fault $$2 not caught by $$3, see $$log"; status=1; fi; \
 	done; exit $$status
+
+# trace_top, sdram_ctrl and rst_ctrl under SDRAM and line-receive resets at
+# sub-cycle phases of sdram_clk. ci steps the phase by 1 ns, the sweep by 0.25 ns
+# over four seeds.
+TRACE_RESET_RTL := $(RTL_PKG) $(RTL_PRIMS) rtl/rst_ctrl.sv rtl/sdram_ctrl.sv rtl/trace_ctrl.sv rtl/trace_raw.sv \
+                   rtl/trace_store.sv rtl/trace_top.sv tests/unit/trace_reset/trace_reset_harness.sv
+TRACE_RESET_TB  := tests/unit/trace_reset/trace_reset_tb.cpp tb/sdram_model.cpp
+TRACE_RESET_FLAGS := --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module trace_reset_harness \
+	-CFLAGS "-O2 -std=c++17 -I$(CURDIR)/tb" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1"
+TRACE_RESET_BIN := $(MEMTEST_BUILD)/trace-reset/Vtrace_reset_harness
+
+.PHONY: trace-reset-test trace-reset-sweep
+ci: trace-reset-test
+
+$(TRACE_RESET_BIN): $(TRACE_RESET_RTL) $(TRACE_RESET_TB) $(MEMTEST_MODEL) mk/memtest.mk
+	@mkdir -p $(@D)
+	verilator $(TRACE_RESET_FLAGS) -Mdir $(@D) $(TRACE_RESET_RTL) $(abspath $(TRACE_RESET_TB)) \
+	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+trace-reset-test: $(TRACE_RESET_BIN)
+	@log=$(MEMTEST_BUILD)/trace-reset/run.log; \
+	timeout 120 $< --step=1 > $$log 2>&1; status=$$?; \
+	grep -v '^PASS' $$log; grep '^PASS' $$log; \
+	tail -1 $$log | grep -q '^PASS trace_reset' || status=1; exit $$status
+
+trace-reset-sweep: $(TRACE_RESET_BIN)
+	@status=0; for seed in 1 2 3 4; do \
+	  log=$(MEMTEST_BUILD)/trace-reset/sweep-$$seed.log; \
+	  timeout 1800 $< --step=0.25 --seed=$$seed > $$log 2>&1 || status=1; \
+	  tail -1 $$log | grep -q '^PASS trace_reset' || status=1; \
+	  echo "--- seed $$seed"; grep -v '^PASS' $$log; tail -1 $$log; \
+	done; exit $$status
