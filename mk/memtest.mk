@@ -119,8 +119,12 @@ TRACE_PLANT_RUN = CLEAN_BINARY=$(MEMTEST_BUILD)/trace-silicon/Vtrace_harness BEN
 trace-faults-ci: tests/cases/trace_plants.tsv $(MEMTEST_BUILD)/trace-silicon/Vtrace_harness
 	PLANTS="raw_halves post_short read_while_running" $(TRACE_PLANT_RUN)
 
+# rows of the reset bench run under trace-reset-faults
+TRACE_RESET_PLANTS := sdram_unstaged gap_run_only zero_fill_missed
+
 trace-faults: tests/cases/trace_plants.tsv $(MEMTEST_BUILD)/trace-silicon/Vtrace_harness
-	$(TRACE_PLANT_RUN)
+	PLANTS="$(filter-out $(TRACE_RESET_PLANTS),$(shell awk -F'\t' '$$1 != "" && $$1 !~ /^#/ {print $$1}' tests/cases/trace_plants.tsv))" \
+	  $(TRACE_PLANT_RUN)
 
 # faults in the testbenches' own input for the checks that no RTL fault reaches
 .PHONY: memtest-input-faults
@@ -158,6 +162,16 @@ trace-reset-test: $(TRACE_RESET_BIN)
 	timeout 120 $< --step=1 > $$log 2>&1; status=$$?; \
 	grep -v '^PASS' $$log; grep '^PASS' $$log; \
 	tail -1 $$log | grep -q '^PASS trace_reset' || status=1; exit $$status
+
+TRACE_RESET_PLANT_RUN = CLEAN_BINARY=$(TRACE_RESET_BIN) BENCH_ARGS="--step=1" \
+	tests/unit/sdram/run_plants.sh tests/cases/trace_plants.tsv $(MEMTEST_BUILD)/trace-reset-plants Vtrace_reset_harness \
+	$(TRACE_RESET_FLAGS) -- $(TRACE_RESET_RTL) -- $(abspath $(TRACE_RESET_TB))
+
+.PHONY: trace-reset-faults
+plants: trace-reset-faults
+
+trace-reset-faults: tests/cases/trace_plants.tsv $(TRACE_RESET_BIN)
+	PLANTS="$(TRACE_RESET_PLANTS)" $(TRACE_RESET_PLANT_RUN)
 
 trace-reset-sweep: $(TRACE_RESET_BIN)
 	@status=0; for seed in 1 2 3 4; do \

@@ -34,6 +34,9 @@ using Time = int64_t;
 constexpr Time NS = 1000000;
 constexpr Time SDRAM_PERIOD = 10 * NS;
 constexpr Time CORE_PERIOD = 20 * NS;
+// core_clk runs slightly slow outside the aligned stretches, so its phase to
+// sdram_clk drifts through the cycle every 435 core cycles
+constexpr Time CORE_DRIFT_PERIOD = 20 * NS + 23000;
 constexpr Time REQUEST_LENGTH = 128 * NS;
 
 // words that a case may write, all preset to a marker first
@@ -117,7 +120,7 @@ public:
         model_->set_log(nullptr);
 
         sdram_ = {SDRAM_PERIOD, 1700 * 1000, 0};
-        core_ = {CORE_PERIOD, 3100 * 1000, 0};
+        core_ = {CORE_DRIFT_PERIOD, 3100 * 1000, 0};
         const double offsets[4] = {20e-6, -20e-6, 7e-6, -11e-6};
         for (int p = 0; p < 4; p++) rx_[p] = {Time(10 * NS * (1 + offsets[p])), Time(900 + 1300 * p) * 1000, 0};
         for (Clock* c : all_clocks()) c->next_fall = c->next_rise + c->period / 2;
@@ -236,9 +239,11 @@ public:
     }
 
     // the status read and the shadow reads that follow it, over and over
-    void start_polling() {
-        snapshots.clear();
+    // a short group reads TRACE_STATUS and TRACE_GAP_ADDR alone, so it
+    // samples the status more often
+    void start_polling(bool short_group = false) {
         poll_step_ = 0;
+        poll_short_ = short_group;
         polling_ = true;
     }
     void stop_polling() {
@@ -271,7 +276,9 @@ public:
         Time target = offset == 0 ? core_.next_rise : core_.next_rise + SDRAM_PERIOD - offset;
         core_.next_rise = target;
         core_.next_fall = target + CORE_PERIOD / 2;
+        core_.period = CORE_PERIOD;
     }
+    void release_core() { core_.period = CORE_DRIFT_PERIOD; }
 
     // observations
     std::vector<Snapshot> snapshots;
@@ -373,18 +380,21 @@ private:
         } else if (t.reg_ack) {
             fail("register", "reg_ack without a request");
         }
-        if (polling_ && !reg_pending_) {
+        // reads start on random cycles, so they sample the status at every
+        // offset from a reset
+        if (polling_ && !reg_pending_ && poll_random_() % 3 == 0) {
             reg_pending_ = true;
             poll_access_ = true;
             t.reg_valid = 1;
             t.reg_write = 0;
+            if (poll_short_ && poll_step_ == 1) poll_step_ = 4;
             t.reg_addr = POLL_ORDER[poll_step_];
         }
     }
 
     void poll_result() {
         uint32_t* fields[5] = {&poll_.status, &poll_.stop, &poll_.trig, &poll_.written, &poll_.gap};
-        if (poll_step_ == 0) poll_.when = now_;
+        if (poll_step_ == 0) poll_ = Snapshot{now_, 0, 0, 0, 0, 0};
         *fields[poll_step_] = reg_result_;
         if (++poll_step_ == 5) {
             snapshots.push_back(poll_);
@@ -401,7 +411,8 @@ private:
     uint64_t rx_driven_[4] = {};
     bool reg_pending_ = false, reg_done_ = false;
     uint32_t reg_result_ = 0;
-    bool polling_ = false, poll_access_ = false;
+    bool polling_ = false, poll_access_ = false, poll_short_ = false;
+    std::minstd_rand poll_random_;
     unsigned poll_step_ = 0;
     Snapshot poll_{};
     bool cmd_valid_last_ = false, ready_last_ = false;
@@ -457,6 +468,7 @@ public:
         bool trigger = random_() % 2;
         prepare(trigger);
         Snapshot before = bench_.snapshot();
+        short_poll_ = false;
         bench_.start_polling();
         place(point, 40);
 
@@ -493,7 +505,7 @@ public:
         expect(stopped && !later, "capture_ends",
                name_ + ": stopped after the reset, status " + hex(after.status) +
                    (later ? ", a write command followed it" : ""));
-        check_stop(after);
+        check_stop(after, true);
 
         // words below the last command are the capture, the last 256 may be older
         uint32_t stop = after.stop;
@@ -529,13 +541,14 @@ public:
         name_ = std::string("rx ") + (clock_loss ? "clock loss " : "reset ") + point_name(point) + " at " + ns(phase);
         unsigned port = start();
         prepare(random_() % 2);
-        bench_.align_core(phase);
         Snapshot before = bench_.snapshot();
-        bench_.start_polling();
+        short_poll_ = true;
+        bench_.start_polling(true);
         place(point, 5);
 
         Vtrace_reset_harness& t = bench_.top();
         Time fall_before = bench_.rx_reset_fall[port];
+        bench_.align_core(phase);
         Time request = bench_.now() + 1 * NS;
         if (clock_loss) {
             bench_.at(request, [&, port] {
@@ -559,6 +572,7 @@ public:
             fail("setup", name_ + ": the line-receive reset did not assert and end");
             return;
         }
+        bench_.release_core();
         Time fall = bench_.rx_reset_fall[port];
         Time rise = bench_.rx_reset_rise[port];
         expect(phase_of(fall) == phase, "setup",
@@ -570,7 +584,7 @@ public:
             bench_.stop_polling();
             stop_written_ = bench_.now();
             bench_.reg_write(TRACE_CMD, 4);
-            bench_.start_polling();
+            bench_.start_polling(true);
         }
         bool stopped = bench_.run_until([&] { return stopped_seen(); }, 20000 * NS);
         bench_.run_for(500 * NS);
@@ -594,7 +608,7 @@ public:
                    (!(before.status & STATUS_TRIGGERED) || after.trig == before.trig),
                "record_kept", name_ + ": trigger " + hex(before.status) + " " + hex(before.trig) + " then " +
                                   hex(after.status) + " " + hex(after.trig));
-        check_stop(after);
+        check_stop(after, false);
 
         // one run from word 0 up to the gap, zeros for the emptied commands, then
         // the data after the reset
@@ -637,6 +651,7 @@ public:
         for (uint32_t a = 0; a < stop + 512 && a < MARKED_WORDS; a++) words.push_back(peek(a));
         Snapshot kept = bench_.snapshot();
         Time idle_phase = (phase + 5 * NS) % SDRAM_PERIOD;
+        bench_.snapshots.clear();
         bench_.start_polling();
         bench_.run_sdram(random_() % 40);
         if (clock_loss || point == Point::drain) {
@@ -684,6 +699,8 @@ public:
                     worst_older_, cut_not_suffix_);
         std::printf("SDRAM reset: %u status reads in the reset or before ready read zero in every field, %u read the record\n",
                     zero_reads_, other_reads_);
+        std::printf("SDRAM reset: %u stop addresses count a command that never reached the controller\n",
+                    commands_unseen_);
         std::printf("stopped captures: %zu status reads under a reset\n", idle_reads_);
         std::printf("line reset: data resumed at most %llu line cycles after the first cycle after the reset\n",
                     (unsigned long long)worst_resume_);
@@ -725,6 +742,7 @@ private:
         bench_.reg_write(TRACE_CTRL, 1u | port << 4);
         bench_.reg_write(TRACE_POST_COUNT, 1u << 22);
         bench_.commands.clear();
+        bench_.snapshots.clear();
         bench_.reg_write(TRACE_CMD, 1);
         bool running = bench_.run_until([&] { return bench_.reg_read(TRACE_STATUS) & STATUS_RUNNING; }, 20000 * NS);
         if (!running) fail("setup", name_ + ": capture did not start");
@@ -734,7 +752,11 @@ private:
 
     void prepare(bool trigger) {
         bench_.run_sdram(500 + random_() % 500);
-        if (trigger) bench_.reg_write(TRACE_CMD, 2);
+        if (trigger) {
+            bench_.reg_write(TRACE_CMD, 2);
+            bool seen = bench_.run_until([&] { return bench_.reg_read(TRACE_STATUS) & STATUS_TRIGGERED; }, 5000 * NS);
+            if (!seen) fail("setup", name_ + ": trigger not taken");
+        }
         size_t wanted = 2 + random_() % 3;
         bench_.run_until(
             [&] {
@@ -763,7 +785,7 @@ private:
             bench_.stop_polling();
             stop_written_ = bench_.now();
             bench_.reg_write(TRACE_CMD, 4);
-            bench_.start_polling();
+            bench_.start_polling(short_poll_);
             bench_.run_sdram(random_() % (drain_cycles + 1));
             break;
         default:
@@ -821,13 +843,17 @@ private:
         passed_checks["record_reads"]++;
     }
 
-    // the stop address is one past the last word commanded
-    void check_stop(const Snapshot& after) {
+    // the stop address is one past the last word commanded. An SDRAM reset
+    // can take a command that the store has counted before the controller
+    // sees it, and its words then hold older data.
+    void check_stop(const Snapshot& after, bool sdram_reset) {
         uint32_t end = 0;
         for (const Command& c : bench_.commands)
             if (c.write) end = c.addr + c.count;
-        expect(after.stop == end && after.written == after.stop && !(after.status & STATUS_WRAPPED), "stop_address",
-               name_ + ": " + describe(after) + ", last write command ends at " + hex(end));
+        bool cut = sdram_reset && after.stop > end && after.stop - end <= 256;
+        if (cut) commands_unseen_++;
+        expect((after.stop == end || cut) && after.written == after.stop && !(after.status & STATUS_WRAPPED),
+               "stop_address", name_ + ": " + describe(after) + ", last write command ends at " + hex(end));
         if (after.stop + 512 > MARKED_WORDS) fail("setup", name_ + ": capture longer than the marked words");
     }
 
@@ -866,11 +892,12 @@ private:
     unsigned case_number_ = 0;
     std::string name_;
     Time stop_written_ = INT64_MAX;
+    bool short_poll_ = false;
     std::map<std::string, int> points_;
     Time worst_ready_ = 0;
     uint32_t worst_older_ = 0, cut_not_suffix_ = 0;
     uint64_t worst_resume_ = 0;
-    unsigned zero_reads_ = 0, other_reads_ = 0;
+    unsigned zero_reads_ = 0, other_reads_ = 0, commands_unseen_ = 0;
     size_t idle_reads_ = 0;
 };
 
