@@ -2184,6 +2184,99 @@ younger than 4096 cycles at the stop need not be in the buffer.
    * - ``raw_wrap`` (``--full``)
      - the whole buffer read from the stop address is one exact run
 
+Trace reset testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/trace_reset/trace_reset_tb.cpp`` drives ``trace_reset_harness.sv``,
+which holds ``rst_ctrl``, ``trace_top`` and ``sdram_ctrl`` wired as in
+``otn_core``, with the SDRAM model on the pins. Only raw captures are made,
+in the silicon view. Time is kept in femtoseconds, so a reset request can
+change exactly at an ``sdram_clk`` edge. ``sdram_clk`` runs at 10 ns and the
+line clocks at their offsets of the trace unit testbench. ``core_clk`` runs
+at 20.023 ns, so its phase to ``sdram_clk`` drifts, except while a line reset
+is placed. The model takes the pins as they stand at each ``sdram_clk``
+edge, as the output register of the top level does, so a pin that a reset
+changes between edges is seen as the device would see it.
+
+Each case starts a capture on the next port with a post-trigger count of
+2^22, presets 8,192 words of the SDRAM to a marker, and triggers from
+``TRACE_CMD`` in about half the cases. The reset then comes at an offset
+after an ``sdram_clk`` edge, from 0 (the same instant) through the cycle.
+An SDRAM reset is a 128 ns request pulse into ``rst_ctrl``. A line-receive
+reset is either a request pulse or a clock loss, in which the port's clock
+stops and ``clock_present`` falls for 2 us. It reaches the unit at a
+``core_clk`` edge, so ``core_clk`` is aligned to put that edge at the offset.
+
+.. list-table:: Cases at each offset
+   :header-rows: 1
+
+   * - Case
+     - Reset comes
+   * - SDRAM write, between, drain
+     - while the controller pops the words of a write command, 2 to 151
+       cycles after a command, or 0 to 40 cycles after a stop
+   * - line write, between, drain
+     - as above, the drain 0 to 5 cycles after a stop, request and clock
+       loss alternating
+   * - SDRAM idle, line idle
+     - after a line reset case has stopped, on the stopped capture
+
+Throughout a case ``TRACE_STATUS`` and the shadow registers are read over and
+over, each access starting on a random ``core_clk`` cycle. ``make
+trace-reset-test`` steps the offset by 1 ns (60 cases and 30 idle cases, in
+CI). ``make trace-reset-sweep`` steps it by 0.25 ns with four seeds.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``reset_edge``
+     - the SDRAM domain reset asserts at the second ``sdram_clk`` edge after
+       the request and ends at the fourth after its end. A request that
+       changes exactly at an edge may count that edge
+   * - ``sdram_restart``
+     - ``sdram_ready`` within 61 cycles after the reset ends
+   * - ``record_kept``
+     - after an SDRAM reset the triggered, wrapped, overflow and gap bits,
+       the source index, ``TRACE_TRIG_ADDR`` and ``TRACE_GAP_ADDR`` are as
+       before it. A stopped capture reads exactly as before either reset
+   * - ``record_reads``
+     - every status read once the controller is ready again shows that
+       record, with ``TRACE_WRITTEN`` equal to ``TRACE_STOP_ADDR``, which
+       never falls
+   * - ``capture_ends``
+     - stopped after an SDRAM reset, with no write command after it
+   * - ``stop_address``
+     - ``TRACE_STOP_ADDR`` is the end of the last write command and equals
+       ``TRACE_WRITTEN``. After an SDRAM reset it may lie up to 256 words
+       above, for a command that the reset took before it reached the
+       controller
+   * - ``capture_words``
+     - below ``TRACE_STOP_ADDR`` less 256 one run of line cycles from word
+       0, above that each word the run or the marker
+   * - ``no_write_beyond``
+     - every word from ``TRACE_STOP_ADDR`` up still holds the marker
+   * - ``gap_flag``, ``gap_snapshot``
+     - after a line reset ``TRACE_STATUS`` bit 7 is set, and every read with
+       bit 7 set gives the final ``TRACE_GAP_ADDR``
+   * - ``gap_before``
+     - the words below ``TRACE_GAP_ADDR`` are one run from word 0
+   * - ``gap_fill``, ``resume_address``
+     - zeros from ``TRACE_GAP_ADDR`` up to the data after the reset, which
+       start no lower than the end of the last command issued before the
+       reset reached the unit and no higher than the end of those issued
+       up to 8 cycles later
+   * - ``resume_data``
+     - the data after the reset are one run, from a line cycle taken after
+       the reset ended
+
+Two things are counted and printed but not judged, because the
+specification does not give them. A status read between the SDRAM reset
+request and the controller's ready can return zero in every field. The data
+after a line reset start 0 to 4 line cycles after the first cycle after the
+reset.
+
 Management unit testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2658,6 +2751,10 @@ print its FAIL line. A row shown to be equivalent stays in its table, as a
 comment line with the reason or with cases that start with
 ``equivalent:``, and its cases must still pass.
 
+The rows named in ``TRACE_RESET_PLANTS`` of ``mk/memtest.mk`` belong to the
+trace reset testbench and run under ``make trace-reset-faults``, and ``make
+trace-faults`` runs the other rows of the trace table.
+
 Three checks are reached by no fault of the RTL, so the SDRAM and trace
 testbenches take ``--fault``, which alters their own input. ``reset_data``
 changes a word of the SDRAM under ``reset_keeps_data``, ``rx_own`` flips a
@@ -2681,8 +2778,14 @@ a word of the full buffer under ``raw_wrap``.
        such as ``--kind2=frame`` to it and to ``trace-faults``
    * - ``make mgmt-test``
      - host model self-test and 17 cases x 3 seeds x 2 views, in CI
+   * - ``make trace-reset-test``
+     - trace reset testbench at 1 ns steps, in CI
+   * - ``make trace-reset-sweep``
+     - the same at 0.25 ns steps with four seeds, outside CI
    * - ``make sdram-unit-faults-ci``, ``make trace-faults-ci``
      - four and three planted faults, in CI
+   * - ``make trace-reset-faults``
+     - the three planted faults of the trace reset testbench, in CI
    * - ``make mgmt-faults``
      - every row of the management plant table, in CI
    * - ``make memtest-input-faults``
@@ -3022,3 +3125,18 @@ synchronizer stages.
 On the tree before the mends of the trace store, the raw capture and the
 crossings, the check found 148 registers (435 findings), the capture record
 of the trace store and its loss detection among them.
+
+The races that this check finds cannot be shown by the trace reset
+testbench. In a zero-delay simulation every register that samples at an edge
+takes the same value, so a reset that arrives anywhere in a cycle acts as
+one that arrives just after the edge before it, and no register of the
+capture record can take part of an old and part of a new value. The
+testbench therefore checks what the specification says the trace unit does
+under SDRAM and line-receive resets at every phase, and the races need the
+routed delays that this check stands for. A copy with the raw active flag
+cleared by the line-receive reset passes the testbench at every offset of
+the sweep, and so does a copy whose raw FIFO read side takes the
+line-receive reset at once, so neither is a planted fault of the testbench.
+A copy without the two stages of the SDRAM reset fails it only by
+``reset_edge``, which sees the domain reset assert between clock edges,
+while its record and words stay correct. The testbench makes no core reset.
