@@ -126,6 +126,8 @@ module trace_store #(
   logic         source_lost;
   logic [2:0]   before_left;
   logic [10:0]  zeros_left;
+  logic         before_done;
+  logic         zeros_owed;
   logic         zero_fill;
   logic         gap;
   logic         gap_found;
@@ -337,6 +339,13 @@ module trace_store #(
   assign discard_pop    = state == DRAIN && dropping && owed_zero && skid_count != '0;
   assign skid_pop       = (wr_pop && !zero_fill || discard_pop) && skid_count != '0;
   assign skid_after_pop = skid_count - 3'(skid_pop);
+
+  // the slot of a new word is chosen by the late pop, not computed after it
+  logic [SKID-1:0] skid_slot;
+
+  always_comb
+    for (int i = 0; i < SKID; i++)
+      skid_slot[i] = skid_pop ? skid_count == 3'(i + 1) : skid_count == 3'(i);
   assign wr_data        = skid_count != '0 && !zero_fill ? skid[0] : '0;
 
   // A source reset empties the FIFO under commands already issued. The held
@@ -360,7 +369,7 @@ module trace_store #(
   // it no word lands in the queue
   assign source_reset = raw_mode ? raw_in_reset[port] : event_in_reset;
   assign source_lost  = state != STOPPED && source_reset && !reset_before;
-  assign zero_fill    = before_left == '0 && zeros_left != '0;
+  assign zero_fill    = before_done && zeros_owed;
   assign held_now     = 11'(skid_count);
   assign pop_held     = wr_pop && skid_count != '0;
   assign pop_empty    = wr_pop && skid_count == '0 && !owed_zero;
@@ -394,16 +403,25 @@ module trace_store #(
       reset_before <= 1'b1;
       lost_seen    <= 1'b0;
       before_left  <= '0;
+      before_done  <= 1'b1;
       zeros_left   <= '0;
+      zeros_owed   <= 1'b0;
     end else begin
       reset_before <= source_reset;
       lost_seen    <= source_lost;
       if (lost_seen) begin
         before_left <= skid_count - 3'(pop_held);
+        before_done <= skid_count == 3'(pop_held);
         zeros_left  <= owed > held_now ? owed - held_now - 11'(pop_empty) : '0;
+        zeros_owed  <= owed > held_now + 11'(pop_empty);
       end else if (wr_pop) begin
-        if (before_left != '0)     before_left <= before_left - 3'd1;
-        else if (zeros_left != '0) zeros_left  <= zeros_left - 11'd1;
+        if (!before_done) begin
+          before_left <= before_left - 3'd1;
+          before_done <= before_left == 3'd1;
+        end else if (zeros_owed) begin
+          zeros_left <= zeros_left - 11'd1;
+          zeros_owed <= zeros_left != 11'd1;
+        end
       end
     end
 
@@ -413,7 +431,7 @@ module trace_store #(
       skid_count <= '0;
     end else begin
       for (int i = 0; i < SKID; i++) begin
-        if (source_valid && 3'(i) == skid_after_pop)
+        if (source_valid && skid_slot[i])
           skid[i] <= source_data;
         else if (skid_pop && i < SKID - 1)
           skid[i] <= skid[i + 1];
