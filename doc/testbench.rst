@@ -3108,9 +3108,9 @@ the line-receive reset, reset synchronizer stages that sample their reset as
 data, and the held trace command fields cleared by the core reset.
 
 The list is empty, because the check finds nothing on the tree. Of the
-37,597 register bits of the netlist, 2,073 are synchronizer stages and
-6,688 have no asynchronous reset, so 28,836 are checked, against 92
-distinct sets of reset roots.
+37,986 register bits of the netlist, 2,089 are synchronizer stages and
+7,104 have no asynchronous reset, so 28,793 are checked, against 92
+distinct sets of reset roots (commit 5d64cdc).
 
 The races that this check finds cannot be shown by the trace reset
 testbench. In a zero-delay simulation every register that samples at an edge

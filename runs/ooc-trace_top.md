@@ -79,3 +79,26 @@ RTL on that path changed after release 1.0, so the loss comes from the
 placement that the larger `trace_ctrl` leaves to `trace_store`. Registering the owed-word test in
 `trace_store` is the likely fix and has not been tried. No hold violation
 and no crossing beyond its bound was reported.
+
+## After the reset mends
+
+`make trace-ooc`, seed 1, same flags as above.
+
+| Tree | `core_clk` | `sdram_clk` | Line clocks | Result |
+|---|---:|---:|---:|---|
+| 092667b | 97.6 | 141.8 | 283.4 to 343.8 | pass |
+| 83276ea (held trace fields power-on only, three-stage command acknowledge) | 96.6 | 117.5 | 315.9 to 330.5 | `sdram_clk` fails |
+| 5d64cdc (zero-fill flags, skid slot by the pop) | 89.8 | 139.3 | 303.2 to 313.6 | pass |
+
+Figures are MHz against 67, 133 and 267. On 83276ea the worst `sdram_clk`
+path ran 8.51 ns in 11 LUT levels, from the words-before-the-gap count of
+`trace_store` through the zero-fill test, the pop of the skid queue and the
+subtractor of its next count into the load enables of the queue, 6.49 ns of
+it routing. The path lies inside code that the mend of the held fields did
+not touch, so the miss is a placement of the same logic that 092667b placed
+more tightly. The zero-fill test is now two flags that follow the counts
+(no words held before the gap, zeros still owed), and each queue slot loads
+when the count equals its index, or its index plus one if the queue pops,
+chosen by the pop. The worst `sdram_clk` path of 5d64cdc is 7.18 ns of
+7.52, from the write address into the link watch, 2.54 ns of logic and
+4.64 ns of routing.
