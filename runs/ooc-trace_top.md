@@ -102,5 +102,4 @@ when the count equals its index, or its index plus one if the queue pops,
 chosen by the pop. The worst `sdram_clk` path of 5d64cdc is 7.18 ns of
 7.52, from the write address through the room left in the 256-word chunk
 and the post-trigger compare into the registered command size, 2.54 ns of
-logic and
-4.64 ns of routing.
+logic and 4.64 ns of routing.
