@@ -101,6 +101,7 @@ module chan_history
   logic [16:0] effect_data;
   logic [4:0] host_word;
   logic       bin_access;
+  logic       limit_access;
   logic       defer;
 
   // bin reads are served at steps 1, 5 and 9, where no bin is ever written,
@@ -147,7 +148,6 @@ module chan_history
   // decode
   logic       read_limit;
   logic       write_strobe;
-  logic       limit_access;
   logic [1:0] limit_set;
   logic       slip_count_access;
   logic [3:0] effect_chan;
@@ -277,7 +277,7 @@ module chan_history
       if (restart || advance[p])
         frames[p] <= '0;
       else if (frame_mark[p] && !ending[p] && !end_now[p])
-        frames[p] <= frames_next[p][15:0];
+        frames[p] <= 16'(frames_next[p]);
 
   // not-in-run flags
   logic [15:0] not_run;
@@ -602,7 +602,7 @@ module chan_history
       store_sum     <= fetch_slip ? {2'd0, slip_high} : {sum_neg, sum_pos};
       store_add_pos <= fetch_active && !fetch_closing ? add_pos : 2'd0;
       store_add_neg <= fetch_active && !fetch_closing && add_neg;
-      store_bin     <= intervals[fetch_index[4:3]][3:0];
+      store_bin     <= intervals[fetch_index[4:3]];
       store_flag    <= closing_not_run[fetch_index[4:1]];
       store_compare <= fetch_end && fetch_active;
       if (fetch_mode)
@@ -698,7 +698,7 @@ module chan_history
       answer_valid <= 1'b0;
       answer_low   <= '0;
     end else if (serve) begin
-      answer_valid <= wrapped[bin_port] || bin_addr[3:0] < intervals[bin_port][3:0];
+      answer_valid <= wrapped[bin_port] || bin_addr[3:0] < intervals[bin_port];
       answer_low   <= slip_low[effect_chan];
     end
 
@@ -764,10 +764,10 @@ module chan_history
   always_comb begin
     slip_value = '0;
     for (int c = 0; c < NCHAN; c++)
-      slip_value |= {SLIP_BITS{effect_select[c] && !level[c]}} & odu1_slip_value[c][SLIP_BITS-1:0];
+      slip_value |= {SLIP_BITS{effect_select[c] && !level[c]}} & SLIP_BITS'(odu1_slip_value[c]);
     for (int p = 0; p < NPORT; p++)
       slip_value |= {SLIP_BITS{(effect_select[4*p +: 4] & level[4*p +: 4]) != '0}} &
-                     odu2_slip_value[p][SLIP_BITS-1:0];
+                     SLIP_BITS'(odu2_slip_value[p]);
   end
 
   assign slip_level = (effect_select & level) != '0;
