@@ -55,7 +55,7 @@ UNIT_CLASS = {
 
 # The wrappers and the shared justification engine serve several classes,
 # so each instance is charged to the class of the module that holds it.
-CHARGED_TO_OWNER = {"mem_sdp", "cdc_fifo", "sync_bit", "reset_sync", "reset_join", "clk_div2", "clk_gate",
+CHARGED_TO_OWNER = {"mem_sdp", "cdc_fifo", "sync_bit", "reset_sync", "reset_join", "reset_fanout", "clk_div2", "clk_gate",
                     "jc_engine"}
 
 RESOURCES = ("LUT", "FF", "DP16KD", "MULT18X18D")

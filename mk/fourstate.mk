@@ -53,7 +53,7 @@ $(FOURSTATE_BUILD)/$(1)/verilator/Vfourstate: $(FOURSTATE_RTL) $(FOURSTATE_TB) m
 
 # the rule never fails, so both views run, and the result ends in PASS or FAIL
 $(FOURSTATE_BUILD)/$(1)/result: $(FOURSTATE_BUILD)/$(1)/icarus.vvp $(FOURSTATE_BUILD)/$(1)/verilator/Vfourstate \
-  $(FOURSTATE_FILES) $(FOURSTATE_DIR)/run_view.sh $(FOURSTATE_DIR)/x_state.py
+  $(FOURSTATE_FILES) $(FOURSTATE_DIR)/run_view.sh $(FOURSTATE_DIR)/x_state.py $(FOURSTATE_DIR)/allowed_unknown.tsv
 	@start=$$$$(date +%s); \
 	PYTHON=$(PYTHON) sh $(FOURSTATE_DIR)/run_view.sh $$(@D) $(FOURSTATE_TIMEOUT) $(FOURSTATE_FILES) \
 	  $(FOURSTATE_SEEDS) > $$@.tmp 2>&1; status=$$$$?; \

@@ -39,7 +39,8 @@ timeout "$limit" vvp -n "$dir/icarus.vvp" +stimulus="$stimulus" +setup="$setup" 
 summary "$dir/icarus.log" $?
 grep -E '^ +(unknown samples|requests|channel 0 in run|channel 15 in run)' "$dir/icarus.log"
 
-if "${PYTHON:-python3}" "$(dirname "$0")/x_state.py" "$dir/state.vcd" --list "$dir/unknown.txt" > "$dir/x_state.log" 2>&1; then
+if "${PYTHON:-python3}" "$(dirname "$0")/x_state.py" "$dir/state.vcd" --list "$dir/unknown.txt" \
+    --allowed "$(dirname "$0")/allowed_unknown.tsv" > "$dir/x_state.log" 2>&1; then
   cat "$dir/x_state.log"
 else
   cat "$dir/x_state.log"

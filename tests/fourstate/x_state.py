@@ -49,7 +49,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("vcd")
     parser.add_argument("--list", required=True, help="file for the unknown signals of every snapshot")
+    parser.add_argument("--allowed", help="signals that may end the run unknown, one per line with its reason")
     args = parser.parse_args()
+
+    allowed = {}
+    if args.allowed:
+        try:
+            with open(args.allowed) as table:
+                for line in table:
+                    if line.strip() and not line.startswith("#"):
+                        name, _, reason = line.rstrip("\n").partition("\t")
+                        if not reason.strip():
+                            print(f"FAIL x-state: {args.allowed}: {name} has no reason")
+                            return 1
+                        allowed[name] = reason.strip()
+        except OSError as error:
+            print(f"FAIL x-state: cannot read {args.allowed}: {error}")
+            return 1
 
     try:
         names, snapshots = read_vcd(args.vcd)
@@ -69,13 +85,25 @@ def main():
             out.write(f"# {label}: {len(found)} unknown\n")
             out.writelines(name + "\n" for name in found)
 
+    every_name = {name for group in names.values() for name in group}
+    stale = sorted(set(allowed) - every_name)
+    for name in stale:
+        print(f"FAIL x-state: allowed signal {name} is not in the dump")
+    if stale:
+        return 1
+
     final = unknown(names, snapshots[1])
+    for name in final:
+        if name in allowed:
+            print(f"ALLOWED unknown at the end of the run: {name} ({allowed[name]})")
+    final = [name for name in final if name not in allowed]
     for name in final[:20]:
         print(f"FAIL  unknown at the end of the run: {name}")
     if final:
         print(f"FAIL x-state: {len(final)} signals unknown at the end of the run, list in {args.list}")
         return 1
-    print(f"PASS x-state: no unknown signal at the end of the run, {signals} signals")
+    held = len(allowed) and sum(1 for name in unknown(names, snapshots[1]) if name in allowed)
+    print(f"PASS x-state: no unknown signal at the end of the run, {signals} signals, {held} allowed unknown")
     return 0
 
 

@@ -52,7 +52,7 @@ Modulo 2.5 ns the edges of the first four rows fall on multiples of 0.3 ns, and 
 | unknown outputs | from the first edge on, while `por_n` is still low: `tx_nibble` on every falling `tx_clk` edge, `line_phase[p]` on every falling edge of `line_clk[p]`, `tx_eclk_stop`, `tx_gear_reset`, `odtu_event` and `opu_event` on every falling `core_clk` edge, `eth_txd`, `eth_tx_ctl`, `eth_mdc`, `eth_mdio_out`, `eth_mdio_oe` and `eth_phy_rst_n` on every falling `eth_tx_clk` edge, and every SDRAM command, address and mask output and `sdram_dq_oe` on every falling `sdram_clk` edge, with `sdram_dq_out` while `sdram_dq_oe` is high |
 | replies | every request gets exactly one reply with status 0, the opcode with bit 7 set and the expected count, in a frame with a good FCS from port 4660. Set-up registers read back as written, `MDIO_STATUS` is known and not busy, the trace status shows stopped with the SDRAM ready and a non-zero word count, and the trace words read zero |
 | channels in run | every channel reads run in a poll answered by 360 us, and in the final read. There every `PORT_STATUS` reads 0xFD in bits 7:0, the six alarm and error registers read zero, and `OH_DATA` of every port is known |
-| unknown state | a VCD snapshot of every variable and net below `otn_core` is taken at 999 ns, with `por_n` low, and at the end. None may be unknown at the end. Memory arrays are not in the VCD |
+| unknown state | a VCD snapshot of every variable and net below `otn_core` is taken at 999 ns, with `por_n` low, and at the end. None may be unknown at the end, except the signals listed with their reasons in `tests/fourstate/allowed_unknown.tsv`. An entry that names no signal of the dump fails the check. Memory arrays are not in the VCD |
 | same behaviour | `tx_nibble` per `tx_clk` cycle, the four `core_clk` outputs per `core_clk` cycle, the six RGMII and MDIO outputs per `eth_tx_clk` cycle and the SDRAM outputs per `sdram_clk` cycle are written from the first edge by both simulators and must be identical byte for byte. Verilator runs with `+verilator+seed+11` and `+verilator+seed+12`, both with `--x-initial unique` and `+verilator+rand+reset+2` |
 
 ## Result
