@@ -437,6 +437,8 @@ void SdramModel::write_beat(const SdramPins& pins) {
         stats_.words_written++;
         bank.last_write_data = cycle_;
         bank.wrote = true;
+    } else {
+        stats_.words_masked++;
     }
     if (beat + 1 >= write_.length && write_.length < COLUMNS) write_.running = false;
 }

@@ -62,6 +62,7 @@ struct SdramStats {
     uint64_t activates = 0, reads = 0, writes = 0, precharges = 0, precharge_all = 0;
     uint64_t refreshes = 0, mode_sets = 0, burst_stops = 0;
     uint64_t words_written = 0, words_read = 0;
+    uint64_t words_masked = 0;             // write beats with every byte masked
     uint64_t init_done_cycle = 0;          // first cycle after the mode register was set
     uint64_t worst_refresh_interval = 0;   // cycles between two AUTO REFRESH after init
     uint64_t first_refresh_cycle = 0, last_refresh_cycle = 0;

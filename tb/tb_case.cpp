@@ -75,7 +75,7 @@ const std::set<std::string> kVerbs = {"wait",        "run",         "stop_clock"
                                       "expect_register", "set_nominal", "nominal_pulse", "wait_dpll",
                                       "trace_status", "trace_start_stop", "row_miss", "reset_queued",
                                       "core_clock_hold", "parity_error", "trace_arm", "trace_expect",
-                                      "mode_toggle"};
+                                      "mode_toggle", "trace_write_wait"};
 
 const std::set<std::string> kTraceFlags = {"running", "triggered", "stopped", "wrapped",
                                            "ready",   "overflow",  "lost",    "gap"};
@@ -207,7 +207,7 @@ void check_step(const Step& step) {
   } else if (step.verb == "trace_cmd") {
     count(1);
     if (a[0] != "trigger" && a[0] != "stop") throw std::invalid_argument("trace_cmd is trigger or stop");
-  } else if (step.verb == "trace_wait") {
+  } else if (step.verb == "trace_wait" || step.verb == "trace_write_wait") {
     count(1);
     parse_time(a[0]);
   } else if (step.verb == "trace_check") {

@@ -20,6 +20,7 @@ import "DPI-C" function void tb_trace_frame(input int channel, input int state, 
 import "DPI-C" function void tb_trace_request(input int sdram_rst_n, input int valid, input int ack,
                                               input int busy);
 import "DPI-C" function void tb_jc_decision(input int id, input int mode, input int mfas);
+import "DPI-C" function void tb_trace_write(input int count);
 
 module tb_chan_buffer_check
   import otn_pkg::*;
@@ -355,7 +356,26 @@ module tb_jc_probe
 
 endmodule
 
+// write commands of the trace store in the cycle they are issued
+module tb_trace_store_probe (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       cmd_valid,
+  input logic       cmd_write,
+  input logic [8:0] cmd_count
+);
+
+  logic valid_last;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && cmd_valid && cmd_write && !valid_last) tb_trace_write(int'(cmd_count));
+    valid_last <= rst_n && cmd_valid;
+  end
+
+endmodule
+
 bind rst_ctrl    tb_rst_ctrl_probe    tb_probe (.*);
 bind jc_engine   tb_jc_probe          tb_probe (.*);
 bind trace_top   tb_trace_probe       tb_probe (.*);
 bind mgmt_top    tb_mgmt_probe        tb_probe (.*);
+bind trace_store tb_trace_store_probe tb_probe (.*);

@@ -333,6 +333,7 @@ class Harness {
               int clock_present);
   void bridge(int rst_n, int valid, int write, uint32_t addr, uint32_t wdata, int ack, uint32_t rdata);
   void trace_request(int rst_n, int valid, int ack, int busy);
+  void trace_write(int count);
   void jc_decision(int id, int mode, int mfas);
   // flops hold random values until the power-on reset reaches them
   SlipWatch* slips() { return dut_->por_n ? &slips_ : nullptr; }
@@ -605,6 +606,7 @@ class Harness {
   int64_t trace_stopped_time_ = 0;
   sdram::SdramStats stats_at_start_;
   int64_t trace_poll_ = 0;
+  int trace_write_words_ = 0;     // size of the last write command issued by the store, 0 once taken
 
   // mdio, phy reset, parity and trace registers
   MdioPhy mdio_phy_;
@@ -1285,6 +1287,10 @@ void Harness::bridge(int rst_n, int valid, int write, uint32_t addr, uint32_t wd
 }
 
 // trace read requests handed to the sdram_clk domain
+void Harness::trace_write(int count) {
+  if (dut_->por_n) trace_write_words_ = count;
+}
+
 void Harness::trace_request(int rst_n, int valid, int ack, int busy) {
   if (!dut_->por_n) return;
   if (valid && !rst_n) Report::get().fail("trace read request while the sdram_clk domain is in reset");
@@ -2290,6 +2296,10 @@ void Harness::begin_step(const Step& step) {
     step_deadline_ = now_ + to_fs(parse_time(a[0]));
     trace_stopped_ = false;
     trace_poll_ = now_;
+  } else if (step.verb == "trace_write_wait") {
+    step_pending_ = 0;
+    step_deadline_ = now_ + to_fs(parse_time(a[0]));
+    trace_write_words_ = 0;
   } else if (step.verb == "trace_check") {
     step_pending_ = 0;
     if (a[0] == "events") trace_check_events();
@@ -2462,6 +2472,18 @@ bool Harness::step_done(const Step& step) {
   if (step.verb == "trace_status" || step.verb == "trace_start_stop" || step.verb == "row_miss" ||
       step.verb == "reset_queued")
     return step_pending_ == 0 && reg_idle();
+  if (step.verb == "trace_write_wait") {
+    if (trace_write_words_ != 0) {
+      Report::get().note("the trace store issued a write command of %d words", trace_write_words_);
+      trace_write_words_ = 0;
+      return true;
+    }
+    if (now_ > step_deadline_) {
+      Report::get().fail("trace_write_wait (line %d): no write command within %s", step.line, a[0].c_str());
+      aborted_ = true;
+    }
+    return false;
+  }
   if (step.verb == "trace_wait") {
     if (trace_stopped_) return reg_idle();
     if (step_pending_ > 0) return false;
@@ -3562,9 +3584,11 @@ void Harness::trace_check_core_reset() {
     uint32_t stop = reply.items[1];
     uint32_t written = reply.items[3];
     uint64_t landed = capture_words();
+    uint64_t masked = sdram_model_->stats().words_masked - stats_at_start_.words_masked;
     Report::get().note("capture cut by the core reset at cycle %llu: TRACE_STATUS %08x, TRACE_STOP_ADDR %06x, "
-                       "TRACE_WRITTEN %u, %llu words reached the SDRAM", static_cast<unsigned long long>(core_reset_cycle_),
-                       status, stop, written, static_cast<unsigned long long>(landed));
+                       "TRACE_WRITTEN %u, %llu words reached the SDRAM, %llu masked",
+                       static_cast<unsigned long long>(core_reset_cycle_), status, stop, written,
+                       static_cast<unsigned long long>(landed), static_cast<unsigned long long>(masked));
     if ((status & 0xFBF) != (kStatusStopped | kStatusSdramReady))
       Report::get().fail("TRACE_STATUS %08x after the core reset, expected the capture stopped without a trigger, "
                          "wrap, overflow or gap", status);
@@ -4992,6 +5016,7 @@ uint64_t Harness::total(const std::string& name) const {
   if (name == "trace_gaps") return trace_gaps_;
   if (name == "trace_gap_zeros") return trace_gap_zeros_;
   if (name == "core_reset_captures") return core_reset_captures_;
+  if (name == "masked_words") return sdram_model_->stats().words_masked;
   if (name == "row_misses_read") return row_misses_.reads();
   if (name == "row_misses_write") return row_misses_.writes();
   if (name == "takeovers") return takeovers_;
@@ -6264,6 +6289,7 @@ void tb_trace_frame(int channel, int state, int locked, int holdover, int fill, 
                            static_cast<uint32_t>(frame));
 }
 void tb_jc_decision(int id, int mode, int mfas) { tb::harness->jc_decision(id, mode, mfas); }
+void tb_trace_write(int count) { tb::harness->trace_write(count); }
 void tb_trace_request(int sdram_rst_n, int valid, int ack, int busy) {
   tb::harness->trace_request(sdram_rst_n, valid, ack, busy);
 }
