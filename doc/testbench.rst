@@ -197,7 +197,8 @@ Comparisons
        the start command and more than 256 cycles before the newest record
        written must therefore be in the trace. A kind may be missing
        altogether, and ``TRACE_LOST`` is not compared, because the reset
-       clears it.
+       clears it. The SDRAM model counts the write beats with every byte
+       masked, which the total ``masked_words`` gives.
    * - SDRAM
      - The SDRAM model checks every command against the timing of a 512
        Mbit x32 SDR device (IS42S32160F, grade -7) at 100 MHz, including
@@ -371,7 +372,9 @@ earlier disturbance when a clock stop or line-receive reset comes counts as
 having gone down. After a mode change the lanes send the
 old mode's words until the bridge flush reaches them, so data blocks are
 ignored until the first fill block or 200 ``tx_clk`` cycles, whichever is
-first. After a flush a client lane may restart its marker sequence at 0.
+first. After a flush a client lane may restart its marker sequence at 0,
+and after a core reset the marker check of every lane starts again when
+the reset ends.
 Every ``wait acquired`` step clears the counters and the sticky alarms once
 all streams are placed.
 
@@ -762,7 +765,8 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
        ``mfas_hits``, ``double_positive``, ``justifications``,
        ``invalid``, ``fas_errors``, ``in_step``, ``first_cycle``,
        ``dpll_locked``, ``overhead_reads``, ``requests``,
-       ``trace_records``, ``trace_words``, ``trace_wraps``, ``repeats``,
+       ``trace_records``, ``trace_words``, ``trace_wraps``, ``masked_words``,
+       ``repeats``,
        ``dpll_unlocks``, ``takeovers``, ``pairs_pos2_zero``,
        ``pairs_zero_pos2``, ``pairs_neg_pos2``, ``dpll_saturated``,
        ``dpll_clamped``, ``slips``, ``slip_triggers`` or a counter name).
@@ -858,6 +862,10 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
      - write the trigger or stop command
    * - ``trace_wait TIME``
      - poll ``TRACE_STATUS`` every 20 us until the capture has stopped
+   * - ``trace_write_wait TIME``
+     - until the trace store issues a write command, seen by a probe on its
+       ports in the cycle that ``cmd_valid`` rises, failing after ``TIME``.
+       The next step starts in the same ``core_clk`` cycle
    * - ``trace_check events|raw|core_reset``
      - unload the trace and compare it as given under comparisons. The
        total ``core_reset_captures`` counts the ``core_reset`` checks
@@ -1325,6 +1333,13 @@ harness takes the same width as ``TB_TRACE_ADDR_WIDTH``.
        running, at a point drawn from the seed, and checked as given under
        comparisons. At 240 columns the records fill a 256-word command about
        every 18 us, so each cut capture holds several commands
+   * - ``trace_core_reset_masked``
+     - ``trace_core_reset`` with each core reset written in the cycle after
+       the store issues a 256-word command, in the first command of the
+       capture and 30 to 150 us into the next two. The reset reaches the
+       store about 2.4 us later and the command owes words for about
+       2.7 us, so 43 words of each command are emptied and written with DQM
+       high. ``masked_words`` must be at least 3
    * - ``full_trib_dense``, ``full_tenG_dense``
      - full frames, sixteen 2.5G or four 10G clients at the corners with
        dense justification
@@ -1949,6 +1964,14 @@ Every row is listed here.
      - ``trace_store.sv``
      - ``raw_trigger_lag``
      - the store claims words for a write command only when 16 more are buffered
+   * - ``masked_write_dqm_low``
+     - ``sdram_ctrl.sv``
+     - ``trace_core_reset_masked``
+     - words that a core reset emptied under a write command are written with DQM low
+   * - ``owed_words_unmasked``
+     - ``trace_store.sv``
+     - ``trace_core_reset_masked``
+     - the store never masks the owed words that a core reset emptied
 
 Unit testbenches
 ----------------

@@ -1111,7 +1111,12 @@ void Harness::resets(int core_rst_n, int rx_rst_n, int tx_rst_n, int sdram_rst_n
   if (!probe_seen_) {
     probe_seen_ = true;
   } else {
-    if (!core_rst_n_ && core_rst_n) core_released_ = true;
+    // The marker sequence restarts behind the reset, and a marker can leave
+    // between the reset step and the reset itself, so the check restarts here.
+    if (!core_rst_n_ && core_rst_n) {
+      core_released_ = true;
+      for (int l = 0; l < otn::kChannels; ++l) lanes_.relax_markers(l);
+    }
     if (!tx_rst_n_ && tx_rst_n) tx_released_ = true;
     if (core_rst_n_ && !core_rst_n) {
       ++core_resets_seen_;
