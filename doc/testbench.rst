@@ -1334,7 +1334,7 @@ harness takes the same width as ``TB_TRACE_ADDR_WIDTH``.
        comparisons. At 240 columns the records fill a 256-word command about
        every 18 us, so each cut capture holds several commands
    * - ``trace_core_reset_masked``
-     - ``trace_core_reset`` with each core reset written in the cycle after
+     - ``trace_core_reset`` with each core reset requested in the cycle after
        the store issues a 256-word command, in the first command of the
        capture and 30 to 150 us into the next two. The reset reaches the
        store about 2.4 us later and the command owes words for about
