@@ -322,7 +322,9 @@ named are in the testbench reference and the unit test records.
      - top-level ``trace_core_reset`` and ``full_trace_core_reset`` (a core
        reset at a random point of an event capture, every word below
        ``TRACE_STOP_ADDR`` a record of kind 1 to 3 and ``TRACE_WRITTEN``
-       equal to the stop address)
+       equal to the stop address) and ``trace_core_reset_masked`` (a core
+       reset inside a write command, its emptied words written with DQM
+       high)
    * - DR33
      - A reset of one domain was used as data by registers of another
        domain, or by registers that it did not clear, without a

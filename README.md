@@ -42,12 +42,14 @@ The test command is
 
 It lints both views of the RTL, checks the documents, the clock
 constraints, the clock pairs of a committed report excerpt and the skew
-check on a small committed routed netlist, runs the model self-test, the
-unit testbenches (line receive, justification engine, elastic FIFO and
-DPLL, demapper, registers, SDRAM model, SDRAM controller, trace unit,
-management unit, slip and history unit), the ECP5 cell models and the pin-level simulation of
-`fpga_top`, the top-level testbench on short frames (`PAYLOAD_COLUMNS=240`,
-74 cases in both views), 16 rows of the top-level planted-fault table and
+check on a small committed routed netlist, checks that no register takes
+data from a register cleared by a reset it does not share (reset crossing
+check), runs the model self-test, the unit testbenches (line receive,
+justification engine, elastic FIFO and DPLL, demapper, registers, SDRAM
+model, SDRAM controller, trace unit, trace unit under resets, management
+unit, slip and history unit), the ECP5 cell models and the pin-level
+simulation of `fpga_top`, the top-level testbench on short frames
+(`PAYLOAD_COLUMNS=240`, 89 cases in both views), 16 rows of the top-level planted-fault table and
 the planted faults of the quicker unit benches, checks that every drawn
 fault still applies to the tree and runs the first of them,
 synthesizes the whole design at full size, packs it for the device and
