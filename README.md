@@ -83,50 +83,47 @@ Full-size runs are separate targets, run outside CI:
 
 ## Status
 
-Release 1.0 is commit d6d46c8. `make results` ran on a clean clone of it
-with an empty build folder and an empty HOME and exited 0 after 1 h 55 min
-(`runs/release-run.md`). Every figure below comes from that run unless it
-names another commit. The RTL of release 1.0 last changed in 05e40f7
-(zero fill of a raw capture gap), and its flow in 5fb0d92 (the flip-flop
-of every kept wire) and d6d46c8 (the Debian packages of the release runs).
+Release 1.0 is commit d6d46c8 (`runs/release-run.md`). After it, main adds
+the per-tributary frame-slip and justification-history counters with trace
+trigger sources 6 and 7: the unit `chan_history`, slip references in the
+ODU1 and ODU2 framers and the registers at 0x320 to 0x3FF (specification,
+section "Frame slips and justification history", and interface reference,
+section "Slip and history registers"), with the two-stage record select of
+the trace control, a 10G mapping change that restarts the port at the frame
+start at which the new mapping is taken, and a `PORT_MODE` write that holds
+the port's channels in down in its own cycle.
 
-After release 1.0, main adds the per-tributary frame-slip and
-justification-history counters with trace trigger sources 6 and 7: the unit
-`chan_history`, slip references in the ODU1 and ODU2 framers and the
-registers at 0x320 to 0x3FF (specification, section "Frame slips and
-justification history", and interface reference, section "Slip and
-history registers"). With them come the
-two-stage record select of the trace control (c1d774f), a 10G mapping change
-that restarts the port at the frame start at which the new mapping is taken,
-and a `PORT_MODE` write that holds the port's channels in down in its own
-cycle. The RTL of main last changed in 5d4e563 (the interface text of
-`LAST_SLIP`; the RTL itself in 142c3b1). CI, the unit tests, line coverage,
-utilization, the out-of-context timing of every changed unit and the drawn
-rows of the changed files ran on it. Place and route, the full-frame cases,
-the full-length raw capture, the netlist smoke test, the four-state run,
-the whole planted-fault tables, Murphi and the bitstream have not run on
-it, so their rows below give release 1.0.
+Main then mends three faults of the RTL (design review, DR31 to DR33).
+`line_phase` of the silicon view follows the divided clock (case
+`line_phase_source`). A core reset during an event capture no longer writes
+emptied words as records (cases `trace_core_reset` and
+`full_trace_core_reset`). A reset of one domain reaches the registers of
+another only through a synchronizer: each side of a crossing takes the
+other side's reset through `reset_join`, the SDRAM and management resets
+pass two stages on their own clocks, and the held fields of the trace
+command and trace read crossings reset at power-on only. The reset
+crossing check (`make resets-check`, in CI) found 148 registers (435
+findings) on 6394263 and finds none on a34ea27. The trace reset testbench
+(`make trace-reset-test`, in CI) drives SDRAM and line-receive resets at
+every phase of `sdram_clk`. The core and line-receive resets have a last
+stage per channel, port, lane and unit, which made every seed route in 12
+to 17 minutes, and three further changes closed the committed seed
+(`runs/reset-check.md`).
 
-Main then mends three faults: `line_phase` of the silicon view follows the
-divided clock (case `line_phase_source`), a core reset during an event
-capture no longer writes emptied words as records (cases
-`trace_core_reset`, `full_trace_core_reset`), and a reset of one side of a
-crossing reaches the other side through `reset_join`, so it asserts at an
-edge of the local clock. The reset crossing check (`make resets-check`, in
-CI) found 148 registers on 6394263 and 38 (73 findings) on 84fbf5f; those
-are listed open in `tests/cases/resets_open.tsv`. The core reset now has a
-last stage per channel, port and unit. On 84fbf5f all four seeds routed in
-13 to 17 min, seeds 2 and 3 meet every clock and crossing bound, and the
-committed seed 1 and seed 4 miss (`runs/reset-check.md`). The full-frame
-cases, full raw capture, netlist smoke, four-state run, plant tables and
-bitstream have not run on it.
+`make results` ran on a clean clone of a34ea27 with an empty build folder
+and an empty HOME (`runs/release-run.md`). Every figure below comes from
+that run unless it names another commit. The RTL of a34ea27 last changed
+in 192962d (selects in `chan_history` that Icarus elaborates).
 
-Release 1.0 meets every sign-off item of the requirements that a run can
-show. Open are seed 3 of the four place and route seeds on release 1.0,
-the growth of the image by the counter change (6.1% in LUT4 and carry
-halves against the 5% that the requirements allow), the closure of the
-changed image and a release of it, and a test of the bitstream on a board,
-for which there is no board.
+All four seeds meet every clock and every crossing bound, and every
+sign-off item that a run can show is met except two: the drawn row d037
+is not caught, so `make results` exits non-zero, and one line of the SDRAM
+controller (the masked write of an emptied word) is reached by no
+top-level case. Open are also the growth of the image by the counter
+change (above the 5% that the requirements allow, see below) and a test
+of the bitstream on a board, for which there is no board. The tree holds
+no ECO or metal-change scripts or patches, because no layout has needed
+one.
 
 ### Met
 
@@ -181,41 +178,43 @@ for which there is no board.
 
 ## Known issues
 
-- The committed seed 1 misses timing on 84fbf5f (`core_clk`, `eth_tx_clk`
-  120.7 MHz, `line_clk[3]` 199.8 MHz), and seed 4 misses `line_clk[0]`.
-  Seeds 2 and 3 meet every clock.
-- 73 findings of the reset crossing check are open: the trace command and
-  status fields, the trace read handshake and the management side of the
-  trace read take data from registers cleared by a reset they do not share.
-  With `reset_join` a receiver can also see a toggle that its sender's reset
-  cleared one edge before its own copy of that reset asserts, because both
-  pass two stages.
+- On two trial netlists the static placer put the block RAM of one deskew
+  FIFO at the far side of the device, about 90 columns from its lane logic,
+  so that its write enable missed 200 MHz on one seed (seed 2 of 8724faf,
+  `line_clk[0]` 160.8 MHz, and seed 3 of 5d64cdc, 173.3 MHz). All four
+  seeds of a34ea27 meet every clock. No register stage sits in front of the
+  write port of the deskew block RAM, so a later netlist can show the same
+  miss on some seed (`runs/reset-check.md`).
+- `sdram_clk_int` meets 100 MHz on seed 2 of a34ea27 by 0.14 MHz, on the
+  command logic of the SDRAM controller (2.91 ns of logic and 7.07 ns of
+  routing from the read issue flag to the next-bank register). The other
+  seeds have 7 to 12% of margin, and the controller alone reaches 156.0 MHz
+  out of context.
+- The reset crossing check follows data through logic and registers
+  without a reset but not through memory contents, and it exempts a reset
+  asserted by a register on the register's own clock. The rule that a
+  toggle passes three stages wherever acting on it one edge before the
+  local reset copy asserts would matter is argued in the RTL and the
+  microarchitecture, not checked by a tool. A zero-delay simulation cannot
+  show the races that the check finds: the trace reset testbench passes
+  with the raw active flag cleared by the line-receive reset again, the
+  original fault of DR33.
 - A core reset can leave up to three words of a record that it cut above
   `TRACE_STOP_ADDR`.
-
-- Seed 3 does not finish routing within the 90-minute limit of a seed
-  run: on the release netlist 185,706 of its 201,643 arcs were still in
-  the router's queue at the limit. The committed seed 1 and seeds 2 and 4
-  meet every clock, which is what the requirements ask. The router slows in the blocks left of the device
-  centre where the trace control selects one of 64 record slots into a
-  record, counts lost records over 64 inputs and detects the state changes
-  of sixteen channels, with the core reset net of 14,256 loads passing
-  through (`doc/floorplan.rst`, section "Routing density"). Three attempts
-  on the netlist of c22f49e did not route it to a design that meets every
-  clock: `--router router2`
-  routed all four seeds in 18 to 25 min but missed clocks on each; a
-  placement region for the trace control left the static placer
-  unconverged after 20 minutes; and the default router without the limit
-  was at 14,330 unrouted arcs after 76 minutes and rising. The region
-  constraint of `FPGA_REGIONS=1` cleared a line clock miss on one earlier
-  seed and is off by default (`runs/region-constraint.md`). A trace
-  control that selects its record in two registered stages of 16 slots and
-  counts losses per kind takes part of that wiring out of one place. It
-  changes the cycle in which a record is taken, so it is not in release
-  1.0. In commit c1d774f, after the release, seed 3 routed in 20.2 min and
-  met every clock, and seed 1 met every clock but stalled for about 22
-  minutes near 56,000 arcs before it routed in 62.1 min; the densest
-  blocks still lie left of the centre (`runs/pnr-seeds.md`).
+- A trace read that the trace store has accepted when a management reset
+  asserts goes on writing words into the trace data FIFO after the reset.
+  The management unit takes no request between arming a reset pulse and
+  its end, so no read can be under way then. Another source of the
+  management reset would need the store to drop those words.
+- Points that the specification leaves open and the trace reset testbench
+  takes as found: status reads between an SDRAM reset request and the
+  restart of the controller return zero in every field, because the link
+  reset clears the core-side snapshot; raw data resume 0 to 4 line cycles
+  after the first cycle after a line-receive reset, which the testbench
+  accepts as "the first line-receive cycle after the reset"; and
+  `TRACE_STOP_ADDR` can count a command that an SDRAM reset removed before
+  it reached the controller, whose words hold older data, as the
+  specification allows within 256 words below the stop address.
 - The pin budgets take the X2 DDR figures from the technical note ECP5 and
   ECP5-5G High-Speed I/O Interface. The X1 DDR figures of the data sheet
   (520 ps setup and hold, 0.3 ns output skew) are known only from a
@@ -276,7 +275,11 @@ for which there is no board.
   On 170c700 the two missing tests are covered and 27 of 2,930 lines stay
   unhit. On 3b4c972, with the counter change, 31 of 3,323 lines stay unhit
   (99.1% hit), 13 unreachable, 13 error paths not provoked (among them the
-  carry of `HIST_OVERRUN` past 15) and 5 not counted (`runs/coverage.md`). Verilator gives no FSM coverage and counts a
+  carry of `HIST_OVERRUN` past 15) and 5 not counted (`runs/coverage.md`).
+  On a34ea27, 32 of 3,387 lines stay unhit: 13 unreachable, 13 error paths
+  not provoked, 5 not counted and the masked write of an emptied word in
+  the SDRAM controller as a missing test, which `trace_core_reset_masked`
+  reaches on 2208519. Verilator gives no FSM coverage and counts a
   line as hit when any instance hits it, or when a combinational block
   meets it once with the random values of the first cycle.
 - Weak or assumed points of the top-level cases: the DPLL limit cases stop
@@ -297,20 +300,16 @@ for which there is no board.
 - The gate-level smoke test has no timing, covers only the FPGA view of
   `otn_core`, and uses the project's own models of DP16KD and MULT18X18D,
   which the Yosys ECP5 library has only as blackboxes.
-- The management unit (3,467 LUTs against an estimate of 2,500) and the
-  trace unit (5,471 against 3,000) are above their estimates, and the whole
-  design (43,901 LUT4 and carry halves, 32 multipliers) below its estimates
-  of 51,800 and 80 (release 1.0). The estimates were not used as targets.
+- The management unit (3,389 LUTs against an estimate of 2,500) and the
+  trace unit (5,802 against 3,000) are above their estimates, and the whole
+  design (47,275 LUT4 and carry halves, 32 multipliers) below its estimates
+  of 51,800 and 80 (a34ea27). The estimates were not used as targets.
 - The SDRAM timing figures tRAS (42 ns) and tRFC (taken equal to tRC) were
   not found in the datasheet text that was available, and CAS latency 2
   needs an exact clock; CAS latency 3 is the default.
-- After the zero fill of a raw capture gap (05e40f7) `trace_top` reaches
-  133.1 MHz on `sdram_clk` out of context against the target of 133, the
-  thinnest unit margin. On the whole device of release 1.0 the thinnest
-  margins are `eth_tx_clk` on seed 4, 132.4 MHz against 125 (5.9%), from
-  the receive buffer flag through the engine control logic to a clock
-  enable (1.84 ns of logic, 5.72 ns of routing), and `sdram_clk_int`, 116.5
-  to 124.8 MHz against 100, on the command logic of the trace store.
+- Out of context the thinnest unit margins on a34ea27 are `mgmt_top` on
+  `eth_tx_clk`, 169.1 MHz against 167, and `trace_top` on `sdram_clk`, 139.3
+  against 133 (`runs/ooc-trace_top.md`).
 - Verilator 5.046 lost counter updates in timed SystemVerilog benches that
   use `fork`, `join_any`, `disable fork` or `continue` in timed loops, and
   `x[$urandom_range(n)] ^= 1` draws its index twice. The unit benches avoid
@@ -330,7 +329,9 @@ for which there is no board.
   (about 240), pending slots (about 300) and limit check (about 140) serve
   registers and bounds of the interface, and the ODU1 references of the
   sixteen `chan_demap` (656). The count RAM has no free read slot for more
-  (`runs/hist-area.md`).
+  (`runs/hist-area.md`). The mends of DR31 to DR33 and the timing changes
+  that followed add 689 LUT4 and carry halves and 298 flip-flops more
+  (47,275 and 35,570 on a34ea27, +7.7% and +5.4% over release 1.0).
 - abc9's mfs step aborted on some `port_align` modules in the synthesis with
   the hierarchy kept (assertion `Lit >= 0` of ABC), which leaves those
   modules unoptimized by that step. A strict compare in the ODU2 reference

@@ -1,5 +1,38 @@
 # Four-state simulation
 
+## Main after the reset mends, commit a34ea27
+
+The release run of 5d64cdc stopped at the Icarus build: `chan_history`,
+added after release 1.0, used `limit_access` before its declaration and
+took part-selects after a variable index into packed arrays, which Icarus
+13 does not elaborate. 192962d moved the declaration and wrote the selects
+as size casts and whole elements, with the same logic.
+
+Both views then ran to the end with every output known at every sample and
+the dumps of both Verilator seeds identical, but three signals were still
+unknown at the end of the run, in both views:
+
+```
+silicon: FAIL  unknown at the end of the run: fourstate_tb.dut.history.bin_ram.rd_data[35:0]
+silicon: FAIL  unknown at the end of the run: fourstate_tb.dut.history.bin_read_data[35:0]
+silicon: FAIL  unknown at the end of the run: fourstate_tb.dut.history.unused
+```
+
+The bin RAM of `chan_history` reads the bin at `bin_addr` in every cycle,
+and in 400 us of short frames no interval end has written the bin it points
+at. `answer_valid` forces such a bin to read as zero, so the value never
+reaches a register that holds state or an output. The lint sink `unused`
+takes its upper bits. These three names, each with its reason, are in
+`tests/fourstate/allowed_unknown.tsv`; any other signal unknown at the end
+still fails, and an entry that names no signal of the dump fails the check.
+A run of a34ea27's tree passed both views in 993 s:
+
+```
+silicon: PASS x-state: no unknown signal at the end of the run, 9607 signals, 3 allowed unknown
+fpga: PASS x-state: no unknown signal at the end of the run, 9607 signals, 3 allowed unknown
+--- 2 of 2 views passed, 993 s
+```
+
 ## Release 1.0
 
 `make fourstate` passed in both views in the release run of d6d46c8 (`runs/release-run.md`),

@@ -1,5 +1,40 @@
 # Release-style place and route, four seeds
 
+## Main after the reset mends, commit a34ea27
+
+The release run of a34ea27 (`runs/release-run.md`) placed and routed the
+netlist of 192962d, the last change to the RTL, with SHA-256 of
+`fpga_top.json` beginning c4ebf269d1e13000. A trial of the same netlist
+before the release run gave every seed the same figures. All four seeds met
+every clock with no hold violation and every crossing bound.
+`runs/pnr-final.png` is seed 1 of this run.
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|---:|
+| `core_clk` | 50 | 63.4 | 62.0 | 67.3 | 60.4 |
+| `line_clk[0]` | 200 | 298.9 | 286.9 | 288.8 | 301.7 |
+| `line_clk[1]` | 200 | 304.8 | 302.6 | 298.1 | 309.3 |
+| `line_clk[2]` | 200 | 246.9 | 309.0 | 279.8 | 280.7 |
+| `line_clk[3]` | 200 | 304.4 | 301.9 | 298.7 | 266.6 |
+| `tx_clk` | 100 | 137.9 | 140.8 | 139.1 | 161.1 |
+| `sdram_clk_int` | 100 | 108.8 | 100.1 | 112.4 | 107.0 |
+| `eth_rxc` | 125 | 145.6 | 139.0 | 149.5 | 135.8 |
+| `eth_tx_clk` | 125 | 146.2 | 144.6 | 139.1 | 148.3 |
+| run time (min) | | 13.7 | 12.5 | 13.0 | 12.4 |
+
+Seed 2 meets `sdram_clk_int` by 0.14 MHz on the command logic of the SDRAM
+controller:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.memory.issue_read_..._TRELLIS_FF_Q.Q
+Info:      setup  0.00  9.99 Source core.memory.next_bank_..._TRELLIS_FF_Q_1.DI
+Info: 2.91 ns logic, 7.07 ns routing
+```
+
+The netlists of 8724faf and 5d64cdc before it each missed `line_clk[0]` on
+one seed, where the placer put a deskew block RAM at the far side of the
+device (`runs/reset-check.md`).
+
 ## Release 1.0, commit d6d46c8
 
 The release run (`runs/release-run.md`) placed and routed the netlist of
