@@ -129,51 +129,39 @@ one.
 
 | Item | Figure | Record |
 |---|---|---|
-| release 1.0, `make results` from a clean checkout | exit 0 after 1 h 55 min on 15 cores, every run below in one make, rumur installed by the run itself | `runs/release-run.md` |
-| CI (`.ci/run` from a clean clone, empty HOME) | passes inside the release run of d6d46c8, and alone in 15 min 40 s on 5de5e03 (the two-stage record select); on main with the counter change alone in 19 min 55 s (1,195 s, 927f3c1) | `runs/release-run.md`, `runs/tb-ci.md` |
-| top-level testbench, short frames | 68 cases in both views, 136 of 136 runs pass, every register access over RGMII | `runs/tb-ci.md`, `runs/release-run.md` |
-| top-level testbench, short frames, main | 87 cases in both views, 174 of 174 runs pass on 62eeb55, with six slip cases, seven history cases and six cases of the open points of release 1.0 (lost trace records, the upper DPLL clamp, a marker row without lane 0, the trigger word of a raw capture, a late 10G mapping change) | `runs/tb-slip.md`, `runs/tb-history.md`, `runs/tb-after-release.md` |
-| frame slips | ODTU12 slips of −1, +1 and +2 bytes counted once with the model's value, the other fifteen channels bit-exact, source 6 within 2 cycles of the regain (bound 4); no slip after an ODU2 frame loss, a double MFAS error, a line-receive reset, a clock stop, lane errors, a mode or mapping change or the core reset; an ODU2 shift counted on four channels in tributary mode and on channel 4p in 10G mode; a raw capture stopped by a slip holds the corrupted JC copies | `runs/tb-slip.md` |
-| justification history | every bin against the model at the ±20 ppm corners with dense and random justification in both modes (1,024 bins per case), the 16-bin wrap, the not-in-run flag, bins read whole while the ring advances at one frame, interval writes, the core reset; limits from the specification's ranges give no trigger and an offset outside fires source 7 23 to 57 cycles after the frame start (bound 64); `COUNTER_OVERRUN` and `HIST_OVERRUN` zero after every case | `runs/tb-history.md` |
-| planted and drawn faults of the counter change | the 22 top-level rows added for the slip, history and open-point cases all caught (31 min, 87b84d8), CI's 17 rows caught; 23 of 23 `chan_history` unit plants; drawn rows d033 to d041 from the changed files: 7 caught, d034 equivalent, d037 not caught (see known issues) | `runs/tb-plant.md`, `runs/hist-test.md`, `runs/drawn-faults.md` |
-| `chan_history` unit testbench | 30 checks in both views against a model of the interface reference, 22 planted faults caught | `runs/hist-test.md` |
-| growth of the image by the counter change, flip-flops and memories | 35,272 flip-flops (+4.5%, limit 35,436), 113 DP16KD (limit 116), 32 MULT18X18D (unchanged), commit 5d4e563 | `runs/utilization.md` |
-| sixteen 2.5G and four 10G clients bit-exact at every ±20 ppm corner with dense and random justification | `dense_trib_amp`, `tenG_amp_plus20`, `tenG_amp_minus20`, `random_trib_amp` (+2 then 0, 0 then +2 and −1 then +2 seen) | `runs/tb-ci.md` |
-| line errors | ODU1, ODU2 and MFAS loss and recovery, missing and wrong lane markers, swapped lanes, lanes beyond the deskew range, sparse header errors, each with its alarms and counters and every other port bit-exact | `runs/tb-frame-dpll.md`, `runs/tb-lane-errors.md` |
-| DPLL limits | integrator saturation at both limits and the clamp of the frequency word, every word compared with the model | `runs/tb-frame-dpll.md` |
-| management errors and registers | damaged preamble and SFD, RX_ER, oversize frame, full receive buffer, bad opcodes and counts, short requests, MAC and IP change, unmapped addresses in every group, MDIO against a clause 22 PHY model, `PHY_CTRL`, parity errors, every trace register | `runs/tb-ci.md`, `runs/tb-registers.md` |
-| trace and SDRAM error paths | start during a capture, raw capture across a clock stop and a line-receive reset with zero fill and `TRACE_GAP_ADDR`, row misses on both paths, SDRAM and `eth_rx_clk` resets behind a request | `runs/tb-ci.md` |
-| request held over a core reset at the top level | `core_reset_held_request`, taken in the first `core_clk` cycle after the reset and answered once, with `core_clk` held inside the reset (see known issues) | `runs/tb-ci.md` |
-| top-level testbench, full frames | 6 cases in both views, 12 of 12 pass, clock stop, line-receive reset, mode change and JC and FAS errors included | `runs/tb-full.md`, `runs/release-run.md` |
-| raw capture, full length | all 16,777,216 words bit-exact, 1.6000 Gb/s written, 3.106 Gb/s usable | `runs/tb-raw-full.md`, `runs/release-run.md` |
-| planted faults in the top-level testbench | all 64 rows caught in one run; CI runs 16 of them | `runs/tb-plant.md`, `runs/release-run.md` |
-| drawn planted faults | all 31 rows in one run, 26 caught and the 5 marked equivalent not caught; CI checks that every row still applies and runs three | `runs/drawn-faults.md`, `runs/release-run.md` |
-| line and toggle coverage | 2,877 of 2,906 RTL lines (99.0%, target 90%), 88.2% of toggles, 148 of 148 runs, every missed line classified | `runs/coverage.md`, `runs/release-run.md` |
-| line and toggle coverage, main | 3,292 of 3,323 RTL lines (99.1%), 89.7% of toggles, 186 of 186 runs, every missed line classified, tree 3b4c972 | `runs/coverage.md` |
-| place and route, four seeds, no allow-fail | seeds 1, 2 and 4 meet every clock with no hold violation: `core_clk` 63.7 to 66.0 MHz (50), line clocks 227.3 to 303.5 (200), `tx_clk` 138.5 to 146.5 (100), `sdram_clk_int` 116.5 to 124.8 (100), `eth_rxc` 145.5 to 167.2 (125), `eth_tx_clk` 132.4 to 155.1 (125), in 24 to 34 min each; seed 3 stopped at the 90-minute limit (see open items) | `runs/pnr-seeds.md`, `runs/release-run.md` |
-| crossing bounds in the routed design | seeds 1, 2 and 4 report exactly the 29 clock pairs of the clock plan, every worst path inside its bound or ending on a reset synchronizer clear, and all 86 Gray pointers and held fields inside their bounds (nearest the deskew write pointer, 1.37 to 1.45 of 5 ns; widest the trace command, 4.43 to 4.76 of 10 ns), with 0.3 ns of primary clock skew per side assumed; the spacings inside one clock are proved or asserted | `runs/release-run.md`, `runs/cdc-skew.md` |
-| bitstream | `make bitstream` packs seed 1 (1,297,998 bytes) | `runs/release-run.md` |
-| ECP5 cell models and pin-level simulation of `fpga_top` | 72 cell checks, bit order and latency of the DDR cells as in the Lattice models; a tributary and a 10G case bit-exact from the line pins to the client pins, every SDRAM pin one register behind the core; 8 of 8 cell and 5 of 5 pin faults caught | `runs/pin-sim.md`, `runs/ddr-cells.md` |
-| unit testbenches | release 1.0: management 103 of 103, SDRAM model and controller, trace unit 24 checks in both views and 37 smoke checks, `jc_engine` and `chan_buffer`, line receive, registers 42 checks, model 22 self-tests, with their planted faults; main adds slip checks to the line receive and demapper benches (demapper 92 checks, 11 of 11 faults), 43 trace smoke checks and 28 model self-tests | `runs/*-test*.md`, `runs/release-run.md` |
-| reference model long run, 4 s at full frames, 14 cases | 14 cases, 0 failed, 554 s of compute; acquisition 5.32 ms, fill within 7 words of center (limit 512) | `runs/model-longrun.md` |
-| management protocol, Murphi | passes at 2,469 states and with three sessions at 104,633, every variant with a rule removed fails | `runs/murphi.md` |
-| gate-level smoke test of `otn_core` | `dense_trib_amp` and `tenG_amp_plus20` pass on the synthesized netlist with 102 checkers bound | `runs/netlist-smoke.md` |
-| four-state simulation (Icarus) against two-state (Verilator) | both views pass (no unknown output after power-on, dumps identical) in 1,705 s | `runs/fourstate.md`, `runs/release-run.md` |
+| `make results` from a clean checkout | a34ea27, RUNTIME on 15 cores, every run passes except the drawn row d037 (see Open), rumur installed by the run itself | `runs/release-run.md` |
+| CI (`.ci/run` from a clean clone, empty HOME) | CITIME on CICOMMIT | `runs/release-run.md` |
+| top-level testbench, short frames | 89 cases in both views, 178 of 178 runs pass, every register access over RGMII; 90 cases and 180 of 180 on 2208519 with `trace_core_reset_masked` | `runs/release-run.md`, `runs/tb-ci.md` |
+| top-level testbench, full frames | 7 cases in both views, 14 of 14 pass, clock stop, line-receive reset, mode change, JC and FAS errors and a core reset during an event capture included | `runs/release-run.md` |
+| raw capture, full length | all 16,777,216 words bit-exact, 1.6000 Gb/s written, 3.106 Gb/s usable | `runs/release-run.md` |
+| line phase, core reset during an event capture, reset crossings (DR31 to DR33) | `line_phase_source` and `trace_core_reset` pass in both views, `full_trace_core_reset` at full frames, `trace_core_reset_masked` writes 43 emptied words per capture with DQM high (2208519); the reset crossing check finds no register on 28,793 checked bits and catches its four broken copies; the trace reset testbench passes at 10 phases of `sdram_clk` (CI) and in 0.25 ns steps (sweep) and catches 3 of 3 plants | `runs/reset-check.md`, `doc/testbench.rst` |
+| sixteen 2.5G and four 10G clients bit-exact at every ±20 ppm corner with dense and random justification | `dense_trib_amp`, `tenG_amp_plus20`, `tenG_amp_minus20`, `random_trib_amp` | `runs/tb-ci.md` |
+| frame slips and justification history | as measured on 62eeb55 and 87b84d8: slips of −1, +1 and +2 bytes counted once, no slip after the listed disturbances, every history bin against the model at the ±20 ppm corners, source 6 and 7 triggers within their bounds; all of these cases pass on a34ea27 | `runs/tb-slip.md`, `runs/tb-history.md` |
+| line errors, DPLL limits, management errors and registers, trace and SDRAM error paths | the cases of release 1.0 and main, all passing on a34ea27 | `runs/tb-ci.md`, `runs/tb-frame-dpll.md`, `runs/tb-lane-errors.md`, `runs/tb-registers.md` |
+| place and route, four seeds, no allow-fail | all four seeds meet every clock with no hold violation, in 12.4 to 13.7 min each: `core_clk` 60.4 to 67.3 MHz (50), line clocks 246.9 to 309.3 (200), `tx_clk` 137.9 to 161.1 (100), `sdram_clk_int` 100.1 to 112.4 (100), `eth_rxc` 135.8 to 149.5 (125), `eth_tx_clk` 139.1 to 148.3 (125) | `runs/pnr-seeds.md`, `runs/release-run.md` |
+| crossing bounds in the routed design | every seed reports exactly the 29 clock pairs of the clock plan, every worst path inside its bound or ending on a reset synchronizer clear, and all 85 Gray pointers and held fields inside their bounds (widest the trace command, 4.69 to 5.79 of 10 ns), with 0.3 ns of primary clock skew per side assumed | `runs/release-run.md`, `runs/cdc-skew.md` |
+| bitstream | `make bitstream` packs seed 1 (BITSIZE bytes) | `runs/release-run.md` |
+| planted faults in the top-level testbench | 86 of 86 rows caught in one run; CI runs 16; the two rows of `trace_core_reset_masked` caught one at a time on 2208519 | `runs/release-run.md`, `runs/tb-plant.md` |
+| drawn planted faults | DRAWNFIG | `runs/drawn-faults.md`, `runs/release-run.md` |
+| line and toggle coverage | 3,355 of 3,387 RTL lines (99.1%, target 90%), 89.7% of toggles in the CI cases and 90.0% with the full cases, 192 of 192 runs, every missed line classified (a34ea27); 3,356 of 3,387 with `trace_core_reset_masked`, 194 of 194 runs (2208519) | `runs/coverage.md`, `runs/release-run.md` |
+| four-state simulation (Icarus) against two-state (Verilator) | both views pass: no unknown output after power-on, dumps identical, and no unknown signal at the end of the run besides the three allowed by name (read data of history bins that no interval has written) | `runs/fourstate.md`, `runs/release-run.md` |
+| gate-level smoke test of `otn_core` | NETLISTFIG | `runs/netlist-smoke.md`, `runs/release-run.md` |
+| reference model long run, 4 s at full frames | 14 cases, 0 failed | `runs/model-longrun.md`, `runs/release-run.md` |
+| management protocol, Murphi | `protocol` 2,469 states and `protocol_3x3x3` 104,633 states pass, every variant with a rule removed fails | `runs/murphi.md` |
+| ECP5 cell models and pin-level simulation of `fpga_top` | 72 cell checks, a tributary and a 10G case bit-exact from the line pins to the client pins, 8 of 8 cell and 5 of 5 pin faults caught | `runs/pin-sim.md`, `runs/ddr-cells.md` |
+| unit testbenches | management 103 of 103, elastic FIFO and DPLL 62, trace unit 24 checks in both views and 43 smoke checks, trace unit under resets, SDRAM controller and model, demapper 92 checks, line receive, registers, `chan_history` 31 checks in both views, model 28 self-tests, each with its planted faults caught | `runs/*-test*.md`, `runs/release-run.md` |
+| out-of-context timing, a third above each clock | every unit passes; thinnest `mgmt_top` `eth_tx_clk` 169.1 MHz against 167, `trace_top` `sdram_clk` 139.3 against 133 and `sdram_ctrl` 156.0 against 133 | `runs/release-run.md`, `runs/ooc-*.md` |
+| utilization | 47,275 LUT4 and carry halves by unit class (estimate 51,800), 35,570 flip-flops, 113 DP16KD (124), 32 MULT18X18D (80); 49,601 LUT4 and carry halves placed | `runs/utilization.md`, `runs/release-run.md` |
 | I/O budgets | line capture, client lanes, bank 3 lanes against the bank 2 clock, the 10G quarter bit, SDRAM and RGMII, with the documented X2 figures of the high-speed I/O technical note | `doc/pins.rst` |
-| floorplan, clock and reset plan, pin and bank plan, requests that meet | `doc/floorplan.rst` (utilization by region and long paths of seed 1 of the release run), `doc/clocking.rst`, `doc/pins.rst`, `doc/interface.rst` | |
-| out-of-context timing, a third above each clock | every unit passes; thinnest `trace_top` on `sdram_clk`, 133.1 MHz against 133, `mgmt_top` `eth_tx_clk` 183.2 against 167 and `sdram_ctrl` 148.4 against 133 | `runs/release-run.md`, `runs/ooc-*.md` |
-| utilization | 43,901 LUT4 and carry halves by unit class (estimate 51,800), 33,749 flip-flops, 111 DP16KD (124), 32 MULT18X18D (80) | `runs/release-run.md`, `runs/utilization.md` |
+| floorplan, clock and reset plan, pin and bank plan, requests that meet | `doc/floorplan.rst`, `doc/clocking.rst`, `doc/pins.rst`, `doc/interface.rst` | |
 | pins | 110 ports checked against the device database, clock inputs on PCLK or PLL balls | `make pins-check` |
 
 ### Open
 
 | Item | State | Record |
 |---|---|---|
-| all four seeds | seed 3 stops at the 90-minute limit of a seed run with 185,706 of 201,643 arcs in the router's queue; three attempts to route it (router2, a placement region for the trace control, no time limit) did not give a routed design that meets every clock (see known issues) | `runs/pnr-seeds.md` |
-| release with the two-stage record select of c1d774f | seeds 3 and 1 of a trial met every clock with no hold violation and every crossing bound, in 20.2 and 62.1 min; trace unit tests, the 11 trace, raw and SDRAM cases in both views, CI, coverage (2,901 of 2,930 lines, 99.0%) and the three top-level plant rows in `trace_ctrl` pass; seeds 2 and 4 and the other runs of `make results` have not run on it | `runs/pnr-seeds.md` |
-| growth of the image by the counter change under 5% | 46,586 LUT4 and carry halves (hierarchy kept) against the limit of 46,096, +6.1% over release 1.0 (flat run 46,072); three attempts, of which the third moved counts into block RAM, reached this figure (see known issues) | `runs/hist-area.md`, `runs/utilization.md` |
-| closure of the changed image and release 1.1 | place and route, crossings, full-frame cases, full-length raw capture with the trigger word check, netlist smoke, four-state run, the whole planted-fault tables and the bitstream have not run on the RTL of main | |
-| `trace_top` out of context on `sdram_clk` on main | 124.3 MHz against 133 since the two-stage record select of c1d774f (133.1 on release 1.0); the path from the owed-word count of `trace_store` into its write data register, which neither change touched | `runs/ooc-trace_top.md` |
+| drawn row d037 | not caught (see known issues), so `make drawn-all` and `make results` exit non-zero | `runs/drawn-faults.md` |
+| growth of the image by the counter change under 5% | 46,586 LUT4 and carry halves (hierarchy kept) on 5d4e563 against the limit of 46,096, +6.1% over release 1.0; three attempts reached this figure (see known issues). With the mends of DR31 to DR33 and the timing changes, a34ea27 has 47,275 (+7.7%) and 35,570 flip-flops (+5.4%) | `runs/hist-area.md`, `runs/utilization.md` |
 | bitstream loaded on a board | not done, no board | |
 
 ## Known issues

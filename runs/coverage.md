@@ -1,5 +1,32 @@
 # Line and toggle coverage of the top-level testbench
 
+## Main after the reset mends, commits 5d64cdc, a34ea27 and 2208519
+
+The release run of 5d64cdc ran 192 runs in 1,486 s, all passing, and
+stopped in the report on one unclassified line:
+
+```
+| rtl/sdram_ctrl.sv:413 | `if (issue_write && wr_mask) sdram_dqm <= '1;` | unclassified |  |
+```
+
+It is the masked write of an emptied word, the mend of a core reset during
+an event capture. `trace_core_reset` and `full_trace_core_reset` reset the
+core at points where no write command had words owed. a34ea27 classes the
+line missing-test. The case `trace_core_reset_masked` (2208519) times a
+core reset into a write command and writes 43 masked words per capture, and
+the line count of the branch is 129 on that case alone. `make -j4
+coverage` on 2208519 ran 194 runs in 1,391 s, all passing, with the row
+removed:
+
+```
+| total | 3356/3387 (99.1%) | 3356/3387 (99.1%) | 64906/72332 (89.7%) | 65121/72380 (90.0%) |
+| missing-test | 0 | 0 |
+| unclassified | 0 | 0 |
+```
+
+Of the 31 lines that stay unhit, 13 are unreachable, 13 error paths not
+provoked and 5 not counted by Verilator.
+
 ## Slip and history change, commit 3b4c972
 
 `make -j12 coverage` on the tree of 3b4c972 (RTL of 142c3b1, 93 cases with
