@@ -129,9 +129,9 @@ one.
 
 | Item | Figure | Record |
 |---|---|---|
-| `make results` from a clean checkout | a34ea27, RUNTIME on 15 cores, every run passes except the drawn row d037 (see Open), rumur installed by the run itself | `runs/release-run.md` |
+| `make results` from a clean checkout | a34ea27, 1 h 20 min on 15 cores, exit 2: every run passes except the drawn row d037 (see Open) and three planted-fault rows whose patterns 192962d had left stale, which 269c81b rewrites and which are caught again one at a time | `runs/release-run.md` |
 | CI (`.ci/run` from a clean clone, empty HOME) | CITIME on CICOMMIT | `runs/release-run.md` |
-| top-level testbench, short frames | 89 cases in both views, 178 of 178 runs pass, every register access over RGMII; 90 cases and 180 of 180 on 2208519 with `trace_core_reset_masked` | `runs/release-run.md`, `runs/tb-ci.md` |
+| top-level testbench, short frames | 89 cases in both views, 178 of 178 runs pass, every register access over RGMII; 90 cases with `trace_core_reset_masked`, 180 of 180 in the coverage run of 2208519 | `runs/release-run.md`, `runs/tb-ci.md` |
 | top-level testbench, full frames | 7 cases in both views, 14 of 14 pass, clock stop, line-receive reset, mode change, JC and FAS errors and a core reset during an event capture included | `runs/release-run.md` |
 | raw capture, full length | all 16,777,216 words bit-exact, 1.6000 Gb/s written, 3.106 Gb/s usable | `runs/release-run.md` |
 | line phase, core reset during an event capture, reset crossings (DR31 to DR33) | `line_phase_source` and `trace_core_reset` pass in both views, `full_trace_core_reset` at full frames, `trace_core_reset_masked` writes 43 emptied words per capture with DQM high (2208519); the reset crossing check finds no register on 28,793 checked bits and catches its four broken copies; the trace reset testbench passes at 10 phases of `sdram_clk` (CI) and in 0.25 ns steps (sweep) and catches 3 of 3 plants | `runs/reset-check.md`, `doc/testbench.rst` |
@@ -140,12 +140,12 @@ one.
 | line errors, DPLL limits, management errors and registers, trace and SDRAM error paths | the cases of release 1.0 and main, all passing on a34ea27 | `runs/tb-ci.md`, `runs/tb-frame-dpll.md`, `runs/tb-lane-errors.md`, `runs/tb-registers.md` |
 | place and route, four seeds, no allow-fail | all four seeds meet every clock with no hold violation, in 12.4 to 13.7 min each: `core_clk` 60.4 to 67.3 MHz (50), line clocks 246.9 to 309.3 (200), `tx_clk` 137.9 to 161.1 (100), `sdram_clk_int` 100.1 to 112.4 (100), `eth_rxc` 135.8 to 149.5 (125), `eth_tx_clk` 139.1 to 148.3 (125) | `runs/pnr-seeds.md`, `runs/release-run.md` |
 | crossing bounds in the routed design | every seed reports exactly the 29 clock pairs of the clock plan, every worst path inside its bound or ending on a reset synchronizer clear, and all 85 Gray pointers and held fields inside their bounds (widest the trace command, 4.69 to 5.79 of 10 ns), with 0.3 ns of primary clock skew per side assumed | `runs/release-run.md`, `runs/cdc-skew.md` |
-| bitstream | `make bitstream` packs seed 1 (BITSIZE bytes) | `runs/release-run.md` |
-| planted faults in the top-level testbench | 86 of 86 rows caught in one run; CI runs 16; the two rows of `trace_core_reset_masked` caught one at a time on 2208519 | `runs/release-run.md`, `runs/tb-plant.md` |
-| drawn planted faults | DRAWNFIG | `runs/drawn-faults.md`, `runs/release-run.md` |
+| bitstream | `make bitstream` packs seed 1 (1,353,393 bytes) | `runs/release-run.md` |
+| planted faults in the top-level testbench | 86 of 86 rows caught in one run on 5d64cdc; on a34ea27 84 of 86, the two others stale and caught one at a time after their fix; the two rows of `trace_core_reset_masked` caught one at a time; CI runs 16 | `runs/release-run.md`, `runs/tb-plant.md` |
+| drawn planted faults | 40 rows in one run: 33 caught, the 6 marked equivalent not caught (d011, d019, d022, d025, d027, d034) and d037 not caught; CI checks that every row still applies and runs three | `runs/drawn-faults.md`, `runs/release-run.md` |
 | line and toggle coverage | 3,355 of 3,387 RTL lines (99.1%, target 90%), 89.7% of toggles in the CI cases and 90.0% with the full cases, 192 of 192 runs, every missed line classified (a34ea27); 3,356 of 3,387 with `trace_core_reset_masked`, 194 of 194 runs (2208519) | `runs/coverage.md`, `runs/release-run.md` |
 | four-state simulation (Icarus) against two-state (Verilator) | both views pass: no unknown output after power-on, dumps identical, and no unknown signal at the end of the run besides the three allowed by name (read data of history bins that no interval has written) | `runs/fourstate.md`, `runs/release-run.md` |
-| gate-level smoke test of `otn_core` | NETLISTFIG | `runs/netlist-smoke.md`, `runs/release-run.md` |
+| gate-level smoke test of `otn_core` | `dense_trib_amp` and `tenG_amp_plus20` pass on the synthesized netlist with 102 checkers bound | `runs/netlist-smoke.md`, `runs/release-run.md` |
 | reference model long run, 4 s at full frames | 14 cases, 0 failed | `runs/model-longrun.md`, `runs/release-run.md` |
 | management protocol, Murphi | `protocol` 2,469 states and `protocol_3x3x3` 104,633 states pass, every variant with a rule removed fails | `runs/murphi.md` |
 | ECP5 cell models and pin-level simulation of `fpga_top` | 72 cell checks, a tributary and a 10G case bit-exact from the line pins to the client pins, 8 of 8 cell and 5 of 5 pin faults caught | `runs/pin-sim.md`, `runs/ddr-cells.md` |

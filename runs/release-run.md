@@ -1,5 +1,73 @@
 # Release runs
 
+## Main after the reset mends, commit a34ea27
+
+`make -k -j10 results` ran on a clean clone of a34ea27 with an empty build
+folder and an empty HOME, on a machine of 15 cores and 48 GiB, from 19:00
+to 20:20 UTC (1 h 20 min), beside a coverage run of main in another folder,
+and exited 2. The RTL is that of 192962d. The Debian packages of the run
+were already on the machine, and the run checked them.
+
+| Run | Result | Time |
+|---|---|---:|
+| synthesis | netlist byte-identical to that of the trial of 192962d (SHA-256 c4ebf269d1e13000) | |
+| CI checks (`make ci`) | every check, the reset crossing check and the trace reset testbench among them | |
+| top-level testbench, short frames | 89 cases in both views, 178 of 178 pass | 1,301 s |
+| full frames | 7 cases in both views, 14 of 14 pass | 395 s |
+| raw capture, full length | 16,777,216 words bit-exact, 1.6000 Gb/s written, 3.106 Gb/s usable | 2,284 s |
+| top-level planted faults | 84 of 86 caught; `hist_ring_of_eight` and `hist_unwritten_bin_read` stale | |
+| `chan_history` planted faults | 22 of 23 caught; `unwritten_bins` stale | |
+| drawn planted faults | 40 rows: 33 caught, 6 not caught and marked equivalent, d037 not caught | 4,155 s |
+| coverage | 3,355 of 3,387 lines (99.1%), 192 of 192 runs, the masked SDRAM write classed missing-test | 1,759 s |
+| four-state simulation | both views pass, three signals allowed unknown by name | 915 s |
+| netlist smoke | `dense_trib_amp` and `tenG_amp_plus20` pass on the netlist, 102 checkers bound | |
+| model long run | 14 cases, 0 failed | 182 s of compute |
+| Murphi | `protocol` 2,469 states and `protocol_3x3x3` 104,633 states pass | |
+| unit benches and their plants | management 103 of 103, elastic FIFO and DPLL 62, demapper 92, registers 42, trace 24 in both views, trace smoke 43, `chan_history` 31 in both views, model 28; SDRAM controller 20 of 20, model 30 of 30, line receive 38 of 38, trace 3 and 3 of 3 in CI, 16 of 16 in the whole table | |
+| out of context | every unit passes; `mgmt_top` `eth_tx_clk` 169.1 MHz against 167, `trace_top` `sdram_clk` 139.3 against 133, `sdram_ctrl` 156.0 against 133, `port_rx` `line_clk` 278.3 against 267 | |
+| place and route | all four seeds meet every clock and all 85 crossing bounds, no hold violation (`runs/pnr-seeds.md`) | 13.7, 12.5, 13.0 and 12.4 min |
+| bitstream | seed 1, 1,353,393 bytes | |
+| regions | 49,601 LUT, 35,880 FF, 113 EBR, 32 MULT placed | |
+
+```
+--- 178 of 178 runs passed, 0 failed, 1301 s, summary in build/tb/summary-p240.txt
+--- 14 of 14 runs passed, 0 failed, 395 s, summary in build/tb/summary-p3808.txt
+--- 1 of 1 runs passed, 0 failed, 2284 s, summary in build/tb/summary-raw.txt
+--- 192 of 192 runs passed, 1759 s, summary in build/coverage/summary.txt
+--- 2 of 2 views passed, 915 s
+--- 84 of 86 planted faults caught
+run_drawn: 40 rows in 4155 s, 33 caught, 7 not caught
+results: seeds exit 0, other runs exit 2
+```
+
+The stale rows edit text that 192962d rewrote for Icarus. 269c81b points
+them at the new text, and each is caught again, run alone:
+
+```
+CAUGHT  hist_ring_of_eight by hist_corners_random: history bin 040 (channel 2 server level, bin 0) reads +0 -0 flag 0 ...
+CAUGHT  hist_unwritten_bin_read by hist_core_reset: register 328 reads 00010000 in the first accesses after the core reset ...
+caught unwritten_bins: FAIL reset_values: cycle 383, 0x328 reads 0x531a8930, expected bin 0x000 pos 0 neg 0 flag 0 (cleared)
+```
+
+d037 stays a listed miss (`runs/drawn-faults.md`), so `make drawn-all`
+and `make results` exit non-zero until a case reads the trace status within
+16 cycles of a core reset.
+
+## Main after the reset mends, commit 5d64cdc
+
+The run before it, on a clean clone of 5d64cdc, took 1 h 7 min and exited
+2. Every simulation passed with the figures above, the top-level planted
+faults 86 of 86 and the history plants 23 of 23, and seeds 1, 2 and 4 met
+every clock. Four targets failed, and each led to a change:
+
+| Target | Failure | Change |
+|---|---|---|
+| `fourstate` | Icarus did not elaborate `chan_history` | 192962d, then three signals allowed by name (`runs/fourstate.md`) |
+| `drawn-all` | d019 did not build, because `chan_history` used a name before its declaration; d037 not caught | 192962d; d037 stays listed |
+| `utilization` | module `reset_fanout` not in the unit table | charged to its owner (a34ea27) |
+| `coverage` | the masked SDRAM write unclassified | classed missing-test (a34ea27), then reached by `trace_core_reset_masked` (2208519) |
+| place and route | seed 3 missed `line_clk[0]` at 173.3 MHz | the netlist of 192962d met on all four seeds |
+
 ## Release 1.0, commit d6d46c8
 
 `make -k -j10 results` ran on a clean clone of d6d46c8 with an empty build
