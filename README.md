@@ -115,15 +115,19 @@ and an empty HOME (`runs/release-run.md`). Every figure below comes from
 that run unless it names another commit. The RTL of a34ea27 last changed
 in 192962d (selects in `chan_history` that Icarus elaborates).
 
+After a34ea27, main adds the case `trace_core_reset_masked`, which times
+a core reset into a write command so that the masked write of an emptied
+word, which no case of that run reached, is covered (2208519, with its
+coverage run), and points three planted-fault rows at the text of
+192962d (269c81b). The RTL and the netlist are those of the release run.
+
 All four seeds meet every clock and every crossing bound, and every
-sign-off item that a run can show is met except two: the drawn row d037
-is not caught, so `make results` exits non-zero, and one line of the SDRAM
-controller (the masked write of an emptied word) is reached by no
-top-level case. Open are also the growth of the image by the counter
-change (above the 5% that the requirements allow, see below) and a test
-of the bitstream on a board, for which there is no board. The tree holds
-no ECO or metal-change scripts or patches, because no layout has needed
-one.
+sign-off item that a run can show is met except one: the drawn row d037
+is not caught, so `make results` exits non-zero. Open are also the growth
+of the image by the counter change (above the 5% that the requirements
+allow, see below) and a test of the bitstream on a board, for which there
+is no board. The tree holds no ECO or metal-change scripts or patches,
+because no layout has needed one.
 
 ### Met
 

@@ -1,5 +1,22 @@
 # Drawn faults
 
+## Whole table on the mended tree, 5d64cdc and a34ea27
+
+`make drawn-all` ran all 40 rows inside both release runs. On 5d64cdc d019
+(`--allow-use-before-declare` removed from `read_slang`) did not build,
+because `chan_history` used `limit_access` before its declaration, so the
+row was no longer equivalent. 192962d moved the declaration, and on
+a34ea27 d019 builds and gives no failure, as its equivalence note says.
+
+```
+run_drawn: 40 rows in 3552 s, 33 caught, 1 does not build, 6 not caught   (5d64cdc)
+run_drawn: 40 rows in 4155 s, 33 caught, 7 not caught                     (a34ea27)
+run_drawn: FAIL d037 not caught
+```
+
+On a34ea27 the rows not caught are the six marked equivalent (d011, d019,
+d022, d025, d027, d034) and d037, which stays a listed miss.
+
 ## Rows of the slip and history change
 
 `scripts/draw_faults.py --rtl 8 --rtl-files ...` drew d033 to d040 with
