@@ -1,5 +1,24 @@
 # Utilization per unit class
 
+## Main after the reset mends, commit 192962d
+
+`make utilization` on the RTL of 192962d (run on the tree of a34ea27,
+whose unit table charges the new `reset_fanout` to the module that holds
+it; the release run of 5d64cdc had stopped at that module).
+
+| Resource | Flat | Hierarchy kept | Release 1.0 | Change |
+|---|---:|---:|---:|---:|
+| LUT4 and carry halves | 46,471 | 47,275 | 43,901 | +7.7% |
+| flip-flops | 36,000 | 35,570 | 33,749 | +5.4% |
+| DP16KD | 113 | 113 | 111 | |
+| MULT18X18D | 32 | 32 | 32 | |
+
+Against 5d4e563 the mends of DR31 to DR33 and the timing changes add 689
+LUT4 and carry halves and 298 flip-flops: the reset copies of the core and
+line-receive resets, the `reset_join` stages, the held command fields, the
+flags of the trace store and the registers of the Gray conversion. The
+trace unit class is 5,802 LUT and the management class 3,389.
+
 ## Frame-slip and justification-history change
 
 `make utilization` on commit 5d4e563, which holds `chan_history`, the slip
