@@ -134,7 +134,7 @@ because no layout has needed one.
 | Item | Figure | Record |
 |---|---|---|
 | `make results` from a clean checkout | a34ea27, 1 h 20 min on 15 cores, exit 2: every run passes except the drawn row d037 (see Open) and three planted-fault rows whose patterns 192962d had left stale, which 269c81b rewrites and which are caught again one at a time | `runs/release-run.md` |
-| CI (`.ci/run` from a clean clone, empty HOME) | CITIME on CICOMMIT | `runs/release-run.md` |
+| CI (`.ci/run` from a clean clone, empty HOME) | passes on 00675dc in 13 min 22 s (802 s), 90 cases and 180 of 180 runs, every CI plant caught; the commits after it change only the README and records | `runs/release-run.md` |
 | top-level testbench, short frames | 89 cases in both views, 178 of 178 runs pass, every register access over RGMII; 90 cases with `trace_core_reset_masked`, 180 of 180 in the coverage run of 2208519 | `runs/release-run.md`, `runs/tb-ci.md` |
 | top-level testbench, full frames | 7 cases in both views, 14 of 14 pass, clock stop, line-receive reset, mode change, JC and FAS errors and a core reset during an event capture included | `runs/release-run.md` |
 | raw capture, full length | all 16,777,216 words bit-exact, 1.6000 Gb/s written, 3.106 Gb/s usable | `runs/release-run.md` |

@@ -53,6 +53,11 @@ d037 stays a listed miss (`runs/drawn-faults.md`), so `make drawn-all`
 and `make results` exit non-zero until a case reads the trace status within
 16 cycles of a core reset.
 
+CI (`.ci/run` on a clean clone of 00675dc, empty HOME) passed in 802 s,
+the top-level testbench 180 of 180 runs with `trace_core_reset_masked`. A
+clean clone of c040e24 before it had failed at `hist-faults` on the stale
+row `unwritten_bins`.
+
 ## Main after the reset mends, commit 5d64cdc
 
 The run before it, on a clean clone of 5d64cdc, took 1 h 7 min and exited
