@@ -702,7 +702,8 @@ zero and ignore writes.
      - RO
      - 0
      - word address one past the last word written. While running, the
-       next address to be written
+       next address to be written. After a core reset in event mode, up to
+       the last whole record (specification, "Stop")
    * - 0x418
      - ``TRACE_TRIG_ADDR``
      - RO
@@ -712,7 +713,8 @@ zero and ignore writes.
      - ``TRACE_WRITTEN``
      - RO
      - 0
-     - words written since the start, saturating
+     - words written since the start, saturating. After a core reset in
+       event mode, up to the last whole record (specification, "Stop")
    * - 0x420
      - ``TRACE_POST_COUNT``
      - RW

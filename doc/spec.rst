@@ -1331,8 +1331,9 @@ leaves the core in cycle ``n`` therefore returns its word on
 ``sdram_dq_in`` in cycle ``n + 1 + CAS_LATENCY + 1`` (``READ_EXTRA = 2``).
 Write data leave the core with their WRITE command, with ``sdram_dq_oe``
 high in that cycle and in no other. ``sdram_dqm`` is high from reset until
-the mode register is loaded and low afterwards, and ``sdram_cke`` is always
-high.
+the mode register is loaded and low afterwards, except on the WRITE of a
+word that a core reset emptied (section "Stop"), and ``sdram_cke`` is
+always high.
 
 Initialization
 ^^^^^^^^^^^^^^
