@@ -178,8 +178,10 @@ and 64 to 95. A carry half that nextpnr adds to a chain takes the unit of a
 cell on its nets. The target fails when a cell has no placement or sits on a
 tile without such a site, when more than 2% of a resource belongs to no
 unit, or when a region holds more than its sites. Two broken site lists and
-the unplaced netlist are run through it as well, and each must fail. The tables come from seed
-1 of the release run of d6d46c8, which meets every clock.
+the unplaced netlist are run through it as well, and each must fail. The
+tables come from seed 1 of the release run of a34ea27, which meets every
+clock. Of its 49,601 LUT4 and carry halves, 46,301 are charged by instance
+name and 2,351 by a cell on their nets.
 
 .. table:: LUT4 and carry halves
 
@@ -187,17 +189,17 @@ the unplaced netlist are run through it as well, and each must fail. The tables 
    Region                          top               middle               bottom
    Unit class                     left centre  right   left centre  right   left centre  right  Total
    ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
-   lane deskew, frame aligner    2,698                1,542      7     11  3,507     79      3  7,847
-   overhead, tributary demux               91           788    242     12    146    895      3  2,177
-   justification, demapper          34    467            87    699                1,101      5  2,393
-   elastic FIFO, DPLL               52  1,547  1,803     57  3,284  5,650      4  2,519  2,486 17,402
-   lane pacer, striping, bridge     99    656  1,393      6    745    315         1,055  1,187  5,456
-   trace                           962     20         2,549  1,115    330    337    157     21  5,491
-   SDRAM controller                359     38                                                     397
-   management, register bridge     105  2,970    167     81     40     15                    3  3,381
-   counters, alarms, registers                           69    269      9     18      7      4    376
-   top level, resets, monitors      19    355    163    414    205            66     78      5  1,305
-   used                          4,328  6,144  3,526  5,593  6,606  6,342  4,078  5,891  3,717 46,225
+   lane deskew, frame aligner    1,715     15         2,057    147         3,279    275         7,488
+   overhead, tributary demux               44      2    837    208     19    502    577      6  2,195
+   justification, demapper                199                1,373                2,104     17  3,693
+   elastic FIFO, DPLL               92  1,234  2,986    143  2,425  6,253     59  1,414  3,488 18,094
+   lane pacer, striping, bridge    377  1,047    691            10     12     31  1,099  1,014  4,281
+   trace                           790     16      5  1,821  1,369    352    108     64      5  4,530
+   SDRAM controller                895                  106                                     1,001
+   management, register bridge     119  2,834    502      2      3                              3,460
+   counters, alarms, registers     276    519      1  1,114    952     16    509    201      3  3,591
+   top level, resets, monitors     240    341     57    210     47            55    313      5  1,268
+   used                          4,504  6,249  4,244  6,290  6,534  6,652  4,543  6,047  4,538 49,601
    sites                         9,184  9,408  8,960  9,512  9,744  9,280  9,184  9,408  8,960 83,640
    ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
@@ -207,17 +209,17 @@ the unplaced netlist are run through it as well, and each must fail. The tables 
    Region                          top               middle               bottom
    Unit class                     left centre  right   left centre  right   left centre  right  Total
    ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
-   lane deskew, frame aligner    2,851                1,267      5         3,358     26         7,507
-   overhead, tributary demux         9     23           678    194           136    743         1,783
-   justification, demapper           2    620     40     49    504     44           964    163  2,386
-   elastic FIFO, DPLL               33    830    701     12  1,254  1,909      6  1,125    986  6,856
-   lane pacer, striping, bridge     78    772  1,532           167     22         1,097  1,273  4,941
-   trace                           810     57         2,097  1,339    404    178    218    124  5,227
-   SDRAM controller                243     52      3     31                                       329
-   management, register bridge     139  3,417     96     84    101                    4         3,841
-   counters, alarms, registers                           30    307      7      6      2           352
-   top level, resets, monitors      19     33     55    300    212      2     24     10      6    661
-   used                          4,184  5,804  2,427  4,548  4,083  2,388  3,708  4,189  2,552 33,883
+   lane deskew, frame aligner    1,768     34         2,126     82         3,398    143         7,551
+   overhead, tributary demux                3           728    155           420    475         1,781
+   justification, demapper           4    385     75     28    895      2         1,465    144  2,998
+   elastic FIFO, DPLL               82    651  1,067     82    948  2,031     22    928  1,118  6,929
+   lane pacer, striping, bridge    290  1,261    786            37      5     23  1,156  1,179  4,737
+   trace                         1,038     47     94  1,568  1,550    364    175    142    104  5,082
+   SDRAM controller                369     16      3    128                                       516
+   management, register bridge     222  2,982    521      6     51                              3,782
+   counters, alarms, registers     151    201           499    674      4    185    229         1,943
+   top level, resets, monitors     127    133     22    175     35      1      4     59      5    561
+   used                          4,051  5,713  2,568  5,340  4,427  2,407  4,227  4,597  2,550 35,880
    sites                         9,184  9,408  8,960  9,512  9,744  9,280  9,184  9,408  8,960 83,640
    ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
@@ -227,29 +229,29 @@ the unplaced netlist are run through it as well, and each must fail. The tables 
    Region                          top               middle               bottom
    Unit class                     left centre  right   left centre  right   left centre  right  Total
    ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
-   lane deskew, frame aligner        7                    1                    8                   16
-   overhead, tributary demux                              2                           2             4
+   lane deskew, frame aligner        4                    4                    8                   16
+   overhead, tributary demux                              2                    1      1             4
    justification, demapper                                                                          0
-   elastic FIFO, DPLL                4     13     11                    4      1     14     17     64
-   lane pacer, striping, bridge      1      2      5                                  4      4     16
-   trace                                                  5                                         5
+   elastic FIFO, DPLL                6     13     13                           2     19     11     64
+   lane pacer, striping, bridge      3      3      2                                  4      4     16
+   trace                             1                    4                                         5
    SDRAM controller                                                                                 0
-   management, register bridge       2      3                                                       5
-   counters, alarms, registers                                   1                                  1
+   management, register bridge       3      1      1                                                5
+   counters, alarms, registers       1      1                    1                                  3
    top level, resets, monitors                                                                      0
-   used                             14     18     16      8      1      4      9     20     21    111
+   used                             18     18     16     10      1      0     11     24     15    113
    sites                            18     18     16     18     18     16     36     36     32    208
    ============================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
-The 32 multipliers of the DPLLs use rows 34 and 58 only, 12 in the middle
-centre and 20 in the middle right region, of the 36 and 32 sites there.
+The 32 multipliers of the DPLLs use rows 34 and 58 only, 4 in the middle
+centre and 28 in the middle right region, of the 36 and 32 sites there.
 
-The logic is densest in the centre column and the middle row, at 59% to
-68% of the LUT sites, while the top right, bottom left and bottom right
-regions are 39% to 44% full. The block RAMs of row 22 are full in the
-centre and right, and the middle row holds only 5 of its 34 sites in the
-centre and right, so 60 of the 64 elastic FIFOs sit in rows 22, 70 and 82,
-away from the multipliers of rows 34 and 58 that their DPLLs use.
+The logic is densest in the middle row and the centre column, at 64% to
+72% of the LUT sites, while the four corner regions are 47% to 51% full.
+The block RAMs of the top row are all used, and the middle centre and right
+regions hold 1 of their 34 sites, so the 64 elastic FIFOs sit in rows 22,
+70 and 82, away from the multipliers of rows 34 and 58 that their DPLLs
+use.
 
 Routing density
 ---------------
@@ -257,29 +259,26 @@ Routing density
 ``make congestion`` counts the pips of every net of the committed seed's
 routed design per block of 8 by 8 tiles and charges the pips of the
 densest 10 of the 191 blocks to the units that drive and receive each net
-(``flow/congestion.py``). On seed 2 of the release run of d6d46c8 the
-blocks held a median of 4,680 pips and at most 7,221, and five of the six
-densest lie at columns 40 to 63 and rows 48 to 63, left of the device
-centre. Of the pips there, 46% are nets inside the trace unit: the
-multiplexer that selects one of 64 record slots into a record, the count
-of lost records over 64 inputs and the detection of channel state
-changes. 8% are the core reset net, which has 14,256 loads, on its way to
-the trace unit, and 3% are the event wires from the channels. On seed 2
-of c22f49e, before the kept ``block_start`` flip-flops, the figures were
-4,653 and 8,081 pips, with 48% inside the trace unit. The router slows in those
-blocks, and seed 3 did not finish routing there within the 90-minute
-limit of a seed run. The trace control after release 1.0 selects its
-record in two registered stages, and in a trial the trace unit's share of
-the densest blocks fell to 38% and 40% and seed 3 routed in 20 minutes.
-The figures of the runs that decided this are in the place and route
-record of the four seeds.
+(``flow/congestion.py``). On seed 1 of the release run of a34ea27 the
+blocks held a median of 4,826 pips and at most 7,941, and eight of the ten
+densest lie at columns 24 to 63 and rows 16 to 63, left of the device
+centre. Of the pips there, 31% are nets inside the trace unit, 13% are nets
+inside the justification history, 5% run from the history to the trace
+unit and 11% are nets inside the line receivers. The largest nets there are
+the justification events arriving at the history from the 16 channels,
+9,776 pips, the copies of the core reset, 4,498 pips with up to 3,728 loads on
+one copy, and the DPLL frequency words, 3,586 pips. All four seeds of that
+run routed in 12.4 to 13.7 minutes. The figures of earlier runs, in which
+the trace unit's share of the densest blocks decided its two registered
+record selection stages, are in the place and route record of the four
+seeds.
 
 Long paths
 ----------
 
 The worst path of each clock on that seed shows where the floorplan
-stretches. Three of them end on the clear of a reset synchronizer's loads,
-whose nets span the device.
+stretches. The worst line-clock path ends on the clear of a lane receiver,
+driven by a copy of the port's line-receive reset.
 
 .. list-table::
    :header-rows: 1
@@ -289,27 +288,32 @@ whose nets span the device.
      - Delay (budget)
      - Path
    * - ``core_clk``
-     - 15.70 ns (20)
-     - the fill of a channel buffer of port 1 at (113, 59) through the read
-       logic at (81, 57) and (75, 45) back to the DPLL loop filter at
-       (118, 58), 5.45 ns of logic and 10.26 ns of routing
-   * - ``line_clk[3]``
-     - 4.12 ns (5)
-     - the line-receive reset synchronizer of port 3 at (43, 44) to the
-       clear of a lane receiver at (20, 91), 3.43 ns of routing
+     - 15.78 ns (20)
+     - the 10G mode of port 3 at (74, 57) through the state and read logic
+       of a channel buffer at (75, 57) to (75, 72), its fill count, a carry
+       chain at (87, 68) to (88, 68), and the DPLL loop filter multiplier
+       at (105, 58) to a register of its frequency word at (105, 71), 5.63 ns of
+       logic and 10.15 ns of routing
+   * - ``line_clk[2]``
+     - 4.05 ns (5)
+     - a copy of the line-receive reset of port 2 at (27, 36) to the clear
+       of a lane receiver at (12, 84), 3.37 ns of routing
    * - ``tx_clk``
-     - 6.83 ns (10)
-     - the transmit reset synchronizer at (114, 16) to the clear of a lane
-       transmitter of port 3 at (44, 85), 6.14 ns of routing
+     - 7.25 ns (10)
+     - the read pointer of a lane bridge of port 0 at (47, 12) through its
+       fill compare, a carry chain at (61, 19), to the clock enable of its
+       block RAM at (26, 22), 2.02 ns of logic and 5.23 ns of routing
    * - ``sdram_clk_int``
-     - 8.59 ns (10)
-     - ten levels of the trace store's command logic, from its owed flag
-       at (30, 28) through the event FIFO read valid at (23, 32) to a clock
-       enable at (21, 39), 2.02 ns of logic and 6.57 ns of routing
+     - 9.19 ns (10)
+     - fourteen levels of the SDRAM controller's next command and bank
+       logic, within columns 29 to 33 and rows 2 to 4, 2.91 ns of logic
+       and 6.28 ns of routing
    * - ``eth_tx_clk``
-     - 6.72 ns (8)
-     - the MAC address register of the management engine to its length
-       counter, a carry chain, 4.89 ns of routing
+     - 6.84 ns (8)
+     - a header register of the management engine at (54, 16) through six
+       levels of its next-state logic to (80, 6), 1.48 ns of logic and
+       5.37 ns of routing
    * - ``eth_rxc``
-     - 6.78 ns (8)
-     - receive MAC control state, 2.38 ns of logic and 4.40 ns of routing
+     - 6.87 ns (8)
+     - twelve levels of the receive MAC state logic within columns 78 to 80
+       and rows 11 and 12, 2.56 ns of logic and 4.31 ns of routing

@@ -29,6 +29,7 @@ INSTANCES = [
     (re.compile(r"^core\.g_port\[\d\]\.g_chan\[\d\]\.buffer\."), "chan_buffer"),
     (re.compile(r"^core\.g_port\[\d\]\.transmit\."), "port_tx"),
     (re.compile(r"^core\.registers\."), "core_regs"),
+    (re.compile(r"^core\.history\."), "chan_history"),
     (re.compile(r"^core\.trace\."), "trace_top"),
     (re.compile(r"^core\.memory\."), "sdram_ctrl"),
     (re.compile(r"^core\.management\."), "mgmt_top"),

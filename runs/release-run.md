@@ -27,7 +27,7 @@ were already on the machine, and the run checked them.
 | out of context | every unit passes; `mgmt_top` `eth_tx_clk` 169.1 MHz against 167, `trace_top` `sdram_clk` 139.3 against 133, `sdram_ctrl` 156.0 against 133, `port_rx` `line_clk` 278.3 against 267 | |
 | place and route | all four seeds meet every clock and all 85 crossing bounds, no hold violation (`runs/pnr-seeds.md`) | 13.7, 12.5, 13.0 and 12.4 min |
 | bitstream | seed 1, 1,353,393 bytes | |
-| regions | 49,601 LUT, 35,880 FF, 113 EBR, 32 MULT placed | |
+| regions | 49,601 LUT, 35,880 FF, 113 EBR, 32 MULT placed; rerun on seed 1 of this run with the history charged to its class, tables in `doc/floorplan.rst` | |
 
 ```
 --- 178 of 178 runs passed, 0 failed, 1301 s, summary in build/tb/summary-p240.txt
@@ -48,6 +48,16 @@ CAUGHT  hist_ring_of_eight by hist_corners_random: history bin 040 (channel 2 se
 CAUGHT  hist_unwritten_bin_read by hist_core_reset: register 328 reads 00010000 in the first accesses after the core reset ...
 caught unwritten_bins: FAIL reset_values: cycle 383, 0x328 reads 0x531a8930, expected bin 0x000 pos 0 neg 0 flag 0 (cleared)
 ```
+
+`flow/regions.py` charged the justification history (`core.history`,
+3,231 LUT4 and carry halves, 1,621 flip-flops, 2 block RAMs on seed 1) to
+the top level, since no pattern of its own named it, while
+`flow/utilization.py` charges `chan_history` to the performance counters,
+alarms and registers. With the pattern added, `make regions` on seed 1 of
+this run gives that class 3,591 LUT and the top level 1,268, and its three
+broken inputs still fail. `make congestion` on the same seed: median 4,826
+pips per block, at most 7,941, the trace unit 31% and the history 19% of the
+pips of the ten densest blocks by driver.
 
 d037 stays a listed miss (`runs/drawn-faults.md`), so `make drawn-all`
 and `make results` exit non-zero until a case reads the trace status within
