@@ -119,7 +119,12 @@ After a34ea27, main adds the case `trace_core_reset_masked`, which times
 a core reset into a write command so that the masked write of an emptied
 word, which no case of that run reached, is covered (2208519, with its
 coverage run), and points three planted-fault rows at the text of
-192962d (269c81b). The RTL and the netlist are those of the release run.
+192962d (269c81b). It then corrects the specification and the interface
+reference on `sdram_dqm` and on `TRACE_STOP_ADDR` and `TRACE_WRITTEN` after
+a core reset, and gives the floorplan the region tables, routing density
+and long paths of seed 1 of that run, with the justification history
+charged to its own class (3b6a8e3). The RTL and the netlist are those of
+the release run.
 
 All four seeds meet every clock and every crossing bound, and every
 sign-off item that a run can show is met except one: the drawn row d037
