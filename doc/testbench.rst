@@ -811,6 +811,10 @@ Lists are written as ``0-3``, ``0,2`` or ``*``.
    * - ``reset core history``
      - as ``reset core``, but the request behind the reset write is the
        read of the history registers given under Justification history
+   * - ``reset core trace``
+     - as ``reset core``, but the request behind the reset write reads
+       ``TRACE_STATUS`` and the four shadow registers, as given under
+       domain resets. The case must run no capture before it
    * - ``stop_clock LIST``, ``start_clock LIST``
      - stop or restart line clocks
    * - ``lane_error LIST TIME``
@@ -1194,6 +1198,15 @@ the release, as it acknowledges a request presented in that cycle, and the
 write must be answered without a repeat. A held ``core_clk`` is outside the
 clock plan and serves only to lengthen the reset.
 
+``reset core trace`` holds a read of ``TRACE_STATUS``, ``TRACE_STOP_ADDR``,
+``TRACE_TRIG_ADDR``, ``TRACE_WRITTEN`` and ``TRACE_GAP_ADDR`` over the core
+reset in the same way. ``trace_ctrl`` takes it in the first cycle after the
+release, before a status snapshot taken after the reset can arrive, so the
+read copies whatever the core side of the snapshot holds into the shadow.
+With no capture before the reset, the trace unit has no address, count or
+gap to report: the four shadow registers must read zero, and
+``TRACE_STATUS`` 0 or the SDRAM ready bit alone.
+
 Cases
 -----
 
@@ -1437,6 +1450,10 @@ harness takes the same width as ``TB_TRACE_ADDR_WIDTH``.
      - a ``SCRATCH`` write held at the bridge through a core reset, taken
        in the first cycle after it and answered once, with a tributary and
        a 10G port acquiring again
+   * - ``trace_core_reset_held_read``
+     - a read of ``TRACE_STATUS`` and the trace shadow held at the bridge
+       through a core reset with no capture before it, taken in the first
+       cycle after it, with the shadow reading zero
    * - ``mdio_registers``
      - the management check ``mdio``
    * - ``phy_reset``

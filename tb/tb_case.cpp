@@ -174,7 +174,7 @@ void check_step(const Step& step) {
       count(2);
       parse_list(a[1], otn::kPorts);
     } else if (a[0] == "core" && a.size() == 2) {
-      if (a[1] != "history") throw std::invalid_argument("reset core takes history or nothing");
+      if (a[1] != "history" && a[1] != "trace") throw std::invalid_argument("reset core takes history, trace or nothing");
     } else if (kResetDomains.count(a[0])) {
       count(1);
     } else {

@@ -89,11 +89,16 @@ constexpr uint32_t kRegTraceCtrl = 0x400;
 constexpr uint32_t kRegTraceCmd = 0x404;
 constexpr uint32_t kRegTraceChanMask = 0x408;
 constexpr uint32_t kRegTraceStatus = 0x410;
+constexpr uint32_t kRegTraceStopAddr = 0x414;
+constexpr uint32_t kRegTraceTrigAddr = 0x418;
 constexpr uint32_t kRegTraceWritten = 0x41C;
 constexpr uint32_t kRegTracePostCount = 0x420;
 constexpr uint32_t kRegTraceLost = 0x424;
 constexpr uint32_t kRegSdramStatus = 0x428;
 constexpr uint32_t kRegTraceGapAddr = 0x42C;
+// the trace status and the four shadow registers, as the trace status request reads them
+const std::vector<uint32_t> kTraceHeldReads = {kRegTraceStatus, kRegTraceStopAddr, kRegTraceTrigAddr,
+                                               kRegTraceWritten, kRegTraceGapAddr};
 
 constexpr uint32_t kRegMacHigh = 0x800;
 constexpr uint32_t kRegMacLow = 0x804;
@@ -365,7 +370,8 @@ class Harness {
   bool reg_idle() const { return reg_ops_.empty() && !batch_active_ && mgmt_pending_ == 0 && host_->idle(); }
   void expect_access(const std::shared_ptr<Access>& access) { core_expected_.push_back(access); }
   void program();
-  void reset_domain(const std::vector<int>& domains, uint32_t bits, bool history_reads = false);
+  void reset_domain(const std::vector<int>& domains, uint32_t bits, const std::string& held_read = "");
+  void trace_read_after_core_reset(const eth::Reply& reply);
   void reset_reply(int domain, const eth::Reply& reply, const char* what);
   void status_after_rx_reset(int port, const eth::Reply& reply, size_t item);
   void hold_host_until(int domain);
@@ -797,7 +803,7 @@ Harness::Harness(const Case& spec, VerilatedContext* context)
   hooks.active = [this](int p) { return spec_.active[static_cast<size_t>(p)]; };
   bool history_used = false;
   for (const Step& step : spec_.steps)
-    history_used = history_used || HistoryCheck::handles(step.verb) || (step.verb == "reset" && step.args.size() == 2);
+    history_used = history_used || HistoryCheck::handles(step.verb) || (step.verb == "reset" && step.args.size() == 2 && step.args[1] == "history");
   history_.reset(new HistoryCheck(hooks, history_used));
   for (int c = 0; c < otn::kChannels; ++c) {
     channel_streams_.emplace_back(new StreamCheck("client " + std::to_string(c)));
@@ -1714,7 +1720,7 @@ void Harness::program() {
 // Resets of the SDRAM and Ethernet domains would lose a frame on the wire, so
 // there the host waits for the reply and then holds its next frame until the
 // reset ends, and starts it in the first eth_rx_clk cycle after.
-void Harness::reset_domain(const std::vector<int>& domains, uint32_t bits, bool history_reads) {
+void Harness::reset_domain(const std::vector<int>& domains, uint32_t bits, const std::string& held_read) {
   bool held = false;
   for (int d : domains) {
     DomainReset& domain = domains_[static_cast<size_t>(d)];
@@ -1762,22 +1768,24 @@ void Harness::reset_domain(const std::vector<int>& domains, uint32_t bits, bool 
 
   mgmt_pending_ += 1;
   step_pending_ += 1;
-  if (!held && history_reads) {
-    // The read of the history registers is the request held over the core
-    // reset. Further requests behind it would find its long reply still in
-    // the transmit queue and lose their own replies.
-    eth::Request read = read_request(history_->reset_reads());
+  if (!held && !held_read.empty()) {
+    // The read of the history or trace registers is the request held over
+    // the core reset. Further requests behind it would find its long reply
+    // still in the transmit queue and lose their own replies.
+    bool history = held_read == "history";
+    eth::Request read = read_request(history ? history_->reset_reads() : kTraceHeldReads);
     std::vector<std::shared_ptr<Access>> accesses = expect_request(read);
     uint16_t sequence = host_->sequence();
     host_->burst({write_request({{kRegDomainReset, bits}}), read},
-                 [this, domains, sequence, accesses](const eth::Reply& reply) {
+                 [this, domains, sequence, accesses, history](const eth::Reply& reply) {
+                   const char* what = history ? "history read behind the reset write" : "trace read behind the reset write";
                    if (reply.sequence == sequence) {
                      for (int d : domains) reset_reply(d, reply, "reset write");
-                   } else if (reply_ok(reply, "history read behind the reset write")) {
-                     accesses_done(accesses, "history read behind the reset write");
-                     if (reply.attempts != 1)
-                       Report::get().fail("history read behind the reset write needed %u copies", reply.attempts);
-                     history_->reset_reads_done(reply.items);
+                   } else if (reply_ok(reply, what)) {
+                     accesses_done(accesses, what);
+                     if (reply.attempts != 1) Report::get().fail("%s needed %u copies", what, reply.attempts);
+                     if (history) history_->reset_reads_done(reply.items);
+                     else trace_read_after_core_reset(reply);
                      interrupt_end({0, 1, 2, 3}, false);
                    }
                    --mgmt_pending_;
@@ -2247,7 +2255,10 @@ void Harness::begin_step(const Step& step) {
       bits |= 1u << d;
       reset_started_[static_cast<size_t>(d)] = 1 + domains_[static_cast<size_t>(d)].count;
     }
-    reset_domain(domains, bits, a.size() == 2 && a[1] == "history");
+    if (a[0] == "core" && a.size() == 2 && a[1] == "trace" && trace_started_)
+      Report::get().fail("reset core trace (line %d): a capture ran before it, so the held trace read has no fixed "
+                         "expected value", step.line);
+    reset_domain(domains, bits, a[0] == "core" && a.size() == 2 ? a[1] : "");
   } else if (step.verb == "access_after_reset") {
     // the host's next frame waits for the end of a line-receive reset that the clock monitor holds
     int port = parse_list(a[1], otn::kPorts).front();
@@ -5378,8 +5389,6 @@ namespace {
 constexpr uint32_t kRegParityAlarm = 0x020;
 constexpr uint32_t kRegParityErrors = 0x03C;
 constexpr uint32_t kRegTraceTrigEn = 0x40C;
-constexpr uint32_t kRegTraceStopAddr = 0x414;
-constexpr uint32_t kRegTraceTrigAddr = 0x418;
 constexpr uint32_t kRegMdioCmd = 0x828;
 constexpr uint32_t kRegMdioStatus = 0x82C;
 constexpr uint32_t kRegPhyCtrl = 0x830;
@@ -5876,6 +5885,27 @@ void Harness::trace_registers_check() {
 
 // After a core reset the trace registers are back at reset and the shadow
 // reads zero until TRACE_STATUS is read, while the capture record is kept.
+// A read of TRACE_STATUS and the shadow held over a core reset is taken in
+// the first cycle after it, before a status snapshot of the reset core can
+// have arrived (interface reference, section "Trace registers"). No capture
+// ran before, so the trace unit has no address, count or gap to report: the
+// shadow reads zero, and the status holds at most the SDRAM ready bit.
+void Harness::trace_read_after_core_reset(const eth::Reply& reply) {
+  if (reply.items.size() != kTraceHeldReads.size()) {
+    Report::get().fail("trace read behind the reset write returned %zu items", reply.items.size());
+    return;
+  }
+  if (reply.items[0] != 0 && reply.items[0] != kStatusSdramReady)
+    Report::get().fail("TRACE_STATUS read in the first cycle after a core reset, with no capture before it, reads "
+                       "%08x, expected 0 or SDRAM ready alone", reply.items[0]);
+  for (size_t i = 1; i < kTraceHeldReads.size(); ++i)
+    if (reply.items[i] != 0)
+      Report::get().fail("trace register %03x reads %08x after a TRACE_STATUS read in the first cycle after a core "
+                         "reset, with no capture before it, expected 0", kTraceHeldReads[i], reply.items[i]);
+  Report::get().note("trace status read held over the core reset: TRACE_STATUS %08x, shadow %08x %08x %08x %08x",
+                     reply.items[0], reply.items[1], reply.items[2], reply.items[3], reply.items[4]);
+}
+
 void Harness::trace_shadow_check() {
   mgmt_read({kRegTraceStopAddr, kRegTraceTrigAddr, kRegTraceWritten, kRegTraceGapAddr}, "trace shadow after a core reset",
             [](const eth::Reply& reply) {
