@@ -2956,10 +2956,10 @@ sits in the ``FPGA_VIEW`` branch of a wrapper.
      - ``stalls_skew``, ``lane_lock_loss``
      - ``rx-test``
    * - ``port_align.sv``
-     - ``stalls_skew``, ``lane_lock_loss``, ``fas_errors``
+     - ``stalls_skew``, ``lane_lock_loss``, ``fas_errors``, ``slip_odu2``
      - ``rx-test``
    * - ``port_rx.sv``
-     - ``stalls_skew``, ``rx_reset_running``
+     - ``stalls_skew``, ``rx_reset_running``, ``slip_odu2``
      - ``rx-test``
    * - ``clk_monitor.sv``
      - ``clock_stop_restart``, ``clock_offsets_no_false_loss``
@@ -2971,10 +2971,11 @@ sits in the ``FPGA_VIEW`` branch of a wrapper.
      - ``dense_trib_amp``, ``jc_one_copy``, ``tenG_amp_plus20``
      - ``unit-test``, ``demap-test``
    * - ``port_oh.sv``
-     - ``dense_trib_amp``, ``tenG_amp_plus20``, ``mfas_errors_dense``
+     - ``dense_trib_amp``, ``tenG_amp_plus20``, ``mfas_errors_dense``,
+       ``tenG_bmp_late``
      - ``demap-test``
    * - ``chan_demap.sv``
-     - ``dense_trib_amp``, ``trib_bmp``
+     - ``dense_trib_amp``, ``trib_bmp``, ``slip_odtu``
      - ``demap-test``
    * - ``port_stripe.sv``
      - ``tenG_amp_plus20``, ``tenG_bmp``
@@ -2989,22 +2990,30 @@ sits in the ``FPGA_VIEW`` branch of a wrapper.
      - ``trib_amp_nominal``, ``tenG_amp_plus20``, ``tx_reset_running``
      - ``buffer-test``
    * - ``core_regs.sv``
-     - ``trib_amp_nominal``, ``config_write_no_change``,
-       ``bmp_change_running``
+     - ``trib_amp_nominal``, ``config_write_no_change``, ``bmp_change_running``
      - ``regs-test``
    * - ``otn_core.sv``
      - ``trib_amp_nominal``, ``tenG_amp_plus20``, ``core_reset_running``,
-       ``clock_stop_restart``
+       ``clock_stop_restart``, ``slip_odu2``, ``hist_not_in_run``
      -
    * - ``otn_pkg.sv``
      - ``trib_amp_nominal``, ``tenG_amp_plus20``, ``trib_bmp``
      -
+   * - ``chan_history.sv``
+     - ``hist_corners_dense``, ``hist_limits``, ``slip_count_clear``
+     - ``hist-test``
    * - ``sdram_ctrl.sv``
      - ``trib_amp_nominal``
      - ``sdram-test``, ``sdram-unit-test``
-   * - ``trace_ctrl.sv``, ``trace_raw.sv``, ``trace_store.sv``,
-       ``trace_top.sv``
+   * - ``trace_ctrl.sv``
+     - ``trib_amp_nominal``, ``slip_odtu``, ``hist_limits``,
+       ``trace_lost_records``, ``trace_core_reset_held_read``
+     - ``trace-test``, ``trace-smoke``
+   * - ``trace_raw.sv``, ``trace_store.sv``
      - ``trib_amp_nominal``
+     - ``trace-test``, ``trace-smoke``
+   * - ``trace_top.sv``
+     - ``trib_amp_nominal``, ``slip_raw_capture``
      - ``trace-test``, ``trace-smoke``
    * - ``eth_rx.sv``, ``eth_tx.sv``, ``mdio_master.sv``,
        ``mgmt_*.sv``, ``reg_bridge.sv``
