@@ -1,5 +1,26 @@
 # Drawn faults
 
+## d037 caught by a held trace status read
+
+d037 sets the reset value of the trace status field `gap_addr` in
+`trace_ctrl` to ones. A `TRACE_STATUS` read taken before the first status
+snapshot after a core reset copies the ones into the shadow that
+`TRACE_GAP_ADDR` returns. The testbench step `reset core trace` holds a
+read of `TRACE_STATUS` and the four shadow registers at the bridge over a
+core reset with `core_clk` held low, so `trace_ctrl` takes it in the first
+cycle after the release, and case `trace_core_reset_held_read` runs it with
+no capture before. The rows of `trace_ctrl.sv` run the case. On 69d33cd,
+with the RTL of a34ea27:
+
+```
+d037 caught         rtl/trace_ctrl.sv:288 tie_signal (88 s) line moved to 300: trace_core_reset_held_read: trace register 42c reads 00ffffff after a TRACE_STATUS read in the first cycle after a core reset, with no capture before i
+run_drawn: 1 rows in 88 s, 1 caught
+```
+
+A run of the row before the case joined its checks passed every check
+(148 s). On the unchanged tree the case passes in both views, and the CI
+cases pass 182 of 182.
+
 ## Whole table on the mended tree, 5d64cdc and a34ea27
 
 `make drawn-all` ran all 40 rows inside both release runs. On 5d64cdc d019
@@ -45,7 +66,7 @@ on a copy of hist-drawn e95f51b (RTL of 5d4e563), every baseline passing:
 | d034 | `port_oh.sv:270` | tie_signal | not caught, equivalent (below) |
 | d035 | `chan_history.sv:83` | tie_signal | caught by `hist_corners_dense`, `hist_limits`, `hist-test` |
 | d036 | `trace_ctrl.sv:502` | drop_term | caught by `trace_lost_records`, `trace-test`, `trace-smoke` |
-| d037 | `trace_ctrl.sv:288` | tie_signal | not caught |
+| d037 | `trace_ctrl.sv:288` | tie_signal | not caught; caught on 69d33cd by `trace_core_reset_held_read` |
 | d038 | `otn_core.sv:497` | constant_step | caught by `tenG_amp_plus20` and two more cases |
 | d039 | `chan_history.sv:561` | tie_signal | caught by `hist_corners_dense`, `hist_limits` |
 | d040 | `chan_history.sv:567` | constant_step | caught by `hist-test` and lint |
@@ -70,8 +91,9 @@ run_drawn: 1 rows in 565 s, 1 caught
 d037 sets the reset value of the trace status field `gap_addr` to ones.
 It is not equivalent: a read of `TRACE_STATUS` within the 16 cycles after
 a core reset, before the first status snapshot arrives, would copy the
-ones into the shadow that `TRACE_GAP_ADDR` returns. No case reads the trace
-status that early, so the row stays in the table as a miss of the tests.
+ones into the shadow that `TRACE_GAP_ADDR` returns. No case of a34ea27
+reads the trace status that early, so the row was a miss of the tests on
+that tree.
 
 ## Every row in one run, and the table check
 
