@@ -110,51 +110,53 @@ stage per channel, port, lane and unit, which made every seed route in 12
 to 17 minutes, and three further changes closed the committed seed
 (`runs/reset-check.md`).
 
-`make results` ran on a clean clone of a34ea27 with an empty build folder
-and an empty HOME (`runs/release-run.md`). Every figure below comes from
-that run unless it names another commit. The RTL of a34ea27 last changed
-in 192962d (selects in `chan_history` that Icarus elaborates).
-
 After a34ea27, main adds the case `trace_core_reset_masked`, which times
 a core reset into a write command so that the masked write of an emptied
-word, which no case of that run reached, is covered (2208519, with its
-coverage run), and points three planted-fault rows at the text of
-192962d (269c81b). It then corrects the specification and the interface
-reference on `sdram_dqm` and on `TRACE_STOP_ADDR` and `TRACE_WRITTEN` after
-a core reset, and gives the floorplan the region tables, routing density
-and long paths of seed 1 of that run, with the justification history
-charged to its own class (3b6a8e3). The RTL and the netlist are those of
-the release run.
+word is covered (2208519), and the case `trace_core_reset_held_read`,
+which holds a read of `TRACE_STATUS` and the trace shadow over a core
+reset, so that drawn row d037 is caught (524e5fd). It points three
+planted-fault rows at the text of 192962d (269c81b), corrects the
+specification and the interface reference on `sdram_dqm` and on
+`TRACE_STOP_ADDR` and `TRACE_WRITTEN` after a core reset, and gives the
+floorplan the region tables, routing density and long paths of seed 1 of
+a34ea27, with the justification history charged to its own class
+(3b6a8e3).
+
+`make results` ran on a clean clone of c32f4e3 with an empty build folder
+and an empty HOME and exited 0 (`runs/release-run.md`). Every figure below
+comes from that run unless it names another commit. The RTL of c32f4e3 is
+that of a34ea27, last changed in 192962d (selects in `chan_history` that
+Icarus elaborates), and its netlist is byte-identical to that of a34ea27,
+so the place and route figures are those of a34ea27 again.
 
 All four seeds meet every clock and every crossing bound, and every
-sign-off item that a run can show is met except one: the drawn row d037
-is not caught, so `make results` exits non-zero. Open are also the growth
-of the image by the counter change (above the 5% that the requirements
-allow, see below) and a test of the bitstream on a board, for which there
-is no board. The tree holds no ECO or metal-change scripts or patches,
-because no layout has needed one.
+sign-off item that a run can show is met. Open are the growth of the image
+by the counter change (above the 5% that the requirements allow, see
+below) and a test of the bitstream on a board, for which there is no
+board. The tree holds no ECO or metal-change scripts or patches, because
+no layout has needed one.
 
 ### Met
 
 | Item | Figure | Record |
 |---|---|---|
-| `make results` from a clean checkout | a34ea27, 1 h 20 min on 15 cores, exit 2: every run passes except the drawn row d037 (see Open) and three planted-fault rows whose patterns 192962d had left stale, which 269c81b rewrites and which are caught again one at a time | `runs/release-run.md` |
+| `make results` from a clean checkout | c32f4e3, 66 min on 15 cores, exit 0 | `runs/release-run.md` |
 | CI (`.ci/run` from a clean clone, empty HOME) | passes on 00675dc in 13 min 22 s (802 s), 90 cases and 180 of 180 runs, every CI plant caught; the commits after it change only the README and records | `runs/release-run.md` |
-| top-level testbench, short frames | 89 cases in both views, 178 of 178 runs pass, every register access over RGMII; 90 cases with `trace_core_reset_masked`, 180 of 180 in the coverage run of 2208519 | `runs/release-run.md`, `runs/tb-ci.md` |
+| top-level testbench, short frames | 91 cases in both views, 182 of 182 runs pass, every register access over RGMII | `runs/release-run.md`, `runs/tb-ci.md` |
 | top-level testbench, full frames | 7 cases in both views, 14 of 14 pass, clock stop, line-receive reset, mode change, JC and FAS errors and a core reset during an event capture included | `runs/release-run.md` |
 | raw capture, full length | all 16,777,216 words bit-exact, 1.6000 Gb/s written, 3.106 Gb/s usable | `runs/release-run.md` |
-| line phase, core reset during an event capture, reset crossings (DR31 to DR33) | `line_phase_source` and `trace_core_reset` pass in both views, `full_trace_core_reset` at full frames, `trace_core_reset_masked` writes 43 emptied words per capture with DQM high (2208519); the reset crossing check finds no register on 28,793 checked bits and catches its four broken copies; the trace reset testbench passes at 10 phases of `sdram_clk` (CI) and in 0.25 ns steps (sweep) and catches 3 of 3 plants | `runs/reset-check.md`, `doc/testbench.rst` |
+| line phase, core reset during an event capture, reset crossings (DR31 to DR33) | `line_phase_source` and `trace_core_reset` pass in both views, `full_trace_core_reset` at full frames, `trace_core_reset_masked` writes 43 emptied words per capture with DQM high; the reset crossing check finds no register on 28,793 checked bits and catches its four broken copies; the trace reset testbench passes at 10 phases of `sdram_clk` (CI) and in 0.25 ns steps (sweep) and catches 3 of 3 plants | `runs/reset-check.md`, `doc/testbench.rst` |
 | sixteen 2.5G and four 10G clients bit-exact at every ±20 ppm corner with dense and random justification | `dense_trib_amp`, `tenG_amp_plus20`, `tenG_amp_minus20`, `random_trib_amp` | `runs/tb-ci.md` |
-| frame slips and justification history | as measured on 62eeb55 and 87b84d8: slips of −1, +1 and +2 bytes counted once, no slip after the listed disturbances, every history bin against the model at the ±20 ppm corners, source 6 and 7 triggers within their bounds; all of these cases pass on a34ea27 | `runs/tb-slip.md`, `runs/tb-history.md` |
-| line errors, DPLL limits, management errors and registers, trace and SDRAM error paths | the cases of release 1.0 and main, all passing on a34ea27 | `runs/tb-ci.md`, `runs/tb-frame-dpll.md`, `runs/tb-lane-errors.md`, `runs/tb-registers.md` |
+| frame slips and justification history | as measured on 62eeb55 and 87b84d8: slips of −1, +1 and +2 bytes counted once, no slip after the listed disturbances, every history bin against the model at the ±20 ppm corners, source 6 and 7 triggers within their bounds; all of these cases pass on c32f4e3 | `runs/tb-slip.md`, `runs/tb-history.md` |
+| line errors, DPLL limits, management errors and registers, trace and SDRAM error paths | the cases of release 1.0 and main, all passing on c32f4e3 | `runs/tb-ci.md`, `runs/tb-frame-dpll.md`, `runs/tb-lane-errors.md`, `runs/tb-registers.md` |
 | place and route, four seeds, no allow-fail | all four seeds meet every clock with no hold violation, in 12.4 to 13.7 min each: `core_clk` 60.4 to 67.3 MHz (50), line clocks 246.9 to 309.3 (200), `tx_clk` 137.9 to 161.1 (100), `sdram_clk_int` 100.1 to 112.4 (100), `eth_rxc` 135.8 to 149.5 (125), `eth_tx_clk` 139.1 to 148.3 (125) | `runs/pnr-seeds.md`, `runs/release-run.md` |
 | crossing bounds in the routed design | every seed reports exactly the 29 clock pairs of the clock plan, every worst path inside its bound or ending on a reset synchronizer clear, and all 85 Gray pointers and held fields inside their bounds (widest the trace command, 4.69 to 5.79 of 10 ns), with 0.3 ns of primary clock skew per side assumed | `runs/release-run.md`, `runs/cdc-skew.md` |
 | bitstream | `make bitstream` packs seed 1 (1,353,393 bytes) | `runs/release-run.md` |
-| planted faults in the top-level testbench | 86 of 86 rows caught in one run on 5d64cdc; on a34ea27 84 of 86, the two others stale and caught one at a time after their fix; the two rows of `trace_core_reset_masked` caught one at a time; CI runs 16 | `runs/release-run.md`, `runs/tb-plant.md` |
-| drawn planted faults | 40 rows in one run: 33 caught, the 6 marked equivalent not caught (d011, d019, d022, d025, d027, d034) and d037 not caught; CI checks that every row still applies and runs three | `runs/drawn-faults.md`, `runs/release-run.md` |
-| line and toggle coverage | 3,355 of 3,387 RTL lines (99.1%, target 90%), 89.7% of toggles in the CI cases and 90.0% with the full cases, 192 of 192 runs, every missed line classified (a34ea27); 3,356 of 3,387 with `trace_core_reset_masked`, 194 of 194 runs (2208519) | `runs/coverage.md`, `runs/release-run.md` |
+| planted faults in the top-level testbench | 88 of 88 rows caught in one run; CI runs 16 | `runs/release-run.md`, `runs/tb-plant.md` |
+| drawn planted faults | 40 rows in one run: 34 caught, the 6 marked equivalent not caught (d011, d019, d022, d025, d027, d034); CI checks that every row still applies and runs three | `runs/drawn-faults.md`, `runs/release-run.md` |
+| line and toggle coverage | 3,356 of 3,387 RTL lines (99.1%, target 90%), 89.7% of toggles in the CI cases and 90.0% with the full cases, 196 of 196 runs, every missed line classified | `runs/coverage.md`, `runs/release-run.md` |
 | four-state simulation (Icarus) against two-state (Verilator) | both views pass: no unknown output after power-on, dumps identical, and no unknown signal at the end of the run besides the three allowed by name (read data of history bins that no interval has written) | `runs/fourstate.md`, `runs/release-run.md` |
-| gate-level smoke test of `otn_core` | `dense_trib_amp` and `tenG_amp_plus20` pass on the synthesized netlist with 102 checkers bound | `runs/netlist-smoke.md`, `runs/release-run.md` |
+| gate-level smoke test of `otn_core` | `dense_trib_amp` and `tenG_amp_plus20` pass on the synthesized netlist with 103 checkers bound | `runs/netlist-smoke.md`, `runs/release-run.md` |
 | reference model long run, 4 s at full frames | 14 cases, 0 failed | `runs/model-longrun.md`, `runs/release-run.md` |
 | management protocol, Murphi | `protocol` 2,469 states and `protocol_3x3x3` 104,633 states pass, every variant with a rule removed fails | `runs/murphi.md` |
 | ECP5 cell models and pin-level simulation of `fpga_top` | 72 cell checks, a tributary and a 10G case bit-exact from the line pins to the client pins, 8 of 8 cell and 5 of 5 pin faults caught | `runs/pin-sim.md`, `runs/ddr-cells.md` |
@@ -169,7 +171,6 @@ because no layout has needed one.
 
 | Item | State | Record |
 |---|---|---|
-| drawn row d037 | not caught (see known issues), so `make drawn-all` and `make results` exit non-zero | `runs/drawn-faults.md` |
 | growth of the image by the counter change under 5% | 46,586 LUT4 and carry halves (hierarchy kept) on 5d4e563 against the limit of 46,096, +6.1% over release 1.0; three attempts reached this figure (see known issues). With the mends of DR31 to DR33 and the timing changes, a34ea27 has 47,275 (+7.7%) and 35,570 flip-flops (+5.4%) | `runs/hist-area.md`, `runs/utilization.md` |
 | bitstream loaded on a board | not done, no board | |
 
@@ -273,10 +274,8 @@ because no layout has needed one.
   unhit. On 3b4c972, with the counter change, 31 of 3,323 lines stay unhit
   (99.1% hit), 13 unreachable, 13 error paths not provoked (among them the
   carry of `HIST_OVERRUN` past 15) and 5 not counted (`runs/coverage.md`).
-  On a34ea27, 32 of 3,387 lines stay unhit: 13 unreachable, 13 error paths
-  not provoked, 5 not counted and the masked write of an emptied word in
-  the SDRAM controller as a missing test, which `trace_core_reset_masked`
-  reaches on 2208519. Verilator gives no FSM coverage and counts a
+  On c32f4e3, 31 of 3,387 lines stay unhit: 13 unreachable, 13 error paths
+  not provoked and 5 not counted. Verilator gives no FSM coverage and counts a
   line as hit when any instance hits it, or when a combinational block
   meets it once with the random values of the first cycle.
 - Weak or assumed points of the top-level cases: the DPLL limit cases stop
@@ -364,9 +363,7 @@ because no layout has needed one.
   `HIST_INTERVALS` are not reached at the top level; at 240 columns the net
   justification of a short interval is mostly the mapper's backlog, so the
   limit trigger is shown with a client at +900 ppm.
-- Drawn row d037 (the reset value of the trace status field `gap_addr`
-  set to ones) is not caught: only a read of `TRACE_STATUS` within the 16
-  cycles after a core reset, before the first status snapshot, would copy
-  the ones into the shadow of `TRACE_GAP_ADDR`, and no case reads the trace
-  status that early (`runs/drawn-faults.md`).
+- `make results` needs about 35 GB of free space under `build/` and does
+  not check for it first. On a full disk the builds fail with "No space
+  left on device" (`runs/release-run.md`).
 - The bitstream has not been loaded on a board.

@@ -1,5 +1,48 @@
 # Release runs
 
+## Main with the held trace status read, commit c32f4e3
+
+`make -k -j10 results` ran on a clean clone of c32f4e3 with an empty build
+folder and an empty HOME, on a machine of 15 cores and 48 GiB, from 23:15
+to 00:22 UTC (66 min), and exited 0. The RTL is that of a34ea27, and the
+synthesized netlist is byte-identical to it (SHA-256 c4ebf269d1e13000), so
+every seed gives the clock figures of a34ea27 again.
+
+| Run | Result | Time |
+|---|---|---:|
+| top-level testbench, short frames | 91 cases in both views, 182 of 182 pass | 1,017 s |
+| full frames | 14 of 14 pass | 294 s |
+| raw capture, full length | 16,777,216 words bit-exact | 1,845 s |
+| top-level planted faults | 88 of 88 caught | |
+| drawn planted faults | 40 rows: 34 caught, the 6 marked equivalent not caught; d037 caught by `trace_core_reset_held_read` | 3,366 s |
+| coverage | 3,356 of 3,387 lines (99.1%), 89.7% of toggles in the CI cases and 90.0% with the full cases, 196 of 196 runs | 1,395 s |
+| four-state simulation | both views pass | 719 s |
+| netlist smoke | `dense_trib_amp` and `tenG_amp_plus20` pass on the netlist, 103 checkers bound | |
+| model long run | 14 cases, 0 failed | 158 s of compute |
+| Murphi | `protocol` 2,469 states and `protocol_3x3x3` 104,633 states pass | |
+| out of context, unit benches and their plants | every target passes | |
+| place and route | all four seeds meet every clock, the figures of a34ea27 | 13.5, 11.4, 12.1 and 11.5 min |
+| bitstream | seed 1, 1,353,393 bytes | |
+| regions | 49,601 LUT, 35,880 FF, 113 EBR, 32 MULT placed | |
+
+```
+--- 182 of 182 runs passed, 0 failed, 1017 s, summary in build/tb/summary-p240.txt
+--- 14 of 14 runs passed, 0 failed, 294 s, summary in build/tb/summary-p3808.txt
+--- 1 of 1 runs passed, 0 failed, 1845 s, summary in build/tb/summary-raw.txt
+--- 196 of 196 runs passed, 1395 s, summary in build/coverage/summary.txt
+--- 2 of 2 views passed, 719 s
+--- 88 of 88 planted faults caught
+run_drawn: 40 rows in 3366 s, 34 caught, 6 not caught
+results: seeds exit 0, other runs exit 0
+```
+
+A first start of the same run at 22:42 UTC filled the disk after about 30
+minutes: builds and the copies of the drawn rows failed with "No space
+left on device", beside 60 GB of earlier release and CI folders on the
+same disk. The run was stopped, the earlier folders were removed, and the
+run above started again from an empty build folder. A release run of this
+tree needs about 35 GB of free space.
+
 ## Main after the reset mends, commit a34ea27
 
 `make -k -j10 results` ran on a clean clone of a34ea27 with an empty build
