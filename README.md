@@ -141,7 +141,7 @@ no layout has needed one.
 | Item | Figure | Record |
 |---|---|---|
 | `make results` from a clean checkout | c32f4e3, 66 min on 15 cores, exit 0 | `runs/release-run.md` |
-| CI (`.ci/run` from a clean clone, empty HOME) | passes on 00675dc in 13 min 22 s (802 s), 90 cases and 180 of 180 runs, every CI plant caught; the commits after it change only the README and records | `runs/release-run.md` |
+| CI (`.ci/run` from a clean clone, empty HOME) | passes on 84e3f86 in 10 min (598 s), 91 cases and 182 of 182 runs, every CI plant caught; the commits after it change only the README and records | `runs/release-run.md` |
 | top-level testbench, short frames | 91 cases in both views, 182 of 182 runs pass, every register access over RGMII | `runs/release-run.md`, `runs/tb-ci.md` |
 | top-level testbench, full frames | 7 cases in both views, 14 of 14 pass, clock stop, line-receive reset, mode change, JC and FAS errors and a core reset during an event capture included | `runs/release-run.md` |
 | raw capture, full length | all 16,777,216 words bit-exact, 1.6000 Gb/s written, 3.106 Gb/s usable | `runs/release-run.md` |

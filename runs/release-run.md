@@ -36,6 +36,9 @@ run_drawn: 40 rows in 3366 s, 34 caught, 6 not caught
 results: seeds exit 0, other runs exit 0
 ```
 
+CI (`.ci/run` on a clean clone of 84e3f86, empty HOME) passed in 598 s,
+the top-level testbench 182 of 182 runs.
+
 A first start of the same run at 22:42 UTC filled the disk after about 30
 minutes: builds and the copies of the drawn rows failed with "No space
 left on device", beside 60 GB of earlier release and CI folders on the
